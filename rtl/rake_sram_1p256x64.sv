@@ -1,0 +1,46 @@
+// Sample ring macro wrapper
+module rake_sram_1p256x64 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata,
+  input  logic        bist_en,
+  input  logic        bist_enable,
+  input  logic        bist_write,
+  input  logic [7:0]  bist_addr,
+  input  logic [63:0] bist_wdata
+);
+
+  // Scan shifts would otherwise write random data into the arrays
+  logic enable_gated;
+  logic bist_enable_gated;
+
+  assign enable_gated = enable & ~test_mode;
+  assign bist_enable_gated = bist_enable & ~test_mode;
+
+  // One clock net for both ports of the macro, because its Liberty times
+  // A_DOUT from A_CLK only.
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable_gated),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_enable_gated),
+    .A_BIST_WEN  (bist_write),
+    .A_BIST_REN  (~bist_write),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_wdata),
+    .A_BIST_BM   ({64{1'b1}})
+  );
+
+endmodule
