@@ -1,0 +1,194 @@
+// Energy update, reciprocal and normalized pivot of the lattice engine
+//
+// A job enters with its pivot b, takes its old energy two cycles later and
+// returns the new energy after four cycles. The reciprocal r and exponent p
+// of the new energy follow from a 64-entry seed table and one Newton step,
+// and the gain g = conj(b) * r / 2^16 with its shift p - 13 leaves after 13
+// cycles. Three multipliers are each used twice per job, so jobs must not
+// follow each other at a distance of one or three cycles.
+module rake_scalar_unit (
+  input  logic        clk,
+  input  logic        issue,
+  input  logic [31:0] pivot,
+  input  logic [31:0] energy_in,
+  input  logic [3:0]  forget,
+  output logic [31:0] energy_out,
+  input  logic [31:0] pivot_again,
+  output logic [15:0] recip,
+  output logic [4:0]  exponent,
+  output logic [31:0] gain,
+  output logic [4:0]  gain_shift
+);
+
+  localparam logic [33:0] EnergyMin = 34'd8192;
+  localparam logic [33:0] EnergyMax = 34'h0_ffff_ffff;
+
+  // Seed table, T[i] = round(65536 / (1 + (i + 0.5) / 64))
+  function automatic logic [15:0] seed(input logic [5:0] index);
+    int unsigned twice;
+    twice = 32'd16777216 / (32'd129 + 32'd2 * 32'(index));
+    return 16'((twice + 32'd1) >> 1);
+  endfunction
+
+  function automatic logic [15:0] gain_part(input logic signed [33:0] product);
+    logic signed [33:0] rounded;
+    rounded = (product + 34'sd32768) >>> 16;
+    if (rounded > 34'sd32767) begin
+      return 16'h7fff;
+    end
+    if (rounded < -34'sd32768) begin
+      return 16'h8000;
+    end
+    return rounded[15:0];
+  endfunction
+
+  logic [11:0]        stage;
+  logic [31:0]        pivot_1;
+  logic signed [15:0] square_in;
+  logic [31:0]        square;
+  logic [31:0]        square_re;
+  logic [31:0]        energy_2;
+  logic [3:0]         forget_2;
+  logic [33:0]        energy_sum;
+  logic [31:0]        energy_3;
+  logic [4:0]         leading;
+  logic [31:0]        normalized;
+  logic [4:0]         exponent_4;
+  logic [15:0]        mantissa_4;
+  logic [15:0]        seed_4;
+  logic [16:0]        newton_a;
+  logic [16:0]        newton_b;
+  logic [33:0]        newton;
+  logic [17:0]        step_6;
+  logic [15:0]        seed_6;
+  logic [4:0]         exponent_6;
+  logic [15:0]        recip_9;
+  logic [4:0]         exponent_9;
+  logic [31:0]        pivot_10;
+  logic [15:0]        recip_10;
+  logic [4:0]         exponent_11;
+  logic signed [16:0] gain_in;
+  logic signed [33:0] gain_product;
+  logic [15:0]        gain_re_12;
+  logic [4:0]         exponent_13;
+
+  // Job position along the pipeline
+  always_ff @(posedge clk) begin
+    stage <= {stage[10:0], issue};
+  end
+
+  // Squares of the pivot, real part first
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      pivot_1 <= pivot;
+    end
+  end
+
+  assign square_in = stage[0] ? pivot_1[31:16] : pivot_1[15:0];
+
+  always_ff @(posedge clk) begin
+    square <= square_in * square_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[1]) begin
+      square_re <= square;
+      energy_2 <= energy_in;
+      forget_2 <= forget;
+    end
+  end
+
+  // Energy with forgetting, clamped
+  assign energy_sum = 34'(energy_2) - 34'(energy_2 >> forget_2) + 34'(square_re) + 34'(square);
+
+  always_ff @(posedge clk) begin
+    if (stage[2]) begin
+      if (energy_sum < EnergyMin) begin
+        energy_3 <= 32'(EnergyMin);
+      end else if (energy_sum > EnergyMax) begin
+        energy_3 <= 32'(EnergyMax);
+      end else begin
+        energy_3 <= energy_sum[31:0];
+      end
+    end
+  end
+
+  assign energy_out = energy_3;
+
+  // Normalization and seed
+  always_comb begin
+    leading = 5'd0;
+    for (int i = 0; i < 32; i++) begin
+      if (energy_3[i]) begin
+        leading = 5'(i);
+      end
+    end
+  end
+
+  assign normalized = energy_3 << (5'd31 - leading);
+
+  always_ff @(posedge clk) begin
+    if (stage[3]) begin
+      exponent_4 <= leading;
+      mantissa_4 <= normalized[31:16];
+      seed_4 <= seed(normalized[30:25]);
+    end
+  end
+
+  // Newton step, M * r0 first, then r0 * (2^17 - t)
+  assign newton_a = stage[7] ? {1'b0, seed_6} : {1'b0, mantissa_4};
+  assign newton_b = stage[7] ? step_6[16:0] : {1'b0, seed_4};
+
+  always_ff @(posedge clk) begin
+    newton <= newton_a * newton_b;
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[5]) begin
+      step_6 <= 18'd131072 - 18'(newton >> 15);
+      seed_6 <= seed_4;
+      exponent_6 <= exponent_4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[7]) begin
+      exponent_9 <= exponent_6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[8]) begin
+      recip_9 <= (newton[33:16] > 18'd65535) ? 16'hffff : newton[31:16];
+    end
+  end
+
+  assign recip = recip_9;
+  assign exponent = exponent_9;
+
+  // Gain conj(b) * r, real part first
+  always_ff @(posedge clk) begin
+    if (stage[9]) begin
+      pivot_10 <= pivot_again;
+      recip_10 <= recip_9;
+      exponent_11 <= exponent_9;
+    end
+  end
+
+  assign gain_in = stage[10] ? 17'($signed(pivot_10[31:16])) : 17'($signed(pivot_10[15:0]));
+
+  always_ff @(posedge clk) begin
+    gain_product <= gain_in * $signed({1'b0, recip_10});
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[11]) begin
+      gain_re_12 <= gain_part(gain_product);
+      exponent_13 <= exponent_11;
+    end
+  end
+
+  assign gain = {gain_re_12, gain_part(-gain_product)};
+  assign gain_shift = exponent_13 - 5'd13;
+
+endmodule
