@@ -245,6 +245,9 @@ module rake_partition #(
     .bist_b_wdata  ({32{macro_bist_data}})
   );
 
+  // Collar read registers
+  // The engine registers port B itself, one cycle after its read, so it takes the
+  // macro output directly. This copy would put every branch one position late.
   always_ff @(posedge clk_core) begin
     branch_a_read_data <= branch_a_dout;
     branch_read_data   <= branch_b_dout;
@@ -313,7 +316,7 @@ module rake_partition #(
     .lat_reseed   (lat_reseed),
     .branch_read  (branch_read_enable),
     .branch_addr  (branch_read_addr),
-    .branch_data  (branch_read_data),
+    .branch_data  (branch_b_dout),
     .coef_enable  (coef_enable),
     .coef_write   (coef_write),
     .coef_word    (coef_word),

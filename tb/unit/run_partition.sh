@@ -21,4 +21,4 @@ verilator --binary --timing -DFUNCTIONAL -j 2 --threads 1 -Wno-fatal -Wno-lint -
   rtl/rake_partition.sv tb/unit/rake_partition_tb.sv > $OUT/build.log 2>&1 || { tail -30 $OUT/build.log; exit 1; }
 
 $OUT/obj/rake_partition_tb +case=$OUT/case | tee $OUT/run.log
-tail -1 $OUT/run.log | grep -q "BENCH PASS"
+grep "^BENCH " $OUT/run.log | tail -1 | grep -q "BENCH PASS"
