@@ -73,6 +73,15 @@ module rake_partition #(
     .rst_out_n (rst_local_n)
   );
 
+  // Partition number
+  // The tie at the top is static, but the port carries an input budget like any
+  // other, so we register it once before the header decode and the user number.
+  logic [1:0] partition_number;
+
+  always_ff @(posedge clk_core) begin
+    partition_number <= partition_id;
+  end
+
   // BIST collar
   logic         engine_busy;
   logic         macro_hold;
@@ -165,7 +174,7 @@ module rake_partition #(
     .rst_n              (rst_local_n),
     .scan_en            (scan_en),
     .halt               (macro_hold),
-    .partition_id       (partition_id),
+    .partition_id       (partition_number),
     .sym_start          (sym_start),
     .sym_carrier_active (sym_carrier_active),
     .sym_chip_base      (sym_chip_base),
@@ -269,7 +278,7 @@ module rake_partition #(
     .clk           (clk_core),
     .rst_n         (rst_local_n),
     .scan_en       (scan_en),
-    .partition_id  (partition_id),
+    .partition_id  (partition_number),
     .init_done     (init_done && !macro_hold),
     .upd_valid     (upd_valid),
     .upd_ready     (upd_ready),
@@ -384,7 +393,7 @@ module rake_partition #(
     .rst_n         (rst_local_n),
     .scan_en       (scan_en),
     .flush         (macro_hold),
-    .partition_id  (partition_id),
+    .partition_id  (partition_number),
     .symbol_valid  (symbol_valid),
     .symbol_slot   (symbol_slot),
     .symbol_data   (symbol_data),
