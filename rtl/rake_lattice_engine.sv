@@ -38,8 +38,8 @@ module rake_lattice_engine #(
 
   // Register files sized for both schedules (see tools/gen_lattice_schedule.py)
   localparam int CoefPairs = 16;
-  localparam int EnergyPairs = 4;
-  localparam int UpdateRegs = 20;
+  localparam int EnergyPairs = 3;
+  localparam int UpdateRegs = 18;
   localparam logic signed [16:0] Decision = 17'sd256;
 
   logic [6:0]              slot_cycles;

@@ -30,6 +30,20 @@ module rake_scalar_unit (
     return 16'((twice + 32'd1) >> 1);
   endfunction
 
+  // Square of a 16-bit value from the magnitude, each cross product once
+  // with double weight, which takes about a third fewer cells than a multiplier
+  function automatic logic [31:0] square_of(input logic signed [15:0] value);
+    logic [15:0] magnitude;
+    logic [31:0] sum;
+    magnitude = value[15] ? 16'(-value) : value;
+    sum = 32'd0;
+    for (int i = 0; i < 16; i++) begin
+      sum = sum + ({32{magnitude[i]}}
+                   & ((32'd1 << (2 * i)) | ((32'(magnitude) >> (i + 1)) << (2 * i + 2))));
+    end
+    return sum;
+  endfunction
+
   function automatic logic [15:0] gain_part(input logic signed [33:0] product);
     logic signed [33:0] rounded;
     rounded = (product + 34'sd32768) >>> 16;
@@ -87,29 +101,26 @@ module rake_scalar_unit (
   assign square_in = stage[0] ? pivot_1[31:16] : pivot_1[15:0];
 
   always_ff @(posedge clk) begin
-    square <= square_in * square_in;
+    square <= square_of(square_in);
   end
 
+  // Read in the next cycle only, so no enable
   always_ff @(posedge clk) begin
-    if (stage[1]) begin
-      square_re <= square;
-      energy_2 <= energy_in;
-      forget_2 <= forget;
-    end
+    square_re <= square;
+    energy_2 <= energy_in;
+    forget_2 <= forget;
   end
 
   // Energy with forgetting, clamped
   assign energy_sum = 34'(energy_2) - 34'(energy_2 >> forget_2) + 34'(square_re) + 34'(square);
 
   always_ff @(posedge clk) begin
-    if (stage[2]) begin
-      if (energy_sum < EnergyMin) begin
-        energy_3 <= 32'(EnergyMin);
-      end else if (energy_sum > EnergyMax) begin
-        energy_3 <= 32'(EnergyMax);
-      end else begin
-        energy_3 <= energy_sum[31:0];
-      end
+    if (energy_sum < EnergyMin) begin
+      energy_3 <= 32'(EnergyMin);
+    end else if (energy_sum > EnergyMax) begin
+      energy_3 <= 32'(EnergyMax);
+    end else begin
+      energy_3 <= energy_sum[31:0];
     end
   end
 
@@ -158,9 +169,7 @@ module rake_scalar_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (stage[8]) begin
-      recip_9 <= (newton[33:16] > 18'd65535) ? 16'hffff : newton[31:16];
-    end
+    recip_9 <= (newton[33:16] > 18'd65535) ? 16'hffff : newton[31:16];
   end
 
   assign recip = recip_9;
@@ -182,10 +191,8 @@ module rake_scalar_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (stage[11]) begin
-      gain_re_12 <= gain_part(gain_product);
-      exponent_13 <= exponent_11;
-    end
+    gain_re_12 <= gain_part(gain_product);
+    exponent_13 <= exponent_11;
   end
 
   assign gain = {gain_re_12, gain_part(-gain_product)};

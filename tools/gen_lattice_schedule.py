@@ -7,8 +7,8 @@ import sys
 
 # Register files of the engine (must match rake_lattice_engine)
 KW_PAIRS = 16
-EJ_PAIRS = 4
-UPDATE_REGS = 20
+EJ_PAIRS = 3
+UPDATE_REGS = 18
 
 # Latencies, relative to the cycle in which an operation is issued
 BRANCH_AVAIL = 3      # branch read: e register written at the end of t+2
@@ -547,7 +547,10 @@ def main():
     parser.add_argument("--head-start", type=int, default=17,
                         help="cycles from the strobe until the first lattice's branches are written")
     parser.add_argument("--list", action="store_true", help="print the operation times")
-    parser.add_argument("--trials", type=int, default=200, help="priority perturbations tried per slot length")
+    # The best schedules come from trials 67 (two multipliers) and 0 (three),
+    # and no shorter slot succeeds in 200 trials, so 68 trials give the same
+    # result in a third of the time.
+    parser.add_argument("--trials", type=int, default=68, help="priority perturbations tried per slot length")
     args = parser.parse_args()
     schedules = []
     for num_cmul in (2, 3):
