@@ -137,52 +137,95 @@ module rake_lattice_engine #(
     return {error_part(value[31:16], negative[1]), error_part(value[15:0], negative[0])};
   endfunction
 
+  // Schedule table outputs, read one cycle ahead and registered
+  logic br_rd_table;
+  logic br_rd_ctx_table;
+  logic [2:0] br_rd_j_table;
+  logic br_wr_table;
+  logic br_wr_ctx_table;
+  logic [2:0] br_wr_j_table;
+  logic sc_issue_table;
+  logic [3:0] sc_b_sel_table;
+  logic sc_b_ed_table;
+  logic [2:0] sc_e_sel_table;
+  logic sc_e_ctx_table;
+  logic sc_ewr_table;
+  logic sc_ewr_ctx_table;
+  logic [2:0] sc_ewr_sel_table;
+  logic [3:0] sc_b2_sel_table;
+  logic sc_gwr_table;
+  logic [3:0] sc_gwr_sel_table;
+  logic res_cap_table;
+  logic res_ctx_table;
+  logic [1:0] mem_en_table;
+  logic [1:0] mem_wr_table;
+  logic [1:0][4:0] mem_word_table;
+  logic [1:0][3:0] mem_pair_table;
+  logic [1:0] mem_load_table;
+  logic [1:0][3:0] mem_load_pair_table;
+  logic [1:0] mem_load_energy_table;
+  logic [2:0][5:0] mul_a_sel_table;
+  logic [2:0] mul_a_ed_table;
+  logic [2:0][5:0] mul_c_sel_table;
+  logic [2:0][1:0] mul_acc_kind_table;
+  logic [2:0][4:0] mul_acc_sel_table;
+  logic [2:0] mul_sub_table;
+  logic [2:0] mul_dst_ctx_table;
+  logic [2:0] mul_dst_e_table;
+  logic [2:0][2:0] mul_dst_e_j_table;
+  logic [2:0] mul_dst_u_table;
+  logic [2:0][4:0] mul_dst_u_sel_table;
+  logic [2:0] mul_dst_p_table;
+  logic [2:0][4:0] mul_dst_p_sel_table;
+  logic [2:0] mul_dst_d_table;
+  logic [6:0] slot_time_next;
+
   rake_lattice_schedule #(
     .NUM_CMUL (NUM_CMUL)
   ) u_schedule (
-    .time_index      (slot_time),
+    .time_index      (slot_time_next),
     .slot_cycles     (slot_cycles),
     .visit_cycles    (visit_cycles),
-    .br_rd           (br_rd),
-    .br_rd_ctx       (br_rd_ctx),
-    .br_rd_j         (br_rd_j),
-    .br_wr           (br_wr),
-    .br_wr_ctx       (br_wr_ctx),
-    .br_wr_j         (br_wr_j),
-    .sc_issue        (sc_issue),
-    .sc_b_sel        (sc_b_sel),
-    .sc_b_ed         (sc_b_ed),
-    .sc_e_sel        (sc_e_sel),
-    .sc_e_ctx        (sc_e_ctx),
-    .sc_ewr          (sc_ewr),
-    .sc_ewr_ctx      (sc_ewr_ctx),
-    .sc_ewr_sel      (sc_ewr_sel),
-    .sc_b2_sel       (sc_b2_sel),
-    .sc_gwr          (sc_gwr),
-    .sc_gwr_sel      (sc_gwr_sel),
-    .res_cap         (res_cap),
-    .res_ctx         (res_ctx),
-    .mem_en          (mem_en),
-    .mem_wr          (mem_wr),
-    .mem_word        (mem_word),
-    .mem_pair        (mem_pair),
-    .mem_load        (mem_load),
-    .mem_load_pair   (mem_load_pair),
-    .mem_load_energy (mem_load_energy),
-    .mul_a_sel       (mul_a_sel),
-    .mul_a_ed        (mul_a_ed),
-    .mul_c_sel       (mul_c_sel),
-    .mul_acc_kind    (mul_acc_kind),
-    .mul_acc_sel     (mul_acc_sel),
-    .mul_sub         (mul_sub),
-    .mul_dst_ctx     (mul_dst_ctx),
-    .mul_dst_e       (mul_dst_e),
-    .mul_dst_e_j     (mul_dst_e_j),
-    .mul_dst_u       (mul_dst_u),
-    .mul_dst_u_sel   (mul_dst_u_sel),
-    .mul_dst_p       (mul_dst_p),
-    .mul_dst_p_sel   (mul_dst_p_sel),
-    .mul_dst_d       (mul_dst_d)
+    .br_rd           (br_rd_table),
+    .br_rd_ctx       (br_rd_ctx_table),
+    .br_rd_j         (br_rd_j_table),
+    .br_wr           (br_wr_table),
+    .br_wr_ctx       (br_wr_ctx_table),
+    .br_wr_j         (br_wr_j_table),
+    .sc_issue        (sc_issue_table),
+    .sc_b_sel        (sc_b_sel_table),
+    .sc_b_ed         (sc_b_ed_table),
+    .sc_e_sel        (sc_e_sel_table),
+    .sc_e_ctx        (sc_e_ctx_table),
+    .sc_ewr          (sc_ewr_table),
+    .sc_ewr_ctx      (sc_ewr_ctx_table),
+    .sc_ewr_sel      (sc_ewr_sel_table),
+    .sc_b2_sel       (sc_b2_sel_table),
+    .sc_gwr          (sc_gwr_table),
+    .sc_gwr_sel      (sc_gwr_sel_table),
+    .res_cap         (res_cap_table),
+    .res_ctx         (res_ctx_table),
+    .mem_en          (mem_en_table),
+    .mem_wr          (mem_wr_table),
+    .mem_word        (mem_word_table),
+    .mem_pair        (mem_pair_table),
+    .mem_load        (mem_load_table),
+    .mem_load_pair   (mem_load_pair_table),
+    .mem_load_energy (mem_load_energy_table),
+    .mul_a_sel       (mul_a_sel_table),
+    .mul_a_ed        (mul_a_ed_table),
+    .mul_c_sel       (mul_c_sel_table),
+    .mul_acc_kind    (mul_acc_kind_table),
+    .mul_acc_sel     (mul_acc_sel_table),
+    .mul_sub         (mul_sub_table),
+    .mul_dst_ctx     (mul_dst_ctx_table),
+    .mul_dst_e       (mul_dst_e_table),
+    .mul_dst_e_j     (mul_dst_e_j_table),
+    .mul_dst_u       (mul_dst_u_table),
+    .mul_dst_u_sel   (mul_dst_u_sel_table),
+    .mul_dst_p       (mul_dst_p_table),
+    .mul_dst_p_sel   (mul_dst_p_sel_table),
+    .mul_dst_d       (mul_dst_d_table)
   );
 
   // Slot sequencing
@@ -207,6 +250,60 @@ module rake_lattice_engine #(
                                    ? visit_cycles - slot_cycles - 7'd1
                                    : slot_cycles + visit_cycles - 7'd1);
 
+  // Slot time of the next cycle, which addresses the schedule table so that
+  // its wide control fanout starts from registers
+  always_comb begin
+    slot_time_next = slot_time;
+    if (start && !running) begin
+      slot_time_next = start_ctx ? slot_cycles + 7'd1 : 7'd1;
+    end else if (running) begin
+      slot_time_next = (slot_time == 2 * slot_cycles - 7'd1) ? 7'd0 : slot_time + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    br_rd <= br_rd_table;
+    br_rd_ctx <= br_rd_ctx_table;
+    br_rd_j <= br_rd_j_table;
+    br_wr <= br_wr_table;
+    br_wr_ctx <= br_wr_ctx_table;
+    br_wr_j <= br_wr_j_table;
+    sc_issue <= sc_issue_table;
+    sc_b_sel <= sc_b_sel_table;
+    sc_b_ed <= sc_b_ed_table;
+    sc_e_sel <= sc_e_sel_table;
+    sc_e_ctx <= sc_e_ctx_table;
+    sc_ewr <= sc_ewr_table;
+    sc_ewr_ctx <= sc_ewr_ctx_table;
+    sc_ewr_sel <= sc_ewr_sel_table;
+    sc_b2_sel <= sc_b2_sel_table;
+    sc_gwr <= sc_gwr_table;
+    sc_gwr_sel <= sc_gwr_sel_table;
+    res_cap <= res_cap_table;
+    res_ctx <= res_ctx_table;
+    mem_en <= mem_en_table;
+    mem_wr <= mem_wr_table;
+    mem_word <= mem_word_table;
+    mem_pair <= mem_pair_table;
+    mem_load <= mem_load_table;
+    mem_load_pair <= mem_load_pair_table;
+    mem_load_energy <= mem_load_energy_table;
+    mul_a_sel <= mul_a_sel_table;
+    mul_a_ed <= mul_a_ed_table;
+    mul_c_sel <= mul_c_sel_table;
+    mul_acc_kind <= mul_acc_kind_table;
+    mul_acc_sel <= mul_acc_sel_table;
+    mul_sub <= mul_sub_table;
+    mul_dst_ctx <= mul_dst_ctx_table;
+    mul_dst_e <= mul_dst_e_table;
+    mul_dst_e_j <= mul_dst_e_j_table;
+    mul_dst_u <= mul_dst_u_table;
+    mul_dst_u_sel <= mul_dst_u_sel_table;
+    mul_dst_p <= mul_dst_p_table;
+    mul_dst_p_sel <= mul_dst_p_sel_table;
+    mul_dst_d <= mul_dst_d_table;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_time <= 7'd0;
@@ -214,11 +311,7 @@ module rake_lattice_engine #(
       accepted <= 6'd0;
       busy_q <= 1'b0;
     end else begin
-      if (start && !running) begin
-        slot_time <= start_ctx ? slot_cycles + 7'd1 : 7'd1;
-      end else if (running) begin
-        slot_time <= (slot_time == 2 * slot_cycles - 7'd1) ? 7'd0 : slot_time + 7'd1;
-      end
+      slot_time <= slot_time_next;
 
       for (int c = 0; c < 2; c++) begin
         if (start && start_ctx == 1'(c)) begin

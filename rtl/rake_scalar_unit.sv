@@ -24,11 +24,17 @@ module rake_scalar_unit (
   localparam logic [33:0] EnergyMax = 34'h0_ffff_ffff;
 
   // Seed table, T[i] = round(65536 / (1 + (i + 0.5) / 64))
-  function automatic logic [15:0] seed(input logic [5:0] index);
+  // The table is evaluated at elaboration; called on a signal, the division
+  // would become a 32-bit divider on the normalization path.
+  function automatic logic [63:0][15:0] seed_table();
     int unsigned twice;
-    twice = 32'd16777216 / (32'd129 + 32'd2 * 32'(index));
-    return 16'((twice + 32'd1) >> 1);
+    for (int i = 0; i < 64; i++) begin
+      twice = 32'd16777216 / (32'd129 + 32'd2 * 32'(i));
+      seed_table[i] = 16'((twice + 32'd1) >> 1);
+    end
   endfunction
+
+  localparam logic [63:0][15:0] SeedTable = seed_table();
 
   // Square of a 16-bit value from the magnitude, each cross product once
   // with double weight, which takes about a third fewer cells than a multiplier
@@ -142,7 +148,7 @@ module rake_scalar_unit (
     if (stage[3]) begin
       exponent_4 <= leading;
       mantissa_4 <= normalized[31:16];
-      seed_4 <= seed(normalized[30:25]);
+      seed_4 <= SeedTable[normalized[30:25]];
     end
   end
 
