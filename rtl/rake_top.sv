@@ -37,8 +37,8 @@ module rake_top (
   output logic [29:0]  scan_out
 );
 
-  // Scan chains are stitched after placement
-  assign scan_out = '0;
+  // Chains 24 to 29 are the top's own, stitched after placement
+  assign scan_out[29:24] = '0;
 
   // Resets
   logic test_mode;
@@ -298,8 +298,8 @@ module rake_top (
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (6'd0),
-    .scan_out           (),
+    .scan_in            (scan_in[5:0]),
+    .scan_out           (scan_out[5:0]),
     .partition_id       (2'd0),
     .smp_wr_valid       (west_wr_valid),
     .smp_wr_ring        (west_wr_ring),
@@ -340,8 +340,8 @@ module rake_top (
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (6'd0),
-    .scan_out           (),
+    .scan_in            (scan_in[11:6]),
+    .scan_out           (scan_out[11:6]),
     .partition_id       (2'd1),
     .smp_wr_valid       (east_wr_valid),
     .smp_wr_ring        (east_wr_ring),
@@ -382,8 +382,8 @@ module rake_top (
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (6'd0),
-    .scan_out           (),
+    .scan_in            (scan_in[17:12]),
+    .scan_out           (scan_out[17:12]),
     .partition_id       (2'd2),
     .smp_wr_valid       (west_wr_valid),
     .smp_wr_ring        (west_wr_ring),
@@ -424,8 +424,8 @@ module rake_top (
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (6'd0),
-    .scan_out           (),
+    .scan_in            (scan_in[23:18]),
+    .scan_out           (scan_out[23:18]),
     .partition_id       (2'd3),
     .smp_wr_valid       (east_wr_valid),
     .smp_wr_ring        (east_wr_ring),
