@@ -1,0 +1,70 @@
+include = "signoff/rake_partition.limits.toml"
+design = "designs/rake_partition.json"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/rake_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/rake_partition.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/rake_partition.capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/sdc/rake_partition.bist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the chains are stitched after global placement"
+
+# Partition budgets, derived from the top's spine stages
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "bist"]
+input_pct = [0, 65]
+output_pct = [0, 65]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 35]
+output_pct = [0, 45]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_n"]
+reason = "test_mode bypasses the reset synchronizer, and the tester holds the reset steady while it shifts and captures"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["rst_n"]
+reason = "the top's core reset is released again through the partition's own rake_reset_sync"

@@ -1,0 +1,158 @@
+// Finger link driver: the channel estimator's updates, nine words each
+module rake_tb_fingers (
+  input  logic        clk,
+  input  int          cycle,
+  output logic        fng_valid,
+  output logic [31:0] fng_data,
+  input  logic        fng_ready
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rake_tb_pkg::*;
+
+  int          word_cycle[$];
+  logic [31:0] word_value[$];
+  int          next_word;
+  int          last_cycle;
+  int          timer_start;
+  int          gap_percent;
+  bit          playing;
+  bit          noise;
+  int          accepted;
+  int          position;
+
+  // Words of the bench's own, sent ahead of the case
+  logic [31:0] extra[$];
+
+  task automatic load(string folder);
+    int          file;
+    string       line;
+    int          when;
+    logic [31:0] value;
+
+    word_cycle.delete();
+    word_value.delete();
+    file = $fopen({folder, "/fingers.hex"}, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s/fingers.hex", folder));
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      if (line.len() < 2 || line.substr(0, 1) == "//")
+        continue;
+      if ($sscanf(line, "%h %h", when, value) == 2) begin
+        word_cycle.push_back(when);
+        word_value.push_back(value);
+      end
+    end
+    $fclose(file);
+    if (word_cycle.size() % FINGER_WORDS != 0)
+      fail($sformatf("%s/fingers.hex holds %0d words, not whole updates", folder, word_cycle.size()));
+  endtask
+
+  task automatic play(int end_cycle, int start);
+    next_word   = 0;
+    last_cycle  = end_cycle;
+    timer_start = start;
+    noise       = 0;
+    extra.delete();
+    position    = 0;
+    playing     = 1;
+  endtask
+
+  task automatic random_traffic();
+    playing  = 0;
+    extra.delete();
+    position = 0;
+    noise    = 1;
+  endtask
+
+  task automatic stop();
+    playing  = 0;
+    noise    = 0;
+    position = 0;
+    extra.delete();
+  endtask
+
+  function automatic bit done();
+    return !playing || next_word >= word_cycle.size() || word_cycle[next_word] >= last_cycle;
+  endfunction
+
+  // A random update, with an invalid header one time in four
+  function automatic void random_update();
+    logic [31:0] header;
+
+    header = {17'b0, 1'($urandom_range(1)), 6'($urandom_range(47)), 2'($urandom_range(2)),
+              6'($urandom_range(47))};
+    case ($urandom_range(7))
+      0: header[5:0]  = 6'(48 + $urandom_range(15));
+      1: header[7:6]  = 2'd3;
+      2: header[13:8] = 6'(48 + $urandom_range(15));
+      default: ;
+    endcase
+    extra.push_back(header);
+    repeat (FINGER_WORDS - 1)
+      extra.push_back($urandom);
+  endfunction
+
+  function automatic int next_strobe(int planned);
+    if (planned < timer_start)
+      return timer_start;
+    return timer_start + PERIOD_CYCLES * ((planned - timer_start) / PERIOD_CYCLES + 1);
+  endfunction
+
+  initial begin
+    fng_valid = 1'b0;
+    fng_data  = '0;
+    playing   = 0;
+    noise     = 0;
+    accepted  = 0;
+    position  = 0;
+    gap_percent = 0;
+  end
+
+  // Offer for the next rising edge, then see whether that edge takes the word
+  always @(negedge clk) begin
+    automatic int  upcoming = cycle + 1;
+    automatic bit  offer = 0;
+    automatic bit  from_case = 0;
+    automatic logic [31:0] value = $urandom;
+
+    if (noise && extra.size() == 0)
+      random_update();
+    if (extra.size() != 0) begin
+      offer = 1;
+      value = extra[0];
+    end else if (playing && next_word < word_cycle.size() && word_cycle[next_word] < last_cycle
+                 && word_cycle[next_word] <= upcoming) begin
+      offer = 1;
+      from_case = 1;
+      value = word_value[next_word];
+    end
+    if (offer && gap_percent != 0 && $urandom_range(99) < gap_percent)
+      offer = 0;
+    fng_valid = offer;
+    fng_data  = value;
+
+    #1;
+    if (offer && fng_ready) begin
+      accepted++;
+      position = (position + 1) % FINGER_WORDS;
+      if (!from_case) begin
+        void'(extra.pop_front());
+      end else begin
+        if (next_word % FINGER_WORDS == FINGER_WORDS - 1) begin
+          automatic int planned = word_cycle[next_word];
+          automatic int strobe  = next_strobe(planned);
+          if (upcoming > strobe - UPDATE_LEAD)
+            fail($sformatf("finger update %0d (header %h) planned at cycle %0d was taken at cycle %0d, too close to the strobe at %0d for the expected outcome",
+                           next_word / FINGER_WORDS, word_value[next_word - FINGER_WORDS + 1], planned, upcoming, strobe));
+        end
+        next_word++;
+      end
+    end
+  end
+
+endmodule
