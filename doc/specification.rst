@@ -748,6 +748,22 @@ lattice's pending flag is set. ``upd_ready`` is low while the staging buffer is
 full, and ``fng_ready`` is low while the forward is blocked, in reset, in
 ``bist_mode`` and until every partition has finished its initialization pass.
 
+There is one exception to "at any time". If the lattice has its reseed flag set
+and is processed in the running period, its reseed visit still has to read the
+staging words, so the staging writes wait until that visit has produced its
+result. ``upd_ready`` stays low meanwhile, at most for the rest of that period's
+schedule, and the update takes effect at the first strobe after its last staging
+write. The model rejects an update that arrives in the period of its lattice's
+reseed visit, because its outcome would depend on timing inside the period.
+
+Note a known weakness of this rule. Suppose an update's staging writes have
+started for a lattice that is not processed in the running period, but still
+carries the reseed flag of an earlier update, and the next strobe brings the
+lattice into the schedule before the four writes are done. The writes then wait
+for the visit, and the visit reads two pair words of each update. This needs an
+update accepted within a few cycles of a strobe, inside the window that the
+table below leaves open, and it is not tested.
+
 At each ``sym_start`` every lattice with a pending flag, and no staging write for
 it in progress, moves its pending delay and enable into the active finger table
 and gets its reseed flag set. The pending flag clears. The next processed visit

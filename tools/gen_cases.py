@@ -179,7 +179,7 @@ class Case:
 
         emit("samples", [f"{c:08x} {(int(f) << 2) | ca:x} {d:032x}"
                          for c, f, ca, d in sorted(self.samples, key=lambda s: s[0])])
-        emit("fingers", [f"{c:08x} {w:08x}" for c, w in self.fingers])
+        emit("fingers", [f"{c:08x} {w:08x}" for c, w in sorted(self.fingers, key=lambda word: word[0])])
         emit("registers", [f"{c:08x} {op} {a:03x} {(d or 0):08x}" for c, op, a, d in sorted(self.registers, key=lambda access: access[0])])
         emit("symbols", [f"{p:04x} {u:02x} {d:08x}" for p, u, d in self.model.symbols])
         run = [(self.timer_start, "first carrier-0 smp_first cycle"),
