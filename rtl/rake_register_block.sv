@@ -62,11 +62,41 @@ module rake_register_block (
     .sync_out (request_synced)
   );
 
+  // Access capture
+  // The access fields come from clk_reg. They are taken into clk_core registers
+  // once the synchronized request is seen, and decoded a cycle later, so the
+  // crossing ends in flops and not in the decode.
+  logic        captured;
+  logic        capture;
+  logic        access_write;
+  logic [9:0]  access_addr;
+  logic [31:0] access_wdata;
+
+  assign capture = request_synced && !captured && !core_ack;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured <= 1'b0;
+    end else if (capture) begin
+      captured <= 1'b1;
+    end else if (!request_synced) begin
+      captured <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      access_write <= request_write;
+      access_addr  <= request_addr;
+      access_wdata <= request_wdata;
+    end
+  end
+
   logic access;
   logic write_access;
 
-  assign access       = request_synced && !core_ack;
-  assign write_access = access && request_write;
+  assign access       = captured && !core_ack;
+  assign write_access = access && access_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,11 +115,11 @@ module rake_register_block (
   logic       scramble_hit;
   logic       fields_hit;
 
-  assign slot_index    = 6'(request_addr - ADDR_SLOT);
-  assign slot_hit      = (request_addr >= ADDR_SLOT) && (request_addr < ADDR_SLOT + 10'(SLOTS));
-  assign carrier_index = request_addr[1:0];
-  assign scramble_hit  = (request_addr[9:2] == ADDR_SCRAMBLE[9:2]) && (carrier_index != 2'd3);
-  assign fields_hit    = (request_addr[9:2] == ADDR_FIELDS[9:2]) && (carrier_index != 2'd3);
+  assign slot_index    = 6'(access_addr - ADDR_SLOT);
+  assign slot_hit      = (access_addr >= ADDR_SLOT) && (access_addr < ADDR_SLOT + 10'(SLOTS));
+  assign carrier_index = access_addr[1:0];
+  assign scramble_hit  = (access_addr[9:2] == ADDR_SCRAMBLE[9:2]) && (carrier_index != 2'd3);
+  assign fields_hit    = (access_addr[9:2] == ADDR_FIELDS[9:2]) && (carrier_index != 2'd3);
 
   // Configuration registers
   logic [SLOTS-1:0]   slot_enable;
@@ -104,13 +134,20 @@ module rake_register_block (
       slot_forget <= {SLOTS{FORGET_RESET}};
       scramble    <= '0;
     end else if (write_access) begin
-      if (slot_hit) begin
-        slot_enable[slot_index]        <= request_wdata[0];
-        slot_code[4*slot_index +: 4]   <= request_wdata[7:4];
-        slot_forget[4*slot_index +: 4] <= request_wdata[11:8];
+      // Decoded per register, because a part-select at a variable position
+      // is written out by Yosys as a shift by a negative amount, which
+      // simulators do not agree on
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_hit && (slot_index == 6'(s))) begin
+          slot_enable[s]        <= access_wdata[0];
+          slot_code[4*s +: 4]   <= access_wdata[7:4];
+          slot_forget[4*s +: 4] <= access_wdata[11:8];
+        end
       end
-      if (scramble_hit) begin
-        scramble[16*carrier_index +: 16] <= request_wdata[15:0];
+      for (int c = 0; c < 3; c++) begin
+        if (scramble_hit && (carrier_index == 2'(c))) begin
+          scramble[16*c +: 16] <= access_wdata[15:0];
+        end
       end
     end
   end
@@ -137,7 +174,7 @@ module rake_register_block (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fng_errors <= '0;
-    end else if (write_access && (request_addr == ADDR_FNG_ERRORS)) begin
+    end else if (write_access && (access_addr == ADDR_FNG_ERRORS)) begin
       fng_errors <= {15'd0, header_error};
     end else if (header_error) begin
       fng_errors <= fng_errors + 16'd1;
@@ -207,20 +244,20 @@ module rake_register_block (
     overrun_clear  = '0;
     cycles_clear   = 1'b0;
     if (write_access) begin
-      case (request_addr)
+      case (access_addr)
         ADDR_SYMBOL_CYCLES: cycles_clear = 1'b1;
-        ADDR_OVERFLOW_LO:   overflow_clear[31:0] = request_wdata;
-        ADDR_OVERFLOW_HI:   overflow_clear[47:32] = request_wdata[15:0];
-        ADDR_OVERRUN:       overrun_clear = request_wdata[3:0];
+        ADDR_OVERFLOW_LO:   overflow_clear[31:0] = access_wdata;
+        ADDR_OVERFLOW_HI:   overflow_clear[47:32] = access_wdata[15:0];
+        ADDR_OVERRUN:       overrun_clear = access_wdata[3:0];
         default:            ;
       endcase
     end
   end
 
-  assign status_write = write_access && ((request_addr == ADDR_SYMBOL_CYCLES) ||
-                                         (request_addr == ADDR_OVERFLOW_LO) ||
-                                         (request_addr == ADDR_OVERFLOW_HI) ||
-                                         (request_addr == ADDR_OVERRUN));
+  assign status_write = write_access && ((access_addr == ADDR_SYMBOL_CYCLES) ||
+                                         (access_addr == ADDR_OVERFLOW_LO) ||
+                                         (access_addr == ADDR_OVERFLOW_HI) ||
+                                         (access_addr == ADDR_OVERRUN));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -267,7 +304,7 @@ module rake_register_block (
 
   always_comb begin
     read_value = '0;
-    case (request_addr)
+    case (access_addr)
       ADDR_ID:            read_value = ID_VALUE;
       ADDR_STATUS:        read_value = {29'd0, timer_running, bist_mode, init_done};
       ADDR_SYMBOL_CYCLES: read_value = {21'd0, symbol_cycles};
@@ -277,15 +314,18 @@ module rake_register_block (
       ADDR_OVERRUN:       read_value = {28'd0, overrun};
       default:            ;
     endcase
-    if (scramble_hit) begin
-      read_value = {16'd0, scramble[16*carrier_index +: 16]};
+    for (int c = 0; c < 3; c++) begin
+      if (scramble_hit && (carrier_index == 2'(c))) begin
+        read_value = {16'd0, scramble[16*c +: 16]};
+      end
+      if (fields_hit && (carrier_index == 2'(c))) begin
+        read_value = {16'd0, fields[c]};
+      end
     end
-    if (fields_hit) begin
-      read_value = {16'd0, fields[carrier_index]};
-    end
-    if (slot_hit) begin
-      read_value = {20'd0, slot_forget[4*slot_index +: 4], slot_code[4*slot_index +: 4],
-                    3'd0, slot_enable[slot_index]};
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_hit && (slot_index == 6'(s))) begin
+        read_value = {20'd0, slot_forget[4*s +: 4], slot_code[4*s +: 4], 3'd0, slot_enable[s]};
+      end
     end
   end
 
