@@ -1,0 +1,132 @@
+# bodrog-rake build
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+PLATFORM = ihp-sg13g2
+PYTHON ?= python3
+
+export PDK_ROOT
+export TMPDIR := /tmp
+
+PARTITION_WORK ?= $(ROOT)/build/rake_partition
+TOP_WORK ?= $(ROOT)/build/rake_top
+PARTITION_RESULTS = $(PARTITION_WORK)/results/$(PLATFORM)/rake_partition/$(FLOW_VARIANT)
+TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/rake_top/$(FLOW_VARIANT)
+PARTITION_LOGS = $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/$(FLOW_VARIANT)
+TOP_LOGS = $(TOP_WORK)/logs/$(PLATFORM)/rake_top/$(FLOW_VARIANT)
+ABSTRACT_DIR = $(PARTITION_WORK)/abstract
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+       NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT)
+ORFS_PARTITION = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/rake_partition/config.mk \
+                 WORK_HOME=$(PARTITION_WORK)
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/rake_top/config.mk WORK_HOME=$(TOP_WORK) \
+           PARTITION_ABSTRACT=$(ABSTRACT_DIR)
+
+.PHONY: help
+help:
+	@echo "Flow targets (ORFS, builds under build/<level>, NUM_CORES=$(NUM_CORES)):"
+	@echo "  synth-partition       synthesize rake_partition and report its cell count"
+	@echo "  floorplan-partition   floorplan, scan swap, macros and power grid"
+	@echo "  gp-partition          through global placement, scan chains stitched"
+	@echo "  place-partition       through detailed placement"
+	@echo "  abstract-partition    LEF and one Liberty per corner from the placed partition"
+	@echo "  synth-top             synthesize rake_top, partitions as black boxes"
+	@echo "  floorplan-top         top floorplan, partitions, pins and power trunks"
+	@echo "  place-top             top through detailed placement"
+	@echo "  check-floorplan       hold the placed levels to the floorplan and scan targets"
+	@echo "  ci-flow               partition through placement, early sign-off"
+	@echo "                        of the placed partition and the top netlist, floorplan check"
+	@echo "  clean-partition, clean-top"
+
+# Partition
+
+.PHONY: synth-partition floorplan-partition gp-partition place-partition
+# The SDC sources its port file from its own folder, and the flow reads a
+# copy of it from the results folder.
+synth-partition:
+	mkdir -p $(PARTITION_RESULTS)
+	cp $(ROOT)/flow/sdc/rake_partition.ports.tcl $(PARTITION_RESULTS)/
+	$(ORFS_PARTITION) synth
+	$(PYTHON) $(ROOT)/tools/cell_count.py $(PARTITION_RESULTS)/1_2_yosys.v \
+	  $(PARTITION_WORK)/reports/$(PLATFORM)/rake_partition/$(FLOW_VARIANT)/cell_count.txt
+
+# Each stage runs from the previous one's results. The flow's own file
+# dependencies would resynthesize whenever an RTL or SDC file is touched.
+floorplan-partition: synth-partition
+	$(ORFS_PARTITION) do-floorplan
+
+gp-partition: floorplan-partition
+	$(ORFS_PARTITION) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place-partition: gp-partition
+	$(ORFS_PARTITION) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# One session for each corner, because with both loaded the fast view
+# would carry the slow corner's clock-to-output.
+ABSTRACT_STAGE ?= 3_place
+.PHONY: abstract-partition
+abstract-partition:
+	mkdir -p $(ABSTRACT_DIR)
+	for corner in slow fast; do \
+	  $(ORFS_PARTITION) ABSTRACT_SOURCE=$(ABSTRACT_STAGE) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(PARTITION_RESULTS)/rake_partition_$$corner.lib $(ABSTRACT_DIR)/; \
+	done
+	PARTITION_WORK=$(PARTITION_WORK) ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
+	  openroad -exit -no_init -threads $(NUM_CORES) \
+	  -log $(ABSTRACT_DIR)/write_abstract.log $(ROOT)/flow/scripts/write_abstract.tcl \
+	  || (echo "write_abstract failed"; exit 1)
+
+.PHONY: clean-partition
+clean-partition:
+	rm -rf $(PARTITION_WORK)
+
+# Top
+
+.PHONY: synth-top floorplan-top place-top
+synth-top:
+	mkdir -p $(TOP_RESULTS)
+	cp $(ROOT)/flow/sdc/rake_top.ports.tcl $(TOP_RESULTS)/
+	$(ORFS_TOP) $(TOP_RESULTS)/1_2_yosys.v
+	$(PYTHON) $(ROOT)/tools/cell_count.py $(TOP_RESULTS)/1_2_yosys.v \
+	  $(TOP_WORK)/reports/$(PLATFORM)/rake_top/$(FLOW_VARIANT)/cell_count.txt
+
+# The top reads the partition's abstract from synthesis on
+floorplan-top: synth-top
+	test -f $(ABSTRACT_DIR)/rake_partition.lef || $(MAKE) --no-print-directory abstract-partition
+	$(ORFS_TOP) do-1_synth do-floorplan
+
+place-top: floorplan-top
+	$(ORFS_TOP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+.PHONY: clean-top
+clean-top:
+	rm -rf $(TOP_WORK)
+
+# Checks
+
+.PHONY: check-floorplan
+check-floorplan:
+	CHECK_ODB=$(PARTITION_RESULTS)/3_place.odb openroad -exit -no_init -threads 4 \
+	  -log $(PARTITION_WORK)/check_floorplan.log $(ROOT)/flow/scripts/check_floorplan.tcl
+	@if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
+	  CHECK_LEVEL=rake_top CHECK_ODB=$(TOP_RESULTS)/3_place.odb openroad -exit -no_init -threads 4 \
+	    -log $(TOP_WORK)/check_floorplan.log $(ROOT)/flow/scripts/check_floorplan.tcl; \
+	fi
+
+# Warnings that the flow itself lets pass: an SDC name that matches nothing
+SDC_UNMATCHED = WARNING STA-[0-9]+\] .*not found|no valid objects specified
+
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) --no-print-directory place-partition
+	@if grep -E "$(SDC_UNMATCHED)" $(PARTITION_LOGS)/*.log; then \
+	  echo "FAIL: a constraint matches nothing"; exit 1; fi
+	signoff run signoff/rake_partition.toml --early $(PARTITION_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory synth-top
+	signoff run signoff/rake_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory check-floorplan

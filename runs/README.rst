@@ -1,0 +1,79 @@
+Runs
+====
+
+Each row is one flow run of a level. Timing is at the slow corner in
+``func`` with scan registers, clock gates, 5% OCV and the setup uncertainty,
+with estimated parasitics and ideal clocks up to placement. Cell counts at
+synthesis are the kit cells in ``1_2_yosys.v`` and, as ``logic``, the same
+without ABC's buffers and tie cells. Area is standard-cell area over the
+core without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - cells (logic)
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (mm²)
+     - record
+   * - partition synthesis
+     - rake_partition
+     - synthesis
+     - 151,338 (73,483)
+     -
+     -
+     -
+     -
+     -
+     - 0.98
+     - `<partition_first_synthesis.rst>`_
+   * - partition placement
+     - rake_partition
+     - detailed placement
+     - 92,333 placed
+     - -26.65
+     - -21,154
+     - -0.68
+     - 41 GCells (global route, no tree)
+     - not routed
+     - 1.18
+     - `<partition_placement.rst>`_
+   * - partition keep-out 10 um
+     - rake_partition
+     - detailed placement
+     - 92,337 placed
+     - -27.79
+     - -21,148
+     -
+     - 47 GCells (global route, no tree)
+     - not routed
+     - 1.18
+     - `<partition_keepout_iteration.rst>`_
+   * - top synthesis
+     - rake_top
+     - synthesis
+     - 13,250 (12,256)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top placement
+     - rake_top
+     - detailed placement
+     - 16,304 placed
+     - -14.89 (estimate)
+     - -15,520
+     -
+     - 29.7% of tiles (placer estimate)
+     - not routed
+     -
+     - `<top_placement.rst>`_
