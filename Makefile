@@ -130,3 +130,28 @@ ci-flow:
 	$(MAKE) --no-print-directory synth-top
 	signoff run signoff/rake_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory check-floorplan
+
+# Tests, as CI runs them
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: test test-model test-function test-ci-flow
+test: test-model test-function test-ci-flow
+
+test-model:
+	$(PYTHON) -m pytest -q model
+
+# The partition is tested where it stands, through the top's bench
+test-function:
+	signoff run signoff/rake_top.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_JOBS) --out build/ci/rake_top
+	signoff run signoff/rake_partition.toml --only lock,design,bench \
+	  -j $(SIGNOFF_JOBS) --out build/ci/rake_partition
+
+test-ci-flow: ci-flow
+	@if CHECK_EDIT="$(ROOT)/tests/cases/check_floorplan_bad.tcl" \
+	   CHECK_ODB=$(PARTITION_RESULTS)/3_place.odb openroad -exit -no_init -threads 4 \
+	   $(ROOT)/flow/scripts/check_floorplan.tcl > $(PARTITION_WORK)/check_floorplan_bad.log 2>&1; then \
+	  echo "FAIL: the floorplan check passed its bad case"; exit 1; fi
+	@grep -E "^FAIL" $(PARTITION_WORK)/check_floorplan_bad.log
+	@echo "The floorplan check rejected its bad case"

@@ -77,3 +77,14 @@ core without fill.
      - not routed
      -
      - `<top_placement.rst>`_
+   * - partition placement 2
+     - rake_partition
+     - detailed placement
+     - 155,008 (75,742); 93,504 placed
+     - -10.63
+     - -14,700
+     - -0.69
+     -
+     - not routed
+     - 1.20
+     - `<partition_placement_2.rst>`_
