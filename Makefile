@@ -127,6 +127,7 @@ ci-flow:
 	@if grep -E "$(SDC_UNMATCHED)" $(PARTITION_LOGS)/*.log; then \
 	  echo "FAIL: a constraint matches nothing"; exit 1; fi
 	signoff run signoff/rake_partition.toml --early $(PARTITION_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory abstract-partition
 	$(MAKE) --no-print-directory synth-top
 	signoff run signoff/rake_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory check-floorplan

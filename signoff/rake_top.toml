@@ -143,3 +143,7 @@ reason = "pass and the fail map are held from done until the next core reset, an
 top = "rake_faulty_tb"
 files = ["tb/rake_tb_pkg.sv", "tb/rake_tb_tap.sv", "tb/faulty_sram_1p512x64.v", "tb/rake_faulty_tb.sv"]
 plusargs = ["+seed=1"]
+
+[[macro]]
+name = "rake_partition"
+lef = "build/rake_partition/abstract/rake_partition.lef"
