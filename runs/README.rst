@@ -88,3 +88,14 @@ core without fill.
      - not routed
      - 1.20
      - `<partition_placement_2.rst>`_
+   * - top placement 2
+     - rake_top
+     - global placement (check crashed)
+     - 13,039 (12,086)
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     - `<top_placement_2.rst>`_
