@@ -90,6 +90,7 @@
       "+test=slots",
       "+test=fingers",
       "+test=headers",
+      "+test=energies",
       "+test=traffic +seed=3",
       "+test=backpressure +seed=5",
       "+test=resets +seed=7",
@@ -101,7 +102,8 @@
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "rake_partition"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -1267,6 +1267,14 @@ cycle and then checks that every expected symbol has arrived and no other.
      - 42
      - 22
      - 48 kB
+   * - energies
+     - eight slots with forgetting exponents 1 to 3, so that branch and error
+       energies fall to a few times 2^13 and the reciprocal sees exponents
+       13 to 19
+     - 23,820
+     - 72
+     - 24
+     - 52 kB
 
 Regenerate the cases with ``python3 tools/gen_cases.py`` after any change of the
 model.

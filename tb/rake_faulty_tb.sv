@@ -103,19 +103,26 @@ module rake_faulty_tb;
       @(posedge clk_core);
 
     u_tap.reset_by_tms();
-    u_tap.load_ir(IR_MBIST_RUN, captured);
-    u_tap.load_ir(IR_MBIST_STATUS, captured);
-    do begin
-      u_tap.shift_dr(22, 0, out);
-      polls++;
-    end while (!out[0] && polls < 400);
-    note($sformatf("BIST done %b after %0d polls: pass %b, fail map %h", out[0], polls, out[1], out[21:2]));
-    if (out[0] !== 1'b1)
-      fail("BIST did not finish");
-    if (out[1] !== 1'b0)
-      fail("BIST passes with a faulty macro");
-    if (out[21:2] !== expected)
-      fail($sformatf("fail map %h, expected %h (macro %0d)", out[21:2], expected, FAULTY_MACRO));
+
+    // A second run without a core reset must report the same
+    for (int run = 1; run <= 2; run++) begin
+      polls = 0;
+      u_tap.load_ir(IR_MBIST_RUN, captured);
+      u_tap.load_ir(IR_MBIST_STATUS, captured);
+      do begin
+        u_tap.shift_dr(22, 0, out);
+        polls++;
+      end while (!out[0] && polls < 400);
+      note($sformatf("BIST run %0d done %b after %0d polls: pass %b, fail map %h", run, out[0], polls, out[1],
+                     out[21:2]));
+      if (out[0] !== 1'b1)
+        fail($sformatf("BIST run %0d did not finish", run));
+      if (out[1] !== 1'b0)
+        fail($sformatf("BIST run %0d passes with a faulty macro", run));
+      if (out[21:2] !== expected)
+        fail($sformatf("BIST run %0d: fail map %h, expected %h (macro %0d)", run, out[21:2], expected, FAULTY_MACRO));
+      u_tap.load_ir(IR_BYPASS, captured);
+    end
 
     if (errors == 0)
       $display("BENCH PASS");
@@ -125,7 +132,7 @@ module rake_faulty_tb;
   end
 
   initial begin
-    #1_000_000;
+    #1_500_000;
     $display("BENCH FAIL watchdog");
     $finish;
   end

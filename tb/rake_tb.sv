@@ -160,6 +160,10 @@ module rake_tb;
     if (!rst_core_n)
       fail("reg_ack rises while rst_core_n is asserted");
 
+  always @(negedge reg_ack)
+    if (reg_req && rst_reg_n)
+      fail("reg_ack falls while reg_req is still high");
+
   // Resets
 
   task automatic release_core();
@@ -317,6 +321,7 @@ module rake_tb;
       "slots":        test_slots();
       "fingers":      test_fingers();
       "headers":      test_headers();
+      "energies":     test_energies();
       "traffic":      test_traffic();
       "backpressure": test_backpressure();
       "resets":       test_resets();

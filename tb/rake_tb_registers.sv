@@ -23,6 +23,7 @@ module rake_tb_registers (
   realtime     request_time = 0;
   int          accesses = 0;
   int          abandoned = 0;
+  int          hold_cycles = 0;
 
   // Case accesses
   int          access_cycle[$];
@@ -107,7 +108,17 @@ module rake_tb_registers (
         return;
       end
     end
-    rdata   = reg_rdata;
+    rdata = reg_rdata;
+
+    // A slow master keeps reg_req high for a while after reg_ack
+    for (int n = 0; n < hold_cycles; n++) begin
+      @(negedge clk);
+      if (!rst_n)
+        break;
+      if (!reg_ack || !write && reg_rdata !== rdata)
+        fail($sformatf("reg_ack %b, reg_rdata %h, %0d cycles after the acknowledge of %h while reg_req is held",
+                       reg_ack, reg_rdata, n + 1, address));
+    end
     reg_req = 1'b0;
 
     // Acknowledge phase

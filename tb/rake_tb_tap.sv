@@ -78,6 +78,31 @@ module rake_tb_tap (
     captured = out[3:0];
   endtask
 
+  // IR scan through Exit1-IR, Pause-IR and Exit2-IR both before and after the shift
+  task automatic load_ir_paused(input logic [3:0] instruction, output logic [3:0] captured);
+    bit tdo;
+
+    captured = '0;
+    step(1, 0, tdo);
+    step(1, 0, tdo);
+    step(0, 0, tdo);
+    step(1, 0, tdo);
+    step(0, 0, tdo);
+    step(0, 0, tdo);
+    step(1, 0, tdo);
+    step(0, 0, tdo);
+    for (int n = 0; n < 4; n++) begin
+      step(n == 3, instruction[n], tdo, 1);
+      captured[n] = tdo;
+    end
+    step(0, 0, tdo);
+    step(0, 0, tdo);
+    step(1, 0, tdo);
+    step(1, 0, tdo);
+    step(0, 0, tdo);
+    update_time = $realtime;
+  endtask
+
   task automatic shift_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
     scan(0, length, data_in, data_out);
   endtask

@@ -41,6 +41,10 @@ task automatic test_headers();
   run_whole_case("headers");
 endtask
 
+task automatic test_energies();
+  run_whole_case("energies");
+endtask
+
 // Value that the case wrote first to a register, or the reset value
 function automatic logic [31:0] case_written(logic [9:0] address);
   foreach (u_registers.access_addr[n])
@@ -388,6 +392,7 @@ task automatic test_resets();
   join_none
   random_start_state(5000);
   random_writer_on = 0;
+  wait_link_stall();
   fork
     begin
       pulse_core_reset();
@@ -415,6 +420,71 @@ task automatic test_resets();
   sweep_core_reset(1);
   sweep_reg_reset(0);
   sweep_reg_reset(1);
+
+  fingers_disabled_after_reset();
+endtask
+
+// A core reset in a stalled link, with a word waiting in the input buffer
+task automatic wait_link_stall();
+  int waited = 0;
+
+  do begin
+    @(negedge clk_core);
+    #1;
+    waited++;
+  end while (!(fng_valid && !fng_ready) && waited < 4 * PERIOD_CYCLES);
+  if (!(fng_valid && !fng_ready))
+    fail("random finger traffic never stalled the link");
+  note($sformatf("link stalled after %0d cycles", waited));
+endtask
+
+// Every finger enabled before a core reset, then all slots enabled after it with no update.
+// The workload's samples start a field on every carrier right after each release.
+task automatic enable_all_slots();
+  for (int slot = 0; slot < SLOTS; slot++)
+    u_registers.write(REG_SLOT + 10'(slot), 32'h0000_0601 | 32'(slot % 16) << 4);
+endtask
+
+task automatic play_workload_samples(int periods);
+  read_run("tests/cases/workload");
+  u_samples.load("tests/cases/workload");
+  u_samples.play(strobe(periods));
+endtask
+
+task automatic fingers_disabled_after_reset();
+  int          received_before;
+  logic [31:0] data;
+
+  pulse_core_reset();
+  u_symbols.discard();
+  u_symbols.ignoring = 1;
+  u_symbols.ready_mode = u_symbols.READY_ALWAYS;
+  play_workload_samples(7);
+  for (int slot = 0; slot < SLOTS; slot++)
+    for (int finger = 0; finger < 3; finger++) begin
+      u_fingers.extra.push_back({17'b0, 1'b1, 6'($urandom_range(47)), 2'(finger), 6'(slot)});
+      repeat (FINGER_WORDS - 1)
+        u_fingers.extra.push_back($urandom);
+    end
+  enable_all_slots();
+  wait_core(strobe(5));
+  received_before = u_symbols.received;
+  wait_core(strobe(6) + 200);
+  note($sformatf("every finger enabled: %0d symbols in period 5", u_symbols.received - received_before));
+  if (u_symbols.received - received_before < SLOTS)
+    fail($sformatf("%0d symbols in period 5 with every finger and slot enabled, expected at least %0d",
+                   u_symbols.received - received_before, SLOTS));
+
+  pulse_core_reset();
+  u_symbols.discard();
+  u_symbols.ignoring = 0;
+  play_workload_samples(8);
+  enable_all_slots();
+  wait_core(strobe(8) + 200);
+  u_registers.read(REG_STATUS, data);
+  if (data[2] !== 1'b1)
+    fail("the chip timer is not running after the workload's samples");
+  note($sformatf("no finger enabled after the core reset: %0d symbols with every slot enabled", u_symbols.unexpected));
 endtask
 
 // Test access and memory BIST
@@ -438,6 +508,13 @@ task automatic tap_checks();
     fail($sformatf("unused instruction 0011 shifts %b out of %b, expected BYPASS", out[8:0], pattern));
   u_tap.load_ir(IR_IDCODE, captured);
   tap_idcode_check("after loading IDCODE");
+
+  // Pause-IR on both sides of the shift
+  u_tap.load_ir(IR_BYPASS, captured);
+  u_tap.load_ir_paused(IR_IDCODE, captured);
+  if (captured !== IR_CAPTURE)
+    fail($sformatf("IR scan through Pause-IR shifts out %b, expected %b", captured, IR_CAPTURE));
+  tap_idcode_check("after loading IDCODE through Pause-IR");
 endtask
 
 task automatic run_bist(output logic [21:0] status);
@@ -517,7 +594,9 @@ task automatic test_bist();
 
   power_on();
   tap_checks();
+  u_registers.hold_cycles = 3;
   register_map_checks();
+  u_registers.hold_cycles = 0;
 
   // Idle BIST, then a core reset in BIST, which aborts the run and starts a new one
   run_bist(status);

@@ -379,12 +379,29 @@ def case_bad_headers():
     return case
 
 
+def case_small_energies():
+    """Fast forgetting (F of 1 to 3), so that branch and error energies fall to a few times 2**13."""
+    case = Case("energies", 606, timer_start=3000)
+    slots = [3, 12, 15, 18, 21, 23, 29, 38]
+    add_users(case, slots, forget_choices=(1, 2, 3))
+    for carrier in range(3):
+        case.sector.add_field(carrier, 0, midamble=True)
+    initial_setup(case, slots)
+    last_period = FIELD_LATENCY + 8
+    for slot in slots:
+        case.enable_slot(case.period_cycle(last_period, REGISTER_OFFSET), slot, enable=False)
+    case.send_chips(0, CHIPS_PER_SYMBOL * (last_period + 2) - 1)
+    case.finish(last_period)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "slots": case_slot_edges,
     "fingers": case_finger_updates,
     "traffic": case_mid_traffic,
     "headers": case_bad_headers,
+    "energies": case_small_energies,
 }
 
 
