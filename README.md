@@ -28,9 +28,9 @@ runs are described in `runs/`.
 | target | specification | measured | from | status |
 |---|---|---|---|---|
 | symbol throughput | at most 1,440 cycles a period | 1,358 cycles (`FIGURE symbol_cycles`) | bench run `+test=workload`, `signoff --only bench`, commit `7d31ef1` and later | met on RTL |
-| testbench | every run passes | 8 of 8 runs pass, 18 s of CPU | `signoff --only lock,design,bench` | met |
-| coverage | 90% of lines and branches | 99.7% lines, 96.8% branches | `signoff --only coverage` | met |
-| mutants | 85% of 30, 70% of 20 in control | 66.7% and 80% | `signoff --only mutants` | open |
+| testbench | every run passes | 9 of 9 runs pass, 22 s of CPU | `signoff --only lock,design,bench`, commit `4388527` | met |
+| coverage | 90% of lines and branches | 99.7% lines, 98.1% branches | `signoff --only coverage`, commit `4388527` | met |
+| mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30) and 90% (18 of 20) | `signoff --only mutants`, commit `4388527` | open over all modules |
 | partition size | 18,000 cells planned, 36,000 limit | 75,742 logic cells (155,008 with ABC buffers) | `runs/partition_placement_2.rst` | open |
 | top size | 13,000 cells planned, 26,000 limit | 12,086 logic cells | `make synth-top`, commit `59a3c91` | met at synthesis |
 | clock, 115.2 MHz at the slow corner with OCV | WNS at or above 0 in all four modes | placed partition WNS -10.63 ns in `func`, ideal clocks | `runs/partition_placement_2.rst` | open |
@@ -100,8 +100,8 @@ Open, with their figures:
   bit-exact but needs 1,442 cycles a period, two over the budget.
   `NUM_CMUL` is 2, which comes nearest the 18,000-cell estimate; 3 gives
   an engine of 53,000 cells at 1,117 cycles a period.
-- Mutants: 20 of 30 caught over all modules (85% needed), listed in
-  `signoff/pending`.
+- Mutants: 24 of 30 caught over all modules (85% needed), listed in
+  `signoff/pending` with each survivor.
 - The top was placed with an earlier RTL and a development abstract of the
   partition (-14.89 ns); clock trees, routing, GDS, the full sign-off runs,
   flat timing, the IR analyses and the netlist runs of the own checks are not
