@@ -515,8 +515,8 @@ decision of the finger's own estimate. A lattice therefore never waits for
 another lattice, and its eight weight updates come at its tail (design review
 R2 and R3).
 
-Formats and helpers
-~~~~~~~~~~~~~~~~~~~
+Formats and functions
+~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

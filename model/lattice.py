@@ -1,4 +1,4 @@
-"""Bit-exact lattice of one finger: arithmetic helpers, reciprocal and one visit."""
+"""Bit-exact lattice of one finger: arithmetic functions, reciprocal and one visit."""
 
 E_MIN = 1 << 13
 E_MAX = (1 << 32) - 1
