@@ -23,7 +23,8 @@ ORFS_BACKEND = $(ORFS_PARTITION) NUM_CORES=$(BACKEND_CORES) \
   PRE_CTS_TCL=$(BACKEND_SCRIPTS)/cts_bist_clocks.tcl \
   POST_CTS_TCL=$(BACKEND_SCRIPTS)/cts_repair.tcl \
   CTS_SETUP_REPAIR_ARGS="$(CTS_SETUP_REPAIR_ARGS)" \
-  PRE_GLOBAL_ROUTE_TCL=$(BACKEND_SCRIPTS)/route_port_diodes.tcl \
+  PRE_GLOBAL_ROUTE_TCL=$(BACKEND_SCRIPTS)/partition_route_prepare.tcl \
+  ROUTE_LAYERS_TCL=$(BACKEND_SCRIPTS)/fastroute.tcl \
   POST_GLOBAL_ROUTE_TCL=$(BACKEND_SCRIPTS)/backend_report.tcl \
   POST_FINAL_REPORT_TCL=$(BACKEND_SCRIPTS)/backend_report.tcl
 
@@ -51,9 +52,12 @@ $(PARTITION_RESULTS)/4_cts.odb: $(PARTITION_RESULTS)/3_place.odb $(FLOW_SDC) $(P
 	$(call backend_time,4_cts) $(ORFS_BACKEND) do-4_1_cts do-4_cts
 
 # Global route
+# Setup is repaired after extraction, by ECO on the routed database: repair at
+# the global route stalled for over ten minutes at -1.53 ns in the partition's
+# second back-end run, on an estimate that extraction later improves.
 $(PARTITION_RESULTS)/5_1_grt.odb: $(PARTITION_RESULTS)/4_cts.odb $(BACKEND_SCRIPTS)/fastroute.tcl \
-    $(BACKEND_SCRIPTS)/route_port_diodes.tcl
-	$(call backend_time,5_1_grt) $(ORFS_BACKEND) do-5_1_grt
+    $(BACKEND_SCRIPTS)/partition_route_prepare.tcl $(BACKEND_SCRIPTS)/route_port_diodes.tcl
+	$(call backend_time,5_1_grt) $(ORFS_BACKEND) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
 
 # Detailed route with antenna repair
 $(PARTITION_RESULTS)/5_2_route.odb: $(PARTITION_RESULTS)/5_1_grt.odb
