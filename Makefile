@@ -88,7 +88,7 @@ ABSTRACT_STAGE ?= 3_place
 .PHONY: abstract-partition
 abstract-partition:
 	mkdir -p $(ABSTRACT_DIR)
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  $(ORFS_PARTITION) ABSTRACT_SOURCE=$(ABSTRACT_STAGE) CORNERS=$$corner do-generate_abstract || exit 1; \
 	  cp $(PARTITION_RESULTS)/rake_partition_$$corner.lib $(ABSTRACT_DIR)/; \
 	done
@@ -158,7 +158,8 @@ ci-flow:
 	signoff run signoff/rake_partition.toml --early $(PARTITION_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory abstract-partition
 	$(MAKE) --no-print-directory synth-top
-	signoff run signoff/rake_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/rake_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
+	  -D partition_views=build/rake_partition/abstract
 	$(MAKE) --no-print-directory check-floorplan
 
 # Tests, as CI runs them

@@ -9,8 +9,9 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 SRAM_LEFS = $(wildcard $(PDK_ROOT)/$(PLATFORM)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*_bist.lef)
 PYTHON_EXE ?= python3
 
-# Stage whose database the views are written from
-VIEW_STAGE ?= 6_final
+# Database that the views are written from, the final one unless another is
+# given (such as the tree stage's, for an early start at the top)
+VIEW_ODB ?= $(PARTITION_FINAL)/6_final.odb
 
 # Arguments for the setup repair after the tree, such as -max_iterations
 CTS_SETUP_REPAIR_ARGS ?=
@@ -36,9 +37,10 @@ backend_time = mkdir -p $(PARTITION_LOGS) && /usr/bin/time -v -o $(PARTITION_LOG
 cts-partition: $(PARTITION_RESULTS)/4_cts.odb
 grt-partition: $(PARTITION_RESULTS)/5_1_grt.odb
 route-partition: $(PARTITION_RESULTS)/5_route.odb
-finish-partition: $(PARTITION_RESULTS)/6_final.gds $(PARTITION_WORK)/rake_partition_routed.png
+finish-partition: $(PARTITION_FINAL)/6_final.gds $(PARTITION_WORK)/rake_partition_routed.png
 views-partition: $(ROUTED_ABSTRACT_DIR)/rake_partition.lef \
                  $(ROUTED_ABSTRACT_DIR)/rake_partition_slow.lib \
+                 $(ROUTED_ABSTRACT_DIR)/rake_partition_typ.lib \
                  $(ROUTED_ABSTRACT_DIR)/rake_partition_fast.lib
 backend-partition: finish-partition views-partition
 
@@ -71,25 +73,47 @@ $(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/5_2_route.odb
 $(PARTITION_RESULTS)/6_final.odb: $(PARTITION_RESULTS)/5_route.odb
 	$(call backend_time,6_report) $(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-# GDS
-$(PARTITION_RESULTS)/6_final.gds: $(PARTITION_RESULTS)/6_final.odb
-	$(call backend_time,6_gds) $(ORFS_BACKEND) do-gds
+# Timing ECO on the routed database
+# The repair reads the extracted parasitics, rewires only the nets whose pins
+# changed and is written as the fill stage of its own flow variant, whose final
+# database, reports and GDS are the partition's.
+ECO_VARIANT = eco
+PARTITION_FINAL = $(PARTITION_WORK)/results/$(PLATFORM)/rake_partition/$(ECO_VARIANT)
+ECO_LOGS = $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/$(ECO_VARIANT)
+ECO_SETUP_MARGIN ?= 0.02
+ECO_HOLD_MARGIN ?= 0.03
+ORFS_ECO = $(ORFS_BACKEND) FLOW_VARIANT=$(ECO_VARIANT)
+eco_time = mkdir -p $(ECO_LOGS) && /usr/bin/time -v -o $(ECO_LOGS)/$(1).time
 
-$(PARTITION_WORK)/rake_partition_routed.png: $(PARTITION_RESULTS)/6_final.odb
-	$(PYTHON_EXE) $(ROOT)/tools/layout_image.py $(PARTITION_RESULTS)/6_final.def $@ \
+$(PARTITION_FINAL)/6_1_fill.odb: $(PARTITION_RESULTS)/6_final.odb $(BACKEND_SCRIPTS)/eco_repair.tcl
+	mkdir -p $(PARTITION_FINAL)
+	cp $(PARTITION_RESULTS)/6_final.sdc $(PARTITION_FINAL)/6_1_fill.sdc
+	$(call eco_time,6_eco) $(ORFS_ECO) ECO_INPUT_ODB=$< ECO_INPUT_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+	  ECO_OUTPUT_ODB=$@ ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(BACKEND_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco run
+
+$(PARTITION_FINAL)/6_final.odb: $(PARTITION_FINAL)/6_1_fill.odb
+	$(call eco_time,6_report) $(ORFS_ECO) do-6_final.sdc do-6_report
+
+# GDS
+$(PARTITION_FINAL)/6_final.gds: $(PARTITION_FINAL)/6_final.odb
+	$(call eco_time,6_gds) $(ORFS_ECO) do-gds
+
+$(PARTITION_WORK)/rake_partition_routed.png: $(PARTITION_FINAL)/6_final.odb
+	$(PYTHON_EXE) $(ROOT)/tools/layout_image.py $(PARTITION_FINAL)/6_final.def $@ \
 	  $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
 # Routed views
 # The LEF keeps TopMetal1 open between the supply straps. Each Liberty view is
 # written in a session with only its own corner loaded, because with both loaded
 # the fast view gets the slow corner's clock-to-output.
-$(ROUTED_ABSTRACT_DIR)/rake_partition.lef: $(PARTITION_RESULTS)/$(VIEW_STAGE).odb $(BACKEND_SCRIPTS)/backend_lef.tcl
+$(ROUTED_ABSTRACT_DIR)/rake_partition.lef: $(VIEW_ODB) $(BACKEND_SCRIPTS)/backend_lef.tcl
 	mkdir -p $(ROUTED_ABSTRACT_DIR)
 	ABSTRACT_ODB=$< ABSTRACT_LEF=$@ openroad -exit -no_init -threads $(BACKEND_CORES) \
 	  -log $(ROUTED_ABSTRACT_DIR)/backend_lef.log $(BACKEND_SCRIPTS)/backend_lef.tcl
 
-$(ROUTED_ABSTRACT_DIR)/rake_partition_%.lib: $(PARTITION_RESULTS)/$(VIEW_STAGE).odb $(PARTITION_SDC) \
+$(ROUTED_ABSTRACT_DIR)/rake_partition_%.lib: $(VIEW_ODB) $(PARTITION_SDC) \
     $(BACKEND_SCRIPTS)/backend_liberty.tcl
 	mkdir -p $(ROUTED_ABSTRACT_DIR)
-	$(call backend_time,views_$*) $(ORFS_BACKEND) CORNERS=$* VIEW_STAGE=$(VIEW_STAGE) VIEW_LIB=$@ \
+	$(call eco_time,views_$*) $(ORFS_ECO) CORNERS=$* VIEW_ODB=$(VIEW_ODB) VIEW_LIB=$@ \
 	  RUN_SCRIPT=$(BACKEND_SCRIPTS)/backend_liberty.tcl RUN_LOG_NAME_STEM=views_$* run

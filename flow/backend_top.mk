@@ -9,9 +9,9 @@ PYTHON_EXE ?= python3
 # Partition views for timing and layout for the GDS
 # The placement abstract gives the partition's clock pin the load of its whole
 # unbuilt tree, so the top's tree is timed against views of a partition whose
-# own tree is built (make views-partition VIEW_STAGE=4_cts or later).
+# own tree is built (make views-partition VIEW_ODB=<the tree stage's database> or later).
 TOP_PARTITION_VIEWS ?= $(PARTITION_WORK)/abstract_routed
-TOP_PARTITION_GDS ?= $(PARTITION_RESULTS)/6_final.gds
+TOP_PARTITION_GDS ?= $(PARTITION_FINAL)/6_final.gds
 
 # Arguments for the setup repair after the tree, such as -max_iterations
 TOP_CTS_SETUP_REPAIR_ARGS ?=

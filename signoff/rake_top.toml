@@ -1,8 +1,14 @@
 include = "signoff/rake_top.limits.toml"
 design = "design.json"
 
+# The partition's views: the routed ones, or the placed abstract for an early run
+[vars]
+partition_views = "build/rake_partition/abstract_routed"
+
 [files]
 synth = "build/rake_top/results/ihp-sg13g2/rake_top/base/1_2_yosys.v"
+odb = "build/rake_top/results/ihp-sg13g2/rake_top/base/6_final.odb"
+gds = "build/rake_top/results/ihp-sg13g2/rake_top/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -149,4 +155,6 @@ plusargs = ["+seed=1"]
 
 [[macro]]
 name = "rake_partition"
-lef = "build/rake_partition/abstract/rake_partition.lef"
+lef = "$partition_views/rake_partition.lef"
+lib = { slow = "$partition_views/rake_partition_slow.lib", typical = "$partition_views/rake_partition_typ.lib", fast = "$partition_views/rake_partition_fast.lib" }
+gds = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco/6_final.gds"

@@ -2,11 +2,11 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
+read_db $::env(VIEW_ODB)
 
 # Extracted parasitics once routed, else estimates from placement
 proc load_parasitics { } {
-  set spef $::env(RESULTS_DIR)/$::env(VIEW_STAGE).spef
+  set spef [file rootname $::env(VIEW_ODB)].spef
   if { [file exists $spef] } {
     read_spef $spef
   } else {

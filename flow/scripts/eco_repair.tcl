@@ -1,0 +1,110 @@
+# Timing ECO on a routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT_ODB)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+
+# Extracted parasitics
+# The extraction has one RC corner, which both library corners share.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_INPUT_SPEF)
+}
+
+utl::info FLW 70 "Before the ECO"
+report_worst_slack -max -digits 3
+report_tns -max -digits 1
+report_worst_slack -min -digits 3
+report_tns -min -digits 1
+
+# Connections before the repair
+# A net keeps its wires only if none of its instances was added, removed,
+# resized or moved, and no pin changed net.
+proc instance_state { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" } {
+      lappend nets [[$iterm getMTerm] getName]=[$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+proc instance_nets { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+set before [dict create]
+set nets_before [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isFiller] } {
+    continue
+  }
+  set name [$inst getName]
+  dict set before $name [instance_state $inst]
+  dict set nets_before $name [instance_nets $inst]
+}
+
+# Repair
+remove_fillers
+global_route -start_incremental
+set repair_args [list -verbose]
+if { [info exists ::env(ECO_SETUP_MARGIN)] } {
+  lappend repair_args -setup_margin $::env(ECO_SETUP_MARGIN)
+}
+if { [info exists ::env(ECO_HOLD_MARGIN)] } {
+  lappend repair_args -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+repair_timing -setup {*}$repair_args
+repair_timing -hold {*}$repair_args
+detailed_placement
+check_placement -verbose
+
+# Wires of every net whose pins changed
+set dirty [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isFiller] } {
+    continue
+  }
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [instance_state $inst] } {
+    dict unset before $name
+    continue
+  }
+  foreach net [instance_nets $inst] {
+    dict set dirty $net 1
+  }
+}
+foreach name [dict keys $before] {
+  foreach net [dict get $nets_before $name] {
+    dict set dirty $net 1
+  }
+}
+set rewired 0
+foreach name [dict keys $dirty] {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+utl::info FLW 71 "[dict size $dirty] nets changed, $rewired of them lose their wires"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+write_db $::env(ECO_OUTPUT_ODB)
