@@ -20,7 +20,7 @@ TOP_RESULTS ?= $(ROOT)/build/rake_top/results/$(PLATFORM)/rake_top/$(FLOW_VARIAN
 TOP_REPORTS ?= $(ROOT)/build/rake_top/reports/$(PLATFORM)/rake_top/$(FLOW_VARIANT)
 
 # Databases whose netlists the checks read; the final ones by default
-PARTITION_ODB ?= $(PARTITION_RESULTS)/6_final.odb
+PARTITION_ODB ?= $(ROOT)/build/rake_partition/results/$(PLATFORM)/rake_partition/eco/6_final.odb
 TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
 PARTITION_NETLIST = $(DFT_WORK)/netlists/rake_partition.v
 TOP_NETLIST = $(DFT_WORK)/netlists/rake_top.v
@@ -105,7 +105,7 @@ FLAT_PARTITION_NETLIST ?= $(SIGNOFF_OUT)/rake_partition/layout/final.v
 FLAT_TOP_SPEF ?= $(SIGNOFF_OUT)/rake_top/parasitics/{corner}.spef
 FLAT_PARTITION_SPEF ?= $(SIGNOFF_OUT)/rake_partition/parasitics/{corner}.spef
 FLAT_MODES ?= func,shift,capture,bist
-PARTITION_LIB ?= $(ROOT)/build/rake_partition/abstract/rake_partition_slow.lib
+PARTITION_LIB ?= $(ROOT)/build/rake_partition/abstract_routed/rake_partition_slow.lib
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT

@@ -73,6 +73,20 @@ check_placement -verbose
 
 # Wires of every net whose pins changed
 set dirty [dict create]
+
+# Port nets of the clock tree
+# The tree's double-width rule cannot keep its spacing to the pins beside a
+# clock port, which stand one track away on the edge, so these nets are routed
+# again at the default width.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net ne "NULL" && [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    dict set dirty [$net getName] 1
+    utl::info FLW 72 "[$net getName] routed without its non-default rule"
+  }
+}
+
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isFiller] } {
     continue
