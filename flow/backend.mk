@@ -70,8 +70,11 @@ $(PARTITION_RESULTS)/5_route.odb: $(PARTITION_RESULTS)/5_2_route.odb
 	$(call backend_time,5_3_fillcell) $(ORFS_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF, netlist, parasitics and reports
+# This report only feeds the ECO its parasitics, so the stock IR analysis and
+# metrics are left to the ECO variant's final report.
 $(PARTITION_RESULTS)/6_final.odb: $(PARTITION_RESULTS)/5_route.odb
-	$(call backend_time,6_report) $(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call backend_time,6_report) $(ORFS_BACKEND) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= SKIP_REPORT_METRICS=1 \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # Timing ECO on the routed database
 # The repair reads the extracted parasitics, rewires only the nets whose pins

@@ -1,0 +1,63 @@
+Partition global and detailed route of the RTL that meets timing
+================================================================
+
+This run took the partition of ``82ee872`` from its clock-tree database
+(``partition_placement_5.rst``: +0.121 ns, TNS 0, hold +0.050 ns at both
+corners) through global and detailed routing. The flow is that of ``372899c``:
+the global route re-reads the layer adjustments from ``fastroute.tcl`` and
+skips the stock incremental repair, so that setup and hold are repaired once,
+by the ECO stage on the extracted database. Global routing ran on 6 threads,
+detailed routing on 8.
+
+Global route
+------------
+
+Two sets of layer adjustments ran side by side from the same database. The
+committed set (0.4 on Metal2, 0.25 on Metal3 and Metal4, 0.15 on Metal5)
+finished without overflow after 20 extra rip-up rounds, in 18 minutes with
+pin access (5.0 minutes) and antenna repair (380 diodes)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          429105        237756           55.41%             0 /  0 /  0
+    Metal3          654971        411000           62.75%             0 /  0 /  0
+    Metal4          530567        143567           27.06%             0 /  0 /  0
+    Metal5          665429        231536           34.79%             0 /  0 /  0
+    Total          2280072       1023859           44.90%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 9119620 um
+
+The second set (0.65 on Metal2, 0.5 on Metal3, 0.15 above) moves demand to
+Metal4 and Metal5, which have room, but it leaves too little of Metal3 for
+this design's horizontal demand: after 30 rounds about 4,300 gcells were
+still over, the router began to drop the clock tree's wide rule to make
+room (GRT-0273), and the run was stopped after 50 minutes.
+
+With global-route parasitics the slow corner reads -0.653 ns of setup
+(TNS -7.1 ns) and -0.353 ns of hold (TNS -7.2 ns). The hold misses are at
+the inputs of the macros, whose clock pins arrive up to 0.41 ns after the
+registers' mean of 2.846 ns (the branch ring's A_CLK at 3.260 ns). The 2,367
+clock nets keep a fanout of 8 at most.
+
+Detailed route
+--------------
+
+The router's passes fell from 44,541 violations (first pass, 24 minutes)
+to 22,052, 20,889, 849 and 35, and stood at 2 from the 17th pass on. The
+whole route took 108 minutes (peak 4.9 GB). The two left are Metal2 spacing
+between ``clk_core``'s double-width wire and the pins one track beside it on
+the south edge::
+
+    violation type: Metal Spacing
+        srcs: net:clk_core net:cfg_slot_forget[20]
+        bbox = (903.9400, 0.2750) - (904.1650, 0.5650) on Layer Metal2
+    violation type: Metal Spacing
+        srcs: net:clk_core net:scan_en
+        bbox = (904.4200, 0.2750) - (904.7000, 0.5650) on Layer Metal2
+
+The tree builder gives the port net its wide rule, and the pin plan leaves
+no free track beside the clock pin, so the router cannot solve them. Each
+of its stubborn-tile passes spent up to 7 minutes on these two, and each
+antenna round (89, 12 and 3 violating nets, 192, 25 and 7 diodes) reran
+the router to its last pass, about 30 minutes a round. The ECO stage now
+takes the rule off every port net and reroutes it. Doing the same before
+the global route would save about an hour of this stage; it is left for
+the next run, so that this database rebuilds from the committed flow.
