@@ -61,7 +61,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(ROOT)/flow/sdc
 
 # Global route
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_SCRIPTS)/top_route_layers.tcl \
-    $(TOP_SCRIPTS)/top_route_prepare.tcl $(TOP_SCRIPTS)/top_route_pins.tcl $(TOP_SCRIPTS)/top_route_diodes.tcl
+    $(TOP_SCRIPTS)/top_route_prepare.tcl $(TOP_SCRIPTS)/top_route_diodes.tcl
 	$(call top_backend_time,5_1_grt) $(ORFS_TOP_BACKEND) do-5_1_grt
 
 # Detailed route with antenna repair

@@ -165,3 +165,14 @@ core without fill.
      - 27,181 open in the router's second pass
      - 1.04
      - `<partition_backend_2.rst>`_
+   * - top back end 1
+     - rake_top
+     - detailed route (stopped after its sixth pass, ``top_route_1.rst``)
+     - 8,788 (8,710); 17,606 placed, 1,652 of them diodes
+     - -1.63 at global route (chain outputs from the partitions, output slice inputs)
+     - -24.2 at global route
+     - +0.04 after the tree; +0.09 at global route
+     - 0
+     - 1,060 when detailed routing was stopped
+     - 0.40
+     - `<top_backend_1.rst>`_

@@ -55,12 +55,17 @@ export SCAN_CHAIN_PORTS = 24 25 26 27 28 29
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
-export HOLD_SLACK_MARGIN = 0.05
+# Port buffers of the south pins start at the die edge, over a partition or at
+# the foot of the blocked channel, up to 1.5 mm below the nearest free row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {240 1600}
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+# Hold is repaired after the tree only, so the repair keeps a margin for the
+# difference between its wire estimate and the global route.
+export HOLD_SLACK_MARGIN = 0.15
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

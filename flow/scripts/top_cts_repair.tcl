@@ -79,14 +79,23 @@ estimate_parasitics -placement
 repair_timing_helper -setup {*}$::env(CTS_SETUP_REPAIR_ARGS)
 
 # Hold at every corner
+# Hold is repaired on the wire of Metal4 and Metal5, where the global router
+# lays the long spine nets. On the platform's own estimate the broadcast nets
+# into the partitions, up to 2.3 mm long, came out three times slower than
+# routed, and hold at the global route then missed by 0.57 ns at the
+# partitions' inputs.
 # The functional constraints hold scan_en at 0, which leaves the top's chains
 # without a hold check. It is released for hold repair and held again before
 # the constraints are written.
+set_wire_rc -signal -layers {Metal4 Metal5}
+estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold
 set_case_analysis 0 [get_ports scan_en]
 
-detailed_placement
+# Hold buffers on the nets that cross a partition or the blocked channel start
+# far from any free row, as the port buffers do in placement.
+detailed_placement -max_displacement {240 1600}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -80,25 +80,94 @@ foreach inst [$block getInsts] {
   incr moved
 }
 utl::info FLW 80 "$moved output slice cells moved to the sym_* ports"
+
+# Output drivers
+# A slice flip-flop also feeds the merger and its scan successor, up to 900 um
+# back along the spine, and placement put the repeaters for those loads between
+# the flip-flop and its port. Each symbol output gets a buffer of its own at its
+# flip-flop, and the far loads go behind a second one.
+set driver_master [[ord::get_db] findMaster sg13g2_buf_4]
+set drivers 0
+foreach bterm [$block getBTerms] {
+  if { ![string match sym_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT" } {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set last [[$port_net getFirstOutput] getInst]
+  set flop $last
+  while { [string match sg13g2_buf_* [[$flop getMaster] getName]] } {
+    set flop [[[[$flop findITerm A] getNet] getFirstOutput] getInst]
+  }
+  if { $flop eq $last || [llength [$port_net getITerms]] != 1 } {
+    utl::warn FLW 91 "[$bterm getName] has no port buffer of its own, left as placed"
+    continue
+  }
+  set q_net [[$flop findITerm Q] getNet]
+  odb::dbInst_destroy $last
+  lassign [$flop getLocation] flop_x flop_y
+
+  set driver [odb::dbInst_create $block $driver_master output_driver_$drivers]
+  [$driver findITerm A] connect $q_net
+  [$driver findITerm X] connect $port_net
+  $driver setLocation $flop_x $flop_y
+  $driver setPlacementStatus PLACED
+
+  set far_net [odb::dbNet_create $block output_far_$drivers]
+  set far_buffer [odb::dbInst_create $block $driver_master output_fanout_$drivers]
+  foreach iterm [$q_net getITerms] {
+    if { [$iterm isOutputSignal] || [$iterm getInst] eq $driver } {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  if { [llength [$far_net getITerms]] == 0 } {
+    odb::dbInst_destroy $far_buffer
+    odb::dbNet_destroy $far_net
+  } else {
+    [$far_buffer findITerm A] connect $q_net
+    [$far_buffer findITerm X] connect $far_net
+    $far_buffer setLocation $flop_x $flop_y
+    $far_buffer setPlacementStatus PLACED
+  }
+  incr drivers
+}
+utl::info FLW 92 "$drivers symbol outputs driven from their flip-flops"
 detailed_placement
 check_placement
 
 # Clock roots
-# Each clock port on the south edge feeds one buffer at the bottom of the spine
-# straight above it. The port net crosses the southern partition on TopMetal1,
-# between its straps, and the tree is built below the root buffer only, so that
-# the tree builder leaves the trunk unbuffered.
+# Each clock port at the foot of the channel feeds one strong buffer right
+# above it, so that the port's driver sees a single input pin. That buffer
+# drives the trunk up the channel to a root buffer at the bottom of the spine,
+# and the tree is built below the root buffer only, so that the tree builder
+# leaves the trunk unbuffered.
 set root_master [[ord::get_db] findMaster sg13g2_buf_16]
+set core_bottom [$core yMin]
+
+# The floorplan keeps cells out of the channels, and the lowest four rows of
+# the southern one are opened here for the clock port buffers.
+set foot [expr { $core_bottom + 4 * [$root_master getHeight] }]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if { [$box yMin] == $core_bottom && [$box yMax] == $spine_bottom
+       && [$box getDX] < [ord::microns_to_dbu 100.0] } {
+    set channel [list [$box xMin] $foot [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+    odb::dbBlockage_create $block {*}$channel
+  }
+}
+
 set tree_nets {}
 foreach clock_port {clk_core clk_reg tck} {
   set bterm [$block findBTerm $clock_port]
-  set trunk [$bterm getNet]
+  set port_net [$bterm getNet]
   set root_net [odb::dbNet_create $block ${clock_port}_spine]
   $root_net setSigType CLOCK
 
   # Placement's long-wire repair leaves a buffer on the port net, which would
   # sit between the trunk and the root.
-  set net $trunk
+  set net $port_net
   set repeaters {}
   while { [llength [$net getITerms]] == 1 } {
     set inst [[lindex [$net getITerms] 0] getInst]
@@ -120,10 +189,20 @@ foreach clock_port {clk_core clk_reg tck} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output_net
   }
+
+  set trunk [odb::dbNet_create $block ${clock_port}_trunk]
+  $trunk setSigType CLOCK
+  set port_buffer [odb::dbInst_create $block $root_master ${clock_port}_port_buffer]
+  [$port_buffer findITerm A] connect $port_net
+  [$port_buffer findITerm X] connect $trunk
+  set port_x [[$bterm getBBox] xCenter]
+  $port_buffer setLocation [expr { $port_x - [$root_master getWidth] / 2 }] $core_bottom
+  $port_buffer setPlacementStatus PLACED
+
   set root [odb::dbInst_create $block $root_master ${clock_port}_root]
   [$root findITerm A] connect $trunk
   [$root findITerm X] connect $root_net
-  $root setLocation [[$bterm getBBox] xCenter] [expr { $spine_bottom + $keepout }]
+  $root setLocation $port_x [expr { $spine_bottom + $keepout }]
   $root setPlacementStatus PLACED
   lappend tree_nets ${clock_port}_spine
 }
@@ -135,7 +214,7 @@ foreach clock_port {clk_core clk_reg tck} {
 set slice_net [odb::dbNet_create $block clk_core_slice]
 $slice_net setSigType CLOCK
 set slice_root [odb::dbInst_create $block $root_master clk_core_slice_root]
-[$slice_root findITerm A] connect [[$block findBTerm clk_core] getNet]
+[$slice_root findITerm A] connect [$block findNet clk_core_trunk]
 [$slice_root findITerm X] connect $slice_net
 set core_root [$block findInst clk_core_root]
 $slice_root setLocation [lindex [$core_root getLocation] 0] [lindex [$core_root getLocation] 1]
@@ -148,8 +227,51 @@ foreach iterm [[$block findNet clk_core_spine] getITerms] {
 }
 lappend tree_nets clk_core_slice
 
+# Partition clock pins
+# Left to the tree builder, the four partitions' clock pins hung on one macro
+# tree whose last buffers each drove two pins 470 um apart, with 0.9 ns of slew.
+# Each pin now gets a buffer of its own in the spine beside it, fed by a root
+# of their own midway between the pins, so that the partitions, whose own
+# trees add 2.3 ns, are clocked as early as the trunk allows. The net from that
+# root is left unbuffered like the trunk.
+set partition_net [odb::dbNet_create $block clk_core_partitions]
+$partition_net setSigType CLOCK
+set partition_root [odb::dbInst_create $block $root_master clk_core_partition_root]
+[$partition_root findITerm A] connect [$block findNet clk_core_trunk]
+[$partition_root findITerm X] connect $partition_net
+set pin_xs {}
+set partition_roots {clk_core_partition_root}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "rake_partition" } {
+    continue
+  }
+  set pin [$inst findITerm clk_core]
+  set pin_x [[$pin getBBox] xCenter]
+  lappend pin_xs $pin_x
+  set branch [odb::dbNet_create $block [$inst getName]_clk_core]
+  $branch setSigType CLOCK
+  set buffer [odb::dbInst_create $block $root_master [$inst getName]_clock_buffer]
+  $pin disconnect
+  $pin connect $branch
+  [$buffer findITerm A] connect $partition_net
+  [$buffer findITerm X] connect $branch
+  if { [$inst getOrient] eq "MX" } {
+    set y [expr { [[$inst getBBox] yMax] + $keepout }]
+  } else {
+    set y [expr { [[$inst getBBox] yMin] - $keepout - [$root_master getHeight] }]
+  }
+  $buffer setLocation [expr { $pin_x - [$root_master getWidth] / 2 }] $y
+  $buffer setPlacementStatus PLACED
+  lappend partition_roots [$buffer getName]
+}
+set pin_xs [lsort -integer $pin_xs]
+$partition_root setLocation [expr { ([lindex $pin_xs 0] + [lindex $pin_xs end]) / 2 }] \
+  [expr { ($spine_bottom + $spine_top) / 2 }]
+$partition_root setPlacementStatus PLACED
+
 detailed_placement
-foreach root {clk_core_root clk_reg_root tck_root clk_core_slice_root} {
+foreach root [list clk_core_port_buffer clk_reg_port_buffer tck_port_buffer \
+                  clk_core_root clk_reg_root tck_root clk_core_slice_root {*}$partition_roots] {
   [$block findInst $root] setPlacementStatus FIRM
 }
 global_connect

@@ -4,5 +4,4 @@
 # and capacities are set again here.
 set route_scripts [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)]
 source [file join $route_scripts top_route_layers.tcl]
-source [file join $route_scripts top_route_pins.tcl]
 source [file join $route_scripts top_route_diodes.tcl]
