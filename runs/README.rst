@@ -176,3 +176,14 @@ core without fill.
      - 1,060 when detailed routing was stopped
      - 0.40
      - `<top_backend_1.rst>`_
+   * - partition back end 3
+     - rake_partition
+     - detailed route and antenna rounds (not finished at landing)
+     - 53,905 (53,547); 75,663 placed with diodes
+     - -0.653 at global route, no repair
+     - -7.1 at global route
+     - -0.353 at global route
+     - 0
+     - 2 after detailed routing (clock port spacing)
+     - 1.22
+     - `<partition_backend_3.rst>`_

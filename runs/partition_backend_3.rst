@@ -61,3 +61,32 @@ the router to its last pass, about 30 minutes a round. The ECO stage now
 takes the rule off every port net and reroutes it. Doing the same before
 the global route would save about an hour of this stage; it is left for
 the next run, so that this database rebuilds from the committed flow.
+
+State at landing
+----------------
+
+At the commit that records this run, the route stage was in its fourth
+antenna round (2 violating nets, 2 diodes), each round again ending on the
+two clock-port violations. Its database (``5_2_route.odb``) had not been
+written, so fill, extraction, the ECO, the GDS, the routed views and the
+sign-off run of the partition were not reached. The ECO script was tried
+on this run's global-route database with placement parasitics and the
+route left out: with margins of 0.3 ns (setup) and 0.1 ns (hold) it
+inserted 2 setup and 389 hold buffers and found 3,152 nets whose pins
+changed or moved, which is the set it would reroute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - peak memory
+   * - global route (pin access, route, 380 antenna diodes)
+     - 18.2 min
+     - 2.3 GB
+   * - detailed route, 64 passes
+     - 108 min
+     - 4.9 GB
+   * - each antenna round with its reroute
+     - about 30 min
+     - 5.5 GB

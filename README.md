@@ -17,9 +17,10 @@ the southern corners, the coefficient stores in the northern corners, the
 branch ring in the middle and the TopMetal1 straps in red.
 
 **The design is not signed off.** Both levels are at full size. The
-partition meets timing at placement and after its clock tree, and the top
-at placement; the routing of both levels, the GDS of both levels and the
-full sign-off runs are not finished.
+partition meets timing at placement and after its clock tree, and its
+detailed route reached two violations; the top's clock root meets its
+latency target at global route. Neither level has a final routed database
+or a GDS yet, and the full sign-off runs have not been made.
 
 ## Targets and results
 
@@ -36,16 +37,16 @@ runs are described in `runs/`.
 | top size | 13,000 cells planned, at most 39,000 synthesized | 8,710 logic cells | `runs/top_placement_4.rst`, commit `82ee872` | met |
 | partition placed timing, `func`, slow corner, OCV | WNS no worse than -0.43 ns | +0.67 ns, TNS 0 | `runs/partition_placement_5.rst`, commit `82ee872` | met |
 | top placed timing, `func` | WNS no worse than -0.43 ns | -0.27 ns, TNS -0.3, with the partition's tree-stage views | `runs/top_placement_4.rst`, commit `82ee872` | met |
-| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition +0.121 ns, TNS 0 after its tree with placement parasitics; not routed | `runs/partition_placement_5.rst`, commit `82ee872` | open until routed |
+| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition +0.121 ns, TNS 0 after its tree (placement parasitics), -0.653 ns, TNS -7.1 with global-route parasitics and no repair; top -1.63 ns at global route | `runs/partition_backend_3.rst`, `runs/top_backend_1.rst` | open |
 | hold at slow and fast | at or above 0 | partition +0.050 ns at both corners after its tree | same run | met after the tree |
 | scan | 30 placement-ordered chains, lengths within 2% per level, lockup latches at tree changes | partition: 6 chains of 1,274 (`82ee872`, floorplan check); top: 6 chains of 546 and 547 with one lockup latch (earlier RTL) | `runs/partition_placement_5.rst`, `runs/top_placement.rst` | met at placement |
 | partition utilization | 53% | 50.9% | `runs/partition_placement_5.rst` | within 3 points |
 | channels between partitions | at most 40 um | 39.8 um | `runs/top_placement.rst` | met |
 | outlines | partition 1.5:1, top 1.3:1 | 2,250.72 x 1,500.66 um core; 4,622.08 x 3,560.76 um die | same runs | met, larger than planned |
-| top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.72 ns after the tree, 2.40 ns with global-route parasitics | top back end on `74db905` | open |
+| top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.59 ns (1.36 to 1.73) with global-route parasitics; output slice 0.21 to 0.23 ns ahead of the mean | `runs/top_backend_1.rst`, commit `8ea15e1` | met at global route, open until routed |
 | static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition 7.5 mV, top 5.4 mV (placed databases) | `make -f flow/own_checks.mk check-ir-dev`, commit `f53fe3f` | met on placed databases |
 | early sign-off | lock, sdc, constrained, exceptions | pass at both levels | `ci-flow` | met |
-| routing, antennas, DRC, LVS, GDS | clean | partition global route without overflow; top global route without overflow | see the open list | open |
+| routing, antennas, DRC, LVS, GDS | clean | partition: global route without overflow, detailed route at 2 violations (clock port spacing), antenna rounds not finished; top: global route without overflow, detailed route stopped at 1,060 | `runs/partition_backend_3.rst` (commit `372899c`), `runs/top_route_1.rst` (commit `8ea15e1`) | open |
 
 ## Building and testing
 
@@ -106,22 +107,36 @@ Closed at this commit:
 - The project's own four-state, scan shift, BIST-through-TAP, flat timing,
   BIST IR and physical-target checks, each seen to fail on its bad input.
   The four-state run passes on the synthesized partition netlist too.
+- The top's clock root: a `sg13g2_buf_16` beside each clock port drives the
+  trunk, and `clk_core`'s mean latency is 1.59 ns with global-route
+  parasitics (target 2.0 ns), with the output slice 0.21 to 0.23 ns ahead of
+  the mean. Hold at the top is +0.09 ns at global route.
+- The partition's timing views come in three corners, each written in a
+  session of its own; with the placed abstract's views the top's early
+  sign-off passes with paths into and out of the partitions timed.
 
 Open, with their figures:
 
-- Routing of the partition that meets timing after its tree (`82ee872`).
-  The previous RTL (`74db905`) stopped in global route at 91 overflowed
-  gcells; with the per-layer capacity and the lower density of the next run,
-  global routing of `274a7ff` finished without overflow. Its detailed
-  routing reached the router's second pass (27,181 open violations) and was
-  stopped for lack of time; the global-route database is kept for a restart.
-  The GDS and the partition's routed views are not written.
-- The top: placed at -0.27 ns in `func` (one partition chain output); its
-  tree, built on an earlier placement, reaches 1.72 ns of mean `clk_core`
-  latency after the tree but 2.40 ns with global-route parasitics, because the buf_4 port model drives 0.41 pF of
-  trunk between the south pin and the root. The top's global route has no
-  overflow; detailed route, hold repair after route and the GDS with the
-  partitions merged are not finished.
+- The partition's routing (`runs/partition_backend_3.rst`, flow of
+  `372899c`, RTL of `82ee872`). Global routing has no overflow; setup reads
+  -0.653 ns and hold -0.353 ns with its parasitics, and no repair was made
+  there. Detailed routing took 108 minutes on 8 threads and left two Metal2
+  spacing violations between `clk_core`'s double-width wire and the pins
+  beside it; the router's antenna rounds then re-ran its last passes on
+  those two for about 30 minutes a round, and the stage had not finished at
+  this commit. The ECO stage (`flow/scripts/eco_repair.tcl`: setup and hold
+  repair on extracted parasitics, the clock port nets rerouted without the
+  wide rule) has been tried on a global-route database only, with the
+  route left out. The partition's GDS and routed views are not written.
+- The top (`runs/top_backend_1.rst`, `runs/top_route_1.rst`): setup is
+  -1.63 ns (TNS -24.2) at global route, in 17 partition chain outputs that
+  pass straight to `scan_out` (the partition views give 4.3 to 4.7 ns from
+  its clock pin, beyond the 45% `func` budget) and about 33 inputs of the
+  output slice, whose next-state logic stays at the merger 900 um away.
+  Only 11 of 147 south nets take TopMetal1 over the partitions, for a cause
+  not yet found, and the detailed route was stopped at 1,060 violations
+  (mostly Metal2 and Metal3 shorts). 35 pins break the slew limit on nets
+  from hold buffers to partition inputs.
 - The full `signoff run` at each level in all four modes, and the own layout
   checks on final databases, have not been run.
 - RTL freeze is not declared.
