@@ -375,7 +375,12 @@ in the middle above the southern channel. About 150 control and test nets enter 
 the south edge. The channel's 40 µm hold only about 180 vertical tracks, so most
 of these nets run over the southern partitions on TopMetal1 between the
 partitions' straps, and the partition abstract blocks TopMetal1 only over its
-straps.
+straps. Each south signal port sits on a free TopMetal1 track within 600 µm of
+the southern channel, in the order of its net's pins. Both channels are blocked
+for cells, except the lowest four rows of the southern one, which hold the
+clock port buffers. The three clock ports enter there on Metal4, and a
+``sg13g2_buf_16`` beside each port drives the trunk up the channel to the clock
+roots in the spine.
 
 Inside a partition the two sample rings sit in the corners on the spine side with
 their pins facing inward, and the partition pins lie between them. The coefficient
