@@ -178,12 +178,12 @@ core without fill.
      - `<top_backend_1.rst>`_
    * - partition back end 3
      - rake_partition
-     - detailed route and antenna rounds (not finished at landing)
+     - detailed route, antenna rounds and fill
      - 53,905 (53,547); 75,663 placed with diodes
      - -0.653 at global route, no repair
      - -7.1 at global route
      - -0.353 at global route
      - 0
-     - 2 after detailed routing (clock port spacing)
+     - 2 (clock port spacing), no antenna violation
      - 1.22
      - `<partition_backend_3.rst>`_

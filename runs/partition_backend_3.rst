@@ -65,15 +65,18 @@ the next run, so that this database rebuilds from the committed flow.
 State at landing
 ----------------
 
-At the commit that records this run, the route stage was in its fourth
-antenna round (2 violating nets, 2 diodes), each round again ending on the
-two clock-port violations. Its database (``5_2_route.odb``) had not been
-written, so fill, extraction, the ECO, the GDS, the routed views and the
-sign-off run of the partition were not reached. The ECO script was tried
-on this run's global-route database with placement parasitics and the
-route left out: with margins of 0.3 ns (setup) and 0.1 ns (hold) it
-inserted 2 setup and 389 hold buffers and found 3,152 nets whose pins
-changed or moved, which is the set it would reroute.
+The stage finished after its fourth antenna round (89, 12, 3 and 2 violating
+nets; 192, 25, 7 and 2 diodes), with no antenna violation and the two
+clock-port spacing violations, and wrote ``5_2_route.odb``; fill followed in
+7 seconds. The whole stage took 5 hours 4 minutes of wall time (5.8 GB
+peak), about 3 hours of it on the two violations that the router could not
+solve. Extraction and the final report of the base variant had started, but
+the ECO, the GDS, the routed views and the partition's sign-off run were not
+reached at this commit. The ECO script was tried on this run's global-route
+database with placement parasitics and the route left out: with margins of
+0.3 ns (setup) and 0.1 ns (hold) it inserted 2 setup and 389 hold buffers
+and found 3,152 nets whose pins changed or moved, which is the set it would
+reroute.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +90,6 @@ changed or moved, which is the set it would reroute.
    * - detailed route, 64 passes
      - 108 min
      - 4.9 GB
-   * - each antenna round with its reroute
-     - about 30 min
-     - 5.5 GB
+   * - four antenna rounds with their reroutes
+     - 196 min
+     - 5.8 GB

@@ -46,7 +46,7 @@ runs are described in `runs/`.
 | top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.59 ns (1.36 to 1.73) with global-route parasitics; output slice 0.21 to 0.23 ns ahead of the mean | `runs/top_backend_1.rst`, commit `8ea15e1` | met at global route, open until routed |
 | static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition 7.5 mV, top 5.4 mV (placed databases) | `make -f flow/own_checks.mk check-ir-dev`, commit `f53fe3f` | met on placed databases |
 | early sign-off | lock, sdc, constrained, exceptions | pass at both levels | `ci-flow` | met |
-| routing, antennas, DRC, LVS, GDS | clean | partition: global route without overflow, detailed route at 2 violations (clock port spacing), antenna rounds not finished; top: global route without overflow, detailed route stopped at 1,060 | `runs/partition_backend_3.rst` (commit `372899c`), `runs/top_route_1.rst` (commit `8ea15e1`) | open |
+| routing, antennas, DRC, LVS, GDS | clean | partition: global route without overflow, detailed route and fill with 2 violations (clock port spacing) and no antenna violation; top: global route without overflow, detailed route stopped at 1,060 | `runs/partition_backend_3.rst` (commit `372899c`), `runs/top_route_1.rst` (commit `8ea15e1`) | open |
 
 ## Building and testing
 
@@ -122,9 +122,9 @@ Open, with their figures:
   -0.653 ns and hold -0.353 ns with its parasitics, and no repair was made
   there. Detailed routing took 108 minutes on 8 threads and left two Metal2
   spacing violations between `clk_core`'s double-width wire and the pins
-  beside it; the router's antenna rounds then re-ran its last passes on
-  those two for about 30 minutes a round, and the stage had not finished at
-  this commit. The ECO stage (`flow/scripts/eco_repair.tcl`: setup and hold
+  beside it; the router's four antenna rounds then re-ran its last passes
+  on those two for about 50 minutes a round, and the stage ended after 5
+  hours 4 minutes with no antenna violation and the same two. The ECO stage (`flow/scripts/eco_repair.tcl`: setup and hold
   repair on extracted parasitics, the clock port nets rerouted without the
   wide rule) has been tried on a global-route database only, with the
   route left out. The partition's GDS and routed views are not written.
