@@ -180,9 +180,9 @@ core without fill.
      - rake_partition
      - detailed route, antenna rounds and fill
      - 53,905 (53,547); 75,663 placed with diodes
-     - -0.653 at global route, no repair
-     - -7.1 at global route
-     - -0.353 at global route
+     - -0.653 at global route, -2.646 extracted, no repair
+     - -7.1 at global route, -30.5 extracted
+     - -0.353 at global route, -0.663 extracted
      - 0
      - 2 (clock port spacing), no antenna violation
      - 1.22

@@ -70,9 +70,26 @@ nets; 192, 25, 7 and 2 diodes), with no antenna violation and the two
 clock-port spacing violations, and wrote ``5_2_route.odb``; fill followed in
 7 seconds. The whole stage took 5 hours 4 minutes of wall time (5.8 GB
 peak), about 3 hours of it on the two violations that the router could not
-solve. Extraction and the final report of the base variant had started, but
-the ECO, the GDS, the routed views and the partition's sign-off run were not
-reached at this commit. The ECO script was tried on this run's global-route
+solve. Extraction and the base variant's final report took 2.5 minutes. With the
+extracted parasitics the slow corner reads -2.646 ns of setup (TNS -30.5 ns)
+and -0.663 ns of hold (TNS -15.9 ns), worse than at global route. The worst
+path ends in one ``sg13g2_a21oi_1`` that drives 0.51 pF with a slew of
+6.5 ns, a net that the routed wire made far longer than the estimate::
+
+     6    0.286    1.478    1.219    6.555 v place31539/X (sg13g2_buf_1)
+     1    0.510    6.540    5.429   11.983 ^ _85814_/Y (sg13g2_a21oi_1)
+                                    -2.646   slack (VIOLATED)
+
+So the ECO now starts with repair_design, ahead of its setup and hold
+repair; that version has not been run. The registers' mean clock arrival
+is 2.703 ns at the slow corner (2.510 to 2.981). The ECO, the GDS, the
+routed views and the partition's sign-off run were not reached at this
+commit.
+
+.. image:: partition_routed_3.png
+
+The routed partition: coefficient stores in the northern corners, sample
+rings in the southern ones, the branch ring in the middle. The ECO script was tried on this run's global-route
 database with placement parasitics and the route left out: with margins of
 0.3 ns (setup) and 0.1 ns (hold) it inserted 2 setup and 389 hold buffers
 and found 3,152 nets whose pins changed or moved, which is the set it would

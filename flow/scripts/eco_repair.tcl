@@ -66,6 +66,9 @@ if { [info exists ::env(ECO_SETUP_MARGIN)] } {
 if { [info exists ::env(ECO_HOLD_MARGIN)] } {
   lappend repair_args -hold_margin $::env(ECO_HOLD_MARGIN)
 }
+# Slew and capacitance first: after routing, some long nets hang on the small
+# drivers that placement estimates gave them.
+repair_design -verbose
 repair_timing -setup {*}$repair_args
 repair_timing -hold {*}$repair_args
 detailed_placement

@@ -37,7 +37,7 @@ runs are described in `runs/`.
 | top size | 13,000 cells planned, at most 39,000 synthesized | 8,710 logic cells | `runs/top_placement_4.rst`, commit `82ee872` | met |
 | partition placed timing, `func`, slow corner, OCV | WNS no worse than -0.43 ns | +0.67 ns, TNS 0 | `runs/partition_placement_5.rst`, commit `82ee872` | met |
 | top placed timing, `func` | WNS no worse than -0.43 ns | -0.27 ns, TNS -0.3, with the partition's tree-stage views | `runs/top_placement_4.rst`, commit `82ee872` | met |
-| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition +0.121 ns, TNS 0 after its tree (placement parasitics), -0.653 ns, TNS -7.1 with global-route parasitics and no repair; top -1.63 ns at global route | `runs/partition_backend_3.rst`, `runs/top_backend_1.rst` | open |
+| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition +0.121 ns, TNS 0 after its tree (placement parasitics); routed and extracted before the ECO -2.646 ns, TNS -30.5, hold -0.663 ns (one long net on an a21oi_1); top -1.63 ns at global route | `runs/partition_backend_3.rst`, `runs/top_backend_1.rst` | open |
 | hold at slow and fast | at or above 0 | partition +0.050 ns at both corners after its tree | same run | met after the tree |
 | scan | 30 placement-ordered chains, lengths within 2% per level, lockup latches at tree changes | partition: 6 chains of 1,274 (`82ee872`, floorplan check); top: 6 chains of 546 and 547 with one lockup latch (earlier RTL) | `runs/partition_placement_5.rst`, `runs/top_placement.rst` | met at placement |
 | partition utilization | 53% | 50.9% | `runs/partition_placement_5.rst` | within 3 points |
@@ -143,7 +143,7 @@ Open, with their figures:
 - The TopMetal2 trunks are 90 and 130 um wide, above the 30 um beyond which
   the kit's extra rules ask for slits; the DRC deck does not check this.
 - CI (`make test`, the function checks and the partition flow side by
-  side) passed in a fresh clone of `183d2dd` in about 33 minutes, against the
+  side) passed in a fresh clone of `921cdb3` in 35.5 minutes, against the
   20-minute aim; the mutant run (19 minutes) and the partition's placement
   are the long parts.
 
