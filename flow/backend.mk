@@ -9,6 +9,14 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 SRAM_LEFS = $(wildcard $(PDK_ROOT)/$(PLATFORM)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*_bist.lef)
 PYTHON_EXE ?= python3
 
+# The timing ECO on the routed database is a flow variant of its own, whose
+# final database, reports and GDS are the partition's. These names come before
+# the targets that use them, since make expands a target's prerequisites as it
+# reads them.
+ECO_VARIANT = eco
+PARTITION_FINAL = $(PARTITION_WORK)/results/$(PLATFORM)/rake_partition/$(ECO_VARIANT)
+ECO_LOGS = $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/$(ECO_VARIANT)
+
 # Database that the views are written from, the final one unless another is
 # given (such as the tree stage's, for an early start at the top)
 VIEW_ODB ?= $(PARTITION_FINAL)/6_final.odb
@@ -80,9 +88,6 @@ $(PARTITION_RESULTS)/6_final.odb: $(PARTITION_RESULTS)/5_route.odb
 # The repair reads the extracted parasitics, rewires only the nets whose pins
 # changed and is written as the fill stage of its own flow variant, whose final
 # database, reports and GDS are the partition's.
-ECO_VARIANT = eco
-PARTITION_FINAL = $(PARTITION_WORK)/results/$(PLATFORM)/rake_partition/$(ECO_VARIANT)
-ECO_LOGS = $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/$(ECO_VARIANT)
 ECO_SETUP_MARGIN ?= 0.02
 ECO_HOLD_MARGIN ?= 0.03
 ORFS_ECO = $(ORFS_BACKEND) FLOW_VARIANT=$(ECO_VARIANT)
@@ -96,7 +101,8 @@ $(PARTITION_FINAL)/6_1_fill.odb: $(PARTITION_RESULTS)/6_final.odb $(BACKEND_SCRI
 	  RUN_SCRIPT=$(BACKEND_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco run
 
 $(PARTITION_FINAL)/6_final.odb: $(PARTITION_FINAL)/6_1_fill.odb
-	$(call eco_time,6_report) $(ORFS_ECO) do-6_final.sdc do-6_report
+	cp $(PARTITION_FINAL)/6_1_fill.sdc $(PARTITION_FINAL)/6_final.sdc
+	$(call eco_time,6_report) $(ORFS_ECO) do-6_report
 
 # GDS
 $(PARTITION_FINAL)/6_final.gds: $(PARTITION_FINAL)/6_final.odb

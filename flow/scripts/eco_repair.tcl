@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -57,6 +58,8 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# The incremental global route uses the stage's own layers and capacity.
+source $::env(ROUTE_LAYERS_TCL)
 remove_fillers
 global_route -start_incremental
 set repair_args [list -verbose]
@@ -119,7 +122,18 @@ foreach name [dict keys $dirty] {
 utl::info FLW 71 "[dict size $dirty] nets changed, $rewired of them lose their wires"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted long nets can break the antenna rule again: each round places
+# diodes and routes their nets.
+set antenna_round 0
+while { [check_antennas] && $antenna_round < 3 } {
+  incr antenna_round
+  utl::info FLW 73 "Antenna round $antenna_round after the ECO route"
+  repair_antennas
+  detailed_route {*}$route_args
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
