@@ -16,8 +16,9 @@ foreach net [$block getNets] {
   }
   $decoder begin $wire
   while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
-    if { $op == $odb::dbWireDecoder_SEGMENT || $op == $odb::dbWireDecoder_PATH
-         || $op == $odb::dbWireDecoder_VIA } {
+    if { $op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                   $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE \
+                   $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA] } {
       if { [[$decoder getLayer] getName] in {TopMetal1 TopMetal2} } {
         incr top_wires
       }
