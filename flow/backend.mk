@@ -9,12 +9,14 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 SRAM_LEFS = $(wildcard $(PDK_ROOT)/$(PLATFORM)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*_bist.lef)
 PYTHON_EXE ?= python3
 
-# The timing ECO on the routed database is a flow variant of its own, whose
-# final database, reports and GDS are the partition's. These names come before
-# the targets that use them, since make expands a target's prerequisites as it
-# reads them.
-ECO_VARIANT = eco
-PARTITION_FINAL = $(PARTITION_WORK)/results/$(PLATFORM)/rake_partition/$(ECO_VARIANT)
+# The timing ECO on the routed database runs in rounds, each a flow variant
+# of its own that starts from the previous round's extracted database. The last
+# round's final database, reports and GDS are the partition's. These names come
+# before the targets that use them, since make expands a target's
+# prerequisites as it reads them.
+ECO_VARIANT = eco2
+PARTITION_VARIANTS = $(PARTITION_WORK)/results/$(PLATFORM)/rake_partition
+PARTITION_FINAL = $(PARTITION_VARIANTS)/$(ECO_VARIANT)
 ECO_LOGS = $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/$(ECO_VARIANT)
 
 # Database that the views are written from, the final one unless another is
@@ -88,21 +90,48 @@ $(PARTITION_RESULTS)/6_final.odb: $(PARTITION_RESULTS)/5_route.odb
 # The repair reads the extracted parasitics, rewires only the nets whose pins
 # changed and is written as the fill stage of its own flow variant, whose final
 # database, reports and GDS are the partition's.
-ECO_SETUP_MARGIN ?= 0.02
-ECO_HOLD_MARGIN ?= 0.03
 ORFS_ECO = $(ORFS_BACKEND) FLOW_VARIANT=$(ECO_VARIANT)
 eco_time = mkdir -p $(ECO_LOGS) && /usr/bin/time -v -o $(ECO_LOGS)/$(1).time
 
-$(PARTITION_FINAL)/6_1_fill.odb: $(PARTITION_RESULTS)/6_final.odb $(BACKEND_SCRIPTS)/eco_repair.tcl
-	mkdir -p $(PARTITION_FINAL)
-	cp $(PARTITION_RESULTS)/6_final.sdc $(PARTITION_FINAL)/6_1_fill.sdc
-	$(call eco_time,6_eco) $(ORFS_ECO) ECO_INPUT_ODB=$< ECO_INPUT_SPEF=$(PARTITION_RESULTS)/6_final.spef \
-	  ECO_OUTPUT_ODB=$@ ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+# A round: repair, reroute and fill of variant $(1) from the final database of
+# variant $(2), with the ORFS settings $(3) and the prerequisites $(4), then
+# its extraction and final report
+define eco_round
+$(PARTITION_VARIANTS)/$(1)/6_1_fill.odb: $(PARTITION_VARIANTS)/$(2)/6_final.odb $(BACKEND_SCRIPTS)/eco_repair.tcl $(4)
+	mkdir -p $(PARTITION_VARIANTS)/$(1) $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/$(1)
+	cp $(PARTITION_VARIANTS)/$(2)/6_final.sdc $(PARTITION_VARIANTS)/$(1)/6_1_fill.sdc
+	/usr/bin/time -v -o $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/$(1)/6_eco.time \
+	  $(ORFS_BACKEND) FLOW_VARIANT=$(1) \
+	  ECO_INPUT_ODB=$(PARTITION_VARIANTS)/$(2)/6_final.odb ECO_INPUT_SPEF=$(PARTITION_VARIANTS)/$(2)/6_final.spef \
+	  ECO_OUTPUT_ODB=$$@ $(3) \
 	  RUN_SCRIPT=$(BACKEND_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco run
 
-$(PARTITION_FINAL)/6_final.odb: $(PARTITION_FINAL)/6_1_fill.odb
-	cp $(PARTITION_FINAL)/6_1_fill.sdc $(PARTITION_FINAL)/6_final.sdc
-	$(call eco_time,6_report) $(ORFS_ECO) do-6_report
+$(PARTITION_VARIANTS)/$(1)/6_final.odb: $(PARTITION_VARIANTS)/$(1)/6_1_fill.odb
+	cp $(PARTITION_VARIANTS)/$(1)/6_1_fill.sdc $(PARTITION_VARIANTS)/$(1)/6_final.sdc
+	/usr/bin/time -v -o $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/$(1)/6_report.time \
+	  $(ORFS_BACKEND) FLOW_VARIANT=$(1) do-6_report
+endef
+
+# Sign-off's own extraction of the first round, one SPEF for each corner
+# Sign-off reads maximum RC at the slow corner and minimum RC at the fast one,
+# and its vias have their own resistance, so the first round's last 0.7 ns of
+# setup and its slew misses showed only there.
+ECO_SIGNOFF_DIR = $(PARTITION_VARIANTS)/eco/signoff
+$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef: $(PARTITION_VARIANTS)/eco/6_final.odb
+	mkdir -p $(ECO_SIGNOFF_DIR)
+	sed 's#rake_partition/$(ECO_VARIANT)/6_final#rake_partition/eco/6_final#' \
+	  $(ROOT)/signoff/rake_partition.toml > $(ECO_SIGNOFF_DIR)/eco.toml
+	cd $(ROOT) && signoff run $(ECO_SIGNOFF_DIR)/eco.toml --only parasitics -j $(BACKEND_CORES) \
+	  --out $(ECO_SIGNOFF_DIR)/run
+	rm -rf $(ECO_SIGNOFF_DIR)/parasitics && mv $(ECO_SIGNOFF_DIR)/run/parasitics $(ECO_SIGNOFF_DIR)/
+
+# The first round repairs on the flow's extraction. The second repairs on
+# sign-off's, with margins for the nets that it changes, which it times
+# without wires.
+$(eval $(call eco_round,eco,base,ECO_SETUP_MARGIN=0.02 ECO_HOLD_MARGIN=0.03))
+$(eval $(call eco_round,eco2,eco,ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.06 ECO_DESIGN_MARGIN=20 \
+  ECO_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics \
+  ECO_SPEF_NAMES="slow slow_1p08V_125C fast fast_1p32V_m40C",$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef))
 
 # GDS
 $(PARTITION_FINAL)/6_final.gds: $(PARTITION_FINAL)/6_final.odb

@@ -37,18 +37,24 @@ ORFS_TOP_BACKEND = $(ORFS_TOP) NUM_CORES=$(TOP_BACKEND_CORES) \
   GLOBAL_ROUTE_ARGS="$(TOP_GLOBAL_ROUTE_ARGS)" \
   SKIP_INCREMENTAL_REPAIR=1 MAX_REPAIR_ANTENNAS_ITER_GRT=2 \
   PRE_GLOBAL_ROUTE_TCL=$(TOP_SCRIPTS)/top_route_prepare.tcl \
-  POST_GLOBAL_ROUTE_TCL=$(TOP_SCRIPTS)/top_cts_report.tcl \
+  POST_GLOBAL_ROUTE_TCL=$(TOP_SCRIPTS)/top_route_finish.tcl \
   POST_FINAL_REPORT_TCL=$(TOP_SCRIPTS)/top_cts_report.tcl \
   $(if $(wildcard $(TOP_PARTITION_GDS)),ADDITIONAL_GDS=$(TOP_PARTITION_GDS),GDS_ALLOW_EMPTY=rake_partition)
 
 # Run time and peak memory of each stage
 top_backend_time = mkdir -p $(TOP_LOGS) && /usr/bin/time -v -o $(TOP_LOGS)/$(1).time
 
+# The timing ECO on the routed database is a flow variant of its own, whose
+# final database, reports and GDS are the top's.
+TOP_ECO_VARIANT = eco
+TOP_FINAL = $(TOP_WORK)/results/$(PLATFORM)/rake_top/$(TOP_ECO_VARIANT)
+TOP_ECO_LOGS = $(TOP_WORK)/logs/$(PLATFORM)/rake_top/$(TOP_ECO_VARIANT)
+
 .PHONY: cts-top grt-top route-top finish-top backend-top
 cts-top: $(TOP_RESULTS)/4_cts.odb
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 route-top: $(TOP_RESULTS)/5_route.odb
-finish-top: $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/rake_top_routed.png
+finish-top: $(TOP_FINAL)/6_final.gds $(TOP_WORK)/rake_top_routed.png
 backend-top: finish-top
 
 # Each stage reads the previous stage's database and restarts when it or the
@@ -61,7 +67,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(ROOT)/flow/sdc
 
 # Global route
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_SCRIPTS)/top_route_layers.tcl \
-    $(TOP_SCRIPTS)/top_route_prepare.tcl $(TOP_SCRIPTS)/top_route_diodes.tcl
+    $(TOP_SCRIPTS)/top_route_prepare.tcl $(TOP_SCRIPTS)/top_route_diodes.tcl \
+    $(TOP_SCRIPTS)/top_route_finish.tcl
 	$(call top_backend_time,5_1_grt) $(ORFS_TOP_BACKEND) do-5_1_grt
 
 # Detailed route with antenna repair
@@ -76,11 +83,33 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(call top_backend_time,6_report) $(ORFS_TOP_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-# GDS, with the partition's own layout merged in once it exists
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(wildcard $(TOP_PARTITION_GDS))
-	$(call top_backend_time,6_gds) $(ORFS_TOP_BACKEND) do-gds
+# Timing ECO on the routed database
+# As in the partition, the repair reads the extracted parasitics and rewires
+# only the nets whose pins changed. It also mends the slew of the hold buffers'
+# long nets into the partitions, which the tree stage's estimate did not see.
+TOP_ECO_SETUP_MARGIN ?= 0.02
+TOP_ECO_HOLD_MARGIN ?= 0.03
+ORFS_TOP_ECO = $(ORFS_TOP_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) \
+  ROUTE_LAYERS_TCL=$(TOP_SCRIPTS)/top_route_layers.tcl
+top_eco_time = mkdir -p $(TOP_ECO_LOGS) && /usr/bin/time -v -o $(TOP_ECO_LOGS)/$(1).time
 
-$(TOP_WORK)/rake_top_routed.png: $(TOP_RESULTS)/6_final.odb
-	$(PYTHON_EXE) $(ROOT)/tools/layout_image.py $(TOP_RESULTS)/6_final.def $@ \
+$(TOP_FINAL)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_SCRIPTS)/eco_repair.tcl \
+    $(TOP_SCRIPTS)/top_route_layers.tcl
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_1_fill.sdc
+	$(call top_eco_time,6_eco) $(ORFS_TOP_ECO) ECO_INPUT_ODB=$< ECO_INPUT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  ECO_OUTPUT_ODB=$@ ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(TOP_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco run
+
+$(TOP_FINAL)/6_final.odb: $(TOP_FINAL)/6_1_fill.odb
+	cp $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.sdc
+	$(call top_eco_time,6_report) $(ORFS_TOP_ECO) do-6_report
+
+# GDS, with the partition's own layout merged in once it exists
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(wildcard $(TOP_PARTITION_GDS))
+	$(call top_eco_time,6_gds) $(ORFS_TOP_ECO) do-gds
+
+$(TOP_WORK)/rake_top_routed.png: $(TOP_FINAL)/6_final.odb
+	$(PYTHON_EXE) $(ROOT)/tools/layout_image.py $(TOP_FINAL)/6_final.def $@ \
 	  $(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(ABSTRACT_DIR)/rake_partition.lef

@@ -176,6 +176,17 @@ core without fill.
      - 1,060 when detailed routing was stopped
      - 0.40
      - `<top_backend_1.rst>`_
+   * - top route 2
+     - rake_top
+     - detailed route (stopped after its fifth pass)
+     - 17,567 placed, 1,518 of them diodes
+     - -1.18 at global route (output slice inputs)
+     - -13.8 at global route
+     - -0.04 at global route
+     - 0
+     - 1,042 when detailed routing was stopped
+     - 0.40 (tree stage)
+     - `<top_route_2.rst>`_
    * - partition back end 3
      - rake_partition
      - detailed route, antenna rounds and fill

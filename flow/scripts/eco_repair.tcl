@@ -11,9 +11,17 @@ source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
 # Extracted parasitics
-# The extraction has one RC corner, which both library corners share.
+# Nets that the repair adds or changes have no extraction and are timed on the
+# wire load model until the next round. Placement estimates cannot be loaded
+# beside the SPEF (EST-0104).
+# Either one extraction for both library corners or, with ECO_SPEF_DIR, the
+# sign-off extraction of each corner (maximum RC for slow, minimum for fast).
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_INPUT_SPEF)
+  if { [info exists ::env(ECO_SPEF_DIR)] } {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/[dict get $::env(ECO_SPEF_NAMES) $corner].spef
+  } else {
+    read_spef -corner $corner $::env(ECO_INPUT_SPEF)
+  }
 }
 
 utl::info FLW 70 "Before the ECO"
@@ -71,7 +79,11 @@ if { [info exists ::env(ECO_HOLD_MARGIN)] } {
 }
 # Slew and capacitance first: after routing, some long nets hang on the small
 # drivers that placement estimates gave them.
-repair_design -verbose
+set design_args [list -verbose]
+if { [info exists ::env(ECO_DESIGN_MARGIN)] } {
+  lappend design_args -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+}
+repair_design {*}$design_args
 repair_timing -setup {*}$repair_args
 repair_timing -hold {*}$repair_args
 detailed_placement
@@ -122,6 +134,10 @@ foreach name [dict keys $dirty] {
 utl::info FLW 71 "[dict size $dirty] nets changed, $rewired of them lose their wires"
 
 global_route -end_incremental
+
+# The detailed router keeps to the stage's range, which the top's global route
+# widens to TopMetal2.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
