@@ -34,7 +34,7 @@ module rake_faulty_tb;
 
   logic         rst_core_n = 1'b0;
   logic         rst_reg_n  = 1'b0;
-  logic         trst_n     = 1'b0;
+  logic         trst_n     = 1'b1;
   logic         fng_ready;
   logic         sym_valid;
   logic [5:0]   sym_user;
@@ -92,6 +92,8 @@ module rake_faulty_tb;
     logic [19:0] expected = 20'(1) << FAULTY_MACRO;
     int          polls = 0;
 
+    #0.2;
+    trst_n = 1'b0;
     repeat (3)
       @(posedge tck);
     trst_n = 1'b1;

@@ -35,7 +35,7 @@ module rake_tb;
   // Ports
   logic         rst_core_n = 1'b0;
   logic         rst_reg_n  = 1'b0;
-  logic         trst_n     = 1'b0;
+  logic         trst_n     = 1'b1;
   logic         smp_valid;
   logic         smp_first;
   logic [1:0]   smp_carrier;
@@ -173,9 +173,11 @@ module rake_tb;
     core_cycle = -1;
   endtask
 
+  // trst_n starts high for a moment, so that its falling edge resets the TAP as on a tester
   task automatic power_on();
     rst_core_n = 1'b0;
     rst_reg_n  = 1'b0;
+    #0.2;
     trst_n     = 1'b0;
     repeat (3)
       @(posedge tck);

@@ -107,8 +107,27 @@ module rake_tb_tap (
     scan(0, length, data_in, data_out);
   endtask
 
-  always @(negedge tck)
+  // From Run-Test/Idle into Shift-DR, where the TAP stays while TMS is 0
+  task automatic enter_shift_dr();
+    bit tdo;
+    step(1, 0, tdo);
+    step(0, 0, tdo);
+    step(0, 0, tdo);
+  endtask
+
+  // tdo is judged in trst_n only after a falling edge of trst_n in this run. A start in reset
+  // with no edge leaves the asynchronously reset tdo flop at its start value until tck falls.
+  bit trst_seen = 0;
+
+  always @(negedge trst_n) begin
+    trst_seen = 1;
+    #1;
     if (!trst_n && tap_tdo !== 1'b0)
+      fail("tap_tdo is not 0 1 ns after trst_n fell");
+  end
+
+  always @(negedge tck)
+    if (!trst_n && trst_seen && tap_tdo !== 1'b0)
       fail("tap_tdo is not 0 in trst_n");
 
 endmodule

@@ -4,6 +4,9 @@ localparam int      SWEEP_STEPS   = 60;
 localparam realtime SWEEP_STEP_NS = 4.9;
 localparam int      REPLAY_PERIODS = 7;
 
+// Fully loaded schedule length with three multipliers, the shortest that the engine allows
+localparam int      FULL_LOAD_MIN_CYCLES = 1161;
+
 // Whole cases, decoder always ready
 
 task automatic run_whole_case(string name);
@@ -19,8 +22,9 @@ task automatic test_workload();
   run_whole_case("workload");
   u_registers.read(REG_SYMBOL_CYCLES, cycles);
   $display("FIGURE symbol_cycles %0d", cycles[10:0]);
-  if (cycles[10:0] == 0)
-    fail("SYMBOL_CYCLES reads 0 after the workload");
+  if (cycles[10:0] < FULL_LOAD_MIN_CYCLES || cycles[10:0] > PERIOD_CYCLES)
+    fail($sformatf("SYMBOL_CYCLES reads %0d after the workload, expected %0d to %0d",
+                   cycles[10:0], FULL_LOAD_MIN_CYCLES, PERIOD_CYCLES));
   if (cycles[31:11] != 0)
     fail($sformatf("SYMBOL_CYCLES reads %h, with bits set above its field", cycles));
 
@@ -394,6 +398,16 @@ task automatic test_resets();
   pulse_tap_reset();
   u_tap.leave_reset();
   tap_idcode_check("in the first cycle after trst_n");
+
+  // TAP reset in Shift-DR while tdo carries the IDCODE's first bit, a 1
+  u_tap.enter_shift_dr();
+  @(negedge tck);
+  #1;
+  if (tap_tdo !== IDCODE_VALUE[0])
+    fail($sformatf("tap_tdo is %b in the first Shift-DR cycle of IDCODE", tap_tdo));
+  pulse_tap_reset();
+  u_tap.leave_reset();
+  tap_idcode_check("after trst_n in Shift-DR");
   wait_core(strobe(6) + 300);
   fork
     u_registers.read(REG_ID, data);
