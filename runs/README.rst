@@ -198,3 +198,14 @@ core without fill.
      - 2 (clock port spacing), no antenna violation
      - 1.22
      - `<partition_backend_3.rst>`_
+   * - partition ECO 1
+     - rake_partition
+     - two ECO rounds on the routed database, GDS, views, full sign-off run
+     - 53,905 (53,547); 76,513 placed after round 2, 1,019 of them diodes
+     - -1.299 at sign-off after round 1; -0.81 in the flow's report after round 2
+     - -32.6 at sign-off after round 1; -5.22 after round 2
+     - -0.024 at sign-off after round 1; +0.032 after round 2
+     - 0
+     - 0 (routing, antenna, DRC and LVS pass at sign-off)
+     - 1.22
+     - `<partition_eco_1.rst>`_

@@ -10,17 +10,21 @@ the symbol streams and holds the register port, an IEEE 1149.1 TAP and a
 March C- BIST controller. One hardened partition, `rake_partition`, is placed
 four times and serves 12 user slots with five SRAM macros, 20 in all.
 
-![Partition placed at full size](runs/partition_placed_5.png)
+![Partition routed after its second ECO round](runs/partition_routed_eco2.png)
 
-The picture is the partition after detailed placement: the sample rings in
-the southern corners, the coefficient stores in the northern corners, the
-branch ring in the middle and the TopMetal1 straps in red.
+The picture is the routed partition after its second ECO round: the sample
+rings in the southern corners, the coefficient stores in the northern
+corners, the branch ring in the middle, with Metal5 in red.
 
 **The design is not signed off.** Both levels are at full size. The
-partition meets timing at placement and after its clock tree, and its
-detailed route reached two violations; the top's clock root meets its
-latency target at global route. Neither level has a final routed database
-or a GDS yet, and the full sign-off runs have not been made.
+partition is routed, with a final database, a GDS and routed views, and its
+first full sign-off run passes 23 checks, DRC and LVS among them; it fails
+on setup slack and slew in the lattice engine, on the `rtl` check, on one
+bench check in gatesim and on the mutant bars of the current sign-off
+version (`runs/partition_eco_1.rst`, `signoff/pending`). The top's global
+route now crosses the partitions on TopMetal1, but its detailed route
+stalls at the partitions' pin rows, so the top has no routed database, no
+GDS and no full sign-off run yet.
 
 ## Targets and results
 
@@ -30,15 +34,15 @@ runs are described in `runs/`.
 | target | specification | measured | from | status |
 |---|---|---|---|---|
 | symbol throughput | at most 1,440 cycles a period | 1,393 cycles (`FIGURE symbol_cycles`) | `signoff --only bench`, commit `82ee872` | met on RTL |
-| testbench | every run passes, twelve runs at most, under 40 s together | 9 of 9 runs pass, 41 s together on a loaded machine | `signoff --only lock,design,bench`, commit `82ee872` | runs met; time over by 1 s, not measured on an idle machine |
-| coverage | 90% of lines and branches | 99.8% lines, 98.3% branches | `signoff --only coverage`, commit `82ee872` | met |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 85% (17 of 20) | `signoff --only mutants`, commit `82ee872` | met |
+| testbench | every run passes, twelve runs at most, under 40 s together | 8 runs pass, 28.9 s together | `signoff --only lock,design,bench`, commit `cfa362b` | met |
+| coverage | 90% of lines and branches | 99.74% lines, 98.5% branches | `signoff --only coverage`, commit `cfa362b` | met |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 65% (13 of 20) with the mutant set of signoff 1.6d | `signoff --only lock,design,bench,coverage,mutants`, commit `cfa362b` | all met; control open (`signoff/pending`) |
 | partition size | 18,000 cells planned, at most 54,000 synthesized (1.5 times 36,000) | 53,547 logic cells | `runs/partition_placement_5.rst`, commit `82ee872` | met, 453 cells of margin |
 | top size | 13,000 cells planned, at most 39,000 synthesized | 8,710 logic cells | `runs/top_placement_4.rst`, commit `82ee872` | met |
 | partition placed timing, `func`, slow corner, OCV | WNS no worse than -0.43 ns | +0.67 ns, TNS 0 | `runs/partition_placement_5.rst`, commit `82ee872` | met |
 | top placed timing, `func` | WNS no worse than -0.43 ns | -0.27 ns, TNS -0.3, with the partition's tree-stage views | `runs/top_placement_4.rst`, commit `82ee872` | met |
-| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition +0.121 ns, TNS 0 after its tree (placement parasitics); routed and extracted before the ECO -2.646 ns, TNS -30.5, hold -0.663 ns (one long net on an a21oi_1); top -1.63 ns at global route | `runs/partition_backend_3.rst`, `runs/top_backend_1.rst` | open |
-| hold at slow and fast | at or above 0 | partition +0.050 ns at both corners after its tree | same run | met after the tree |
+| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition, sign-off after ECO round 1: setup -1.299 ns (84 endpoints, TNS -32.6) in `func`, `capture` and `bist`, hold -0.024 ns (1 endpoint); after round 2 the flow's report reads -0.81 ns; the sign-off run of round 2 is recorded in the run record once it ends; top -1.18 ns at global route | `runs/partition_eco_1.rst` (commits `feef600`, `552a5be`), `runs/top_route_2.rst` | open |
+| hold at slow and fast | at or above 0 | partition -0.024 ns at sign-off after ECO round 1, +0.032 ns in the flow's report after round 2; top -0.04 ns at global route | same runs | open |
 | scan | 30 placement-ordered chains, lengths within 2% per level, lockup latches at tree changes | partition: 6 chains of 1,274 (`82ee872`, floorplan check); top: 6 chains of 546 and 547 with one lockup latch (earlier RTL) | `runs/partition_placement_5.rst`, `runs/top_placement.rst` | met at placement |
 | partition utilization | 53% | 50.9% | `runs/partition_placement_5.rst` | within 3 points |
 | channels between partitions | at most 40 um | 39.8 um | `runs/top_placement.rst` | met |
@@ -46,7 +50,8 @@ runs are described in `runs/`.
 | top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.59 ns (1.36 to 1.73) with global-route parasitics; output slice 0.21 to 0.23 ns ahead of the mean | `runs/top_backend_1.rst`, commit `8ea15e1` | met at global route, open until routed |
 | static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition 7.5 mV, top 5.4 mV (placed databases) | `make -f flow/own_checks.mk check-ir-dev`, commit `f53fe3f` | met on placed databases |
 | early sign-off | lock, sdc, constrained, exceptions | pass at both levels | `ci-flow` | met |
-| routing, antennas, DRC, LVS, GDS | clean | partition: global route without overflow, detailed route and fill with 2 violations (clock port spacing) and no antenna violation; top: global route without overflow, detailed route stopped at 1,060 | `runs/partition_backend_3.rst` (commit `372899c`), `runs/top_route_1.rst` (commit `8ea15e1`) | open |
+| routing, antennas, DRC, LVS, GDS | clean | partition: routing, antenna, DRC and LVS pass at sign-off on ECO round 1's GDS; top: global route without overflow, detailed route stopped at 1,042 violations, all at the partitions' pin rows | `runs/partition_eco_1.rst` (commit `feef600`), `runs/top_route_2.rst` (commit `552a5be`) | partition met; top open |
+| full sign-off run, all four modes | SIGNOFF PASS at each level | partition: 23 checks pass; slack, electrical, rtl, gatesim, mutants fail (pending rows) and record had no row; top: not run | `signoff run signoff/rake_partition.toml`, commit `feef600` | open |
 
 ## Building and testing
 
@@ -117,29 +122,38 @@ Closed at this commit:
 
 Open, with their figures:
 
-- The partition's routing (`runs/partition_backend_3.rst`, flow of
-  `372899c`, RTL of `82ee872`). Global routing has no overflow; setup reads
-  -0.653 ns and hold -0.353 ns with its parasitics, and no repair was made
-  there. Detailed routing took 108 minutes on 8 threads and left two Metal2
-  spacing violations between `clk_core`'s double-width wire and the pins
-  beside it; the router's four antenna rounds then re-ran its last passes
-  on those two for about 50 minutes a round, and the stage ended after 5
-  hours 4 minutes with no antenna violation and the same two. The ECO stage (`flow/scripts/eco_repair.tcl`: setup and hold
-  repair on extracted parasitics, the clock port nets rerouted without the
-  wide rule) has been tried on a global-route database only, with the
-  route left out. The partition's GDS and routed views are not written.
-- The top (`runs/top_backend_1.rst`, `runs/top_route_1.rst`): setup is
-  -1.63 ns (TNS -24.2) at global route, in 17 partition chain outputs that
-  pass straight to `scan_out` (the partition views give 4.3 to 4.7 ns from
-  its clock pin, beyond the 45% `func` budget) and about 33 inputs of the
-  output slice, whose next-state logic stays at the merger 900 um away.
-  Only 11 of 147 south nets take TopMetal1 over the partitions, for a cause
-  not yet found, and the detailed route was stopped at 1,060 violations
-  (mostly Metal2 and Metal3 shorts). 35 pins break the slew limit on nets
-  from hold buffers to partition inputs.
-- The full `signoff run` at each level in all four modes, and the own layout
-  checks on final databases, have not been run.
-- RTL freeze is not declared.
+- The partition's timing after routing (`runs/partition_eco_1.rst`). Two
+  ECO rounds on the routed database (flow of `5a76526` and `552a5be`) took
+  setup from -2.646 ns to -1.299 ns at sign-off after round 1 and to
+  -0.81 ns in the flow's report after round 2; the sign-off run of round 2 is recorded in the run record once it ends. The worst
+  nets are routed detours: `u_lattice_engine.a_source[143]` has its driver
+  344 um away, but its wire runs through the crowded north half for well
+  over a millimetre, at 6.9 ns of slew. The next round must reroute or
+  buffer such nets by their routed length; spreading the lattice engine's
+  source muxes under their registers at placement would remove the cause.
+- Sign-off of the partition (`signoff/pending`): slack and electrical
+  (above); `rtl`, which finds no partner for the despreader's recoded state
+  register and 326 renamed registers and reports 8 registers and 41 macro
+  inputs as differing (the netlist behaves as the RTL: synthesis recodes the despreader's and the scheduler's state machines to one-hot, which the check cannot pair, and drops the constant bit 15 of the scalar unit's seed registers; a trial synthesis with `-nofsm` and those registers narrowed to 15 bits passes the check, and both changes wait for the partition's next synthesis, since the routed partition was built from the current netlist); gatesim, where every run from
+  random starts fails the bench's check of `tap_tdo` during `trst_n`
+  (the bench judged the TAP before its reset had acted on an edge; fixed in the bench at `cfa362b`, and the full gatesim check has not been rerun since); mutants, where the control group reads 13 of 20 (bar 70%) with the bench of `cfa362b` (all: 26 of 30, met).
+- The top (`runs/top_route_2.rst`): the global router had dropped TopMetal1
+  over the partitions, which cover Metal5, while TopMetal1 was the top of
+  its range; the range now ends on TopMetal2 with no capacity there, and
+  134.7 mm of TopMetal1 is laid (20.3 before). Setup is -1.18 ns at global
+  route (output slice), hold -0.04 ns, and 30 pins break the slew limit.
+  The detailed route stalls near 1,040 violations, 1,032 of them within
+  60 um of the partitions' pin rows at their west ends, where hold buffers
+  and diodes crowd the pins. The top has no routed database, no GDS and no
+  full sign-off run, and its ECO stage has not run.
+- The own layout checks on final databases: the partition's scan chains
+  shift through its routed netlist of ECO round 1 (6 chains of 1,274); the
+  other own checks need the routed top.
+- RTL freeze is not declared. The first full pass found one RTL change, in
+  the scalar unit (the seed registers lose their constant bit 15, which
+  changes no function), and one synthesis change (`-nofsm`), both for the
+  `rtl` check; the RTL freezes once they are in and the partition is
+  rebuilt from them.
 - The TopMetal2 trunks are 90 and 130 um wide, above the 30 um beyond which
   the kit's extra rules ask for slits; the DRC deck does not check this.
 - CI (`make test`, the function checks and the partition flow side by
@@ -147,24 +161,37 @@ Open, with their figures:
   20-minute aim; the mutant run (19 minutes) and the partition's placement
   are the long parts.
 
-Mutants that survive although the bars are met, and why no port test can
-catch them (commit `82ee872`):
+Mutants that survive in the mutant set of signoff 1.6d, with the bench of
+`cfa362b` (26 of 30 caught, 13 of 20 in control), and why:
 
-- 15, the BIST collar's macro enable raised in the drain state: the drain
-  only finishes accesses whose data is rewritten before use, and the core
-  stays halted until a core reset, whose initialization rewrites the store.
-- 21, the sample ring's read grant in hold: the hold only rises at BIST
-  entry, and the one stale beat it lets through lands in accumulators whose
-  writes are blocked until the next core reset.
-- 23, the coefficient store's read enable stuck at 1: the only effect is
-  that a write shows the written word at the macro output, which no reader
-  samples.
-- 97, the finger unit's skid register without reset: the head register is
-  held empty during reset, so the first clock edge after it clears the skid
-  register anyway.
-- 109, the combiner's step counter altered while halted: it only acts while
-  the halt holds the combiner idle, and a core reset comes before any
-  further use.
+- 4 and 13, an SRAM wrapper's enable gating with `test_mode` stuck at 0:
+  they act only while `test_mode` is 1, where the specification defines no
+  functional output, and a core reset with its initialization pass comes
+  before any later use. The scan flops that would show the macro output
+  exist only in the netlist.
+- 6, the BIST collar's data pattern stuck at 1: fault-free macros still
+  pass a March of ones. The faulty-macro bench (`tb/rake_faulty_tb.sv`)
+  would catch it, but it is not a run of the partition's sign-off bench.
+- 21, one generate bit of the scalar unit's energy adder: it needs both
+  operands at 2^25 or above, and the bench cases stay near 2^20. A trial
+  full-scale case reached 2^26 only briefly and did not catch it.
+- 93 and 106, the coefficient store's `init_lattice` reset value and reset:
+  after a core reset every finger is disabled, so each lattice's first
+  visit is a reseed visit that rewrites its state before anything reads it.
+- 94, the BIST collar's command apply with `command_valid` stuck at 1: the
+  extra accesses write 0 to address 0, which is what the March leaves
+  there.
+- 95, an SRAM wrapper's read data with `bist_write` stuck at 0: the written
+  word shows at the macro output, which no reader samples before its own
+  read.
+- 96, the scalar unit's `seed_6` load condition inverted: the seed that is
+  used is the same, because jobs are never one cycle apart.
+- 108, the finger table's state without reset: a reset in its write state
+  leaves a pending entry with enable 0, which any later update overwrites.
+- 99, the finger table's staging guard for lattice 26 stuck at 0: this one
+  is observable (a strobe during a second update's staging writes takes the
+  first update, one symbol with mixed gains), but no test for it is written
+  yet. It is the test that would lift the control group to 14 of 20.
 
 Known weaknesses, found by reasoning or by the benches and not yet tested:
 
