@@ -62,7 +62,8 @@ backend-top: finish-top
 
 # Clock trees
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(ROOT)/flow/sdc/rake_top.ports.tcl \
-    $(TOP_SCRIPTS)/top_cts_trunk.tcl $(TOP_SCRIPTS)/top_cts_repair.tcl $(TOP_SCRIPTS)/top_cts_report.tcl
+    $(TOP_SCRIPTS)/top_cts_trunk.tcl $(TOP_SCRIPTS)/top_pin_bands.tcl $(TOP_SCRIPTS)/top_cts_repair.tcl \
+    $(TOP_SCRIPTS)/top_cts_report.tcl
 	$(call top_backend_time,4_cts) $(ORFS_TOP_BACKEND) do-4_1_cts do-4_cts
 
 # Global route

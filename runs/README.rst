@@ -209,3 +209,14 @@ core without fill.
      - 0 (routing, antenna, DRC and LVS pass at sign-off)
      - 1.22
      - `<partition_eco_1.rst>`_
+   * - top route 3
+     - rake_top
+     - tree stage, global and detailed route with the pin fields kept clear (stopped in the first antenna round)
+     - 17,567 placed before the tree stage; 1,203 hold buffers
+     - -1.264 at global route
+     - -19.6 at global route
+     - -0.033 at global route
+     - 0
+     - 0 after pass 7; 53 antenna violations when stopped
+     - 0.40 (tree stage)
+     - `<top_route_3.rst>`_

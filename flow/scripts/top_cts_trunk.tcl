@@ -1,5 +1,7 @@
 # Output slice at the east edge and clock roots in the spine
 
+source [file join [file dirname $::env(PRE_CTS_TCL)] top_pin_bands.tcl]
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set spine_bottom 0

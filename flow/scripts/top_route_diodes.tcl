@@ -3,8 +3,9 @@
 # The partition's abstract carries no antenna areas, so the router cannot see the
 # gates behind a partition input, nor charge a top gate with the metal inside the
 # partition that drives it. A diode goes beside every partition input, in the
-# spine just outside the keep-out, and beside every gate that a partition output
-# drives, and the placer legalizes them.
+# spine just outside the keep-out or the band in front of a pin field, and
+# beside every gate that a partition output drives, and the placer legalizes
+# them.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set clearance [ord::microns_to_dbu 6.0]
@@ -39,7 +40,20 @@ foreach partition [$block getInsts] {
       } else {
         set y [expr { [$edge_box yMin] - $clearance - [$diode getHeight] }]
       }
-      add_diode $block $diode $net [$pin_box xCenter] $y
+      # Where a pin field's band lies in front of the pin, the diode goes
+      # beyond it. It needs only the net, not the pin.
+      set x [$pin_box xCenter]
+      foreach blockage [$block getBlockages] {
+        set band [$blockage getBBox]
+        if { $x >= [$band xMin] && $x < [$band xMax] && $y >= [$band yMin] && $y < [$band yMax] } {
+          if { [$partition getOrient] eq "MX" } {
+            set y [expr { [$band yMax] + $clearance }]
+          } else {
+            set y [expr { [$band yMin] - $clearance - [$diode getHeight] }]
+          }
+        }
+      }
+      add_diode $block $diode $net $x $y
       incr inputs
     } elseif { [$iterm isOutputSignal] } {
       foreach sink [$net getITerms] {
