@@ -168,5 +168,21 @@ is a real difference is not yet known. These rows stand in
 ``signoff/pending``.
 
 A second full run, on round 2's database and GDS with the bench of
-``feef600`` (before the bench fix of ``cfa362b``), was started with
-``--record`` so that it writes the partition's row of ``runs/signoff.csv``.
+``feef600`` (before the bench fix of ``cfa362b``), was made with
+``--record`` (8 jobs). Its results so far::
+
+    FAIL  slack       setup/func/slow_1p08V_125C: -1.6088 ns ... u_lattice_engine.a_source[143]/D
+                      75 of 16128 endpoints miss, by 31.23 ns in all (capture and bist alike); hold met
+    FAIL  electrical  slew/func/slow: 63 pins over; worst u_lattice_engine.a_source[143]/D 7.684 ns
+                      capacitance/func/slow: 32 pins over; worst wire39888/X 437.7 fF (at most 300)
+                      slew/func/fast: 8 pins over; worst u_branch_ring.u_macro/B_DIN[29] 1.009 ns (at most 0.38)
+    FAIL  gatesim, mutants, rtl   as in the first run (same bench, same netlist structure)
+    PASS  lock, design, size, structure, equiv, placement, antenna, grid, bench, crossings,
+          coverage, parasitics, corners, routing, lvs, exceptions, constrained, clocks, sdc,
+          macros, power, ir
+
+Round 2 cut the slew misses from 405 to 63 pins and the capacitance misses
+from 156 to 32, met hold, and left setup worse at its worst point (-1.609
+against -1.299 ns) because the detoured net behind ``a_source[143]`` got
+longer. The DRC result of this run and its row in ``runs/signoff.csv`` were
+not in when this record was written.

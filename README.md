@@ -22,9 +22,9 @@ first full sign-off run passes 23 checks, DRC and LVS among them; it fails
 on setup slack and slew in the lattice engine, on the `rtl` check, on one
 bench check in gatesim and on the mutant bars of the current sign-off
 version (`runs/partition_eco_1.rst`, `signoff/pending`). The top's global
-route now crosses the partitions on TopMetal1, but its detailed route
-stalls at the partitions' pin rows, so the top has no routed database, no
-GDS and no full sign-off run yet.
+route now crosses the partitions on TopMetal1 and its detailed route reaches
+no violation, but its antenna rounds have not finished, so the top has no
+routed database, no GDS and no full sign-off run yet.
 
 ## Targets and results
 
@@ -41,8 +41,8 @@ runs are described in `runs/`.
 | top size | 13,000 cells planned, at most 39,000 synthesized | 8,710 logic cells | `runs/top_placement_4.rst`, commit `82ee872` | met |
 | partition placed timing, `func`, slow corner, OCV | WNS no worse than -0.43 ns | +0.67 ns, TNS 0 | `runs/partition_placement_5.rst`, commit `82ee872` | met |
 | top placed timing, `func` | WNS no worse than -0.43 ns | -0.27 ns, TNS -0.3, with the partition's tree-stage views | `runs/top_placement_4.rst`, commit `82ee872` | met |
-| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition, sign-off after ECO round 1: setup -1.299 ns (84 endpoints, TNS -32.6) in `func`, `capture` and `bist`, hold -0.024 ns (1 endpoint); after round 2 the flow's report reads -0.81 ns; the sign-off run of round 2 is recorded in the run record once it ends; top -1.18 ns at global route | `runs/partition_eco_1.rst` (commits `feef600`, `552a5be`), `runs/top_route_2.rst` | open |
-| hold at slow and fast | at or above 0 | partition -0.024 ns at sign-off after ECO round 1, +0.032 ns in the flow's report after round 2; top -0.04 ns at global route | same runs | open |
+| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition, sign-off after ECO round 1: setup -1.299 ns (84 endpoints, TNS -32.6) in `func`, `capture` and `bist`, hold -0.024 ns (1 endpoint); after round 2 sign-off reads -1.609 ns (75 endpoints, TNS -31.2) and hold is met; top -1.264 ns at global route | `runs/partition_eco_1.rst` (commits `feef600`, `552a5be`), `runs/top_route_3.rst` | open |
+| hold at slow and fast | at or above 0 | partition met at sign-off after ECO round 2 (-0.024 ns after round 1); top -0.033 ns at global route | same runs | partition met; top open |
 | scan | 30 placement-ordered chains, lengths within 2% per level, lockup latches at tree changes | partition: 6 chains of 1,274 (`82ee872`, floorplan check); top: 6 chains of 546 and 547 with one lockup latch (earlier RTL) | `runs/partition_placement_5.rst`, `runs/top_placement.rst` | met at placement |
 | partition utilization | 53% | 50.9% | `runs/partition_placement_5.rst` | within 3 points |
 | channels between partitions | at most 40 um | 39.8 um | `runs/top_placement.rst` | met |
@@ -50,7 +50,7 @@ runs are described in `runs/`.
 | top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.59 ns (1.36 to 1.73) with global-route parasitics; output slice 0.21 to 0.23 ns ahead of the mean | `runs/top_backend_1.rst`, commit `8ea15e1` | met at global route, open until routed |
 | static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition 7.5 mV, top 5.4 mV (placed databases) | `make -f flow/own_checks.mk check-ir-dev`, commit `f53fe3f` | met on placed databases |
 | early sign-off | lock, sdc, constrained, exceptions | pass at both levels | `ci-flow` | met |
-| routing, antennas, DRC, LVS, GDS | clean | partition: routing, antenna, DRC and LVS pass at sign-off on ECO round 1's GDS; top: global route without overflow, detailed route stopped at 1,042 violations, all at the partitions' pin rows | `runs/partition_eco_1.rst` (commit `feef600`), `runs/top_route_2.rst` (commit `552a5be`) | partition met; top open |
+| routing, antennas, DRC, LVS, GDS | clean | partition: routing, antenna, DRC and LVS pass at sign-off on ECO round 1's GDS; top: global route without overflow, detailed route at 0 violations after pass 7, stopped in its first antenna round (53) | `runs/partition_eco_1.rst` (commit `feef600`), `runs/top_route_3.rst` (commit `ef7a6ae`) | partition met; top open |
 | full sign-off run, all four modes | SIGNOFF PASS at each level | partition: 23 checks pass; slack, electrical, rtl, gatesim, mutants fail (pending rows) and record had no row; top: not run | `signoff run signoff/rake_partition.toml`, commit `feef600` | open |
 
 ## Building and testing
@@ -124,11 +124,12 @@ Open, with their figures:
 
 - The partition's timing after routing (`runs/partition_eco_1.rst`). Two
   ECO rounds on the routed database (flow of `5a76526` and `552a5be`) took
-  setup from -2.646 ns to -1.299 ns at sign-off after round 1 and to
-  -0.81 ns in the flow's report after round 2; the sign-off run of round 2 is recorded in the run record once it ends. The worst
+  setup from -2.646 ns (the flow's extraction) to -1.299 ns at sign-off after round 1 and to
+  -1.609 ns at sign-off after round 2 (75 endpoints, TNS -31.2; slew
+  misses 405 to 63 pins, capacitance 156 to 32, hold met). The worst
   nets are routed detours: `u_lattice_engine.a_source[143]` has its driver
   344 um away, but its wire runs through the crowded north half for well
-  over a millimetre, at 6.9 ns of slew. The next round must reroute or
+  over a millimetre, at 7.7 ns of slew at sign-off. The next round must reroute or
   buffer such nets by their routed length; spreading the lattice engine's
   source muxes under their registers at placement would remove the cause.
 - Sign-off of the partition (`signoff/pending`): slack and electrical
@@ -142,10 +143,13 @@ Open, with their figures:
   its range; the range now ends on TopMetal2 with no capacity there, and
   134.7 mm of TopMetal1 is laid (20.3 before). Setup is -1.18 ns at global
   route (output slice), hold -0.04 ns, and 30 pins break the slew limit.
-  The detailed route stalls near 1,040 violations, 1,032 of them within
-  60 um of the partitions' pin rows at their west ends, where hold buffers
-  and diodes crowd the pins. The top has no routed database, no GDS and no
-  full sign-off run, and its ECO stage has not run.
+  The detailed route had stalled near 1,040 violations in front of the
+  partitions' pin fields, where hold buffers and diodes crowded the pins;
+  with blockages there it reaches 0 violations after pass 7
+  (`runs/top_route_3.rst`, commit `ef7a6ae`), but its first antenna round
+  (53 violations) was stopped, so the top has no routed database, no GDS
+  and no full sign-off run, and its ECO stage has not run. Setup at global
+  route is -1.264 ns and hold -0.033 ns.
 - The own layout checks on final databases: the partition's scan chains
   shift through its routed netlist of ECO round 1 (6 chains of 1,274); the
   other own checks need the routed top.
@@ -157,9 +161,9 @@ Open, with their figures:
 - The TopMetal2 trunks are 90 and 130 um wide, above the 30 um beyond which
   the kit's extra rules ask for slits; the DRC deck does not check this.
 - CI (`make test`, the function checks and the partition flow side by
-  side) passed in a fresh clone of `921cdb3` in 35.5 minutes, against the
-  20-minute aim; the mutant run (19 minutes) and the partition's placement
-  are the long parts.
+  side) passed in a fresh clone of `acdf703` in 42.6 minutes (on a machine shared with two flow runs), against the
+  20-minute aim; the mutant run and the partition's placement are the long
+  parts.
 
 Mutants that survive in the mutant set of signoff 1.6d, with the bench of
 `cfa362b` (26 of 30 caught, 13 of 20 in control), and why:
