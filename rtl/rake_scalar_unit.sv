@@ -78,12 +78,12 @@ module rake_scalar_unit (
   logic [4:0]         leading_3;
   logic [31:0]        normalized;
   logic [4:0]         exponent_4;
-  logic [15:0]        seed_4;
+  logic [14:0]        seed_4;
   logic [16:0]        newton_a;
   logic [16:0]        newton_b;
   logic [33:0]        newton;
   logic [17:0]        step_6;
-  logic [15:0]        seed_6;
+  logic [14:0]        seed_6;
   logic [4:0]         exponent_6;
   logic [15:0]        recip_9;
   logic [4:0]         exponent_9;
@@ -324,11 +324,11 @@ module rake_scalar_unit (
   always_ff @(posedge clk) begin
     if (stage[3]) begin
       exponent_4 <= leading_3;
-      seed_4 <= SeedTable[normalized[30:25]];
+      seed_4 <= SeedTable[normalized[30:25]][14:0];
       newton_a <= {1'b0, normalized[31:16]};
       newton_b <= {1'b0, SeedTable[normalized[30:25]]};
     end else if (stage[6]) begin
-      newton_a <= {1'b0, seed_6};
+      newton_a <= {2'b01, seed_6};
       newton_b <= step_6[16:0];
     end
   end

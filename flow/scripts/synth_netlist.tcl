@@ -10,9 +10,9 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Coarse and generic synthesis
 # Carry chains take Kogge-Stone lookahead. Yosys's default Brent-Kung chains,
 # once ABC has mapped them for area, left 32-bit sums about 30 gates deep.
-synth -flatten -booth -top $::env(DESIGN_NAME) -run begin:fine
+synth -flatten -booth -nofsm -top $::env(DESIGN_NAME) -run begin:fine
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
-synth -flatten -booth -top $::env(DESIGN_NAME) -run fine:
+synth -flatten -booth -nofsm -top $::env(DESIGN_NAME) -run fine:
 chformal -remove
 delete t:\$print
 
