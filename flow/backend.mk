@@ -36,7 +36,7 @@ ORFS_BACKEND = $(ORFS_PARTITION) NUM_CORES=$(BACKEND_CORES) \
   CTS_SETUP_REPAIR_ARGS="$(CTS_SETUP_REPAIR_ARGS)" \
   PRE_GLOBAL_ROUTE_TCL=$(BACKEND_SCRIPTS)/partition_route_prepare.tcl \
   ROUTE_LAYERS_TCL=$(BACKEND_SCRIPTS)/fastroute.tcl \
-  POST_GLOBAL_ROUTE_TCL=$(BACKEND_SCRIPTS)/backend_report.tcl \
+  POST_GLOBAL_ROUTE_TCL=$(BACKEND_SCRIPTS)/grt_repair.tcl \
   POST_FINAL_REPORT_TCL=$(BACKEND_SCRIPTS)/backend_report.tcl
 
 # Run time and peak memory of each stage
@@ -64,12 +64,18 @@ $(PARTITION_RESULTS)/4_cts.odb: $(PARTITION_RESULTS)/3_place.odb $(FLOW_SDC) $(P
 	$(call backend_time,4_cts) $(ORFS_BACKEND) do-4_1_cts do-4_cts
 
 # Global route
-# Setup is repaired after extraction, by ECO on the routed database: repair at
-# the global route stalled for over ten minutes at -1.53 ns in the partition's
-# second back-end run, on an estimate that extraction later improves.
+# Slew, capacitance, setup and hold are repaired on the guides' parasitics. In
+# the partition's third run the stage skipped that repair, and nets that the
+# router had taken around the branch ring's ends reached detailed routing on
+# drivers sized for their Steiner trees (6.3 ns of slew, -3.26 ns at global
+# route in the rebuild of 26efa48). Setup repair there had stalled for over ten
+# minutes at -1.53 ns in the second run, before the slews were repaired first,
+# so it works only on the worst fifth of the failing endpoints and leaves the
+# rest to the ECO on the extracted database.
 $(PARTITION_RESULTS)/5_1_grt.odb: $(PARTITION_RESULTS)/4_cts.odb $(BACKEND_SCRIPTS)/fastroute.tcl \
-    $(BACKEND_SCRIPTS)/partition_route_prepare.tcl $(BACKEND_SCRIPTS)/route_port_diodes.tcl
-	$(call backend_time,5_1_grt) $(ORFS_BACKEND) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
+    $(BACKEND_SCRIPTS)/partition_route_prepare.tcl $(BACKEND_SCRIPTS)/route_port_diodes.tcl \
+    $(BACKEND_SCRIPTS)/grt_repair.tcl $(BACKEND_SCRIPTS)/backend_report.tcl
+	$(call backend_time,5_1_grt) $(ORFS_BACKEND) SKIP_INCREMENTAL_REPAIR=0 TNS_END_PERCENT=20 do-5_1_grt
 
 # Detailed route with antenna repair
 $(PARTITION_RESULTS)/5_2_route.odb: $(PARTITION_RESULTS)/5_1_grt.odb
