@@ -91,6 +91,7 @@
       "+test=fingers",
       "+test=headers",
       "+test=energies",
+      "+test=staging",
       "+test=traffic +seed=3",
       "+test=backpressure +seed=5",
       "+test=resets +seed=7",

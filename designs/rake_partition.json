@@ -69,6 +69,7 @@
       "+test=slots",
       "+test=fingers",
       "+test=headers",
+      "+test=staging",
       "+test=traffic +seed=3",
       "+test=backpressure +seed=5",
       "+test=resets +seed=7",

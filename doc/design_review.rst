@@ -154,7 +154,8 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        coefficient store in free macro cycles, whether or not the lattice is
        in flight or enabled, and takes effect at the next symbol strobe.
      - ``+test=fingers`` and ``+test=traffic``: updates in descending order
-       and to disabled slots.
+       and to disabled slots. ``+test=staging``: two updates to one lattice
+       with a strobe at every offset around the second one's staging writes.
    * - S3
      - Reset ends in the first chip of a field after carrier 0's word, so
        carrier 1's ``smp_first`` starts the timer and carrier 0 is stored one

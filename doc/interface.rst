@@ -535,6 +535,12 @@ resource.
        given under finger updates.
    * - Two updates to one lattice before one period start
      - The later one wins.
+   * - Two updates to one lattice back to back, with a period start among
+       their last words
+     - The first takes effect at that period start or never, and the second
+       there or at the next one. The finger never uses gains of both, unless
+       its lattice still waits for the reseed of an earlier update (the
+       specification, section Staging, pending and reseed).
    * - Register write to a slot in use
      - The running period keeps the values it started with, and the write takes
        effect at the next period start.

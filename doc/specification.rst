@@ -1262,7 +1262,14 @@ Cycles count rising ``clk_core`` edges from the release of ``rst_core_n``.
 Updates and register writes in traffic are offered between 60 and 700 cycles after
 a strobe and before the timer starts at least 2,500 cycles ahead of it, so they
 take effect at the next strobe even with the link held off for several hundred
-cycles.
+cycles. The staging case is the exception. Its sweep offers two updates to one
+lattice back to back, each pair closer to its strobe than the one before, and
+each pair may end in one of three outcomes. The strobe can find the first update
+pending and the second not yet in its staging writes, and the first takes effect
+there. It can find both staged, and the second does. Or it can meet the second
+update's staging writes, and then neither moves and the second takes effect at
+the next strobe. symbols.hex gives the last outcome for every pair, and two more
+files give the others.
 
 .. list-table:: Files of a case
    :header-rows: 1
@@ -1282,6 +1289,10 @@ cycles.
    * - symbols.hex
      - ``period sym_user sym_data``: each user's symbols must arrive in file
        order, users interleave freely
+   * - symbols_first.hex, symbols_second.hex
+     - staging case only, as symbols.hex, with the first or the second update of
+       every pair taking effect at the pair's strobe. Each user's symbols must
+       match one of the three files
    * - run.hex
      - timer start cycle, end cycle, and the number of symbols, sample words,
        finger words and register accesses, one per line
@@ -1349,6 +1360,17 @@ cycle and then checks that every expected symbol has arrived and no other.
      - 72
      - 24
      - 52 kB
+   * - staging
+     - 36 slots, nine in each partition, and one pair of updates to one of
+       their lattices at each of nine strobes, one pair for each partition,
+       with the pairs' last words at 36 consecutive offsets from 23 cycles
+       before the strobe to 12 after it. The first update of a pair moves the
+       delay by five chips and turns the gains by 90 degrees, and the second
+       restores them
+     - 33,920
+     - 504
+     - 180
+     - 116 kB
 
 Regenerate the cases with ``python3 tools/gen_cases.py`` after any change of the
 model.

@@ -324,6 +324,7 @@ module rake_tb;
       "fingers":      test_fingers();
       "headers":      test_headers();
       "energies":     test_energies();
+      "staging":      test_staging();
       "traffic":      test_traffic();
       "backpressure": test_backpressure();
       "resets":       test_resets();

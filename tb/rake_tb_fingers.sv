@@ -23,6 +23,10 @@ module rake_tb_fingers (
   bit          noise;
   int          accepted;
   int          position;
+  bit          lead_check;
+
+  // Cycle in which the last word of each case update was taken
+  int          update_taken[$];
 
   // Words of the bench's own, sent ahead of the case
   logic [31:0] extra[$];
@@ -71,6 +75,8 @@ module rake_tb_fingers (
     noise       = 0;
     extra.delete();
     position    = 0;
+    lead_check  = 1;
+    update_taken.delete();
     playing     = 1;
   endtask
 
@@ -142,6 +148,7 @@ module rake_tb_fingers (
     noise     = 0;
     accepted  = 0;
     position  = 0;
+    lead_check = 1;
     gap_percent = 0;
     hold_idle = 0;
     previous_cycle = 0;
@@ -199,7 +206,8 @@ module rake_tb_fingers (
         if (next_word % FINGER_WORDS == FINGER_WORDS - 1) begin
           automatic int planned = word_cycle[next_word];
           automatic int strobe  = next_strobe(planned);
-          if (upcoming > strobe - UPDATE_LEAD)
+          update_taken.push_back(upcoming);
+          if (lead_check && upcoming > strobe - UPDATE_LEAD)
             fail($sformatf("finger update %0d (header %h) planned at cycle %0d was taken at cycle %0d, too close to the strobe at %0d for the expected outcome",
                            next_word / FINGER_WORDS, word_value[next_word - FINGER_WORDS + 1], planned, upcoming, strobe));
         end

@@ -15,13 +15,19 @@ module rake_tb_symbols (
 
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LONG, READY_STALL} ready_mode_t;
 
-  // Expected symbols in file order, linked into one list for each user
+  // Expected symbols in file order, linked into one list for each user. A case may give
+  // further outcomes that the specification allows, each a whole file, and every user
+  // follows the outcomes that its symbols have matched so far.
+  localparam int OUTCOMES = 3;
+
   int          expect_period[$];
   logic [31:0] expect_data[$];
   int          expect_next[$];
-  int          head[SLOTS];
-  int          tail[SLOTS];
-  int          left[SLOTS];
+  int          head[OUTCOMES][SLOTS];
+  int          tail[OUTCOMES][SLOTS];
+  int          left[OUTCOMES][SLOTS];
+  bit [OUTCOMES-1:0] candidates[SLOTS];
+  int          outcomes = 0;
   int          case_symbols = 0;
 
   ready_mode_t ready_mode;
@@ -48,39 +54,57 @@ module rake_tb_symbols (
   int          lows_in_window;
 
   task automatic load(string folder, int below_period);
+    clear();
+    read_outcome({folder, "/symbols.hex"}, below_period);
+    case_symbols = expect_period.size();
+  endtask
+
+  // Another outcome of the same case
+  task automatic load_outcome(string file_name, int below_period);
+    if (outcomes == OUTCOMES) begin
+      fail($sformatf("more than %0d outcomes, %s is not read", OUTCOMES, file_name));
+      return;
+    end
+    read_outcome(file_name, below_period);
+  endtask
+
+  task automatic read_outcome(string file_name, int below_period);
     int          file;
     string       line;
     int          period;
     int          user;
     logic [31:0] data;
+    int          outcome = outcomes;
 
-    clear();
-    file = $fopen({folder, "/symbols.hex"}, "r");
+    file = $fopen(file_name, "r");
     if (file == 0) begin
-      fail($sformatf("cannot read %s/symbols.hex", folder));
+      fail($sformatf("cannot read %s", file_name));
       return;
     end
     while ($fgets(line, file) != 0) begin
       if (line.len() < 2 || line.substr(0, 1) == "//")
         continue;
       if ($sscanf(line, "%h %h %h", period, user, data) == 3 && period < below_period) begin
+        automatic int index = expect_period.size();
         if (user >= SLOTS) begin
-          fail($sformatf("%s/symbols.hex names user %0d", folder, user));
+          fail($sformatf("%s names user %0d", file_name, user));
           continue;
         end
         expect_period.push_back(period);
         expect_data.push_back(data);
         expect_next.push_back(-1);
-        if (left[user] == 0)
-          head[user] = case_symbols;
+        if (left[outcome][user] == 0)
+          head[outcome][user] = index;
         else
-          expect_next[tail[user]] = case_symbols;
-        tail[user] = case_symbols;
-        left[user]++;
-        case_symbols++;
+          expect_next[tail[outcome][user]] = index;
+        tail[outcome][user] = index;
+        left[outcome][user]++;
       end
     end
     $fclose(file);
+    for (int u = 0; u < SLOTS; u++)
+      candidates[u][outcome] = 1'b1;
+    outcomes++;
   endtask
 
   // Symbols of users with nothing left to expect are ignored from cycle cut on
@@ -103,32 +127,50 @@ module rake_tb_symbols (
     expect_period.delete();
     expect_data.delete();
     expect_next.delete();
-    for (int u = 0; u < SLOTS; u++) begin
-      head[u] = -1;
-      tail[u] = -1;
-      left[u] = 0;
-    end
+    for (int v = 0; v < OUTCOMES; v++)
+      for (int u = 0; u < SLOTS; u++) begin
+        head[v][u] = -1;
+        tail[v][u] = -1;
+        left[v][u] = 0;
+      end
+    for (int u = 0; u < SLOTS; u++)
+      candidates[u] = '0;
+    outcomes = 0;
     case_symbols = 0;
   endfunction
 
-  function automatic int remaining();
-    int total = 0;
-    for (int u = 0; u < SLOTS; u++)
-      total += left[u];
-    return total;
+  // First outcome of a set
+  function automatic int lead_of(bit [OUTCOMES-1:0] set);
+    for (int v = 0; v < OUTCOMES; v++)
+      if (set[v])
+        return v;
+    return 0;
   endfunction
 
-  function automatic void pop(int user);
-    head[user] = expect_next[head[user]];
-    left[user]--;
+  function automatic bit expecting(int user);
+    for (int v = 0; v < outcomes; v++)
+      if (candidates[user][v] && left[v][user] != 0)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void pop(int outcome, int user);
+    head[outcome][user] = expect_next[head[outcome][user]];
+    left[outcome][user]--;
   endfunction
 
   // Expected symbols still missing are errors
   function automatic void finish(string what);
-    for (int u = 0; u < SLOTS; u++)
-      if (left[u] != 0)
+    for (int u = 0; u < SLOTS; u++) begin
+      automatic int v = lead_of(candidates[u]);
+      automatic bit complete = outcomes == 0;
+      for (int o = 0; o < outcomes; o++)
+        if (candidates[u][o] && left[o][u] == 0)
+          complete = 1;
+      if (!complete)
         fail($sformatf("%s: user %0d is missing %0d symbols, first of period %0d (%h)",
-                       what, u, left[u], expect_period[head[u]], expect_data[head[u]]));
+                       what, u, left[v][u], expect_period[head[v][u]], expect_data[head[v][u]]));
+    end
     clear();
   endfunction
 
@@ -140,6 +182,9 @@ module rake_tb_symbols (
   endfunction
 
   function automatic void take(int user, logic [31:0] data, int at_cycle);
+    bit [OUTCOMES-1:0] matched = '0;
+    int                first;
+
     received++;
     if (ignoring)
       return;
@@ -148,32 +193,45 @@ module rake_tb_symbols (
       fail($sformatf("symbol of user %0d (%h) while none is expected", user, data));
       return;
     end
-    if (user < SLOTS && left[user] == 0 && at_cycle >= ignore_from)
+    if (user < SLOTS && !expecting(user) && at_cycle >= ignore_from)
       return;
-    if (user >= SLOTS || left[user] == 0) begin
+    if (user >= SLOTS || !expecting(user)) begin
       unexpected++;
       fail($sformatf("unexpected symbol of user %0d (%h) at cycle %0d", user, data, at_cycle));
       return;
     end
 
     // Outside the drop window every symbol must be the next one of its user
-    while (expect_data[head[user]] != data && expect_period[head[user]] >= drop_first_period
-           && expect_period[head[user]] <= drop_last_period && left[user] > 1) begin
-      dropped[user] = 1;
-      drop_count++;
-      pop(user);
+    first = lead_of(candidates[user]);
+    for (int v = 0; v < outcomes; v++) begin
+      if (!candidates[user][v] || left[v][user] == 0)
+        continue;
+      while (expect_data[head[v][user]] != data && expect_period[head[v][user]] >= drop_first_period
+             && expect_period[head[v][user]] <= drop_last_period && left[v][user] > 1) begin
+        if (v == first) begin
+          dropped[user] = 1;
+          drop_count++;
+        end
+        pop(v, user);
+      end
+      matched[v] = expect_data[head[v][user]] == data;
     end
-    if (expect_data[head[user]] != data) begin
+
+    if (matched == 0) begin
       fail($sformatf("user %0d symbol of period %0d: got %h, expected %h (cycle %0d)",
-                     user, expect_period[head[user]], data, expect_data[head[user]], at_cycle));
+                     user, expect_period[head[first][user]], data, expect_data[head[first][user]], at_cycle));
+      matched = candidates[user];
     end else if (timing_check) begin
-      automatic int period = expect_period[head[user]];
+      automatic int period = expect_period[head[lead_of(matched)][user]];
       automatic int opens  = timer_start + PERIOD_CYCLES * period;
       if (at_cycle < opens || at_cycle > opens + PERIOD_CYCLES + 64)
         fail($sformatf("user %0d symbol of period %0d left at cycle %0d, outside cycles %0d to %0d",
                        user, period, at_cycle, opens, opens + PERIOD_CYCLES + 64));
     end
-    pop(user);
+    for (int v = 0; v < outcomes; v++)
+      if (matched[v] && left[v][user] != 0)
+        pop(v, user);
+    candidates[user] = matched;
   endfunction
 
   function automatic void allow_drops(int first_period, int last_period);

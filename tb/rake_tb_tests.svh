@@ -79,6 +79,51 @@ task automatic test_energies();
   run_whole_case("energies");
 endtask
 
+// Two updates to one lattice back to back, each burst of pairs a cycle closer to its strobe.
+// A strobe that meets the second update's staging writes leaves the first update pending, so
+// the second replaces it and takes effect at the next strobe. Any of the three outcomes that
+// the specification allows is accepted, and at least one pair must have met the writes.
+task automatic test_staging();
+  string folder = "tests/cases/staging";
+  string outcome[int];
+  string sweep = "";
+  int    met = 0;
+
+  power_on();
+  start_case("staging");
+  u_symbols.load_outcome({folder, "/symbols_first.hex"}, 1 << 30);
+  u_symbols.load_outcome({folder, "/symbols_second.hex"}, 1 << 30);
+  u_symbols.timing_check = 1;
+  u_fingers.lead_check   = 0;
+  wait_core(case_cut);
+
+  // Pairs share their offer cycle and header; the offset is that of the second one's last word
+  for (int n = 0; n < u_fingers.update_taken.size(); n++) begin
+    automatic int          planned = u_fingers.word_cycle[FINGER_WORDS * n];
+    automatic logic [31:0] header  = u_fingers.word_value[FINGER_WORDS * n];
+    for (int m = 0; m < n; m++)
+      if (u_fingers.word_cycle[FINGER_WORDS * m] == planned
+          && u_fingers.word_value[FINGER_WORDS * m][7:0] == header[7:0]) begin
+        automatic int offset = u_fingers.update_taken[n] - u_fingers.next_strobe(planned);
+        case (u_symbols.candidates[header[5:0]])
+          3'b001:  outcome[offset] = "none";
+          3'b010:  outcome[offset] = "first";
+          3'b100:  outcome[offset] = "second";
+          default: outcome[offset] = "unclear";
+        endcase
+        if (outcome[offset] == "none" && offset <= 0)
+          met++;
+      end
+  end
+  for (int offset = -PERIOD_CYCLES; offset <= PERIOD_CYCLES; offset++)
+    if (outcome.exists(offset))
+      sweep = {sweep, $sformatf(" %0d %s", offset, outcome[offset])};
+  note($sformatf("staging sweep, second update's last word against the strobe and the update that took effect there:%s", sweep));
+  if (met == 0)
+    fail("no strobe of the staging sweep fell within a second update's staging writes");
+  finish_case("staging");
+endtask
+
 // Value that the case wrote first to a register, or the reset value
 function automatic logic [31:0] case_written(logic [9:0] address);
   foreach (u_registers.access_addr[n])

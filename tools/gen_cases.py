@@ -13,8 +13,9 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from rake_model import (CYCLES_PER_CHIP, CYCLES_PER_PERIOD, CHIPS_PER_SYMBOL, FIELD_LATENCY,
                         SYMBOLS_PER_FIELD, USERS_PER_CARRIER, SLOTS, REG_ID, REG_STATUS,
                         REG_FNG_ERRORS, REG_OVERFLOW_LO, REG_OVERFLOW_HI, REG_OVERRUN,
-                        REG_SCRAMBLE, REG_FIELDS, REG_SLOT, finger_header, pack_complex,
-                        run_events, unpack_complex)
+                        REG_SCRAMBLE, REG_FIELDS, REG_SLOT, LOCAL_SLOTS, PARTITIONS,
+                        finger_header, pack_complex, run_events, unpack_complex)
+from lattice import sat16
 from traffic import DATA_CHIPS, GUARD_CHIPS, Sector
 
 COMMAND = "python3 tools/gen_cases.py"
@@ -27,6 +28,8 @@ FORMATS = {
     "fingers": "cycle(hex) fng_data(hex); offer each word from that cycle on, in file order, nine words per update",
     "registers": "cycle(hex) op(1 write, 0 read and compare) reg_addr(hex) data(hex); start each access from that clk_core cycle on, in file order",
     "symbols": "period(hex) sym_user(hex) sym_data(hex); every user's symbols arrive in file order, users interleave freely",
+    "symbols_first": "period(hex) sym_user(hex) sym_data(hex); as symbols.hex, with the first update of each sweep pair taking effect at its strobe",
+    "symbols_second": "period(hex) sym_user(hex) sym_data(hex); as symbols.hex, with the second update of each sweep pair taking effect at its strobe",
     "run": "first carrier-0 smp_first cycle, end cycle, symbols, sample words, finger words, register accesses",
 }
 
@@ -43,6 +46,8 @@ class Case:
         self.timer_start = timer_start
         self.samples = []
         self.fingers = []
+        self.close_fingers = []
+        self.outcomes = {}
         self.registers = []
         self.reads = []
         self.events = []
@@ -179,14 +184,17 @@ class Case:
 
         emit("samples", [f"{c:08x} {(int(f) << 2) | ca:x} {d:032x}"
                          for c, f, ca, d in sorted(self.samples, key=lambda s: s[0])])
-        emit("fingers", [f"{c:08x} {w:08x}" for c, w in sorted(self.fingers, key=lambda word: word[0])])
+        fingers = self.fingers + self.close_fingers
+        emit("fingers", [f"{c:08x} {w:08x}" for c, w in sorted(fingers, key=lambda word: word[0])])
         emit("registers", [f"{c:08x} {op} {a:03x} {(d or 0):08x}" for c, op, a, d in sorted(self.registers, key=lambda access: access[0])])
         emit("symbols", [f"{p:04x} {u:02x} {d:08x}" for p, u, d in self.model.symbols])
+        for kind, symbols in self.outcomes.items():
+            emit(kind, [f"{p:04x} {u:02x} {d:08x}" for p, u, d in symbols])
         run = [(self.timer_start, "first carrier-0 smp_first cycle"),
                (self.end_cycle, "end cycle"),
                (len(self.model.symbols), "expected symbols"),
                (len(self.samples), "sample words"),
-               (len(self.fingers), "finger words"),
+               (len(fingers), "finger words"),
                (len(self.registers), "register accesses")]
         emit("run", [f"{value:08x} // {label}" for value, label in run])
 
@@ -395,6 +403,96 @@ def case_small_energies():
     return case
 
 
+# Staging sweep
+SWEEP_FIRST = 6
+SWEEP_STROBES = 9
+SWEEP_LEAD = 67
+SWEEP_TURN = 5
+
+
+def case_staging():
+    """Two updates to one lattice back to back, with the strobe at every offset around the second one."""
+    case = Case("staging", 707, timer_start=4500)
+    sweep_slots = 9
+    slots = [LOCAL_SLOTS * p + s for p in range(PARTITIONS) for s in range(sweep_slots)]
+    add_users(case, slots)
+    for carrier in range(3):
+        case.sector.add_field(carrier, 0, midamble=True)
+    initial_setup(case, slots)
+
+    # Each strobe gets one pair in every partition, offered in one burst, first updates ahead.
+    # The second updates leave the link nine cycles apart, and the burst starts one cycle later
+    # at each strobe, so the sweep covers 36 consecutive offsets of the second update's last
+    # word. Lattice 26 of each partition takes the pair that ends one to four cycles before
+    # its strobe, where the strobe meets the second update's staging writes.
+    second = []
+    first_only = []
+    at_next = []
+    turned = []
+    locals_left = [list(range(sweep_slots - 1)) for _ in range(PARTITIONS)]
+    for j in range(SWEEP_STROBES):
+        strobe = SWEEP_FIRST + j
+        offer = case.period_cycle(strobe, -SWEEP_LEAD + j)
+        order = [(k - j) % PARTITIONS for k in range(PARTITIONS)]
+        pairs = []
+        for position, partition in enumerate(order):
+            last_word = offer + 9 * (PARTITIONS + position) + 8 - case.period_cycle(strobe)
+            local = sweep_slots - 1 if -4 <= last_word <= -1 else locals_left[partition].pop(0)
+            slot = LOCAL_SLOTS * partition + local
+            finger = local % 3
+            delay, gains = case.sector.finger_gains(slot, finger, 0)
+            moved = finger_header(slot, finger, (delay + SWEEP_TURN) % 48, True)
+            rotated = [(sat16(-g[1]), g[0]) for g in gains]
+            pairs.append(((moved, rotated), (finger_header(slot, finger, delay, True), gains)))
+            turned.append((strobe, slot))
+        for n in range(2):
+            for pair in pairs:
+                header, gains = pair[n]
+                for word in [header] + [pack_complex(g) for g in gains]:
+                    case.close_fingers.append((offer, word))
+        for (header_a, gains_a), (header_b, gains_b) in pairs:
+            first_only.append((case.period_cycle(strobe - 1, UPDATE_OFFSET), header_a, gains_a))
+            second.append((case.period_cycle(strobe - 1, UPDATE_OFFSET), header_a, gains_a))
+            second.append((case.period_cycle(strobe - 1, UPDATE_OFFSET + 150), header_b, gains_b))
+            at_next.append((case.period_cycle(strobe, UPDATE_OFFSET), header_b, gains_b))
+
+    assert not any(locals_left), locals_left
+    last_period = SWEEP_FIRST + SWEEP_STROBES + 2
+    for slot in slots:
+        case.enable_slot(case.period_cycle(last_period, REGISTER_OFFSET), slot, enable=False)
+    case.send_chips(0, CHIPS_PER_SYMBOL * (last_period + 2) - 1)
+
+    # The expected outcome is that the strobe fell within the second update's staging writes,
+    # so the second update takes effect at the next strobe and the first never does
+    base = list(case.events)
+    case.events = base + update_events(at_next)
+    model = case.finish(last_period)
+    others = {}
+    for name, updates in (("first", first_only), ("second", second)):
+        run = run_events(base + update_events(updates), case.end_cycle)
+        assert run.fng_errors == 0
+        others[name] = run.symbols
+
+    # The first update seeds one visit, then the second reseeds the lattice at the next strobe
+    first = {(p, u): d for p, u, d in others["first"]}
+    case.outcomes["symbols_first"] = [(p, u, first[(p, u)] if (p, u) in turned else d)
+                                      for p, u, d in model.symbols]
+    case.outcomes["symbols_second"] = others["second"]
+    for kind, symbols in case.outcomes.items():
+        assert len(symbols) == len(model.symbols), kind
+        differing = {(p, u) for (p, u, d), (_, _, e) in zip(model.symbols, symbols) if d != e}
+        assert set(turned) <= differing, kind
+    return case
+
+
+def update_events(updates):
+    events = []
+    for cycle, header, gains in updates:
+        for word in [header] + [pack_complex(g) for g in gains]:
+            events.append((cycle, "fng", word))
+    return events
+
+
 CASES = {
     "workload": case_workload,
     "slots": case_slot_edges,
@@ -402,6 +500,7 @@ CASES = {
     "traffic": case_mid_traffic,
     "headers": case_bad_headers,
     "energies": case_small_energies,
+    "staging": case_staging,
 }
 
 
@@ -415,7 +514,7 @@ def main():
         case.write_files(os.path.join(args.out, name))
         errors, total = case.decision_errors()
         print(f"{name}: {len(case.model.symbols)} symbols, {len(case.samples)} sample words, "
-              f"{len(case.fingers) // 9} finger updates, {len(case.registers)} register accesses, "
+              f"{len(case.fingers + case.close_fingers) // 9} finger updates, {len(case.registers)} register accesses, "
               f"end cycle {case.end_cycle}, sign errors {errors}/{total}")
 
 

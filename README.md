@@ -34,9 +34,9 @@ runs are described in `runs/`.
 | target | specification | measured | from | status |
 |---|---|---|---|---|
 | symbol throughput | at most 1,440 cycles a period | 1,393 cycles (`FIGURE symbol_cycles`) | `signoff --only bench`, commit `82ee872` | met on RTL |
-| testbench | every run passes, twelve runs at most, under 40 s together | 8 runs pass, 28.9 s together | `signoff --only lock,design,bench`, commit `cfa362b` | met |
-| coverage | 90% of lines and branches | 99.74% lines, 98.5% branches | `signoff --only coverage`, commit `cfa362b` | met |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 65% (13 of 20) with the mutant set of signoff 1.6d | `signoff --only lock,design,bench,coverage,mutants`, commit `cfa362b` | all met; control open (`signoff/pending`) |
+| testbench | every run passes, twelve runs at most, under 40 s together | partition: 9 runs pass, 22.6 s together; top: 10 runs and the faulty-macro bench pass, 24.9 s for the 10 runs (machine shared with other runs) | `signoff --only lock,design,bench` on `26efa48` with the staging sweep | met |
+| coverage | 90% of lines and branches | partition 99.74% lines, 98.5% branches; top 99.76% lines, 98.3% branches | `signoff --only coverage` on `26efa48` with the staging sweep | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 86.7% (26 of 30) and 70% (14 of 20); top 90% (27 of 30) and 90% (18 of 20), with the mutant set of signoff 1.6d | `signoff --only lock,design,bench,coverage,mutants` on `26efa48` with the staging sweep | met |
 | partition size | 18,000 cells planned, at most 54,000 synthesized (1.5 times 36,000) | 53,547 logic cells | `runs/partition_placement_5.rst`, commit `82ee872` | met, 453 cells of margin |
 | top size | 13,000 cells planned, at most 39,000 synthesized | 8,710 logic cells | `runs/top_placement_4.rst`, commit `82ee872` | met |
 | partition placed timing, `func`, slow corner, OCV | WNS no worse than -0.43 ns | +0.67 ns, TNS 0 | `runs/partition_placement_5.rst`, commit `82ee872` | met |
@@ -95,7 +95,7 @@ Closed at this commit:
 - The specification, the interface description, the constraints document and
   the design review, with the second review's cases S1 to S6 settled in the
   design.
-- The reference model (32 self-checks) and six generated bench cases.
+- The reference model (32 self-checks) and seven generated bench cases.
 - The full RTL of both levels, at full size, with all 20 macros.
 - The self-checking top-level bench: every run passes, with coverage above
   90% and the mutant bars met.
@@ -137,7 +137,7 @@ Open, with their figures:
   register and 326 renamed registers and reports 8 registers and 41 macro
   inputs as differing (the netlist behaves as the RTL: synthesis recodes the despreader's and the scheduler's state machines to one-hot, which the check cannot pair, and drops the constant bit 15 of the scalar unit's seed registers; a trial synthesis with `-nofsm` and those registers narrowed to 15 bits passes the check, and both changes wait for the partition's next synthesis, since the routed partition was built from the current netlist); gatesim, where every run from
   random starts fails the bench's check of `tap_tdo` during `trst_n`
-  (the bench judged the TAP before its reset had acted on an edge; fixed in the bench at `cfa362b`, and the full gatesim check has not been rerun since); mutants, where the control group reads 13 of 20 (bar 70%) with the bench of `cfa362b` (all: 26 of 30, met).
+  (the bench judged the TAP before its reset had acted on an edge; fixed in the bench at `cfa362b`, and the full gatesim check has not been rerun since).
 - The top (`runs/top_route_2.rst`): the global router had dropped TopMetal1
   over the partitions, which cover Metal5, while TopMetal1 was the top of
   its range; the range now ends on TopMetal2 with no capacity there, and
@@ -165,8 +165,9 @@ Open, with their figures:
   20-minute aim; the mutant run and the partition's placement are the long
   parts.
 
-Mutants that survive in the mutant set of signoff 1.6d, with the bench of
-`cfa362b` (26 of 30 caught, 13 of 20 in control), and why:
+Mutants of the partition that survive in the mutant set of signoff 1.6d, with
+the staging sweep (`+test=staging`) in the bench (26 of 30 caught, 14 of 20 in
+control), and why:
 
 - 4 and 13, an SRAM wrapper's enable gating with `test_mode` stuck at 0:
   they act only while `test_mode` is 1, where the specification defines no
@@ -192,13 +193,19 @@ Mutants that survive in the mutant set of signoff 1.6d, with the bench of
   used is the same, because jobs are never one cycle apart.
 - 108, the finger table's state without reset: a reset in its write state
   leaves a pending entry with enable 0, which any later update overwrites.
-- 99, the finger table's staging guard for lattice 26 stuck at 0: this one
-  is observable (a strobe during a second update's staging writes takes the
-  first update, one symbol with mixed gains), but no test for it is written
-  yet. It is the test that would lift the control group to 14 of 20.
+
+Survivor 99 of the earlier bench, the finger table's staging guard for
+lattice 26 stuck at 0, is caught by `+test=staging`: a strobe during the
+second update's staging writes takes the first update, and the lattice's
+next symbol comes from a mix of both updates' gains.
 
 Known weaknesses, found by reasoning or by the benches and not yet tested:
 
+- The staging sweep places lattice 26 of each partition on the update pairs
+  that end 1 to 4 cycles before their strobe, the window in which survivor 99
+  shows with the current RTL's internal timing. If that timing moves, the
+  test still passes on correct RTL but may no longer reach the window for
+  that lattice; the run prints its map of offsets, which shows it.
 - A finger update whose staging writes start just before a strobe, for a
   lattice that still carries an earlier update's reseed, can leave that
   lattice's reseed visit with two pair words of each update
