@@ -10,11 +10,13 @@ SRAM_LEFS = $(wildcard $(PDK_ROOT)/$(PLATFORM)/libs.ref/sg13g2_sram/lef/RM_IHPSG
 PYTHON_EXE ?= python3
 
 # The timing ECO on the routed database runs in rounds, each a flow variant
-# of its own that starts from the previous round's extracted database. The last
-# round's final database, reports and GDS are the partition's. These names come
-# before the targets that use them, since make expands a target's
-# prerequisites as it reads them.
-ECO_VARIANT = eco2
+# of its own that starts from the previous round's extracted database. The
+# final variant's database, reports and GDS are the partition's. The second
+# round's incremental global route stops on congestion (GRT-0232) since the
+# global-route repair of the rebuilt partition, so the first round is final.
+# These names come before the targets that use them, since make expands a
+# target's prerequisites as it reads them.
+ECO_VARIANT = eco
 PARTITION_VARIANTS = $(PARTITION_WORK)/results/$(PLATFORM)/rake_partition
 PARTITION_FINAL = $(PARTITION_VARIANTS)/$(ECO_VARIANT)
 ECO_LOGS = $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/$(ECO_VARIANT)

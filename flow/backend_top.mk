@@ -47,7 +47,11 @@ top_backend_time = mkdir -p $(TOP_LOGS) && /usr/bin/time -v -o $(TOP_LOGS)/$(1).
 # The timing ECO on the routed database is a flow variant of its own, whose
 # final database, reports and GDS are the top's.
 TOP_ECO_VARIANT = eco
-TOP_FINAL = $(TOP_WORK)/results/$(PLATFORM)/rake_top/$(TOP_ECO_VARIANT)
+TOP_ECO_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/rake_top/$(TOP_ECO_VARIANT)
+# The ECO's route does not yet finish at the top (its antenna round's guides
+# are congested, DRT-0352), so the routed base database is the final one.
+TOP_FINAL_VARIANT = base
+TOP_FINAL = $(TOP_WORK)/results/$(PLATFORM)/rake_top/$(TOP_FINAL_VARIANT)
 TOP_ECO_LOGS = $(TOP_WORK)/logs/$(PLATFORM)/rake_top/$(TOP_ECO_VARIANT)
 
 .PHONY: cts-top grt-top route-top finish-top backend-top
@@ -94,21 +98,22 @@ ORFS_TOP_ECO = $(ORFS_TOP_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) \
   ROUTE_LAYERS_TCL=$(TOP_SCRIPTS)/top_route_layers.tcl
 top_eco_time = mkdir -p $(TOP_ECO_LOGS) && /usr/bin/time -v -o $(TOP_ECO_LOGS)/$(1).time
 
-$(TOP_FINAL)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_SCRIPTS)/eco_repair.tcl \
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_SCRIPTS)/eco_repair.tcl \
     $(TOP_SCRIPTS)/top_route_layers.tcl
-	mkdir -p $(TOP_FINAL)
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_1_fill.sdc
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(call top_eco_time,6_eco) $(ORFS_TOP_ECO) ECO_INPUT_ODB=$< ECO_INPUT_SPEF=$(TOP_RESULTS)/6_final.spef \
 	  ECO_OUTPUT_ODB=$@ ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_GRT_ARGS="-congestion_iterations 5 -allow_congestion" \
 	  RUN_SCRIPT=$(TOP_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco run
 
-$(TOP_FINAL)/6_final.odb: $(TOP_FINAL)/6_1_fill.odb
-	cp $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.sdc
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(call top_eco_time,6_report) $(ORFS_TOP_ECO) do-6_report
 
 # GDS, with the partition's own layout merged in once it exists
 $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(wildcard $(TOP_PARTITION_GDS))
-	$(call top_eco_time,6_gds) $(ORFS_TOP_ECO) do-gds
+	$(call top_backend_time,6_gds) $(ORFS_TOP_BACKEND) FLOW_VARIANT=$(TOP_FINAL_VARIANT) do-gds
 
 $(TOP_WORK)/rake_top_routed.png: $(TOP_FINAL)/6_final.odb
 	$(PYTHON_EXE) $(ROOT)/tools/layout_image.py $(TOP_FINAL)/6_final.def $@ \

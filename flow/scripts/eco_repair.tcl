@@ -86,7 +86,22 @@ if { [info exists ::env(ECO_DESIGN_MARGIN)] } {
 repair_design {*}$design_args
 repair_timing -setup {*}$repair_args
 repair_timing -hold {*}$repair_args
+
+# Only new and resized cells are legalized. Left free, the legalizer moved
+# cells that the repair had not touched, and every net on them lost its wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+       && [dict get $before $name] eq [instance_state $inst] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of every net whose pins changed
@@ -133,7 +148,15 @@ foreach name [dict keys $dirty] {
 }
 utl::info FLW 71 "[dict size $dirty] nets changed, $rewired of them lose their wires"
 
-global_route -end_incremental
+# At the top, where the unchanged nets keep their guides through the full spine,
+# the incremental route spent over half an hour in maze rip-up rounds without
+# output, so there it takes a few rounds and leaves what remains to the
+# detailed router (ECO_GRT_ARGS).
+set grt_args {}
+if { [info exists ::env(ECO_GRT_ARGS)] } {
+  set grt_args $::env(ECO_GRT_ARGS)
+}
+global_route -end_incremental {*}$grt_args
 
 # The detailed router keeps to the stage's range, which the top's global route
 # widens to TopMetal2.
@@ -147,7 +170,16 @@ set antenna_round 0
 while { [check_antennas] && $antenna_round < 3 } {
   incr antenna_round
   utl::info FLW 73 "Antenna round $antenna_round after the ECO route"
+  # The antenna repair reroutes the diodes' nets globally, so it takes the
+  # global route's layers and capacity again. With the detailed router's range
+  # the top's global router drops TopMetal1 over the partitions and stops on
+  # congestion (GRT-0232).
+  source $::env(ROUTE_LAYERS_TCL)
+  if { "-allow_congestion" in $grt_args } {
+    grt::set_allow_congestion 1
+  }
   repair_antennas
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route {*}$route_args
 }
 filler_placement $::env(FILL_CELLS)

@@ -26,7 +26,8 @@ foreach net [$block getNets] {
     set name split_[$net getName]_[expr { $first / $size }]
     set split_net [odb::dbNet_create $block $name]
     $split_net setSigType CLOCK
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    # A netlist cannot hold an instance and a net of one name
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${name}_buffer]
     set x 0
     set y 0
     foreach load $group {
