@@ -220,3 +220,25 @@ core without fill.
      - 0 after pass 7; 53 antenna violations when stopped
      - 0.40 (tree stage)
      - `<top_route_3.rst>`_
+   * - partition freeze 1
+     - rake_partition
+     - synthesis of the frozen RTL to GDS, one ECO round, full sign-off run
+     - 54,017 (53,659); 76,552 placed with diodes
+     - -0.89 placed; -0.218 at global route; -1.367 at sign-off
+     - -27.1 placed; -43.5 at sign-off
+     - +0.007 at sign-off
+     - 0
+     - 0 (routing, antenna, DRC and LVS pass at sign-off)
+     - 1.23
+     - `<partition_freeze_1.rst>`_
+   * - top route 4
+     - rake_top
+     - synthesis to GDS with the partition merged, full sign-off run
+     - 8,963 (8,885)
+     - -0.621 in the flow's final report; -0.705 at sign-off
+     - -3.6 in the flow's final report
+     - -0.067 in the flow's final report; -0.206 at sign-off (shift)
+     - 0
+     - 0 in the router; 22 LVS faults at the partitions' edges
+     - 0.40
+     - `<top_route_4.rst>`_

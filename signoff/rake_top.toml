@@ -96,6 +96,11 @@ driver = "sg13g2_buf_4"
 name = "*rst*"
 driver = "sg13g2_buf_4"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock tree, transparent while the launching clock is low"
+
 [[crossing]]
 scheme = "other"
 modes = ["shift", "capture"]
@@ -112,6 +117,12 @@ reason = "each reset is released through rake_reset_sync in its own domain"
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 test reset clears the TAP directly; it is released with tap_tms high, so the TAP stays in Test-Logic-Reset and no flip-flop changes"
+
+[[crossing]]
+scheme = "other"
+from = ["u_register_port.request_wdata"]
+to = ["scan_out[29]"]
+reason = "the last register of a clk_reg scan chain drives its scan output directly; the output carries data only in shift, where every register runs on the tester's clock"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -10,21 +10,20 @@ the symbol streams and holds the register port, an IEEE 1149.1 TAP and a
 March C- BIST controller. One hardened partition, `rake_partition`, is placed
 four times and serves 12 user slots with five SRAM macros, 20 in all.
 
-![Partition routed after its second ECO round](runs/partition_routed_eco2.png)
+![Partition routed from the frozen RTL](runs/partition_routed_freeze.png)
 
-The picture is the routed partition after its second ECO round: the sample
-rings in the southern corners, the coefficient stores in the northern
-corners, the branch ring in the middle, with Metal5 in red.
+The picture is the partition routed from the frozen RTL after its ECO round:
+the sample rings in the southern corners, the coefficient stores in the
+northern corners, the branch ring in the middle, with Metal5 in red.
 
-**The design is not signed off.** Both levels are at full size. The
-partition is routed, with a final database, a GDS and routed views, and its
-first full sign-off run passes 23 checks, DRC and LVS among them; it fails
-on setup slack and slew in the lattice engine, on the `rtl` check, on one
-bench check in gatesim and on the mutant bars of the current sign-off
-version (`runs/partition_eco_1.rst`, `signoff/pending`). The top's global
-route now crosses the partitions on TopMetal1 and its detailed route reaches
-no violation, but its antenna rounds have not finished, so the top has no
-routed database, no GDS and no full sign-off run yet.
+**The design is not signed off.** The RTL is frozen at `26efa48`. Both
+levels are routed at full size from it, with final databases and GDS, and
+the top's GDS holds the partition's four times. The partition's full
+sign-off run passes 23 checks, DRC and LVS, `rtl`, gatesim and the mutant
+bars among them. It fails on setup slack, slew and capacitance in the
+lattice engine and on one clock pin's slew (`runs/partition_freeze_1.rst`,
+`signoff/pending`). The top's full sign-off run is described in
+`runs/top_route_4.rst`.
 
 ## Targets and results
 
@@ -34,24 +33,24 @@ runs are described in `runs/`.
 | target | specification | measured | from | status |
 |---|---|---|---|---|
 | symbol throughput | at most 1,440 cycles a period | 1,393 cycles (`FIGURE symbol_cycles`) | `signoff --only bench`, commit `82ee872` | met on RTL |
-| testbench | every run passes, twelve runs at most, under 40 s together | partition: 9 runs pass, 22.6 s together; top: 10 runs and the faulty-macro bench pass, 24.9 s for the 10 runs (machine shared with other runs) | `signoff --only lock,design,bench` on `26efa48` with the staging sweep | met |
-| coverage | 90% of lines and branches | partition 99.74% lines, 98.5% branches; top 99.76% lines, 98.3% branches | `signoff --only coverage` on `26efa48` with the staging sweep | met |
-| mutants | 85% of 30, 70% of 20 in control | partition 86.7% (26 of 30) and 70% (14 of 20); top 90% (27 of 30) and 90% (18 of 20), with the mutant set of signoff 1.6d | `signoff --only lock,design,bench,coverage,mutants` on `26efa48` with the staging sweep | met |
-| partition size | 18,000 cells planned, at most 54,000 synthesized (1.5 times 36,000) | 53,547 logic cells | `runs/partition_placement_5.rst`, commit `82ee872` | met, 453 cells of margin |
-| top size | 13,000 cells planned, at most 39,000 synthesized | 8,710 logic cells | `runs/top_placement_4.rst`, commit `82ee872` | met |
-| partition placed timing, `func`, slow corner, OCV | WNS no worse than -0.43 ns | +0.67 ns, TNS 0 | `runs/partition_placement_5.rst`, commit `82ee872` | met |
-| top placed timing, `func` | WNS no worse than -0.43 ns | -0.27 ns, TNS -0.3, with the partition's tree-stage views | `runs/top_placement_4.rst`, commit `82ee872` | met |
-| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition, sign-off after ECO round 1: setup -1.299 ns (84 endpoints, TNS -32.6) in `func`, `capture` and `bist`, hold -0.024 ns (1 endpoint); after round 2 sign-off reads -1.609 ns (75 endpoints, TNS -31.2) and hold is met; top -1.264 ns at global route | `runs/partition_eco_1.rst` (commits `feef600`, `552a5be`), `runs/top_route_3.rst` | open |
-| hold at slow and fast | at or above 0 | partition met at sign-off after ECO round 2 (-0.024 ns after round 1); top -0.033 ns at global route | same runs | partition met; top open |
-| scan | 30 placement-ordered chains, lengths within 2% per level, lockup latches at tree changes | partition: 6 chains of 1,274 (`82ee872`, floorplan check); top: 6 chains of 546 and 547 with one lockup latch (earlier RTL) | `runs/partition_placement_5.rst`, `runs/top_placement.rst` | met at placement |
-| partition utilization | 53% | 50.9% | `runs/partition_placement_5.rst` | within 3 points |
+| testbench | every run passes, twelve runs at most, under 40 s together | partition: 9 runs pass, 22.6 s together; top: 10 runs and the faulty-macro bench pass, 24.9 s for the 10 runs (machine shared with other runs) | `signoff --only lock,design,bench` at commit `29612e2` | met |
+| coverage | 90% of lines and branches | partition 99.74% lines, 98.5% branches; top 99.76% lines, 98.3% branches | `signoff --only coverage` at commit `29612e2` | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 86.7% (26 of 30) and 70% (14 of 20); top 90% (27 of 30) and 90% (18 of 20), with the mutant set of signoff 1.6d | `signoff --only lock,design,bench,coverage,mutants` at commit `29612e2` | met |
+| partition size | 18,000 cells planned, at most 54,000 synthesized (1.5 times 36,000) | 53,659 logic cells | `signoff run signoff/rake_partition.toml`, configuration of `7ac7860`, RTL of `26efa48` | met, 341 cells of margin |
+| top size | 13,000 cells planned, at most 39,000 synthesized | 8,885 logic cells | `runs/top_route_4.rst`, commit `26efa48` | met |
+| partition placed timing, `func`, slow corner, OCV | WNS no worse than -0.43 ns | -0.89 ns, TNS -27.1 (a ten-gate negation ripple into the lattice engine); +0.057 ns and TNS 0 after the tree stage's repair | `runs/partition_freeze_1.rst`, commit `26efa48` | missed at placement, met after the tree |
+| top placed timing, `func` | WNS no worse than -0.43 ns | +0.08 ns, TNS 0 | `runs/top_route_4.rst`, commit `26efa48` | met |
+| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition at sign-off: setup -1.367 ns (111 endpoints, TNS -43.5) in `func`, `capture` and `bist`; top: see `runs/top_route_4.rst` | `runs/partition_freeze_1.rst`, `runs/top_route_4.rst` (`7ac7860`) | open |
+| hold at slow and fast | at or above 0 | partition +0.007 ns at sign-off; top -0.067 ns in the flow's final report | same runs | partition met; top open |
+| scan | 30 placement-ordered chains, lengths within 2% per level, lockup latches at tree changes | partition: 6 chains of 1,272 and 1,273, which shift through the final netlist; top: 6 chains of 569 and 570 with one lockup latch | `make -f flow/own_checks.mk dft-scan-partition`, `runs/top_route_4.rst`, commit `7ac7860` | met |
+| partition utilization | 53% | 50.9% placed, 55.2% routed with the tree, repair and diodes | `runs/partition_freeze_1.rst` | within 3 points at placement |
 | channels between partitions | at most 40 um | 39.8 um | `runs/top_placement.rst` | met |
 | outlines | partition 1.5:1, top 1.3:1 | 2,250.72 x 1,500.66 um core; 4,622.08 x 3,560.76 um die | same runs | met, larger than planned |
-| top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.59 ns (1.36 to 1.73) with global-route parasitics; output slice 0.21 to 0.23 ns ahead of the mean | `runs/top_backend_1.rst`, commit `8ea15e1` | met at global route, open until routed |
+| top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.574 ns (1.227 to 1.743) in the routed top's final report; output slice 0.33 to 0.35 ns ahead of the mean | `runs/top_route_4.rst`, commit `7ac7860` | met |
 | static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition 7.5 mV, top 5.4 mV (placed databases) | `make -f flow/own_checks.mk check-ir-dev`, commit `f53fe3f` | met on placed databases |
 | early sign-off | lock, sdc, constrained, exceptions | pass at both levels | `ci-flow` | met |
-| routing, antennas, DRC, LVS, GDS | clean | partition: routing, antenna, DRC and LVS pass at sign-off on ECO round 1's GDS; top: global route without overflow, detailed route at 0 violations after pass 7, stopped in its first antenna round (53) | `runs/partition_eco_1.rst` (commit `feef600`), `runs/top_route_3.rst` (commit `ef7a6ae`) | partition met; top open |
-| full sign-off run, all four modes | SIGNOFF PASS at each level | partition: 23 checks pass; slack, electrical, rtl, gatesim, mutants fail (pending rows) and record had no row; top: not run | `signoff run signoff/rake_partition.toml`, commit `feef600` | open |
+| routing, antennas, DRC, LVS, GDS | clean | partition: routing, antenna, DRC and LVS pass at sign-off; top: routed to 0 violations with its antenna rounds, GDS with the partition merged, sign-off results in `runs/top_route_4.rst` | `runs/partition_freeze_1.rst`, `runs/top_route_4.rst` (`7ac7860`) | partition met; top open |
+| full sign-off run, all four modes | SIGNOFF PASS at each level | partition: 23 checks pass; slack, electrical and clocks fail (pending rows); top: `runs/top_route_4.rst` | `signoff run signoff/rake_partition.toml --record`, configuration of `7ac7860` | open |
 
 ## Building and testing
 
@@ -96,74 +95,71 @@ Closed at this commit:
   the design review, with the second review's cases S1 to S6 settled in the
   design.
 - The reference model (32 self-checks) and seven generated bench cases.
-- The full RTL of both levels, at full size, with all 20 macros.
-- The self-checking top-level bench: every run passes, with coverage above
-  90% and the mutant bars met.
-- Per-mode constraints of both levels, which pass early sign-off, and the
-  flow's own constraints, which leave the scan enable and `test_mode` free
-  so that placement buffers the enable and hold repair sees the shift paths.
-- Synthesis for area (`flow/scripts/synth_netlist.tcl`), floorplans, power
-  grids, scan stitching and placement of both levels, with a floorplan and
-  scan check that fails on its bad case.
-- The top's placed timing in `func`: -0.27 ns, within the -0.43 ns target.
-- The partition's placed timing: +0.67 ns and no failing endpoint in
-  `func` at the slow corner; after its clock tree and repair +0.12 ns with
-  TNS 0 and hold +0.05 ns at both corners (placement parasitics).
+- The full RTL of both levels, at full size, with all 20 macros. The RTL is
+  frozen at `26efa48`: the seed registers of the scalar unit hold 15 bits,
+  and synthesis keeps the state machines as written (`-nofsm`), so that
+  sign-off's `rtl` check pairs every register and passes.
+- The self-checking top-level bench: every run passes, on RTL and on the
+  synthesized and final netlists from random starts (gatesim), with coverage
+  above 90% and the mutant bars met at both levels.
+- Per-mode constraints of both levels, which pass sign-off's `sdc`,
+  `constrained` and `exceptions` checks on the routed partition.
+- Synthesis, floorplans, power grids, scan stitching, clock trees, global
+  and detailed routing, antenna repair, fill and GDS of both levels, from a
+  clean build directory, with the top's GDS holding the partition's.
+- The partition's layout checks at sign-off: placement, grid, routing,
+  antenna, DRC, LVS, corners, parasitics, macros, power (100.48 mW) and IR.
+- Hold in the partition (+0.007 ns at sign-off).
+- The partition's scan chains shift through its final netlist.
 - The project's own four-state, scan shift, BIST-through-TAP, flat timing,
-  BIST IR and physical-target checks, each seen to fail on its bad input.
-  The four-state run passes on the synthesized partition netlist too.
-- The top's clock root: a `sg13g2_buf_16` beside each clock port drives the
-  trunk, and `clk_core`'s mean latency is 1.59 ns with global-route
-  parasitics (target 2.0 ns), with the output slice 0.21 to 0.23 ns ahead of
-  the mean. Hold at the top is +0.09 ns at global route.
-- The partition's timing views come in three corners, each written in a
-  session of its own; with the placed abstract's views the top's early
-  sign-off passes with paths into and out of the partitions timed.
+  BIST IR and physical-target checks, each seen to fail on its bad input;
+  the four-state and BIST runs pass on RTL at this commit.
 
 Open, with their figures:
 
-- The partition's timing after routing (`runs/partition_eco_1.rst`). Two
-  ECO rounds on the routed database (flow of `5a76526` and `552a5be`) took
-  setup from -2.646 ns (the flow's extraction) to -1.299 ns at sign-off after round 1 and to
-  -1.609 ns at sign-off after round 2 (75 endpoints, TNS -31.2; slew
-  misses 405 to 63 pins, capacitance 156 to 32, hold met). The worst
-  nets are routed detours: `u_lattice_engine.a_source[143]` has its driver
-  344 um away, but its wire runs through the crowded north half for well
-  over a millimetre, at 7.7 ns of slew at sign-off. The next round must reroute or
-  buffer such nets by their routed length; spreading the lattice engine's
-  source muxes under their registers at placement would remove the cause.
-- Sign-off of the partition (`signoff/pending`): slack and electrical
-  (above); `rtl`, which finds no partner for the despreader's recoded state
-  register and 326 renamed registers and reports 8 registers and 41 macro
-  inputs as differing (the netlist behaves as the RTL: synthesis recodes the despreader's and the scheduler's state machines to one-hot, which the check cannot pair, and drops the constant bit 15 of the scalar unit's seed registers; a trial synthesis with `-nofsm` and those registers narrowed to 15 bits passes the check, and both changes wait for the partition's next synthesis, since the routed partition was built from the current netlist); gatesim, where every run from
-  random starts fails the bench's check of `tap_tdo` during `trst_n`
-  (the bench judged the TAP before its reset had acted on an edge; fixed in the bench at `cfa362b`, and the full gatesim check has not been rerun since).
-- The top (`runs/top_route_2.rst`): the global router had dropped TopMetal1
-  over the partitions, which cover Metal5, while TopMetal1 was the top of
-  its range; the range now ends on TopMetal2 with no capacity there, and
-  134.7 mm of TopMetal1 is laid (20.3 before). Setup is -1.18 ns at global
-  route (output slice), hold -0.04 ns, and 30 pins break the slew limit.
-  The detailed route had stalled near 1,040 violations in front of the
-  partitions' pin fields, where hold buffers and diodes crowded the pins;
-  with blockages there it reaches 0 violations after pass 7
-  (`runs/top_route_3.rst`, commit `ef7a6ae`), but its first antenna round
-  (53 violations) was stopped, so the top has no routed database, no GDS
-  and no full sign-off run, and its ECO stage has not run. Setup at global
-  route is -1.264 ns and hold -0.033 ns.
-- The own layout checks on final databases: the partition's scan chains
-  shift through its routed netlist of ECO round 1 (6 chains of 1,274); the
-  other own checks need the routed top.
-- RTL freeze is not declared. The first full pass found one RTL change, in
-  the scalar unit (the seed registers lose their constant bit 15, which
-  changes no function), and one synthesis change (`-nofsm`), both for the
-  `rtl` check; the RTL freezes once they are in and the partition is
-  rebuilt from them.
+- The partition's setup, slew and capacitance (`signoff/pending`,
+  `runs/partition_freeze_1.rst`): -1.367 ns at sign-off (111 endpoints, TNS
+  -43.5 ns), 234 slew and 146 capacitance pins over at the slow corner. The
+  worst paths end in the lattice engine's `a_source` registers, on nets that
+  placement leaves on both sides of the branch ring, so they detour round
+  it. The global-route repair now buffers them on their guides, which halved
+  the worst slew, but the cause has to go at placement. The second ECO round
+  stopped on congestion, because the legalizer moved cells that the repair
+  had not touched; the script now locks them, untried on the partition.
+- One clock pin in the partition (`u_finger_table.gains[237]`) at 450 ps of
+  slew at the typical corner, on a 945 um leaf net of a gated clock that the
+  tree builder left unbuffered.
+- The top (`runs/top_route_4.rst`): routed to no violation with its
+  antenna rounds, and its GDS holds the partition's. At sign-off setup is
+  -0.705 ns (output slice inputs from `sym_ready`) and -0.690 ns at the scan
+  outputs, hold -0.048 ns at the fast corner and -0.206 ns in shift mode
+  (the register port into the register block), with 22 slew and 41
+  capacitance pins over. LVS finds 22 top wires touching the partition's
+  Metal2 at its edge, and the LEF check finds the obstructions of the LEF
+  that the top was built with unlike the routed abstract's: the placed
+  abstract blocks only the core, while the routed partition has wires up
+  to 7 um beyond it. Blocking the whole outline made the top's global
+  route fail in the channels, so the fix (the routed extent in both
+  abstracts) is still to come.
+- The top's ECO round does not finish: its antenna repair's route meets the
+  congestion that its own incremental route left (`runs/top_route_4.rst`).
+  The top's final database is its routed base, whose timing is the tree
+  stage's repair only.
+- Flat timing across the levels fails: setup -1.557 ns (the partitions'
+  own paths), hold -1.910 ns in shift and -0.972 ns across the partition
+  boundary (the BIST controller into a collar), and 3,534 drivers without
+  parasitics in the flat netlist, a gap in the check's inputs not yet
+  traced. The top's scan chains (30, the partitions' included) shift
+  through the final netlists, and the four-state run passes on them; the
+  BIST-through-TAP runs on the final netlists had not finished at this
+  commit.
 - The TopMetal2 trunks are 90 and 130 um wide, above the 30 um beyond which
   the kit's extra rules ask for slits; the DRC deck does not check this.
 - CI (`make test`, the function checks and the partition flow side by
-  side) passed in a fresh clone of `acdf703` in 42.6 minutes (on a machine shared with two flow runs), against the
-  20-minute aim; the mutant run and the partition's placement are the long
-  parts.
+  side) passed through `.ci/run` with an empty HOME in a fresh clone of
+  `7ac7860` in 28.3 minutes, on a machine shared with the sign-off runs,
+  against the 20-minute aim; the mutant run and the partition's placement
+  are the long parts.
 
 Mutants of the partition that survive in the mutant set of signoff 1.6d, with
 the staging sweep (`+test=staging`) in the bench (26 of 30 caught, 14 of 20 in
