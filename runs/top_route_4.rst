@@ -124,6 +124,23 @@ blocks the routed extent, placed and routed views alike, so that the top is
 built and signed off against the same LEF. ``inside/rake_partition`` needs
 the partition's own sign-off to pass first.
 
+Own checks
+----------
+
+On the final databases and netlists, the top's 30 scan chains shift
+(``dft-scan-top``, the partitions' chains included), the four-state run
+and BIST through the TAP pass (the faulty macro shows as fail map
+``04000``), and static IR with every macro in BIST stays within 9.6 mV on
+every rail (worst 8.45 mV, the top's VSS). The physical check passes the
+partition and fails the top::
+
+    FAIL  clock_tree     clk_core mean 2.563 ns, 2.187 to 2.937 ns over 3334 registers, skew 0.751 ns (mean at most 2.0 ns)
+    FAIL  symbol_budget  worst sym_data[14] at 3.815 ns from the clk_core pin (budget 2.777 ns); output slice clocked at 2.882 to 2.900 ns
+
+The flow's final report reads a mean of 1.574 ns on the same database, so
+the two disagree by about a nanosecond; which one is right is not yet
+checked.
+
 Flat timing
 -----------
 

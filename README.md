@@ -46,8 +46,8 @@ runs are described in `runs/`.
 | partition utilization | 53% | 50.9% placed, 55.2% routed with the tree, repair and diodes | `runs/partition_freeze_1.rst` | within 3 points at placement |
 | channels between partitions | at most 40 um | 39.8 um | `runs/top_placement.rst` | met |
 | outlines | partition 1.5:1, top 1.3:1 | 2,250.72 x 1,500.66 um core; 4,622.08 x 3,560.76 um die | same runs | met, larger than planned |
-| top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.574 ns (1.227 to 1.743) in the routed top's final report; output slice 0.33 to 0.35 ns ahead of the mean | `runs/top_route_4.rst`, commit `7ac7860` | met |
-| static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition 7.5 mV, top 5.4 mV (placed databases) | `make -f flow/own_checks.mk check-ir-dev`, commit `f53fe3f` | met on placed databases |
+| top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.574 ns in the routed top's final report (flow extraction); 2.563 ns (2.187 to 2.937, skew 0.751 ns) in the project's physical check on the same database | `runs/top_route_4.rst`, `make -f flow/own_checks.mk check-physical`, commit `7ac7860` | open: the two readings disagree and the check fails |
+| static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition at most 6.93 mV (0.58%), top 8.45 mV (0.70%), final databases | `make -f flow/own_checks.mk check-ir`, commit `7ac7860` | met |
 | early sign-off | lock, sdc, constrained, exceptions | pass at both levels | `ci-flow` | met |
 | routing, antennas, DRC, LVS, GDS | clean | partition: routing, antenna, DRC and LVS pass at sign-off; top: routed to 0 violations with its antenna rounds, GDS with the partition merged, sign-off results in `runs/top_route_4.rst` | `runs/partition_freeze_1.rst`, `runs/top_route_4.rst` (`7ac7860`) | partition met; top open |
 | full sign-off run, all four modes | SIGNOFF PASS at each level | partition: 23 checks pass; slack, electrical and clocks fail (pending rows); top: `runs/top_route_4.rst` | `signoff run signoff/rake_partition.toml --record`, configuration of `7ac7860` | open |
@@ -150,9 +150,12 @@ Open, with their figures:
   boundary (the BIST controller into a collar), and 3,534 drivers without
   parasitics in the flat netlist, a gap in the check's inputs not yet
   traced. The top's scan chains (30, the partitions' included) shift
-  through the final netlists, and the four-state run passes on them; the
-  BIST-through-TAP runs on the final netlists had not finished at this
-  commit.
+  through the final netlists, and the four-state run and BIST through the
+  TAP (clean, and with a stuck bit that the fail map reports) pass on them.
+  IR with BIST on all macros is within 9.6 mV on every rail. The physical
+  check passes the partition and fails the top on its clock tree (mean
+  2.563 ns against 2.0 ns) and on the symbol output budget (`sym_data[14]`
+  3.815 ns from the clock pin, budget 2.777 ns).
 - The TopMetal2 trunks are 90 and 130 um wide, above the 30 um beyond which
   the kit's extra rules ask for slits; the DRC deck does not check this.
 - CI (`make test`, the function checks and the partition flow side by
