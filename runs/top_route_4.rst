@@ -159,7 +159,11 @@ in all four copies. The worst boundary hold path runs from the BIST
 controller's ``command_out[13]`` into ``u_partition_2``'s collar (-0.972 ns
 at the slow corner), which the top, timed with the partition's Liberty view,
 does not see. The check also finds 3,534 drivers without parasitics in the
-flat netlist, which on its own makes it fail; the cause is not yet traced.
+flat netlist, which on its own makes it fail. All but one of them are the
+outputs of the tree builder's dummy load cells (``clkload*``, 864 in each
+partition copy and 77 at the top), which drive no net; the last is
+``place8559/X``. The check should pass over outputs that drive no net; it
+is unchanged at this commit.
 
 .. list-table::
    :header-rows: 1

@@ -148,8 +148,9 @@ Open, with their figures:
 - Flat timing across the levels fails: setup -1.557 ns (the partitions'
   own paths), hold -1.910 ns in shift and -0.972 ns across the partition
   boundary (the BIST controller into a collar), and 3,534 drivers without
-  parasitics in the flat netlist, a gap in the check's inputs not yet
-  traced. The top's scan chains (30, the partitions' included) shift
+  parasitics in the flat netlist, all but one of them the outputs of the
+  tree builder's dummy load cells, which drive no net; the check still
+  counts them. The top's scan chains (30, the partitions' included) shift
   through the final netlists, and the four-state run and BIST through the
   TAP (clean, and with a stuck bit that the fail map reports) pass on them.
   IR with BIST on all macros is within 9.6 mV on every rail. The physical
