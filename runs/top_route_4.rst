@@ -91,7 +91,8 @@ Sign-off run
 copies merged. Its results, from the run's own lines::
 
     PASS  lock, size, design, equiv, placement, antenna, grid, coverage, bench, power,
-          parasitics, corners, routing, constrained, clocks, exceptions, sdc
+          parasitics, corners, routing, constrained, clocks, exceptions, sdc, ir, rtl,
+          gatesim, mutants
     FAIL  structure   latch: 1 latches not listed under [[allow]] what = "latch": scan_lockup_29_0
     FAIL  crossings   qualified/u_register_port.request_write: scan_out[29] takes u_register_port.request_wdata ...
     FAIL  electrical  slew/func/slow_1p08V_125C: 22 pins over; worst partition_diode_661/A 3.646 ns (at most 2.507)
@@ -104,7 +105,10 @@ copies merged. Its results, from the run's own lines::
                       inside/rake_partition: nothing shows that this macro is clean
     FAIL  macros      lef/rake_partition: 5 differences from the LEF that the layout was made with: the obstructions on Metal1 to Metal5
 
-The DRC, mutant, gatesim and level checks were still running when this record was written.
+Later in the same run ``ir``, ``rtl`` (6 of 6), ``gatesim`` (20 of 20) and
+``mutants`` passed. The DRC deck was still running on the whole chip's GDS
+after 96 minutes, when this record was written, so the run has no verdict,
+no ``drc`` or ``levels`` result and no rows in ``runs/signoff.csv`` yet.
 
 Structure and crossings are configuration gaps, and both pass with the
 entries added after the run (``--only structure,crossings``, 7 of 7 and 19

@@ -22,8 +22,10 @@ the top's GDS holds the partition's four times. The partition's full
 sign-off run passes 23 checks, DRC and LVS, `rtl`, gatesim and the mutant
 bars among them. It fails on setup slack, slew and capacitance in the
 lattice engine and on one clock pin's slew (`runs/partition_freeze_1.rst`,
-`signoff/pending`). The top's full sign-off run is described in
-`runs/top_route_4.rst`.
+`signoff/pending`). The top's first full sign-off run passes `rtl`,
+gatesim, mutants, routing, clocks and the constraint checks, and fails on
+setup, hold, slew, LVS at the partitions' edges and the partition's LEF;
+its DRC had not finished at this commit (`runs/top_route_4.rst`).
 
 ## Targets and results
 
