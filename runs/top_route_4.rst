@@ -105,10 +105,19 @@ copies merged. Its results, from the run's own lines::
                       inside/rake_partition: nothing shows that this macro is clean
     FAIL  macros      lef/rake_partition: 5 differences from the LEF that the layout was made with: the obstructions on Metal1 to Metal5
 
-Later in the same run ``ir``, ``rtl`` (6 of 6), ``gatesim`` (20 of 20) and
-``mutants`` passed. The DRC deck was still running on the whole chip's GDS
-after 96 minutes, when this record was written, so the run has no verdict,
-no ``drc`` or ``levels`` result and no rows in ``runs/signoff.csv`` yet.
+Later in the same run ``ir``, ``rtl`` (6 of 6), ``gatesim`` (20 of 20),
+``mutants`` and ``goals`` passed, and the run ended after 119 minutes in
+SIGNOFF FAIL with 22 checks passed (total power 436.65 mW)::
+
+    ERROR drc     2 of 3 items passed, 7116 s
+                  error run: klayout exited with -9: no output; see .../drc/extra4.log
+                  note: density was not checked
+    FAIL  levels  rake_partition: build/signoff/rake_partition/report.json says FAIL
+
+One of the deck's extra-rule runs on the whole chip's GDS was killed with
+no output after nearly two hours, so the top's DRC is not judged; its
+other items passed. ``levels`` follows from the partition's own verdict.
+The run's figures are the top's rows in ``runs/signoff.csv``.
 
 Structure and crossings are configuration gaps, and both pass with the
 entries added after the run (``--only structure,crossings``, 7 of 7 and 19

@@ -24,8 +24,9 @@ bars among them. It fails on setup slack, slew and capacitance in the
 lattice engine and on one clock pin's slew (`runs/partition_freeze_1.rst`,
 `signoff/pending`). The top's first full sign-off run passes `rtl`,
 gatesim, mutants, routing, clocks and the constraint checks, and fails on
-setup, hold, slew, LVS at the partitions' edges and the partition's LEF;
-its DRC had not finished at this commit (`runs/top_route_4.rst`).
+setup, hold, slew, LVS at the partitions' edges and the partition's LEF.
+One of its DRC runs on the whole chip was killed with no output after
+nearly two hours, so the top's DRC is not judged (`runs/top_route_4.rst`).
 
 ## Targets and results
 
