@@ -120,26 +120,33 @@ $(PARTITION_VARIANTS)/$(1)/6_final.odb: $(PARTITION_VARIANTS)/$(1)/6_1_fill.odb
 	  $(ORFS_BACKEND) FLOW_VARIANT=$(1) do-6_report
 endef
 
-# Sign-off's own extraction of the first round, one SPEF for each corner
+# Sign-off's own extraction of a variant's final database, one SPEF for each corner
 # Sign-off reads maximum RC at the slow corner and minimum RC at the fast one,
-# and its vias have their own resistance, so the first round's last 0.7 ns of
-# setup and its slew misses showed only there.
-ECO_SIGNOFF_DIR = $(PARTITION_VARIANTS)/eco/signoff
-$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef: $(PARTITION_VARIANTS)/eco/6_final.odb
-	mkdir -p $(ECO_SIGNOFF_DIR)
-	sed 's#rake_partition/$(ECO_VARIANT)/6_final#rake_partition/eco/6_final#' \
-	  $(ROOT)/signoff/rake_partition.toml > $(ECO_SIGNOFF_DIR)/eco.toml
-	cd $(ROOT) && signoff run $(ECO_SIGNOFF_DIR)/eco.toml --only parasitics -j $(BACKEND_CORES) \
-	  --out $(ECO_SIGNOFF_DIR)/run
-	rm -rf $(ECO_SIGNOFF_DIR)/parasitics && mv $(ECO_SIGNOFF_DIR)/run/parasitics $(ECO_SIGNOFF_DIR)/
+# and its vias have their own resistance: the freeze run's first round read
+# -0.715 ns of setup on the flow's extraction and -1.367 ns on sign-off's. So
+# every round repairs on sign-off's extraction of the database it starts from.
+define signoff_parasitics
+$(PARTITION_VARIANTS)/$(1)/signoff/parasitics/slow_1p08V_125C.spef: $(PARTITION_VARIANTS)/$(1)/6_final.odb
+	mkdir -p $(PARTITION_VARIANTS)/$(1)/signoff
+	sed 's#rake_partition/$(ECO_VARIANT)/6_final#rake_partition/$(1)/6_final#' \
+	  $(ROOT)/signoff/rake_partition.toml > $(PARTITION_VARIANTS)/$(1)/signoff/$(1).toml
+	cd $(ROOT) && signoff run $(PARTITION_VARIANTS)/$(1)/signoff/$(1).toml --only parasitics -j $(BACKEND_CORES) \
+	  --out $(PARTITION_VARIANTS)/$(1)/signoff/run
+	rm -rf $(PARTITION_VARIANTS)/$(1)/signoff/parasitics && \
+	  mv $(PARTITION_VARIANTS)/$(1)/signoff/run/parasitics $(PARTITION_VARIANTS)/$(1)/signoff/
+endef
+$(eval $(call signoff_parasitics,base))
+$(eval $(call signoff_parasitics,eco))
 
-# The first round repairs on the flow's extraction. The second repairs on
-# sign-off's, with margins for the nets that it changes, which it times
-# without wires.
-$(eval $(call eco_round,eco,base,ECO_SETUP_MARGIN=0.02 ECO_HOLD_MARGIN=0.03))
-$(eval $(call eco_round,eco2,eco,ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.06 ECO_DESIGN_MARGIN=20 \
-  ECO_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics \
-  ECO_SPEF_NAMES="slow slow_1p08V_125C fast fast_1p32V_m40C",$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef))
+# Both rounds repair on sign-off's extraction, with margins for the nets that
+# they change, which they time without wires.
+ECO_SPEF_NAMES = "slow slow_1p08V_125C fast fast_1p32V_m40C"
+$(eval $(call eco_round,eco,base,ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_DESIGN_MARGIN=20 \
+  ECO_SPEF_DIR=$(PARTITION_VARIANTS)/base/signoff/parasitics ECO_SPEF_NAMES=$(ECO_SPEF_NAMES),\
+  $(PARTITION_VARIANTS)/base/signoff/parasitics/slow_1p08V_125C.spef))
+$(eval $(call eco_round,eco2,eco,ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_DESIGN_MARGIN=20 \
+  ECO_SPEF_DIR=$(PARTITION_VARIANTS)/eco/signoff/parasitics ECO_SPEF_NAMES=$(ECO_SPEF_NAMES),\
+  $(PARTITION_VARIANTS)/eco/signoff/parasitics/slow_1p08V_125C.spef))
 
 # GDS
 $(PARTITION_FINAL)/6_final.gds: $(PARTITION_FINAL)/6_final.odb

@@ -36,6 +36,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # for scan and 0.07 mm2 for repair, plus 0.64 mm2 of macros.
 export DIE_AREA = 0 0 2270.88 1523.34
 export CORE_AREA = 10.08 11.34 2260.80 1512.00
+# Wire parasitics of the estimates, raised to sign-off's extraction
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
@@ -52,6 +54,10 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/partition_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export HOLD_SLACK_MARGIN = 0.05
+# Slew and capacitance repair aims 20% under the limits, since sign-off's
+# extraction found 234 slew and 146 capacitance pins over them in the freeze run.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.0
 
 # Clock tree

@@ -39,6 +39,8 @@ export LIB_FILES = $(firstword $(SLOW_LIB_FILES)) $(ADDITIONAL_LIBS)
 # left outside them.
 export DIE_AREA = 0 0 4622.08 3560.76
 export CORE_AREA = 20.16 22.68 4601.92 3538.08
+# Wire parasitics of the estimates, raised to sign-off's extraction
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl

@@ -29,35 +29,17 @@ if { $top_wires > 0 } {
   utl::error FLW 65 "$top_wires signal wire segments lie on TopMetal1 or above"
 }
 
-# Abstract with every occupied layer blocked
-set bloated "$::env(ABSTRACT_LEF).bloated"
-write_abstract_lef -bloat_occupied_layers $bloated
+# The partition's wiring stays in its keep-in box, which both abstracts obstruct
+source [file join [file dirname [info script]] partition_keepin.tcl]
+keepin_check $block
 
-# TopMetal1 and above open
+# Abstract with every occupied layer blocked, then Metal1 to Metal5 set to the
+# keep-in box and the layers above Metal5 opened
 # The supply straps are pins of the abstract, so the top's router keeps off them
 # without an obstruction.
-set input [open $bloated]
-set output [open $::env(ABSTRACT_LEF) w]
-set in_obstruction 0
-set skip 0
-set dropped 0
-while { [gets $input line] >= 0 } {
-  if { [regexp {^\s*OBS\s*$} $line] } {
-    set in_obstruction 1
-  } elseif { $in_obstruction && [regexp {^\s*END\s*$} $line] } {
-    set in_obstruction 0
-    set skip 0
-  } elseif { $in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
-    set skip [expr { $layer in {TopVia1 TopMetal1 TopVia2 TopMetal2} }]
-  }
-  if { $in_obstruction && $skip } {
-    incr dropped
-    continue
-  }
-  puts $output $line
-}
-close $input
-close $output
+set bloated "$::env(ABSTRACT_LEF).bloated"
+write_abstract_lef -bloat_occupied_layers $bloated
+set dropped [keepin_write_lef $block $bloated $::env(ABSTRACT_LEF)]
 file delete $bloated
 
 set straps 0

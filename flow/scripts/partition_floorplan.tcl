@@ -98,3 +98,7 @@ foreach name [concat $sample_rings $coefficient_stores $branch_rings] {
   utl::info FLW 2 "Placed $name ([[$inst getMaster] getName]) at\
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [$inst getOrient]"
 }
+
+# Keep-in box for the partition's wiring (partition_keepin.tcl)
+source [file join [file dirname [info script]] partition_keepin.tcl]
+keepin_obstruct $block

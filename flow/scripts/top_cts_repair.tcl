@@ -90,8 +90,20 @@ repair_timing_helper -setup {*}$::env(CTS_SETUP_REPAIR_ARGS)
 # the constraints are written.
 set_wire_rc -signal -layers {Metal4 Metal5}
 estimate_parasitics -placement
+#
+# In shift, clk_reg and clk_core come from the tester as one clock, so the
+# register port's held write data into the register block and the last
+# clk_reg flop's path to scan_out[29] have hold checks there, which the
+# functional constraints set false (sign-off of runs/top_route_4.rst: -0.244 ns
+# over up to 48 endpoints in shift at the fast corner). Those two exceptions
+# are lifted for the repair, tck's stays, and all are set again after it.
 unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [get_clocks {clk_reg tck}] -to [get_clocks clk_core]
+unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
 repair_timing_helper -hold
+set_false_path -hold -from [get_clocks {clk_reg tck}] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_case_analysis 0 [get_ports scan_en]
 
 # Hold buffers on the nets that cross a partition or the blocked channel start

@@ -1,9 +1,10 @@
 # Partition abstract for the top: LEF and the per-corner Liberty views
 #
-# write_abstract_lef blocks every occupied layer over the whole block. The
-# partition's only TopMetal1 shapes are its supply straps, which are pins
-# in the abstract, so the TopMetal1 obstruction is dropped and the top can
-# route its south nets between the straps.
+# write_abstract_lef blocks every occupied layer. Metal1 to Metal5 are set
+# to the keep-in box (partition_keepin.tcl), the same in the routed
+# abstract. The partition's only TopMetal1 shapes are its supply straps,
+# which are pins in the abstract, so the TopMetal1 obstruction is dropped
+# and the top can route its south nets between the straps.
 
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 set work [expr { [info exists ::env(PARTITION_WORK)] ? $::env(PARTITION_WORK)
@@ -17,28 +18,9 @@ read_db $results/$stage.odb
 set bloated "$abstract_dir/rake_partition.bloated.lef"
 write_abstract_lef -bloat_occupied_layers $bloated
 
-set input [open $bloated]
-set output [open "$abstract_dir/rake_partition.lef" w]
-set in_obstruction 0
-set skip 0
-set dropped 0
-while { [gets $input line] >= 0 } {
-  if { [regexp {^\s*OBS\s*$} $line] } {
-    set in_obstruction 1
-  } elseif { $in_obstruction && [regexp {^\s*END\s*$} $line] } {
-    set in_obstruction 0
-    set skip 0
-  } elseif { $in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
-    set skip [expr { $layer in {TopMetal1 TopVia1 TopMetal2 TopVia2} }]
-  }
-  if { $in_obstruction && $skip } {
-    incr dropped
-    continue
-  }
-  puts $output $line
-}
-close $input
-close $output
+# Obstructions: the keep-in box on Metal1 to Metal5, none above
+source [file join [file dirname [info script]] partition_keepin.tcl]
+set dropped [keepin_write_lef [ord::get_db_block] $bloated "$abstract_dir/rake_partition.lef"]
 file delete $bloated
 
 # Liberty views before the clock tree
@@ -86,5 +68,5 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
   }
 }
-utl::info FLW 40 "Abstract written: $dropped TopMetal1 obstruction lines dropped, $straps supply pin shapes,\
+utl::info FLW 40 "Abstract written: $dropped obstruction lines dropped above Metal5, $straps supply pin shapes,\
   $tree_arcs clock tree path arcs dropped"
