@@ -141,10 +141,13 @@ $(eval $(call signoff_parasitics,eco))
 # Both rounds repair on sign-off's extraction, with margins for the nets that
 # they change, which they time without wires.
 ECO_SPEF_NAMES = "slow slow_1p08V_125C fast fast_1p32V_m40C"
-$(eval $(call eco_round,eco,base,ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_DESIGN_MARGIN=20 \
+# The freeze run's second round stopped in its incremental global route on
+# congestion (GRT-0232), so what overflow remains goes on to the detailed router.
+ECO_PARTITION_GRT_ARGS = ECO_GRT_ARGS="-congestion_iterations 30 -allow_congestion"
+$(eval $(call eco_round,eco,base,$(ECO_PARTITION_GRT_ARGS) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_DESIGN_MARGIN=20 \
   ECO_SPEF_DIR=$(PARTITION_VARIANTS)/base/signoff/parasitics ECO_SPEF_NAMES=$(ECO_SPEF_NAMES),\
   $(PARTITION_VARIANTS)/base/signoff/parasitics/slow_1p08V_125C.spef))
-$(eval $(call eco_round,eco2,eco,ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_DESIGN_MARGIN=20 \
+$(eval $(call eco_round,eco2,eco,$(ECO_PARTITION_GRT_ARGS) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_DESIGN_MARGIN=20 \
   ECO_SPEF_DIR=$(PARTITION_VARIANTS)/eco/signoff/parasitics ECO_SPEF_NAMES=$(ECO_SPEF_NAMES),\
   $(PARTITION_VARIANTS)/eco/signoff/parasitics/slow_1p08V_125C.spef))
 

@@ -123,13 +123,18 @@ check-ir:
 	$(PYTHON) $(ROOT)/tools/check_ir.py --partition-odb $(PARTITION_ODB) --top-odb $(TOP_ODB) \
 	  $(IR_OPTIONS) --work $(CHECKS_WORK)/ir
 
-# Both levels are checked, and the target fails if either does
+# Both levels are checked, and the target fails if either does. Each reads
+# sign-off's slow-corner extraction of its level: on the placement estimate
+# the top's clk_core mean read 2.563 ns, against 1.636 ns at sign-off.
+PHYS_SPEF_CORNER ?= slow_1p08V_125C
 check-physical:
 	@mkdir -p $(CHECKS_WORK); status=0; \
-	PHYS_LEVEL=rake_partition PHYS_ODB=$(PARTITION_ODB) openroad -exit -no_init -threads 2 \
+	PHYS_LEVEL=rake_partition PHYS_ODB=$(PARTITION_ODB) \
+	  PHYS_SPEF=$(SIGNOFF_OUT)/rake_partition/parasitics/$(PHYS_SPEF_CORNER).spef openroad -exit -no_init -threads 2 \
 	  $(ROOT)/flow/scripts/check_physical.tcl > $(CHECKS_WORK)/physical_partition.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)' $(CHECKS_WORK)/physical_partition.log; \
-	PHYS_LEVEL=rake_top PHYS_ODB=$(TOP_ODB) PHYS_PARTITION_LIB=$(PARTITION_LIB) openroad -exit -no_init \
+	PHYS_LEVEL=rake_top PHYS_ODB=$(TOP_ODB) PHYS_PARTITION_LIB=$(PARTITION_LIB) \
+	  PHYS_SPEF=$(SIGNOFF_OUT)/rake_top/parasitics/$(PHYS_SPEF_CORNER).spef openroad -exit -no_init \
 	  -threads 2 $(ROOT)/flow/scripts/check_physical.tcl > $(CHECKS_WORK)/physical_top.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)' $(CHECKS_WORK)/physical_top.log; \
 	exit $$status

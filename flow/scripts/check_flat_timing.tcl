@@ -78,17 +78,26 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Annotation
-# Tie cells drive constant nets that the extractor may leave out, so they are not counted.
+# Tie cells drive constant nets that the extractor may leave out, so they are not
+# counted. Nor are outputs on no net, such as the tree builder's dummy loads
+# (clkload*), which have no wire to extract; they are counted on their own.
 if { $parasitics eq "spef" } {
   report_parasitic_annotation -report_unannotated > $report.annotation
   set unannotated 0
+  set netless 0
   foreach line [split [read [open $report.annotation]] "\n"] {
     set pin [string trim $line]
     if { [llength $pin] == 1 && ![string match Found* $pin] && ![regexp {/L_(LO|HI)$} $pin] } {
+      set found [get_pins -quiet $pin]
+      if { [llength $found] == 1 && [llength [get_nets -quiet -of_objects $found]] == 0 } {
+        incr netless
+        continue
+      }
       incr unannotated
     }
   }
   puts "FLAT_RESULT unannotated_drivers $unannotated"
+  puts "FLAT_NOTE $netless unannotated outputs drive no net"
 }
 
 # Slack, overall and on paths across a partition's edge

@@ -89,18 +89,23 @@ repair_timing -hold {*}$repair_args
 
 # Only new and resized cells are legalized. Left free, the legalizer moved
 # cells that the repair had not touched, and every net on them lost its wires.
+# Cells that placement scripts left FIRM are locked as well, and every cell gets
+# its own status back afterwards.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+  set status [$inst getPlacementStatus]
+  if { $status in {PLACED FIRM SUGGESTED} && [dict exists $before $name]
        && [dict get $before $name] eq [instance_state $inst] } {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [list $inst $status]
   }
 }
+utl::info FLW 74 "[llength $locked] unchanged cells locked for legalization"
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach entry $locked {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
 }
 check_placement -verbose
 
