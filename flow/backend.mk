@@ -105,7 +105,8 @@ eco_time = mkdir -p $(ECO_LOGS) && /usr/bin/time -v -o $(ECO_LOGS)/$(1).time
 # variant $(2), with the ORFS settings $(3) and the prerequisites $(4), then
 # its extraction and final report
 define eco_round
-$(PARTITION_VARIANTS)/$(1)/6_1_fill.odb: $(PARTITION_VARIANTS)/$(2)/6_final.odb $(BACKEND_SCRIPTS)/eco_repair.tcl $(4)
+$(PARTITION_VARIANTS)/$(1)/6_1_fill.odb: $(PARTITION_VARIANTS)/$(2)/6_final.odb $(BACKEND_SCRIPTS)/eco_repair.tcl \
+    $(ROOT)/flow/sdc/rake_partition.eco.sdc $(4)
 	mkdir -p $(PARTITION_VARIANTS)/$(1) $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/$(1)
 	cp $(PARTITION_VARIANTS)/$(2)/6_final.sdc $(PARTITION_VARIANTS)/$(1)/6_1_fill.sdc
 	/usr/bin/time -v -o $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/$(1)/6_eco.time \
@@ -143,7 +144,8 @@ $(eval $(call signoff_parasitics,eco))
 ECO_SPEF_NAMES = "slow slow_1p08V_125C fast fast_1p32V_m40C"
 # The freeze run's second round stopped in its incremental global route on
 # congestion (GRT-0232), so what overflow remains goes on to the detailed router.
-ECO_PARTITION_GRT_ARGS = ECO_GRT_ARGS="-congestion_iterations 30 -allow_congestion"
+ECO_PARTITION_GRT_ARGS = ECO_GRT_ARGS="-congestion_iterations 30 -allow_congestion" \
+  ECO_EXTRA_SDC=$(ROOT)/flow/sdc/rake_partition.eco.sdc
 $(eval $(call eco_round,eco,base,$(ECO_PARTITION_GRT_ARGS) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_DESIGN_MARGIN=20 \
   ECO_SPEF_DIR=$(PARTITION_VARIANTS)/base/signoff/parasitics ECO_SPEF_NAMES=$(ECO_SPEF_NAMES),\
   $(PARTITION_VARIANTS)/base/signoff/parasitics/slow_1p08V_125C.spef))

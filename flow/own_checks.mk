@@ -193,6 +193,22 @@ check-flat-timing-bad: dev-views
 	  --work $(DEV_WORK)/bad/flat_timing_mode > $(DEV_WORK)/bad/flat_timing_mode.log
 	grep -E '^FAIL flat_timing: .*rake_top.scan.sdc not found' $(DEV_WORK)/bad/flat_timing_mode.log
 
+# The same on the final netlists and sign-off's extraction: half of the
+# partition's slow-corner SPEF is dropped, and the loaded drivers left without
+# parasitics must fail the check
+.PHONY: check-flat-timing-bad-final
+check-flat-timing-bad-final:
+	mkdir -p $(CHECKS_WORK)/bad
+	spef=$(subst {corner},slow_1p08V_125C,$(FLAT_PARTITION_SPEF)); \
+	total=$$(grep -c '^\*D_NET' $$spef); \
+	awk -v keep=$$((total / 2)) '/^\*D_NET/ { nets++ } nets <= keep { print }' \
+	  $$spef > $(CHECKS_WORK)/bad/slow_1p08V_125C.spef
+	! $(PYTHON) $(ROOT)/tools/check_flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) \
+	  --partition-netlist $(FLAT_PARTITION_NETLIST) --top-spef '$(FLAT_TOP_SPEF)' \
+	  --partition-spef '$(CHECKS_WORK)/bad/{corner}.spef' --modes func --corners slow \
+	  --work $(CHECKS_WORK)/bad/flat_timing_spef > $(CHECKS_WORK)/bad/flat_timing_spef.log
+	grep -E '^FAIL flat_timing: .*drivers without parasitics' $(CHECKS_WORK)/bad/flat_timing_spef.log
+
 # The partition fed at one point of each rail in place of the trunks' via arrays
 check-ir-bad:
 	mkdir -p $(DEV_WORK)/bad/ir_feeds

@@ -79,8 +79,8 @@ set_timing_derate -late 1.05
 
 # Annotation
 # Tie cells drive constant nets that the extractor may leave out, so they are not
-# counted. Nor are outputs on no net, such as the tree builder's dummy loads
-# (clkload*), which have no wire to extract; they are counted on their own.
+# counted. Nor are outputs that drive no load, such as the tree builder's dummy
+# loads (clkload*), which have no wire to extract; they are counted on their own.
 if { $parasitics eq "spef" } {
   report_parasitic_annotation -report_unannotated > $report.annotation
   set unannotated 0
@@ -88,8 +88,18 @@ if { $parasitics eq "spef" } {
   foreach line [split [read [open $report.annotation]] "\n"] {
     set pin [string trim $line]
     if { [llength $pin] == 1 && ![string match Found* $pin] && ![regexp {/L_(LO|HI)$} $pin] } {
-      set found [get_pins -quiet $pin]
-      if { [llength $found] == 1 && [llength [get_nets -quiet -of_objects $found]] == 0 } {
+      # The report names a pin inside a partition without the instance, so
+      # the pin of that name at the top and in one partition copy (all four are
+      # the same module) are looked at: it passes only if neither drives a load.
+      set loaded 0
+      foreach found [concat [get_pins -quiet $pin] [get_pins -quiet u_partition_0/$pin]] {
+        set net [get_nets -quiet -of_objects $found]
+        if { $net ne "" && $net ne "NULL"
+             && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1 } {
+          set loaded 1
+        }
+      }
+      if { !$loaded } {
         incr netless
         continue
       }
@@ -97,7 +107,7 @@ if { $parasitics eq "spef" } {
     }
   }
   puts "FLAT_RESULT unannotated_drivers $unannotated"
-  puts "FLAT_NOTE $netless unannotated outputs drive no net"
+  puts "FLAT_NOTE $netless unannotated outputs drive no load"
 }
 
 # Slack, overall and on paths across a partition's edge

@@ -17,11 +17,21 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 62 "$joined macro BIST clock pins joined to their functional clock nets"
 
+
+# Constraints on the built tree
+# The port budgets count from the registers' mean clock arrival, which exists only
+# now, so the mode's SDC is read again with the tree marked as built.
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # Registers far from their tree buffer
 # The tree builder can hang a register straight on a branch net: one of the
 # finger table's gated gain registers sat 945 um from its buffer, with 450 ps
 # of clock slew at the typical corner (at most 150). Such sinks get a buffer
-# of their own beside them.
+# of their own beside them. The buffers go in once the parasitics are estimated
+# (insert_buffer stops with EST-0104 before), and the estimate is made again.
 set clock_sink_reach 250.0
 set far_fixed 0
 foreach net [$block getNets] {
@@ -62,13 +72,6 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 64 "$far_fixed registers more than $clock_sink_reach um from their tree buffer got a buffer of their own"
-
-# Constraints on the built tree
-# The port budgets count from the registers' mean clock arrival, which exists only
-# now, so the mode's SDC is read again with the tree marked as built.
-set ::clock_tree_built 1
-source $::env(TIMING_SDC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 utl::info FLW 63 "Before repair"

@@ -8,6 +8,10 @@ set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 source $::env(TIMING_SDC)
+# Constraints of the ECO on top of the flow's, if any
+if { [info exists ::env(ECO_EXTRA_SDC)] } {
+  source $::env(ECO_EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 
 # Extracted parasitics

@@ -101,7 +101,13 @@ unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [get_clocks {clk_reg tck}] -to [get_clocks clk_core]
 unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
+# The chain inputs run to the partitions on TopMetal1, faster than the Metal4
+# and Metal5 estimate: the first routed top missed hold by 0.29 ns from
+# scan_in[23] into u_partition_3 after a repair met it here. They are repaired
+# against an arrival 0.3 ns earlier.
+set_input_delay {*}$scan_outside -min -0.3 [get_ports {scan_in[*]}]
 repair_timing_helper -hold
+set_input_delay {*}$scan_outside -min 0.0 [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_clocks {clk_reg tck}] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_case_analysis 0 [get_ports scan_en]

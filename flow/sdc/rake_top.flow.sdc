@@ -12,3 +12,13 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_pins {u_tap.test_mode$*/Q}]
 set_input_delay {*}$scan_outside -max 0.0 [get_ports scan_en]
 set_input_delay {*}$scan_outside -min 0.0 [get_ports scan_en]
+
+# The symbol slice's ready input
+# In the modes the input has 65% of the period outside and no minimum, and the
+# slice's registers are clocked ahead of the tree's mean to keep the outputs in
+# their window, so hold repair pads the input by about 1.4 ns at the slow
+# corner after the tree. Placement, with ideal clocks, sees neither, and in the
+# first routed top it spread the ready cone 800 um west of the slice and back
+# (sym_ready to sym_valid -1.35 ns). Placement is given that padding here; the
+# tree stage's repair reads the mode's own budget again.
+set_input_delay -clock clk_core -max [expr {0.65 * $core_period + 1.4}] [get_ports sym_ready]
