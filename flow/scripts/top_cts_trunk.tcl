@@ -83,6 +83,67 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 80 "$moved output slice cells moved to the sym_* ports"
 
+# Data muxes and their enable tree
+# Placement put each slice flip-flop's data mux and the sym_ready enable's
+# buffer tree near the merger, about 1 mm west of the ports, so after the move
+# above the enable ran west to the muxes and their outputs back east (sym_ready
+# to sym_data[3] -1.17 ns on the routed top, a mux2_2 driving 0.28 pF). Each
+# cell that drives only a slice flip-flop's D pin goes to its flip-flop, and
+# the buffers that feed those cells' inputs are taken out, so that the tree
+# stage's repair buffers those nets again from where their loads now are.
+set data_cells {}
+foreach inst [$block getInsts] {
+  if { ![string match u_output_slice.* [$inst getName]] } {
+    continue
+  }
+  set d [$inst findITerm D]
+  if { $d eq "NULL" || [$d getNet] eq "NULL" } {
+    continue
+  }
+  set net [$d getNet]
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0 } {
+    continue
+  }
+  set source [$driver getInst]
+  if { [[$source getMaster] isBlock] || [string match u_output_slice.* [$source getName]]
+       || [string match sg13g2_buf_* [[$source getMaster] getName]] || $source in $port_cells } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  $source setLocation $x $y
+  lappend data_cells $source
+}
+set enable_buffers {}
+set frontier $data_cells
+while { [llength $frontier] } {
+  set next {}
+  foreach cell $frontier {
+    foreach iterm [$cell getITerms] {
+      if { [$iterm isOutputSignal] || [$iterm getNet] eq "NULL"
+           || [[$iterm getNet] getSigType] ne "SIGNAL" } {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if { $driver eq "NULL" } {
+        continue
+      }
+      set source [$driver getInst]
+      if { [string match sg13g2_buf_* [[$source getMaster] getName]]
+           && $source ni $port_cells && [$source getName] ni $enable_buffers } {
+        lappend enable_buffers [$source getName]
+        lappend next $source
+      }
+    }
+  }
+  set frontier $next
+}
+if { [llength $enable_buffers] } {
+  remove_buffers {*}$enable_buffers
+}
+utl::info FLW 97 "[llength $data_cells] data cells moved to their slice flip-flops,\
+  [llength $enable_buffers] buffers on their inputs taken out"
+
 # Output drivers
 # A slice flip-flop also feeds the merger and its scan successor, up to 900 um
 # back along the spine, and placement put the repeaters for those loads between
