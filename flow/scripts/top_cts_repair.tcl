@@ -106,8 +106,20 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
 # scan_in[23] into u_partition_3 after a repair met it here. They are repaired
 # against an arrival 0.3 ns earlier.
 set_input_delay {*}$scan_outside -min -0.3 [get_ports {scan_in[*]}]
+# sym_ready, by contrast, meets only cells beside its port, where the estimate
+# holds, and the stage's hold margin padded it by over 2 ns at the slow corner
+# against a setup budget of 3.5 ns: it is repaired to a margin of 0.05 ns.
+set_input_delay -clock clk_core -min 0.1 [get_ports sym_ready]
+repair_timing_helper -hold
+# Setup once more with the hold buffers in place, none of which it may take
+# out, and hold again. The hold repair pads sym_ready by over a nanosecond and
+# put a delay cell at the root of the slice's enable tree, which then drove
+# 0.19 pF through buf_1 fanout buffers that the first setup pass had sized
+# without it (sym_ready to sym_data[0] -1.08 ns on the third trial top).
+repair_timing_helper -setup -skip_buffer_removal
 repair_timing_helper -hold
 set_input_delay {*}$scan_outside -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk_core -min 0.0 [get_ports sym_ready]
 set_false_path -hold -from [get_clocks {clk_reg tck}] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_case_analysis 0 [get_ports scan_en]
