@@ -170,3 +170,32 @@ the same path. The ECO times the nets that it changes without wires, and
 its new buffers then carry most of the remaining slew and capacitance
 misses, so a second round on sign-off's extraction of this one is the next
 step (``eco2``, below if it ran).
+
+Second ECO round (trial, not adopted)
+-------------------------------------
+
+A second round (``eco2``, 4 threads, 28 minutes) repaired on sign-off's
+extraction of the first round (the full run's own SPEF). It fixed 26 slew
+and 61 capacitance violations with 41 buffers and resized 15 cells, added
+one hold buffer, and rewired 1,084 of the 1,126 nets it changed (79,127
+cells locked). Sign-off's own reading of it (``--only
+parasitics,slack,electrical,clocks`` on the variant, 4 jobs)::
+
+    FAIL  electrical   slew/func/slow_1p08V_125C: 2 pins over; worst _75399_/B 2.565 ns (at most 2.507)
+                       capacitance/func/slow_1p08V_125C: 12 pins over; worst wire45653/X 389.1 fF (at most 300)
+                       slew/func/typ_1p20V_25C: 1 pins over; worst u_branch_ring.u_macro/B_BM[0] 0.5262 ns (at most 0.476)
+    FAIL  slack        setup/func/slow_1p08V_125C: -1.4069 ns, u_lattice_engine.u_schedule.g_two.row_q[64]$_DFF_P_/Q
+                       to u_lattice_engine.u_scalar.gain_im[7]$_DFFE_PP_/D; 7 of 16109 endpoints miss, by 3.886 ns in all
+
+Slew and capacitance fell from 46 and 28 pins to 2 and 12, but the worst
+setup path grew from -0.996 to -1.407 ns (7 endpoints, TNS -3.9 ns), on
+the same ``row_q[64]`` broadcast into the scalar unit, whose nets the round
+rerouted. Each round moves that one bundle of long nets, so the first round
+stays final, and the cause is left to a structural fix: keeping the
+schedule's control word near its loads, or a tree with less insertion.
+
+The sign-off paths also show the partition's clock tree: five delay buffers
+at the root and about twenty levels of ``buf_16`` down to a leaf, 3.28 ns
+at the slow corner. Its buffers stand every 100 um (``CTS_BUF_DISTANCE``),
+and every nanosecond of it is paid again at the top, where the partition's
+outputs arrive after it.
