@@ -242,3 +242,25 @@ core without fill.
      - 0 in the router; 22 LVS faults at the partitions' edges
      - 0.40
      - `<top_route_4.rst>`_
+   * - partition build 2
+     - rake_partition
+     - floorplan with the keep-in box to GDS, one ECO round on sign-off's extraction (a second tried, not adopted), full sign-off run
+     - 54,017 (53,659) synthesized; 52% placed, 56% at global route
+     - +0.64 placed; -0.280 at global route; -0.996 at sign-off
+     - -3.4 at global route; -8.9 at sign-off
+     - +0.036 at sign-off
+     - 0
+     - 0 (routing, antenna, DRC and LVS pass at sign-off)
+     - 1.27
+     - `<partition_build_2.rst>`_
+   * - top route 5
+     - rake_top
+     - four trials and the final build from the tree stage on the second partition, sign-off run of the layout checks
+     - 8,963 (8,885)
+     - +0.098 after the tree stage; -0.33 in the flow's final report; -0.437 at sign-off
+     - -6.8 in the flow's final report
+     - -0.049 at sign-off (fast); -0.001 in shift
+     - 0
+     - 0 in the router; LVS passes; whole-chip DRC not judged at the record
+     - 0.40
+     - `<top_route_5.rst>`_

@@ -10,23 +10,29 @@ the symbol streams and holds the register port, an IEEE 1149.1 TAP and a
 March C- BIST controller. One hardened partition, `rake_partition`, is placed
 four times and serves 12 user slots with five SRAM macros, 20 in all.
 
-![Partition routed from the frozen RTL](runs/partition_routed_freeze.png)
+![Partition, second build, routed after its ECO round](runs/partition_routed_2.png)
 
-The picture is the partition routed from the frozen RTL after its ECO round:
-the sample rings in the southern corners, the coefficient stores in the
-northern corners, the branch ring in the middle, with Metal5 in red.
+The picture is the partition of its second build, routed after its ECO
+round (`runs/partition_build_2.rst`): the sample rings in the southern
+corners, the coefficient stores in the northern corners, the branch ring in
+the middle.
 
 **The design is not signed off.** The RTL is frozen at `26efa48`. Both
 levels are routed at full size from it, with final databases and GDS, and
-the top's GDS holds the partition's four times. The partition's full
-sign-off run passes 23 checks, DRC and LVS, `rtl`, gatesim and the mutant
-bars among them. It fails on setup slack, slew and capacitance in the
-lattice engine and on one clock pin's slew (`runs/partition_freeze_1.rst`,
-`signoff/pending`). The top's first full sign-off run passes `rtl`,
-gatesim, mutants, routing, clocks and the constraint checks, and fails on
-setup, hold, slew, LVS at the partitions' edges and the partition's LEF.
-One of its DRC runs on the whole chip was killed with no output after
-nearly two hours, so the top's DRC is not judged (`runs/top_route_4.rst`).
+the top's GDS holds the partition's four times. The figures below come from
+the second build of both levels (commits `bbb5182` to `3297eb1`, records
+`runs/partition_build_2.rst` and `runs/top_route_5.rst`).
+
+- The partition's full sign-off run passes 25 checks, DRC, LVS, clocks,
+  `rtl`, gatesim and the mutant bars among them. Setup misses by 0.996 ns
+  on 15 endpoints (TNS -8.9 ns) and 46 slew and 28 capacitance pins are
+  over at the slow corner; hold is met (+0.036 ns).
+- The top's sign-off run of its layout checks passes LVS and the macros'
+  LEF check (the partition's keep-in box), clocks, routing, antenna, power
+  (443.2 mW) and IR. Setup misses by 0.437 ns from `sym_ready` into the
+  output slice (28 endpoints), hold by 0.049 ns from `scan_in[11]` into a
+  partition, and 4 slew and 23 capacitance pins are over. The top's DRC on
+  the whole chip runs on its own and is not judged at this commit.
 
 ## Targets and results
 
@@ -41,19 +47,19 @@ runs are described in `runs/`.
 | mutants | 85% of 30, 70% of 20 in control | partition 86.7% (26 of 30) and 70% (14 of 20); top 90% (27 of 30) and 90% (18 of 20), with the mutant set of signoff 1.6d | `signoff --only lock,design,bench,coverage,mutants` at commit `29612e2` | met |
 | partition size | 18,000 cells planned, at most 54,000 synthesized (1.5 times 36,000) | 53,659 logic cells | `signoff run signoff/rake_partition.toml`, configuration of `7ac7860`, RTL of `26efa48` | met, 341 cells of margin |
 | top size | 13,000 cells planned, at most 39,000 synthesized | 8,885 logic cells | `runs/top_route_4.rst`, commit `26efa48` | met |
-| partition placed timing, `func`, slow corner, OCV | WNS no worse than -0.43 ns | -0.89 ns, TNS -27.1 (a ten-gate negation ripple into the lattice engine); +0.057 ns and TNS 0 after the tree stage's repair | `runs/partition_freeze_1.rst`, commit `26efa48` | missed at placement, met after the tree |
-| top placed timing, `func` | WNS no worse than -0.43 ns | +0.08 ns, TNS 0 | `runs/top_route_4.rst`, commit `26efa48` | met |
-| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition at sign-off: setup -1.367 ns (111 endpoints, TNS -43.5) in `func`, `capture` and `bist`; top: see `runs/top_route_4.rst` | `runs/partition_freeze_1.rst`, `runs/top_route_4.rst` (`7ac7860`) | open |
-| hold at slow and fast | at or above 0 | partition +0.007 ns at sign-off; top -0.067 ns in the flow's final report | same runs | partition met; top open |
+| partition placed timing, `func`, slow corner, OCV | WNS no worse than -0.43 ns | +0.64 ns with ideal clocks on the estimates raised to sign-off's wire load; -0.088 ns (TNS -0.1) after the tree stage's repair | `runs/partition_build_2.rst`, commit `bbb5182` | met |
+| top placed timing, `func` | WNS no worse than -0.43 ns | +0.098 ns after the tree stage's repair of the final build (placement of the second trial) | `runs/top_route_5.rst`, commit `3297eb1` | met |
+| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition at sign-off: setup -0.996 ns (15 endpoints, TNS -8.9) in `func`, `capture` and `bist`; top at sign-off: -0.437 ns (28 endpoints, `sym_ready` into the output slice) | `runs/partition_build_2.rst` (`8d7d0e3`), `runs/top_route_5.rst` (`3297eb1`) | open |
+| hold at slow and fast | at or above 0 | partition +0.036 ns at sign-off; top -0.049 ns at the fast corner (`scan_in[11]` into a partition, 3 endpoints), shift -0.001 ns (one output) | same runs | partition met; top open |
 | scan | 30 placement-ordered chains, lengths within 2% per level, lockup latches at tree changes | partition: 6 chains of 1,272 and 1,273, which shift through the final netlist; top: 6 chains of 569 and 570 with one lockup latch | `make -f flow/own_checks.mk dft-scan-partition`, `runs/top_route_4.rst`, commit `7ac7860` | met |
-| partition utilization | 53% | 50.9% placed, 55.2% routed with the tree, repair and diodes | `runs/partition_freeze_1.rst` | within 3 points at placement |
+| partition utilization | 53% | 52% placed, 55% after the tree and repair, 56% at global route | `runs/partition_build_2.rst` | within 3 points |
 | channels between partitions | at most 40 um | 39.8 um | `runs/top_placement.rst` | met |
 | outlines | partition 1.5:1, top 1.3:1 | 2,250.72 x 1,500.66 um core; 4,622.08 x 3,560.76 um die | same runs | met, larger than planned |
-| top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.574 ns in the routed top's final report (flow extraction); 2.563 ns (2.187 to 2.937, skew 0.751 ns) in the project's physical check on the same database | `runs/top_route_4.rst`, `make -f flow/own_checks.mk check-physical`, commit `7ac7860` | open: the two readings disagree and the check fails |
+| top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.645 ns in the flow's final report of the final top; the project's physical check, which now reads sign-off's extraction, read 1.635 ns on the earlier top (sign-off: 1.636 ns) | `runs/top_route_5.rst`, `make -f flow/own_checks.mk check-physical` | met |
 | static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition at most 6.93 mV (0.58%), top 8.45 mV (0.70%), final databases | `make -f flow/own_checks.mk check-ir`, commit `7ac7860` | met |
 | early sign-off | lock, sdc, constrained, exceptions | pass at both levels | `ci-flow` | met |
-| routing, antennas, DRC, LVS, GDS | clean | partition: routing, antenna, DRC and LVS pass at sign-off; top: routed to 0 violations with its antenna rounds, GDS with the partition merged, sign-off results in `runs/top_route_4.rst` | `runs/partition_freeze_1.rst`, `runs/top_route_4.rst` (`7ac7860`) | partition met; top open |
-| full sign-off run, all four modes | SIGNOFF PASS at each level | partition: 23 checks pass; slack, electrical and clocks fail (pending rows); top: `runs/top_route_4.rst` | `signoff run signoff/rake_partition.toml --record`, configuration of `7ac7860` | open |
+| routing, antennas, DRC, LVS, GDS | clean | partition: routing, antenna, DRC and LVS pass at sign-off; top: routing, antenna and LVS pass at sign-off, with the partition found clean by its own run; the top's whole-chip DRC is not judged at this commit | `runs/partition_build_2.rst`, `runs/top_route_5.rst` | partition met; top open (DRC) |
+| full sign-off run, all four modes | SIGNOFF PASS at each level | partition: 25 checks pass, slack and electrical open (its FAIL verdict comes from a pending row for the clock check, which now passes, removed after the run); top: 18 of the layout checks pass, slack, electrical and levels open, DRC separate | `signoff run ... --record`, configurations of `8d7d0e3` and `3297eb1` | open |
 
 ## Building and testing
 
@@ -111,8 +117,15 @@ Closed at this commit:
   and detailed routing, antenna repair, fill and GDS of both levels, from a
   clean build directory, with the top's GDS holding the partition's.
 - The partition's layout checks at sign-off: placement, grid, routing,
-  antenna, DRC, LVS, corners, parasitics, macros, power (100.48 mW) and IR.
-- Hold in the partition (+0.007 ns at sign-off).
+  antenna, DRC, LVS, corners, parasitics, macros, clocks, power
+  (102.07 mW) and IR (`runs/partition_build_2.rst`).
+- Hold in the partition (+0.036 ns at sign-off).
+- The partition's keep-in box: its wiring stays within 2.88 um of its core
+  on three sides, both of its abstracts obstruct exactly that box, and the
+  routed abstract's own check fails when a wire leaves it. The top's LVS
+  and LEF checks pass with it (`runs/top_route_5.rst`).
+- The top's shift-mode hold from the register port into the register block
+  (lifted exceptions during hold repair) and the chain outputs' setup.
 - The partition's scan chains shift through its final netlist.
 - The project's own four-state, scan shift, BIST-through-TAP, flat timing,
   BIST IR and physical-target checks, each seen to fail on its bad input;
@@ -121,45 +134,31 @@ Closed at this commit:
 Open, with their figures:
 
 - The partition's setup, slew and capacitance (`signoff/pending`,
-  `runs/partition_freeze_1.rst`): -1.367 ns at sign-off (111 endpoints, TNS
-  -43.5 ns), 234 slew and 146 capacitance pins over at the slow corner. The
-  worst paths end in the lattice engine's `a_source` registers, on nets that
-  placement leaves on both sides of the branch ring, so they detour round
-  it. The global-route repair now buffers them on their guides, which halved
-  the worst slew, but the cause has to go at placement. The second ECO round
-  stopped on congestion, because the legalizer moved cells that the repair
-  had not touched; the script now locks them, untried on the partition.
-- One clock pin in the partition (`u_finger_table.gains[237]`) at 450 ps of
-  slew at the typical corner, on a 945 um leaf net of a gated clock that the
-  tree builder left unbuffered.
-- The top (`runs/top_route_4.rst`): routed to no violation with its
-  antenna rounds, and its GDS holds the partition's. At sign-off setup is
-  -0.705 ns (output slice inputs from `sym_ready`) and -0.690 ns at the scan
-  outputs, hold -0.048 ns at the fast corner and -0.206 ns in shift mode
-  (the register port into the register block), with 22 slew and 41
-  capacitance pins over. LVS finds 22 top wires touching the partition's
-  Metal2 at its edge, and the LEF check finds the obstructions of the LEF
-  that the top was built with unlike the routed abstract's: the placed
-  abstract blocks only the core, while the routed partition has wires up
-  to 7 um beyond it. Blocking the whole outline made the top's global
-  route fail in the channels, so the fix (the routed extent in both
-  abstracts) is still to come.
-- The top's ECO round does not finish: its antenna repair's route meets the
-  congestion that its own incremental route left (`runs/top_route_4.rst`).
-  The top's final database is its routed base, whose timing is the tree
-  stage's repair only.
-- Flat timing across the levels fails: setup -1.557 ns (the partitions'
-  own paths), hold -1.910 ns in shift and -0.972 ns across the partition
-  boundary (the BIST controller into a collar), and 3,534 drivers without
-  parasitics in the flat netlist, all but one of them the outputs of the
-  tree builder's dummy load cells, which drive no net; the check still
-  counts them. The top's scan chains (30, the partitions' included) shift
-  through the final netlists, and the four-state run and BIST through the
-  TAP (clean, and with a stuck bit that the fail map reports) pass on them.
-  IR with BIST on all macros is within 9.6 mV on every rail. The physical
-  check passes the partition and fails the top on its clock tree (mean
-  2.563 ns against 2.0 ns) and on the symbol output budget (`sym_data[14]`
-  3.815 ns from the clock pin, budget 2.777 ns).
+  `runs/partition_build_2.rst`): -0.996 ns at sign-off (15 endpoints, TNS
+  -8.9 ns), from the lattice schedule's `row_q` control word, which fans out
+  across the partition, and 46 slew and 28 capacitance pins over at the
+  slow corner, mostly on buffers that the ECO added without wires. A second
+  ECO round cut those pins to 2 and 12 but moved the `row_q[64]` nets to
+  -1.407 ns, so it was not adopted. The partition's clock tree has about
+  3.3 ns of insertion at the slow corner (buffers every 100 um and a delay
+  chain at its root), which the top pays again at every boundary path.
+- The top's setup from `sym_ready` into the output slice (-0.437 ns, 28
+  endpoints): the input's minimum of 0 against the slice's early clock makes
+  hold repair pad it with delay cells that cost twice as much at the slow
+  corner, ahead of an enable tree of `buf_1` fanout buffers. Hold misses by
+  0.049 ns at the fast corner from `scan_in[11]` into `u_partition_1`.
+  4 slew and 23 capacitance pins are over, on partition-input diodes and
+  hold buffers (`runs/top_route_5.rst`).
+- The top's whole-chip DRC: one run with the extra rules was stopped at its
+  time-out on the earlier top; the top now runs with patience 3, and the
+  final top's DRC run had not finished at this commit.
+- The top's ECO round is not used: on the earlier top it rewired far more
+  nets than it changed. The ECO script now also locks FIRM cells; that
+  version has not run at the top.
+- The sign-off run of the final top left out the checks that read only the
+  RTL and the synthesized netlist (bench, coverage, mutants, gatesim, rtl),
+  since that netlist is unchanged since `runs/top_route_4.rst`, where they
+  passed; the `goals` item then had no bench figure and reported an error.
 - The TopMetal2 trunks are 90 and 130 um wide, above the 30 um beyond which
   the kit's extra rules ask for slits; the DRC deck does not check this.
 - CI (`make test`, the function checks and the partition flow side by
