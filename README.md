@@ -52,11 +52,11 @@ runs are described in `runs/`.
 | clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition at sign-off: setup -0.996 ns (15 endpoints, TNS -8.9) in `func`, `capture` and `bist`; top at sign-off: -0.437 ns (28 endpoints, `sym_ready` into the output slice) | `runs/partition_build_2.rst` (`8d7d0e3`), `runs/top_route_5.rst` (`3297eb1`) | open |
 | hold at slow and fast | at or above 0 | partition +0.036 ns at sign-off; top -0.049 ns at the fast corner (`scan_in[11]` into a partition, 3 endpoints), shift -0.001 ns (one output) | same runs | partition met; top open |
 | scan | 30 placement-ordered chains, lengths within 2% per level, lockup latches at tree changes | partition: 6 chains of 1,272 and 1,273, which shift through the final netlist; top: 6 chains of 569 and 570 with one lockup latch | `make -f flow/own_checks.mk dft-scan-partition`, `runs/top_route_4.rst`, commit `7ac7860` | met |
-| partition utilization | 53% | 52% placed, 55% after the tree and repair, 56% at global route | `runs/partition_build_2.rst` | within 3 points |
+| partition utilization | 53% | 52% placed; 56.5% final (cells 1.27 mm2, with the tree, the repairs, the ECO and diodes) | `runs/own_checks_2.rst` (`make -f flow/own_checks.mk check-physical`) | open: 0.5 points past the band |
 | channels between partitions | at most 40 um | 39.8 um | `runs/top_placement.rst` | met |
 | outlines | partition 1.5:1, top 1.3:1 | 2,250.72 x 1,500.66 um core; 4,622.08 x 3,560.76 um die | same runs | met, larger than planned |
-| top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.645 ns in the flow's final report of the final top; the project's physical check, which now reads sign-off's extraction, read 1.635 ns on the earlier top (sign-off: 1.636 ns) | `runs/top_route_5.rst`, `make -f flow/own_checks.mk check-physical` | met |
-| static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition at most 6.93 mV (0.58%), top 8.45 mV (0.70%), final databases | `make -f flow/own_checks.mk check-ir`, commit `7ac7860` | met |
+| top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.714 ns in the project's physical check on sign-off's extraction of the final top (1.645 ns in the flow's final report); symbol output at 2.204 ns against 2.777 ns | `runs/own_checks_2.rst`, commit `00679ca` | met |
+| static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition at most 7.08 mV (0.59%), top 8.63 mV (0.72%), final databases of the second build | `runs/own_checks_2.rst`, `make -f flow/own_checks.mk check-ir` | met |
 | early sign-off | lock, sdc, constrained, exceptions | pass at both levels | `ci-flow` | met |
 | routing, antennas, DRC, LVS, GDS | clean | partition: routing, antenna, DRC and LVS pass at sign-off; top: routing, antenna and LVS pass at sign-off, with the partition found clean by its own run; the top's whole-chip DRC is not judged at this commit | `runs/partition_build_2.rst`, `runs/top_route_5.rst` | partition met; top open (DRC) |
 | full sign-off run, all four modes | SIGNOFF PASS at each level | partition: 25 checks pass, slack and electrical open (its FAIL verdict comes from a pending row for the clock check, which now passes, removed after the run); top: 18 of the layout checks pass, slack, electrical and levels open, DRC separate | `signoff run ... --record`, configurations of `8d7d0e3` and `3297eb1` | open |
@@ -149,6 +149,17 @@ Open, with their figures:
   0.049 ns at the fast corner from `scan_in[11]` into `u_partition_1`.
   4 slew and 23 capacitance pins are over, on partition-input diodes and
   hold buffers (`runs/top_route_5.rst`).
+- Flat timing across the levels fails (`runs/own_checks_2.rst`): setup
+  -1.090 ns (the partitions' `row_q` paths), hold -1.965 ns in shift at the
+  top, and -0.978 ns across the boundary from the BIST controller into a
+  partition's collar. The partition's Liberty views are written with the
+  functional constraints, which hold `bist_mode` at 0, and leave its
+  `bist_valid` and `bist_mode` pins without any arc, so the top's sign-off
+  cannot see that path; the views need constraints with the test and BIST
+  inputs free. The partition's utilization is 56.5%, half a point past its
+  band. IR with BIST on all macros (at most 8.63 mV), the top's clock
+  latency (1.714 ns) and symbol budget, and the chains, four-state and BIST
+  runs on the final netlists pass.
 - The top's whole-chip DRC: one run with the extra rules was stopped at its
   time-out on the earlier top; the top now runs with patience 3, and the
   final top's DRC run had not finished at this commit.
