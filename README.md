@@ -174,7 +174,7 @@ Open, with their figures:
   the kit's extra rules ask for slits; the DRC deck does not check this.
 - CI (`make test`, the function checks and the partition flow side by
   side) passed through `.ci/run` with an empty HOME in a fresh clone of
-  `7ac7860` in 28.3 minutes, on a machine shared with the sign-off runs,
+  `00679ca` in 27.0 minutes, on a machine shared with the sign-off runs,
   against the 20-minute aim; the mutant run and the partition's placement
   are the long parts.
 
