@@ -70,5 +70,8 @@ Netlist checks (``make -f flow/own_checks.mk own-checks``)
 On RTL and on the final netlists: the four-state run keeps every control
 output known from reset on, BIST through the TAP passes on clean macros
 (fail map ``00000``) and reports the faulty one (``04000``), and the
-partition's six chains shift (1,272 and 1,273 registers). The top's 30
-chains are in the last part of the run.
+partition's six chains shift (1,272 and 1,273 registers), the top's 30
+chains shift through both final netlists, entered through the TAP, and on
+those netlists the four-state run passes and clean BIST through the TAP
+passes (fail map ``00000``). The faulty-macro BIST run on the final
+netlists had not finished when this record was written.
