@@ -73,5 +73,5 @@ output known from reset on, BIST through the TAP passes on clean macros
 partition's six chains shift (1,272 and 1,273 registers), the top's 30
 chains shift through both final netlists, entered through the TAP, and on
 those netlists the four-state run passes and clean BIST through the TAP
-passes (fail map ``00000``). The faulty-macro BIST run on the final
-netlists had not finished when this record was written.
+passes (fail map ``00000``), and the run with a faulty macro reports it
+(fail map ``04000``). The whole target passed (exit 0).

@@ -149,3 +149,21 @@ ahead of the mean to keep the outputs in their window, so hold repair pads
 the input through delay cells that cost about twice their fast-corner delay
 at the slow corner. The enable tree is still built of ``buf_1`` fanout
 buffers behind those cells.
+
+Whole-chip DRC
+--------------
+
+``signoff run signoff/rake_top.toml --only drc -j 4 --out build/signoff_top_drc``
+started on the final GDS at the same time as the run above and ended after
+6,098 s::
+
+    OPEN  drc          2 of 3 items passed, 6098 s
+            error run: klayout exited with -9: no output; see .../drc/extra4.log
+            note: density was not checked
+
+The kernel log shows the cause, for this run and for the earlier top's
+alike: the out-of-memory killer stopped five klayout processes of the extra
+rules, each holding 13 to 24 GB (the last 24.2 GB), while the machine's
+47 GB were shared with the flat timing check, the netlist simulations and
+CI. It was no time-out, so patience does not help. The top's DRC has to run
+alone, one deck at a time (``-j 1``), early in a session; it is still open.

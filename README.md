@@ -159,10 +159,12 @@ Open, with their figures:
   inputs free. The partition's utilization is 56.5%, half a point past its
   band. IR with BIST on all macros (at most 8.63 mV), the top's clock
   latency (1.714 ns) and symbol budget, and the chains, four-state and BIST
-  runs on the final netlists pass.
-- The top's whole-chip DRC: one run with the extra rules was stopped at its
-  time-out on the earlier top; the top now runs with patience 3, and the
-  final top's DRC run had not finished at this commit.
+  runs (clean and faulty macro) on the final netlists pass.
+- The top's whole-chip DRC: the extra-rule klayout runs need 13 to 24 GB
+  each, and with four in parallel beside other runs the kernel's
+  out-of-memory killer stopped them, on the earlier top and on the final
+  one (`runs/top_route_5.rst`). It was not a time-out. The DRC has to run
+  alone, one deck at a time; it is not judged at this commit.
 - The top's ECO round is not used: on the earlier top it rewired far more
   nets than it changed. The ECO script now also locks FIRM cells; that
   version has not run at the top.
