@@ -1,7 +1,7 @@
 include = "signoff/rake_top.limits.toml"
 design = "design.json"
 
-# The whole-chip DRC with the extra rules runs over two hours on the 16 mm2 core
+# The whole-chip DRC with the extra rules runs for hours on the 16 mm2 core
 patience = 3
 
 # The partition's views: the routed ones, or the placed abstract for an early run
