@@ -167,3 +167,8 @@ rules, each holding 13 to 24 GB (the last 24.2 GB), while the machine's
 47 GB were shared with the flat timing check, the netlist simulations and
 CI. It was no time-out, so patience does not help. The top's DRC has to run
 alone, one deck at a time (``-j 1``), early in a session; it is still open.
+
+A second DRC run alone on the machine (``--only drc -j 1 --out
+build/signoff_top_drc1``, configuration of ``35df034``) started after all
+other runs had ended and was still in its first extra-rule deck, at about
+5 GB, when this session ended after 70 minutes; it gave no result.
