@@ -261,6 +261,6 @@ core without fill.
      - -6.8 in the flow's final report
      - -0.049 at sign-off (fast); -0.001 in shift
      - 0
-     - 0 in the router; LVS passes; whole-chip DRC not judged at the record
+     - 0 in the router; LVS passes; whole-chip DRC fails only Slt.c.TM2 (10, TopMetal2 trunks)
      - 0.40
      - `<top_route_5.rst>`_

@@ -169,6 +169,17 @@ CI. It was no time-out, so patience does not help. The top's DRC has to run
 alone, one deck at a time (``-j 1``), early in a session; it is still open.
 
 A second DRC run alone on the machine (``--only drc -j 1 --out
-build/signoff_top_drc1``, configuration of ``35df034``) started after all
-other runs had ended and was still in its first extra-rule deck, at about
-5 GB, when this session ended after 70 minutes; it gave no result.
+build/signoff_top_drc1``, configuration of ``35df034``), started after all
+other runs had ended, finished in 5,518 s at about 5 GB::
+
+    OPEN  drc          3 of 4 items passed, 5518 s
+            fail rule/Slt.c.TM2: 10 of 'Max. TopMetal2 width without requiring a slit = 30.00' at
+                 (424.24, 1780.38) in rake_top, (640.24, 1780.38) in rake_top, (1108.24, 1780.38) in rake_top and 7 more
+            note: black boxes, not checked inside: rake_partition (passed in build/signoff/rake_partition/report.json)
+            note: density was not checked
+
+So the whole chip's DRC is judged for the first time. Its only misses are
+the top's TopMetal2 supply trunks, 90 and 130 um wide, against the 30 um
+beyond which the kit asks for slits. The trunks have to be slit or split
+into straps of 30 um or less, which changes the top's power grid and is
+open.

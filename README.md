@@ -32,7 +32,8 @@ the second build of both levels (commits `bbb5182` to `3297eb1`, records
   (443.2 mW) and IR. Setup misses by 0.437 ns from `sym_ready` into the
   output slice (28 endpoints), hold by 0.049 ns from `scan_in[11]` into a
   partition, and 4 slew and 23 capacitance pins are over. The top's DRC on
-  the whole chip runs on its own and is not judged at this commit.
+  the whole chip, run on its own, fails only on the TopMetal2 trunks'
+  width without slits.
 
 ## Targets and results
 
@@ -58,7 +59,7 @@ runs are described in `runs/`.
 | top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.714 ns in the project's physical check on sign-off's extraction of the final top (1.645 ns in the flow's final report); symbol output at 2.204 ns against 2.777 ns | `runs/own_checks_2.rst`, commit `00679ca` | met |
 | static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition at most 7.08 mV (0.59%), top 8.63 mV (0.72%), final databases of the second build | `runs/own_checks_2.rst`, `make -f flow/own_checks.mk check-ir` | met |
 | early sign-off | lock, sdc, constrained, exceptions | pass at both levels | `ci-flow` | met |
-| routing, antennas, DRC, LVS, GDS | clean | partition: routing, antenna, DRC and LVS pass at sign-off; top: routing, antenna and LVS pass at sign-off, with the partition found clean by its own run; the top's whole-chip DRC is not judged at this commit | `runs/partition_build_2.rst`, `runs/top_route_5.rst` | partition met; top open (DRC) |
+| routing, antennas, DRC, LVS, GDS | clean | partition: routing, antenna, DRC and LVS pass at sign-off; top: routing, antenna and LVS pass at sign-off, with the partition found clean by its own run; the top's whole-chip DRC fails only Slt.c.TM2 (10 places on the TopMetal2 trunks) | `runs/partition_build_2.rst`, `runs/top_route_5.rst` | partition met; top open (DRC) |
 | full sign-off run, all four modes | SIGNOFF PASS at each level | partition: 25 checks pass, slack and electrical open (its FAIL verdict comes from a pending row for the clock check, which now passes, removed after the run); top: 18 of the layout checks pass, slack, electrical and levels open, DRC separate | `signoff run ... --record`, configurations of `8d7d0e3` and `3297eb1` | open |
 
 ## Building and testing
@@ -160,11 +161,11 @@ Open, with their figures:
   band. IR with BIST on all macros (at most 8.63 mV), the top's clock
   latency (1.714 ns) and symbol budget, and the chains, four-state and BIST
   runs (clean and faulty macro) on the final netlists pass.
-- The top's whole-chip DRC: the extra-rule klayout runs need 13 to 24 GB
-  each, and with four in parallel beside other runs the kernel's
-  out-of-memory killer stopped them, on the earlier top and on the final
-  one (`runs/top_route_5.rst`). It was not a time-out. The DRC has to run
-  alone, one deck at a time; it is not judged at this commit.
+- The top's whole-chip DRC: run alone (one deck at a time, since the
+  extra rules' klayout runs need 13 to 24 GB each and were killed for memory
+  beside other runs), it fails only Slt.c.TM2, at 10 places on the TopMetal2
+  supply trunks, 90 and 130 um wide against the 30 um allowed without slits
+  (`runs/top_route_5.rst`). The trunks need slits or narrower straps.
 - The top's ECO round is not used: on the earlier top it rewired far more
   nets than it changed. The ECO script now also locks FIRM cells; that
   version has not run at the top.
@@ -172,8 +173,6 @@ Open, with their figures:
   RTL and the synthesized netlist (bench, coverage, mutants, gatesim, rtl),
   since that netlist is unchanged since `runs/top_route_4.rst`, where they
   passed; the `goals` item then had no bench figure and reported an error.
-- The TopMetal2 trunks are 90 and 130 um wide, above the 30 um beyond which
-  the kit's extra rules ask for slits; the DRC deck does not check this.
 - CI (`make test`, the function checks and the partition flow side by
   side) passed through `.ci/run` with an empty HOME in a fresh clone of
   `00679ca` in 27.0 minutes, on a machine shared with the sign-off runs,
