@@ -4,6 +4,7 @@ BACKEND_CORES ?= 4
 BACKEND_SCRIPTS = $(ROOT)/flow/scripts
 PARTITION_SDC = $(ROOT)/flow/sdc/rake_partition.func.sdc
 FLOW_SDC = $(ROOT)/flow/sdc/rake_partition.flow.sdc
+VIEWS_SDC = $(ROOT)/flow/sdc/rake_partition.views.sdc
 ROUTED_ABSTRACT_DIR = $(PARTITION_WORK)/abstract_routed
 PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 SRAM_LEFS = $(wildcard $(PDK_ROOT)/$(PLATFORM)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*_bist.lef)
@@ -138,9 +139,10 @@ $(PARTITION_VARIANTS)/$(1)/signoff/parasitics/slow_1p08V_125C.spef: $(PARTITION_
 endef
 $(eval $(call signoff_parasitics,base))
 $(eval $(call signoff_parasitics,eco))
+$(eval $(call signoff_parasitics,eco2))
 
 # Both rounds repair on sign-off's extraction, with margins for the nets that
-# they change, which they time without wires.
+# they change, which they time on placement estimates.
 ECO_SPEF_NAMES = "slow slow_1p08V_125C fast fast_1p32V_m40C"
 # The freeze run's second round stopped in its incremental global route on
 # congestion (GRT-0232), so what overflow remains goes on to the detailed router.
@@ -170,8 +172,15 @@ $(ROUTED_ABSTRACT_DIR)/rake_partition.lef: $(VIEW_ODB) $(BACKEND_SCRIPTS)/backen
 	ABSTRACT_ODB=$< ABSTRACT_LEF=$@ openroad -exit -no_init -threads $(BACKEND_CORES) \
 	  -log $(ROUTED_ABSTRACT_DIR)/backend_lef.log $(BACKEND_SCRIPTS)/backend_lef.tcl
 
-$(ROUTED_ABSTRACT_DIR)/rake_partition_%.lib: $(VIEW_ODB) $(PARTITION_SDC) \
-    $(BACKEND_SCRIPTS)/backend_liberty.tcl
+# The final database's views read sign-off's extraction of their corner, so
+# that the top is timed on the partition as sign-off sees it.
+VIEW_CORNER_slow = slow_1p08V_125C
+VIEW_CORNER_typ = typ_1p20V_25C
+VIEW_CORNER_fast = fast_1p32V_m40C
+VIEW_SIGNOFF_SPEF = $(if $(filter $(PARTITION_FINAL)/6_final.odb,$(VIEW_ODB)),$(PARTITION_FINAL)/signoff/parasitics/slow_1p08V_125C.spef)
+$(ROUTED_ABSTRACT_DIR)/rake_partition_%.lib: $(VIEW_ODB) $(VIEWS_SDC) $(FLOW_SDC) $(PARTITION_SDC) \
+    $(BACKEND_SCRIPTS)/backend_liberty.tcl $(VIEW_SIGNOFF_SPEF)
 	mkdir -p $(ROUTED_ABSTRACT_DIR)
-	$(call eco_time,views_$*) $(ORFS_ECO) CORNERS=$* VIEW_ODB=$(VIEW_ODB) VIEW_LIB=$@ \
+	$(call eco_time,views_$*) $(ORFS_ECO) CORNERS=$* VIEW_ODB=$(VIEW_ODB) VIEW_LIB=$@ TIMING_SDC=$(VIEWS_SDC) \
+	  $(if $(VIEW_SIGNOFF_SPEF),VIEW_SPEF=$(dir $(VIEW_SIGNOFF_SPEF))$(VIEW_CORNER_$*).spef) \
 	  RUN_SCRIPT=$(BACKEND_SCRIPTS)/backend_liberty.tcl RUN_LOG_NAME_STEM=views_$* run

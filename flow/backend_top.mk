@@ -98,11 +98,24 @@ ORFS_TOP_ECO = $(ORFS_TOP_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) \
   ROUTE_LAYERS_TCL=$(TOP_SCRIPTS)/top_route_layers.tcl
 top_eco_time = mkdir -p $(TOP_ECO_LOGS) && /usr/bin/time -v -o $(TOP_ECO_LOGS)/$(1).time
 
+# Sign-off's own extraction of the routed top, one SPEF for each corner
+TOP_SIGNOFF_SPEF_DIR = $(TOP_RESULTS)/signoff/parasitics
+$(TOP_SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(TOP_RESULTS)/signoff
+	sed 's#rake_top/$(TOP_FINAL_VARIANT)/6_final#rake_top/$(FLOW_VARIANT)/6_final#' \
+	  $(ROOT)/signoff/rake_top.toml > $(TOP_RESULTS)/signoff/$(FLOW_VARIANT).toml
+	cd $(ROOT) && signoff run $(TOP_RESULTS)/signoff/$(FLOW_VARIANT).toml --only parasitics -j $(TOP_BACKEND_CORES) \
+	  --out $(TOP_RESULTS)/signoff/run
+	rm -rf $(TOP_SIGNOFF_SPEF_DIR) && mv $(TOP_RESULTS)/signoff/run/parasitics $(TOP_SIGNOFF_SPEF_DIR)
+
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_SCRIPTS)/eco_repair.tcl \
-    $(TOP_SCRIPTS)/top_route_layers.tcl
+    $(TOP_SCRIPTS)/top_route_layers.tcl $(TOP_SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef \
+    $(ROOT)/flow/sdc/rake_top.eco.sdc
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(call top_eco_time,6_eco) $(ORFS_TOP_ECO) ECO_INPUT_ODB=$< ECO_INPUT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  ECO_SPEF_DIR=$(TOP_SIGNOFF_SPEF_DIR) ECO_SPEF_NAMES="slow slow_1p08V_125C fast fast_1p32V_m40C" \
+	  ECO_DESIGN_MARGIN=10 ECO_EXTRA_SDC=$(ROOT)/flow/sdc/rake_top.eco.sdc \
 	  ECO_OUTPUT_ODB=$@ ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_GRT_ARGS="-congestion_iterations 5 -allow_congestion" \
 	  RUN_SCRIPT=$(TOP_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco run

@@ -4,10 +4,13 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_ODB)
 
-# Extracted parasitics once routed, else estimates from placement
+# Sign-off's extraction of this corner, else the flow's once routed, else
+# estimates from placement
 proc load_parasitics { } {
   set spef [file rootname $::env(VIEW_ODB)].spef
-  if { [file exists $spef] } {
+  if { [info exists ::env(VIEW_SPEF)] } {
+    read_spef $::env(VIEW_SPEF)
+  } elseif { [file exists $spef] } {
     read_spef $spef
   } else {
     source $::env(PLATFORM_DIR)/setRC.tcl

@@ -14,26 +14,6 @@ if { [info exists ::env(ECO_EXTRA_SDC)] } {
 }
 set_propagated_clock [all_clocks]
 
-# Extracted parasitics
-# Nets that the repair adds or changes have no extraction and are timed on the
-# wire load model until the next round. Placement estimates cannot be loaded
-# beside the SPEF (EST-0104).
-# Either one extraction for both library corners or, with ECO_SPEF_DIR, the
-# sign-off extraction of each corner (maximum RC for slow, minimum for fast).
-foreach corner $::env(CORNERS) {
-  if { [info exists ::env(ECO_SPEF_DIR)] } {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/[dict get $::env(ECO_SPEF_NAMES) $corner].spef
-  } else {
-    read_spef -corner $corner $::env(ECO_INPUT_SPEF)
-  }
-}
-
-utl::info FLW 70 "Before the ECO"
-report_worst_slack -max -digits 3
-report_tns -max -digits 1
-report_worst_slack -min -digits 3
-report_tns -min -digits 1
-
 # Connections before the repair
 # A net keeps its wires only if none of its instances was added, removed,
 # resized or moved, and no pin changed net.
@@ -69,11 +49,75 @@ foreach inst [$block getInsts] {
   dict set nets_before $name [instance_nets $inst]
 }
 
-# Repair
-# The incremental global route uses the stage's own layers and capacity.
+# Tie cells far from their pin
+# Placement left over a hundred tie cells of the macros' constant inputs up to
+# 680 um from their pin, and their long nets broke the macros' slew limits. Each
+# one with a single load (antenna diodes aside) more than 50 um away moves onto
+# that pin and is legalized with the repair's cells.
+set tie_distance [ord::microns_to_dbu 50.0]
+set ties_moved 0
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_tie* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set tie_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set tie_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net eq "NULL" } {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if { ![$load isOutputSignal] && ![string match sg13g2_antenna* [[[$load getInst] getMaster] getName]] } {
+        lappend loads $load
+      }
+    }
+    if { [llength $loads] != 1 } {
+      continue
+    }
+    lassign [[lindex $loads 0] getAvgXY] found pin_x pin_y
+    if { $found && abs($pin_x - $tie_x) + abs($pin_y - $tie_y) > $tie_distance } {
+      $inst setLocation [expr { $pin_x - [$box getDX] / 2 }] [expr { $pin_y - [$box getDY] / 2 }]
+      $inst setPlacementStatus PLACED
+      incr ties_moved
+    }
+  }
+}
+utl::info FLW 75 "$ties_moved tie cells moved onto their pins"
+
+# Incremental global route
+# It uses the stage's own layers and capacity.
 source $::env(ROUTE_LAYERS_TCL)
 remove_fillers
 global_route -start_incremental
+
+# Extracted parasitics over placement estimates
+# They are loaded once the fillers are gone and the ties have moved, since
+# the estimator stops on any later change of that kind (EST-0104).
+# The SPEF overrides the estimate of every net that it names. Nets that the
+# repair adds or changes keep the placement estimate. Without it they were
+# timed with no wire at all, and the buffers that the first rounds added drove
+# up to 0.5 pF once routed.
+# Either one extraction for both library corners or, with ECO_SPEF_DIR, the
+# sign-off extraction of each corner (maximum RC for slow, minimum for fast).
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  if { [info exists ::env(ECO_SPEF_DIR)] } {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/[dict get $::env(ECO_SPEF_NAMES) $corner].spef
+  } else {
+    read_spef -corner $corner $::env(ECO_INPUT_SPEF)
+  }
+}
+
+utl::info FLW 70 "Before the ECO"
+report_worst_slack -max -digits 3
+report_tns -max -digits 1
+report_worst_slack -min -digits 3
+report_tns -min -digits 1
+
+# Repair
 set repair_args [list -verbose]
 if { [info exists ::env(ECO_SETUP_MARGIN)] } {
   lappend repair_args -setup_margin $::env(ECO_SETUP_MARGIN)

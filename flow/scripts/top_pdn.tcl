@@ -157,6 +157,28 @@ foreach cover $covers {
 }
 
 # Trunks and taps
+# TopMetal2 wider than 30 um needs slits (Slt.c.TM2), so each trunk is drawn as
+# an odd number of straps at most 28 um wide with 5 um between them, the
+# spacing of wide TopMetal2 lines. The middle strap stays centred on the
+# TopMetal1 strap below, under the TopVia2 array.
+proc trunk_straps { center width } {
+  set gap [ord::microns_to_dbu 5.0]
+  set widest [ord::microns_to_dbu 28.0]
+  set count [expr { int(ceil(double($width + $gap) / ($widest + $gap))) }]
+  if { $count % 2 == 0 } {
+    incr count
+  }
+  # Strap width on the 10 nm grid
+  set strap [expr { (($width - ($count - 1) * $gap) / $count) / 10 * 10 }]
+  set span [expr { $count * $strap + ($count - 1) * $gap }]
+  set left [expr { $center - $span / 2 }]
+  set straps {}
+  for { set index 0 } { $index < $count } { incr index } {
+    lappend straps [list $left [expr { $left + $strap }]]
+    incr left [expr { $strap + $gap }]
+  }
+  return $straps
+}
 set tap_depth [ord::microns_to_dbu 4.0]
 set topmetal1 [$tech findLayer TopMetal1]
 set topmetal2 [$tech findLayer TopMetal2]
@@ -172,16 +194,19 @@ foreach net_name {VDD VSS} {
   $bterm setIoType INOUT
   foreach x [dict get $trunks $net_name] {
     set width [dict get $trunk_widths $x]
-    set left [expr { $x - $width / 2 }]
-    set right [expr { $x + $width / 2 }]
-    odb::dbSBox_create $swire $topmetal2 $left [$die yMin] $right [$die yMax] STRIPE
-    foreach {bottom top} [list [$die yMin] [expr { [$die yMin] + $tap_depth }] \
-                            [expr { [$die yMax] - $tap_depth }] [$die yMax]] {
-      set pin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $pin $topmetal2 $left $bottom $right $top
-      $pin setPlacementStatus FIRM
+    set straps [trunk_straps $x $width]
+    foreach strap $straps {
+      lassign $strap left right
+      odb::dbSBox_create $swire $topmetal2 $left [$die yMin] $right [$die yMax] STRIPE
+      foreach {bottom top} [list [$die yMin] [expr { [$die yMin] + $tap_depth }] \
+                              [expr { [$die yMax] - $tap_depth }] [$die yMax]] {
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $topmetal2 $left $bottom $right $top
+        $pin setPlacementStatus FIRM
+      }
     }
-    utl::info FLW 60 "$net_name trunk at [ord::dbu_to_microns $x] um, [ord::dbu_to_microns $width] um wide"
+    utl::info FLW 60 "$net_name trunk at [ord::dbu_to_microns $x] um, [ord::dbu_to_microns $width] um wide\
+      in [llength $straps] straps"
   }
 }
 
