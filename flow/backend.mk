@@ -12,12 +12,12 @@ PYTHON_EXE ?= python3
 
 # The timing ECO on the routed database runs in rounds, each a flow variant
 # of its own that starts from the previous round's extracted database. The
-# final variant's database, reports and GDS are the partition's. The second
-# round's incremental global route stops on congestion (GRT-0232) since the
-# global-route repair of the rebuilt partition, so the first round is final.
+# final variant's database, reports and GDS are the partition's. Each round
+# times the nets that it changes on placement estimates under sign-off's
+# extraction of the rest, so the third round is final.
 # These names come before the targets that use them, since make expands a
 # target's prerequisites as it reads them.
-ECO_VARIANT = eco
+ECO_VARIANT = eco3
 PARTITION_VARIANTS = $(PARTITION_WORK)/results/$(PLATFORM)/rake_partition
 PARTITION_FINAL = $(PARTITION_VARIANTS)/$(ECO_VARIANT)
 ECO_LOGS = $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/$(ECO_VARIANT)
@@ -140,6 +140,7 @@ endef
 $(eval $(call signoff_parasitics,base))
 $(eval $(call signoff_parasitics,eco))
 $(eval $(call signoff_parasitics,eco2))
+$(eval $(call signoff_parasitics,eco3))
 
 # Both rounds repair on sign-off's extraction, with margins for the nets that
 # they change, which they time on placement estimates.
@@ -154,6 +155,11 @@ $(eval $(call eco_round,eco,base,$(ECO_PARTITION_GRT_ARGS) ECO_SETUP_MARGIN=0.05
 $(eval $(call eco_round,eco2,eco,$(ECO_PARTITION_GRT_ARGS) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_DESIGN_MARGIN=20 \
   ECO_SPEF_DIR=$(PARTITION_VARIANTS)/eco/signoff/parasitics ECO_SPEF_NAMES=$(ECO_SPEF_NAMES),\
   $(PARTITION_VARIANTS)/eco/signoff/parasitics/slow_1p08V_125C.spef))
+# The rounds converge on the nets that each one changes: the third is given
+# 30% of slew and capacitance margin for their estimates.
+$(eval $(call eco_round,eco3,eco2,$(ECO_PARTITION_GRT_ARGS) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_DESIGN_MARGIN=30 \
+  ECO_SPEF_DIR=$(PARTITION_VARIANTS)/eco2/signoff/parasitics ECO_SPEF_NAMES=$(ECO_SPEF_NAMES),\
+  $(PARTITION_VARIANTS)/eco2/signoff/parasitics/slow_1p08V_125C.spef))
 
 # GDS
 $(PARTITION_FINAL)/6_final.gds: $(PARTITION_FINAL)/6_final.odb
@@ -177,7 +183,7 @@ $(ROUTED_ABSTRACT_DIR)/rake_partition.lef: $(VIEW_ODB) $(BACKEND_SCRIPTS)/backen
 VIEW_CORNER_slow = slow_1p08V_125C
 VIEW_CORNER_typ = typ_1p20V_25C
 VIEW_CORNER_fast = fast_1p32V_m40C
-VIEW_SIGNOFF_SPEF = $(if $(filter $(PARTITION_FINAL)/6_final.odb,$(VIEW_ODB)),$(PARTITION_FINAL)/signoff/parasitics/slow_1p08V_125C.spef)
+VIEW_SIGNOFF_SPEF = $(if $(filter $(PARTITION_VARIANTS)/%/6_final.odb,$(VIEW_ODB)),$(dir $(VIEW_ODB))signoff/parasitics/slow_1p08V_125C.spef)
 $(ROUTED_ABSTRACT_DIR)/rake_partition_%.lib: $(VIEW_ODB) $(VIEWS_SDC) $(FLOW_SDC) $(PARTITION_SDC) \
     $(BACKEND_SCRIPTS)/backend_liberty.tcl $(VIEW_SIGNOFF_SPEF)
 	mkdir -p $(ROUTED_ABSTRACT_DIR)
