@@ -110,8 +110,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
-.PHONY: own-checks-layout check-flat-timing check-ir check-physical
-own-checks-layout: check-flat-timing check-ir check-physical
+.PHONY: own-checks-layout check-flat-timing check-ir check-physical check-wide-metal
+own-checks-layout: check-flat-timing check-ir check-physical check-wide-metal
 
 check-flat-timing:
 	$(PYTHON) $(ROOT)/tools/check_flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) \
@@ -122,6 +122,18 @@ check-flat-timing:
 check-ir:
 	$(PYTHON) $(ROOT)/tools/check_ir.py --partition-odb $(PARTITION_ODB) --top-odb $(TOP_ODB) \
 	  $(IR_OPTIONS) --work $(CHECKS_WORK)/ir
+
+# TopMetal1 and TopMetal2 of the top's whole-chip GDS against the kit's width
+# without slits, ahead of sign-off's DRC, which needs the machine alone
+TOP_GDS ?= $(patsubst %.odb,%.gds,$(TOP_ODB))
+WIDE_METAL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+check-wide-metal:
+	@mkdir -p $(CHECKS_WORK); status=0; \
+	$(WIDE_METAL_PYTHON) $(ROOT)/tools/check_wide_metal.py $(TOP_GDS) --layer 134/0 --slit 134/24 \
+	  --report $(CHECKS_WORK)/wide_metal_TopMetal2.rpt || status=1; \
+	$(WIDE_METAL_PYTHON) $(ROOT)/tools/check_wide_metal.py $(TOP_GDS) --layer 126/0 --slit 126/24 \
+	  --report $(CHECKS_WORK)/wide_metal_TopMetal1.rpt || status=1; \
+	exit $$status
 
 # Both levels are checked, and the target fails if either does. Each reads
 # sign-off's slow-corner extraction of its level: on the placement estimate
@@ -173,7 +185,13 @@ check-physical-dev:
 
 # Bad inputs, each of which must fail for the reason named in its grep
 .PHONY: own-checks-layout-bad check-flat-timing-bad check-ir-bad check-physical-bad
-own-checks-layout-bad: check-flat-timing-bad check-ir-bad check-physical-bad
+own-checks-layout-bad: check-flat-timing-bad check-ir-bad check-physical-bad check-wide-metal-bad
+
+# Straps of 28, 30 and 40 um: only the 40 um one may be reported
+.PHONY: check-wide-metal-bad
+check-wide-metal-bad:
+	mkdir -p $(DEV_WORK)/bad/wide_metal
+	$(WIDE_METAL_PYTHON) $(ROOT)/tools/check_wide_metal.py --bad-case $(DEV_WORK)/bad/wide_metal
 
 # The partition's SPEF loses its second half of nets, and an SDC of a mode
 # that does not exist is asked for
