@@ -1,0 +1,139 @@
+Partition, second build: ECO rounds on estimates under sign-off's extraction
+============================================================================
+
+The ECO round of the second build (``partition_build_2.rst``) was run again
+from the same routed database and the same sign-off extraction, 8 threads,
+with the ECO script of ``b71bc73``. Nothing before the round changed.
+
+Cause
+-----
+
+The second build's worst sign-off path, ``row_q[64]`` into the scalar
+unit's ``gain_in[14]`` (-0.996 ns), spent 6 ns of its 9 ns in wire:
+
+::
+
+     6  233.6901    1.4711    1.3182    4.5945 ^ u_lattice_engine.u_schedule.g_two.row_q[64]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+     2  208.5382    0.1995    0.6599    5.2544 ^ wire42938/X (sg13g2_buf_8)
+     3  244.6698    0.7794    0.7837    6.0381 ^ place35723/X (sg13g2_buf_2)
+     9  506.1288    3.1856    2.3264    8.3646 ^ fanout45524/X (sg13g2_buf_1)
+
+``fanout45524`` is a buffer that the first ECO round added. Its nine loads
+spread over 550 by 850 um, and it drove 0.5 pF once routed. The round had
+read sign-off's SPEF and nothing else, so every net that it added or
+changed had no parasitics at all and was timed as if it had no wire. That is
+also why the 46 slew and 28 capacitance misses sat mostly on the round's own
+buffers, and why a second round only moved the miss to another bundle of the
+same broadcast.
+
+Two smaller causes came out of the electrical report:
+
+- 115 tie cells of macro inputs stood more than 50 um from their only pin,
+  up to 680 um. The branch ring's ``B_BM[0]`` hung on a tie cell 600 um
+  away, which gave it 0.526 ns of slew at the typical corner (at most 0.476)
+  and 0.464 ns at the fast one (at most 0.38).
+- The top's views were written under the functional mode, with
+  ``bist_mode`` held at 0, so the BIST command inputs had no arcs.
+
+Fix
+---
+
+- The round now estimates every net from placement first and reads the
+  SPEF over it (``eco_repair.tcl``). The SPEF replaces the estimate of every
+  net that it names, and the nets that the repair adds or changes keep a
+  placement estimate with sign-off's wire load (``layer_rc.tcl``). The
+  estimator stops with EST-0104 if cells are removed after it has run, so
+  the fillers are removed and the ties moved before the parasitics are
+  loaded.
+- Each tie cell with a single load more than 50 um away moves onto that pin
+  and is legalized with the repair's new cells.
+- The views are written from ``rake_partition.views.sdc`` (the flow's
+  constraints with ``bist_mode`` free as well), each from sign-off's
+  extraction of its own corner.
+
+A trial on the first round's database showed the effect before the round
+ran: with the estimates under the SPEF, ``repair_design`` alone took setup
+from -1.00 to +0.19 ns.
+
+Round
+-----
+
+The round took 25 minutes at 7.2 GB, and the final report 5 minutes.
+
+- ``repair_design`` fixed 16 slew, 64 fanout and 62 capacitance violations
+  with 126 buffers and 12 resized cells;
+- setup repair, with 0.05 ns of margin, met every endpoint but the chain
+  output ``scan_out[3]`` against the ECO's budget (-0.005 ns);
+- 4 hold buffers met hold (+0.054 ns at the end of the repair);
+- 115 tie cells moved, 78,275 unchanged cells were locked for
+  legalization, and 2,302 of the 2,477 changed nets were routed again. The
+  router ended with no violation after two antenna rounds (25 nets, then 5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first round of the second build
+     - this round
+   * - flow's final report: setup WNS (ns)
+     - -0.304
+     - +0.611
+   * - flow's final report: hold WNS (ns)
+     - +0.048
+     - -0.005
+   * - views' own timing on sign-off's extraction, slow: setup (ns)
+     - not measured
+     - +0.340
+   * - views' own timing, fast: hold (ns)
+     - not measured
+     - +0.027
+
+The routed LEF is again byte for byte the placed abstract's. The
+``bist_valid`` pin of the slow view now has setup and hold arcs.
+
+.. image:: partition_routed_build2_eco.png
+
+.. image:: partition_congestion_build2_eco.png
+
+Sign-off run
+------------
+
+The full run (``signoff run signoff/rake_partition.toml -j 8 --record``, 59
+minutes, configuration of ``b71bc73`` with the partition's pending rows
+removed) read this round's database and GDS::
+
+    PASS  lock, design, size, structure, placement, equiv, grid, crossings, lvs, power, parasitics,
+          corners, slack, bench, ir, antenna, exceptions, sdc, macros, gatesim, coverage, routing,
+          rtl, mutants, drc
+    FAIL  electrical   slew/func/slow_1p08V_125C: 13 pins over; worst ANTENNA_226/A 2.596 ns (at most 2.507)
+                       capacitance/func/slow_1p08V_125C: 8 pins over; worst fanout45548/X 398.9 fF (at most 300)
+                       capacitance/func/typ_1p20V_25C: 3 pins over; worst fanout45548/X 357.4 fF (at most 300)
+                       capacitance/func/fast_1p32V_m40C: 2 pins over; worst fanout45534/X 316 fF (at most 300)
+    SIGNOFF FAIL rake_partition (not signed off): 27 passed; failed: electrical
+
+Setup and hold now pass in all four modes at all three corners, and the
+branch ring's slew is gone with its tie cell. What remains are 13 slew and
+8 capacitance pins, on nets that this round added or changed and that came
+out longer once routed than their placement estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - first round of the second build (``partition_build_2.rst``)
+     - this round
+   * - setup WNS (ns), failing endpoints
+     - -0.996, 15
+     - met
+   * - hold
+     - met (+0.036 ns)
+     - met
+   * - slew / capacitance pins over, slow corner
+     - 46 / 28
+     - 13 / 8
+   * - macro pin slew over, typical and fast corners
+     - 1 (``B_BM[0]``)
+     - 0
+   * - checks passed
+     - 25
+     - 27
