@@ -97,14 +97,15 @@ TOP_ECO_HOLD_MARGIN ?= 0.03
 TOP_VARIANTS = $(TOP_WORK)/results/$(PLATFORM)/rake_top
 ECO_TOP_SPEF_NAMES = "slow slow_1p08V_125C fast fast_1p32V_m40C"
 
-# Sign-off's own extraction of variant $(1)'s routed top, one SPEF for each corner
+# Sign-off's own extraction of variant $(1)'s routed top, one SPEF for each
+# corner, with the partition views that the top is built on
 define top_signoff_parasitics
 $(TOP_VARIANTS)/$(1)/signoff/parasitics/slow_1p08V_125C.spef: $(TOP_VARIANTS)/$(1)/6_final.odb
 	mkdir -p $(TOP_VARIANTS)/$(1)/signoff
 	sed 's#rake_top/$(TOP_FINAL_VARIANT)/6_final#rake_top/$(1)/6_final#' \
 	  $(ROOT)/signoff/rake_top.toml > $(TOP_VARIANTS)/$(1)/signoff/$(1).toml
 	cd $(ROOT) && signoff run $(TOP_VARIANTS)/$(1)/signoff/$(1).toml --only parasitics -j $(TOP_BACKEND_CORES) \
-	  --out $(TOP_VARIANTS)/$(1)/signoff/run
+	  -D partition_views=$(patsubst $(ROOT)/%,%,$(TOP_PARTITION_VIEWS)) --out $(TOP_VARIANTS)/$(1)/signoff/run
 	rm -rf $(TOP_VARIANTS)/$(1)/signoff/parasitics && \
 	  mv $(TOP_VARIANTS)/$(1)/signoff/run/parasitics $(TOP_VARIANTS)/$(1)/signoff/
 endef
