@@ -175,9 +175,10 @@ Open, with their figures:
   passed; the `goals` item then had no bench figure and reported an error.
 - CI (`make test`, the function checks and the partition flow side by
   side) passed through `.ci/run` with an empty HOME in a fresh clone of
-  `00679ca` in 27.0 minutes, on a machine shared with the sign-off runs,
-  against the 20-minute aim; the mutant run and the partition's placement
-  are the long parts.
+  `cc80930` in 43.4 minutes, pinned to 6 of the machine's 15 cores beside
+  the partition's routing, against the 20-minute aim (27.0 minutes at
+  `00679ca` on a shared machine); the mutant run and the partition's
+  placement are the long parts.
 
 Mutants of the partition that survive in the mutant set of signoff 1.6d, with
 the staging sweep (`+test=staging`) in the bench (26 of 30 caught, 14 of 20 in
