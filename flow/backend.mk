@@ -14,11 +14,11 @@ PYTHON_EXE ?= python3
 # of its own that starts from the previous round's extracted database. The
 # final variant's database, reports and GDS are the partition's. Each round
 # times the nets that it changes on placement estimates under sign-off's
-# extraction of the rest. The second round is final: it is the last with a
-# full sign-off run; the third is a trial (make .../eco3/6_final.odb).
+# extraction of the rest. The third round is final: the second left one slew
+# and four capacitance pins over at sign-off, the third none.
 # These names come before the targets that use them, since make expands a
 # target's prerequisites as it reads them.
-ECO_VARIANT = eco2
+ECO_VARIANT = eco3
 PARTITION_VARIANTS = $(PARTITION_WORK)/results/$(PLATFORM)/rake_partition
 PARTITION_FINAL = $(PARTITION_VARIANTS)/$(ECO_VARIANT)
 ECO_LOGS = $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/$(ECO_VARIANT)
