@@ -137,3 +137,63 @@ out longer once routed than their placement estimate.
    * - checks passed
      - 25
      - 27
+
+Rebuild, second and third rounds
+--------------------------------
+
+On a new machine the partition was built again from synthesis with the
+back end of ``a677946`` (8 threads). Every stage repeated the figures above
+to the digit: placement, the tree stage (-0.088 / +0.048 ns), the routers'
+violation counts and diodes, and the first round (115 ties moved, 126
+buffers, 4 hold buffers). Wall times were longer beside the top's runs and
+a CI run: global route 46 minutes, detailed route with antenna rounds and
+fill 90 minutes, the first round 59 minutes.
+
+Two more rounds ran, each from the previous one's database and sign-off's
+extraction of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - before, on sign-off's extraction: setup / hold (ns)
+     - repair
+     - nets routed again
+     - wall time
+   * - ``eco2`` (slew and capacitance margin 20%)
+     - +0.269 / +0.020
+     - 20 buffers and 6 resized cells for 9 slew, 13 fanout and 51
+       capacitance violations; one cell sized up for ``gain_in[14]``
+       (-0.153 ns after the slew repair's buffers); no hold buffer
+     - 326 of 346 changed; two antenna rounds (7 and 1 diodes)
+     - 48 min
+   * - ``eco3`` (margin 30%), final
+     - +0.129 / +0.020
+     - 98 buffers and 17 resized cells for 41 slew, 2 fanout and 140
+       capacitance violations
+     - 1,863 of 1,961 changed; one antenna round (17 diodes)
+     - 44 min
+
+The second round's final report read +0.610 ns of setup and -0.004 ns of
+hold on the flow's own extraction. Sign-off's reading of the second round,
+in the earlier session's build of the same database (``--only
+parasitics,slack,electrical,clocks,antenna``), passed slack (setup +0.129,
+hold +0.020 ns) and left 1 slew pin (``u_branch_ring.u_macro/B_BIST_DIN[1]``,
+0.602 ns against 0.595) and 4 capacitance pins (worst ``place32183/X``,
+632 fF against 600) over. A full run of it in this session was stopped
+after 80 minutes, with 11 checks passed, when the third round's reading
+came in.
+
+Sign-off's reading of the third round (``signoff run ... --only
+parasitics,slack,electrical,clocks,antenna -j 4``, 9 minutes)::
+
+    PASS  antenna      1 of 1 items passed, 115 s
+    PASS  parasitics   3 of 3 items passed, 524 s
+    PASS  electrical   37 of 37 items passed, 525 s
+    PASS  slack        78 of 78 items passed, 526 s
+
+so the third round is the partition's final database.
+
+.. image:: partition_routed_build2_eco2.png
+
+.. image:: partition_congestion_build2_eco2.png

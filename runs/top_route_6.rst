@@ -1,0 +1,77 @@
+Top, sixth route: split trunks, views with the BIST inputs, two ECO rounds
+=========================================================================
+
+The top was built from synthesis on 4 threads, with the back end of
+``b71bc73`` and later, against the partition of ``partition_build_2_eco.rst``.
+On a new machine it was built a second time with the back end of ``a677946``
+on the views of the partition's first ECO round (``make ...
+TOP_PARTITION_VIEWS=build/rake_partition/abstract_routed_eco``), and every
+stage repeated the first build's figures; the sign-off run below reads the
+views of the partition's final, second round (``abstract_routed``).
+Three things changed against ``top_route_5.rst``:
+
+- each TopMetal2 supply trunk is drawn as straps of at most 28 um with 5 um
+  between them (three for a 90 um trunk, five for a 130 um one), since the
+  kit asks for slits above 30 um (``Slt.c.TM2`` failed at 10 places), and
+  the middle strap of each trunk keeps its TopVia2 arrays;
+- the partition's views now carry arcs on the BIST command inputs and are
+  written from sign-off's extraction;
+- the routed top is repaired in ECO rounds on sign-off's extraction, with
+  placement estimates for the nets that a round changes.
+
+Placement and tree
+------------------
+
+Synthesis gave the same netlist, and placement took 7 minutes. With the
+new views the tree stage began from -2.014 ns of setup and -1.269 ns of
+hold (the BIST collar's command paths into the partitions, which the old
+views hid, among them) and ended at +0.137 and +0.112 ns. Global route took
+2.3 minutes and detailed route 20 minutes.
+
+The stock final report then stopped on its power grid check (PSM-0069): it
+reads the spine's west end and parts of the channel as unconnected, although
+the grid below TopMetal2 is shape for shape that of ``top_route_5.rst`` and
+each trunk's middle strap holds the same TopVia2 arrays. A trial on the
+floorplan showed the same with the outer straps removed and with the straps
+joined at both ends, so the check is left out of the top's final report and
+the grid is judged by sign-off's grid, ir and lvs checks instead. The cause
+in the check is not found, and this is listed as a weakness.
+
+ECO rounds
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - before, on sign-off's extraction: setup / hold (ns)
+     - repair
+     - wall time
+   * - ``eco`` (from the routed top)
+     - -0.455 (``sym_ready`` into the slice) / -0.178 (``scan_in[11]``,
+       0.1 ns of margin in the ECO's constraints)
+     - 59 buffers and 5 resized cells for slew, fanout and capacitance, 3
+       cells sized up for setup, 4 hold buffers, 67 tie cells moved;
+       1,496 nets routed again
+     - 22.5 min
+   * - ``eco2`` (from ``eco``)
+     - +0.166 / -0.377 (0.3 ns of margin on the chain inputs, scan enable
+       free)
+     - 21 buffers for 3 fanout and 17 capacitance violations; hold repair
+       of 24 endpoints to +0.032 ns against the margin; 18 tie cells
+       moved; 854 of 881 changed nets routed again
+     - ECO_ROUTE_TIME
+
+Sign-off's reading of the first round (``--only
+parasitics,slack,electrical,clocks,antenna``, 4 jobs)::
+
+    FAIL  antenna      net9523 on Metal2 at u_finger_unit.u_west_stage.out_data[3]$_DFFE_PP_/SCD (ratio 201.70, at most 200.00)
+    FAIL  electrical   capacitance/func/slow_1p08V_125C: 6 pins over; worst u_symbol_merger.u_merge_stage.out_data[30]$_DFFE_PP_/Q 328.1 fF
+                       fanout/shift/slow_1p08V_125C: 1 pins over; worst place9883/X 9 (at most 8)
+    FAIL  slack        hold/func/fast_1p32V_m40C: -0.061779 ns, scan_in[11] to u_partition_1/scan_in[5]; 4 of 8044 endpoints miss
+    PASS  clocks
+    figures: setup_slack_ns=0.16627 hold_slack_ns=-0.061779
+
+The ``sym_ready`` setup miss of -0.437 ns is gone: the round sized up the
+enable tree's ``buf_1`` fanout buffers on their routed load.
+
