@@ -192,7 +192,12 @@ parasitics,slack,electrical,clocks,antenna -j 4``, 9 minutes)::
     PASS  electrical   37 of 37 items passed, 525 s
     PASS  slack        78 of 78 items passed, 526 s
 
-so the third round is the partition's final database.
+so the third round is the partition's final database. Its final report read
++0.609 ns of setup and -0.005 ns of hold on the flow's own extraction.
+
+.. image:: partition_routed_build2_eco3.png
+
+.. image:: partition_congestion_build2_eco3.png
 
 .. image:: partition_routed_build2_eco2.png
 
