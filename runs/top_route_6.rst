@@ -53,14 +53,14 @@ ECO rounds
      - 59 buffers and 5 resized cells for slew, fanout and capacitance, 3
        cells sized up for setup, 4 hold buffers, 67 tie cells moved;
        1,496 nets routed again
-     - 22.5 min
+     - 22.5 min (first build)
    * - ``eco2`` (from ``eco``)
      - +0.166 / -0.377 (0.3 ns of margin on the chain inputs, scan enable
        free)
      - 21 buffers for 3 fanout and 17 capacitance violations; hold repair
        of 24 endpoints to +0.032 ns against the margin; 18 tie cells
        moved; 854 of 881 changed nets routed again
-     - ECO_ROUTE_TIME
+     - 42 min (rebuild)
 
 Sign-off's reading of the first round (``--only
 parasitics,slack,electrical,clocks,antenna``, 4 jobs)::
@@ -75,3 +75,32 @@ parasitics,slack,electrical,clocks,antenna``, 4 jobs)::
 The ``sym_ready`` setup miss of -0.437 ns is gone: the round sized up the
 enable tree's ``buf_1`` fanout buffers on their routed load.
 
+
+Sign-off on the partition's final views
+---------------------------------------
+
+The partition's third ECO round became its final database after the top
+had been built on the first round's views. Sign-off's reading of the top's
+first ECO round against the final views (``--only
+parasitics,slack,electrical,clocks,antenna``, 4 jobs, 5 minutes, flow of
+``15c7903``)::
+
+    FAIL  antenna      net9523 on Metal2 at u_finger_unit.u_west_stage.out_data[3]$_DFFE_PP_/SCD (ratio 201.70, at most 200.00)
+    PASS  parasitics
+    FAIL  electrical   capacitance/func/slow_1p08V_125C: 6 pins over; worst u_symbol_merger.u_merge_stage.out_data[30]$_DFFE_PP_/Q 328.1 fF (at most 300)
+                       fanout/shift/slow_1p08V_125C: 1 pins over; worst place9883/X 9 (at most 8)
+    FAIL  slack        hold/func/fast_1p32V_m40C: -0.18407 ns, u_finger_unit.u_east_stage.out_data[30]$_DFFE_PP_/Q to u_partition_3/upd_data[30]; 8 of 8044 endpoints miss
+    PASS  clocks
+    figures: setup_slack_ns=0.16627 hold_slack_ns=-0.18408
+
+Setup is met (+0.166 ns). The hold miss moved: on the first round's views
+the worst was ``scan_in[11]`` at -0.062 ns; on the final views it is the
+finger update bus into ``u_partition_3`` at -0.184 ns (8 endpoints, every
+mode), since the partition's third round buffered those inputs and so
+changed their hold requirement. The top's ECO rounds must run on the final
+partition's views; this has not been done yet.
+
+The second top round (``eco2``) repaired against the first round's views
+(42 minutes on 4 threads beside other runs). Its incremental detailed route
+ended with two shorts on TopMetal1 after its last guide-tile iteration, so
+the first round (``eco``) stays the top's final database.
