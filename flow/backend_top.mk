@@ -142,6 +142,10 @@ $(eval $(call top_eco_round,eco,base,$(ROOT)/flow/sdc/rake_top.eco.sdc))
 # shift-mode fanout of the scan enable's buffers unseen, so the second round
 # pads the chain inputs further and leaves the scan enable free.
 $(eval $(call top_eco_round,eco2,eco,$(ROOT)/flow/sdc/rake_top.eco2.sdc))
+# The same round from the first one, against the views of the partition's
+# final database (abstract_routed), whose third round changed the hold
+# requirement of the finger update inputs
+$(eval $(call top_eco_round,eco3,eco,$(ROOT)/flow/sdc/rake_top.eco2.sdc))
 
 # GDS, with the partition's own layout merged in once it exists
 $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(wildcard $(TOP_PARTITION_GDS))
