@@ -104,3 +104,16 @@ The second top round (``eco2``) repaired against the first round's views
 (42 minutes on 4 threads beside other runs). Its incremental detailed route
 ended with two shorts on TopMetal1 after its last guide-tile iteration, so
 the first round (``eco``) stays the top's final database.
+
+The GDS of the first round, with the partition's final GDS merged four
+times (``make finish-top``), passes the project's wide-metal check on
+TopMetal2 and TopMetal1 (``make -f flow/own_checks.mk check-wide-metal``)::
+
+    PASS wide metal on 134/0 (slits 134/24) in .../rake_top/eco/6_final.gds (top cell rake_top): 0 places wider than 30 um
+    PASS wide metal on 126/0 (slits 126/24) in .../rake_top/eco/6_final.gds (top cell rake_top): 0 places wider than 30 um
+
+The whole-chip DRC was not run on it: it needs about 40 GB and 1.5 hours
+with the machine to itself, and the partition's sign-off and the top's
+rounds were running.
+
+.. image:: top_routed_6.png

@@ -19,21 +19,30 @@ the middle.
 
 **The design is not signed off.** The RTL is frozen at `26efa48`. Both
 levels are routed at full size from it, with final databases and GDS, and
-the top's GDS holds the partition's four times. The figures below come from
-the second build of both levels (commits `bbb5182` to `3297eb1`, records
-`runs/partition_build_2.rst` and `runs/top_route_5.rst`).
+the top's GDS holds the partition's four times. The partition's figures come
+from its second build with three ECO rounds on sign-off's extraction
+(`runs/partition_build_2_eco.rst`, flow of `15c7903`); the top's from its
+sixth route with split TopMetal2 trunks (`runs/top_route_6.rst`); the
+earlier top figures from `runs/top_route_5.rst`.
 
-- The partition's full sign-off run passes 25 checks, DRC, LVS, clocks,
-  `rtl`, gatesim and the mutant bars among them. Setup misses by 0.996 ns
-  on 15 endpoints (TNS -8.9 ns) and 46 slew and 28 capacitance pins are
-  over at the slow corner; hold is met (+0.036 ns).
-- The top's sign-off run of its layout checks passes LVS and the macros'
-  LEF check (the partition's keep-in box), clocks, routing, antenna, power
-  (443.2 mW) and IR. Setup misses by 0.437 ns from `sym_ready` into the
-  output slice (28 endpoints), hold by 0.049 ns from `scan_in[11]` into a
-  partition, and 4 slew and 23 capacitance pins are over. The top's DRC on
-  the whole chip, run on its own, fails only on the TopMetal2 trunks'
-  width without slits.
+- The partition's final database (third ECO round) passes slack (setup and
+  hold in all four modes at all three corners), electrical, parasitics,
+  clocks and antenna at sign-off (`--only` run, flow of `15c7903`): setup
+  +0.495 ns, hold +0.020 ns, no slew, capacitance or fanout pin over. The
+  first round's database passed 27 checks in a full run, all but
+  electrical (`runs/partition_build_2_eco.rst`); the full run of the final
+  database had not finished at this commit.
+- The top, routed with its TopMetal2 trunks split into straps of 28 um or
+  less, is judged on its first ECO round against the partition's final
+  views (`--only` run, flow of `15c7903`): setup +0.166 ns and clocks and
+  parasitics pass; hold misses by 0.184 ns at the fast corner into
+  `u_partition_3`'s finger update bus (8 endpoints), whose hold requirement
+  the partition's third round changed after the top had been repaired
+  against the first round's views; 6 capacitance pins, one buffer driving 9
+  pins in shift and one antenna ratio of 201.7 (at most 200) remain. The
+  project's wide-metal check finds no TopMetal2 shape wider than 30 um in
+  the top's GDS; the whole-chip DRC, which needs the machine alone, has not
+  been run on the split trunks.
 
 ## Targets and results
 
@@ -50,8 +59,8 @@ runs are described in `runs/`.
 | top size | 13,000 cells planned, at most 39,000 synthesized | 8,885 logic cells | `runs/top_route_4.rst`, commit `26efa48` | met |
 | partition placed timing, `func`, slow corner, OCV | WNS no worse than -0.43 ns | +0.64 ns with ideal clocks on the estimates raised to sign-off's wire load; -0.088 ns (TNS -0.1) after the tree stage's repair | `runs/partition_build_2.rst`, commit `bbb5182` | met |
 | top placed timing, `func` | WNS no worse than -0.43 ns | +0.098 ns after the tree stage's repair of the final build (placement of the second trial) | `runs/top_route_5.rst`, commit `3297eb1` | met |
-| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition at sign-off: setup -0.996 ns (15 endpoints, TNS -8.9) in `func`, `capture` and `bist`; top at sign-off: -0.437 ns (28 endpoints, `sym_ready` into the output slice) | `runs/partition_build_2.rst` (`8d7d0e3`), `runs/top_route_5.rst` (`3297eb1`) | open |
-| hold at slow and fast | at or above 0 | partition +0.036 ns at sign-off; top -0.049 ns at the fast corner (`scan_in[11]` into a partition, 3 endpoints), shift -0.001 ns (one output) | same runs | partition met; top open |
+| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition at sign-off: +0.495 ns (third ECO round); top at sign-off: +0.166 ns (first ECO round, on the partition's final views) | `runs/partition_build_2_eco.rst`, `runs/top_route_6.rst` (flow of `15c7903`) | met at both levels |
+| hold at slow and fast | at or above 0 | partition +0.020 ns at sign-off; top -0.184 ns at the fast corner (`u_finger_unit` into `u_partition_3/upd_data[30]`, 8 endpoints, every mode) | same runs | partition met; top open |
 | scan | 30 placement-ordered chains, lengths within 2% per level, lockup latches at tree changes | partition: 6 chains of 1,272 and 1,273, which shift through the final netlist; top: 6 chains of 569 and 570 with one lockup latch | `make -f flow/own_checks.mk dft-scan-partition`, `runs/top_route_4.rst`, commit `7ac7860` | met |
 | partition utilization | 53% | 52% placed; 56.5% final (cells 1.27 mm2, with the tree, the repairs, the ECO and diodes) | `runs/own_checks_2.rst` (`make -f flow/own_checks.mk check-physical`) | open: 0.5 points past the band |
 | channels between partitions | at most 40 um | 39.8 um | `runs/top_placement.rst` | met |
@@ -59,8 +68,8 @@ runs are described in `runs/`.
 | top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.714 ns in the project's physical check on sign-off's extraction of the final top (1.645 ns in the flow's final report); symbol output at 2.204 ns against 2.777 ns | `runs/own_checks_2.rst`, commit `00679ca` | met |
 | static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition at most 7.08 mV (0.59%), top 8.63 mV (0.72%), final databases of the second build | `runs/own_checks_2.rst`, `make -f flow/own_checks.mk check-ir` | met |
 | early sign-off | lock, sdc, constrained, exceptions | pass at both levels | `ci-flow` | met |
-| routing, antennas, DRC, LVS, GDS | clean | partition: routing, antenna, DRC and LVS pass at sign-off; top: routing, antenna and LVS pass at sign-off, with the partition found clean by its own run; the top's whole-chip DRC fails only Slt.c.TM2 (10 places on the TopMetal2 trunks) | `runs/partition_build_2.rst`, `runs/top_route_5.rst` | partition met; top open (DRC) |
-| full sign-off run, all four modes | SIGNOFF PASS at each level | partition: 25 checks pass, slack and electrical open (its FAIL verdict comes from a pending row for the clock check, which now passes, removed after the run); top: 18 of the layout checks pass, slack, electrical and levels open, DRC separate | `signoff run ... --record`, configurations of `8d7d0e3` and `3297eb1` | open |
+| routing, antennas, DRC, LVS, GDS | clean | partition: routing, antenna, DRC and LVS passed at sign-off on the first ECO round, and antenna on the third; top: antenna ratio 201.7 on one net of the first ECO round; whole-chip DRC not run on the split trunks (the last run, on unsplit trunks, failed only Slt.c.TM2); the project's wide-metal check passes on the top's GDS | `runs/partition_build_2_eco.rst`, `runs/top_route_6.rst`, `runs/top_route_5.rst` | partition met; top open (antenna, DRC) |
+| full sign-off run, all four modes | SIGNOFF PASS at each level | partition: first ECO round 27 checks pass, electrical failed; third round `--only` run of slack, electrical, parasitics, clocks and antenna passes, full run not finished at this commit; top: `--only` run of slack, electrical, clocks, antenna and parasitics on the first ECO round, three fail; DRC separate | `signoff run ...`, flow of `b71bc73` and `15c7903` | open |
 
 ## Building and testing
 
@@ -119,8 +128,11 @@ Closed at this commit:
   clean build directory, with the top's GDS holding the partition's.
 - The partition's layout checks at sign-off: placement, grid, routing,
   antenna, DRC, LVS, corners, parasitics, macros, clocks, power
-  (102.07 mW) and IR (`runs/partition_build_2.rst`).
-- Hold in the partition (+0.036 ns at sign-off).
+  (102.07 mW) and IR on the first ECO round of its second build, and slack,
+  electrical, parasitics, clocks and antenna on its third, final round
+  (`runs/partition_build_2_eco.rst`).
+- Setup and hold in the partition (+0.495 and +0.020 ns at sign-off), and
+  setup at the top (+0.166 ns).
 - The partition's keep-in box: its wiring stays within 2.88 um of its core
   on three sides, both of its abstracts obstruct exactly that box, and the
   routed abstract's own check fails when a wire leaves it. The top's LVS
@@ -134,45 +146,47 @@ Closed at this commit:
 
 Open, with their figures:
 
-- The partition's setup, slew and capacitance (`signoff/pending`,
-  `runs/partition_build_2.rst`): -0.996 ns at sign-off (15 endpoints, TNS
-  -8.9 ns), from the lattice schedule's `row_q` control word, which fans out
-  across the partition, and 46 slew and 28 capacitance pins over at the
-  slow corner, mostly on buffers that the ECO added without wires. A second
-  ECO round cut those pins to 2 and 12 but moved the `row_q[64]` nets to
-  -1.407 ns, so it was not adopted. The partition's clock tree has about
-  3.3 ns of insertion at the slow corner (buffers every 100 um and a delay
-  chain at its root), which the top pays again at every boundary path.
-- The top's setup from `sym_ready` into the output slice (-0.437 ns, 28
-  endpoints): the input's minimum of 0 against the slice's early clock makes
-  hold repair pad it with delay cells that cost twice as much at the slow
-  corner, ahead of an enable tree of `buf_1` fanout buffers. Hold misses by
-  0.049 ns at the fast corner from `scan_in[11]` into `u_partition_1`.
-  4 slew and 23 capacitance pins are over, on partition-input diodes and
-  hold buffers (`runs/top_route_5.rst`).
+- The partition's full sign-off run on its final database, not finished at
+  this commit.
+  The partition's clock tree has about 3.3 ns of insertion at the slow
+  corner (buffers every 100 um and a delay chain at its root), which the top
+  pays again at every boundary path.
+- The top's hold into the partitions' finger update bus (-0.184 ns at the
+  fast corner, 8 endpoints), 6 capacitance pins, one fanout of 9 in shift
+  and one antenna ratio of 201.7 (`runs/top_route_6.rst`). The top's ECO
+  rounds ran against the views of the partition's first round; they must be
+  run again against its final views. The second top round ended with two
+  TopMetal1 shorts and is not used.
 - Flat timing across the levels fails (`runs/own_checks_2.rst`): setup
   -1.090 ns (the partitions' `row_q` paths), hold -1.965 ns in shift at the
   top, and -0.978 ns across the boundary from the BIST controller into a
   partition's collar. The partition's Liberty views are written with the
   functional constraints, which hold `bist_mode` at 0, and leave its
   `bist_valid` and `bist_mode` pins without any arc, so the top's sign-off
-  cannot see that path; the views need constraints with the test and BIST
-  inputs free. The partition's utilization is 56.5%, half a point past its
+  cannot see that path. The views are now written with `bist_mode` free
+  and carry those arcs, but flat timing has not been run again. The
+  partition's utilization is 56.5%, half a point past its
   band. IR with BIST on all macros (at most 8.63 mV), the top's clock
   latency (1.714 ns) and symbol budget, and the chains, four-state and BIST
   runs (clean and faulty macro) on the final netlists pass.
-- The top's whole-chip DRC: run alone (one deck at a time, since the
-  extra rules' klayout runs need 13 to 24 GB each and were killed for memory
-  beside other runs), it fails only Slt.c.TM2, at 10 places on the TopMetal2
-  supply trunks, 90 and 130 um wide against the 30 um allowed without slits
-  (`runs/top_route_5.rst`). The trunks need slits or narrower straps.
-- The top's ECO round is not used: on the earlier top it rewired far more
-  nets than it changed. The ECO script now also locks FIRM cells; that
-  version has not run at the top.
-- The sign-off run of the final top left out the checks that read only the
-  RTL and the synthesized netlist (bench, coverage, mutants, gatesim, rtl),
-  since that netlist is unchanged since `runs/top_route_4.rst`, where they
-  passed; the `goals` item then had no bench figure and reported an error.
+- The top's whole-chip DRC has not been run on the split TopMetal2 trunks:
+  it needs about 40 GB and 1.5 hours alone on the machine (a run beside
+  other jobs was killed for memory at 38 GB). The last whole-chip run, on
+  the unsplit 90 and 130 um trunks, failed only Slt.c.TM2
+  (`runs/top_route_5.rst`). The project's wide-metal check
+  (`make -f flow/own_checks.mk check-wide-metal`, which rejects its bad case
+  of a 40 um strap) finds no TopMetal2 shape wider than 30 um in the top's
+  GDS; it measures that one rule and nothing else.
+- The stock final report's IR analysis stops at the top on the split trunks
+  (PSM-0069: the spine's west end and parts of the channel read as
+  unconnected, although the grid below TopMetal2 is unchanged and each
+  trunk's middle strap carries the TopVia2 arrays). It is left out of the
+  top's final report; the cause is not found.
+- The flat-timing, IR and physical own checks and the chain, four-state and
+  BIST runs on the final netlists have not been run on this build's final
+  databases; their last results are those of `runs/own_checks_2.rst`.
+- `make signoff` was not run end to end in this build: the stages were run
+  one by one from a clean build folder, with the commands in the records.
 - CI (`make test`, the function checks and the partition flow side by
   side) passed through `.ci/run` with an empty HOME in a fresh clone of
   `cc80930` in 43.4 minutes, pinned to 6 of the machine's 15 cores beside
