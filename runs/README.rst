@@ -264,3 +264,25 @@ core without fill.
      - 0 in the router; LVS passes; whole-chip DRC fails only Slt.c.TM2 (10, TopMetal2 trunks)
      - 0.40
      - `<top_route_5.rst>`_
+   * - partition build 2, ECO rounds
+     - rake_partition
+     - the first ECO round redone on placement estimates under sign-off's extraction, full sign-off run; rebuilt on a new machine with a second and a third round
+     - 54,017 (53,659) synthesized
+     - +0.340 at sign-off after the first round; +0.495 at sign-off after the third
+     - 0
+     - +0.020 at sign-off
+     - 0
+     - 0 (routing, antenna, DRC and LVS pass at sign-off after the first round; antenna after the third)
+     - 1.27
+     - `<partition_build_2_eco.rst>`_
+   * - top route 6
+     - rake_top
+     - split TopMetal2 trunks, tree stage to GDS, two ECO rounds (the second not used), sign-off reading against the partition's final views
+     - 8,963 (8,885)
+     - +0.137 after the tree stage; +0.166 at sign-off after the first round
+     - 0 at sign-off
+     - -0.184 at sign-off (fast, into ``u_partition_3``'s update bus)
+     - 0
+     - 0 after the first round; 2 TopMetal1 shorts after the second; wide-metal check passes, whole-chip DRC not run
+     - 0.40
+     - `<top_route_6.rst>`_
