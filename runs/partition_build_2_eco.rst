@@ -202,3 +202,14 @@ so the third round is the partition's final database. Its final report read
 .. image:: partition_routed_build2_eco2.png
 
 .. image:: partition_congestion_build2_eco2.png
+
+The full run on the third round (``signoff run signoff/rake_partition.toml
+-j 8 --record``, flow of ``15c7903``, beside the top's third ECO round) had
+passed 12 checks after 53 minutes, with none failed, and had not finished
+when the session ended::
+
+    PASS  lock, design, size, structure, placement, antenna, grid, crossings,
+          bench, equiv, coverage, routing
+
+LVS, DRC, gatesim, mutants, rtl, power, IR and the timing checks of that run
+have no result; the final database's full verdict is still open.

@@ -31,7 +31,9 @@ earlier top figures from `runs/top_route_5.rst`.
   +0.495 ns, hold +0.020 ns, no slew, capacitance or fanout pin over. The
   first round's database passed 27 checks in a full run, all but
   electrical (`runs/partition_build_2_eco.rst`); the full run of the final
-  database had not finished at this commit.
+  database had passed 12 checks, none failed, when it was cut off
+  unfinished (LVS, DRC, gatesim, mutants, rtl, power, IR and timing
+  without a result).
 - The top, routed with its TopMetal2 trunks split into straps of 28 um or
   less, is judged on its first ECO round against the partition's final
   views (`--only` run, flow of `15c7903`): setup +0.166 ns and clocks and
@@ -69,7 +71,7 @@ runs are described in `runs/`.
 | static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition at most 7.08 mV (0.59%), top 8.63 mV (0.72%), final databases of the second build | `runs/own_checks_2.rst`, `make -f flow/own_checks.mk check-ir` | met |
 | early sign-off | lock, sdc, constrained, exceptions | pass at both levels | `ci-flow` | met |
 | routing, antennas, DRC, LVS, GDS | clean | partition: routing, antenna, DRC and LVS passed at sign-off on the first ECO round, and antenna on the third; top: antenna ratio 201.7 on one net of the first ECO round; whole-chip DRC not run on the split trunks (the last run, on unsplit trunks, failed only Slt.c.TM2); the project's wide-metal check passes on the top's GDS | `runs/partition_build_2_eco.rst`, `runs/top_route_6.rst`, `runs/top_route_5.rst` | partition met; top open (antenna, DRC) |
-| full sign-off run, all four modes | SIGNOFF PASS at each level | partition: first ECO round 27 checks pass, electrical failed; third round `--only` run of slack, electrical, parasitics, clocks and antenna passes, full run not finished at this commit; top: `--only` run of slack, electrical, clocks, antenna and parasitics on the first ECO round, three fail; DRC separate | `signoff run ...`, flow of `b71bc73` and `15c7903` | open |
+| full sign-off run, all four modes | SIGNOFF PASS at each level | partition: first ECO round 27 checks pass, electrical failed; third round `--only` run of slack, electrical, parasitics, clocks and antenna passes, full run cut off unfinished after 12 checks passed; top: `--only` run of slack, electrical, clocks, antenna and parasitics on the first ECO round, three fail; DRC separate | `signoff run ...`, flow of `b71bc73` and `15c7903` | open |
 
 ## Building and testing
 
@@ -146,8 +148,8 @@ Closed at this commit:
 
 Open, with their figures:
 
-- The partition's full sign-off run on its final database, not finished at
-  this commit.
+- The partition's full sign-off run on its final database: cut off
+  unfinished after 12 of its checks had passed.
   The partition's clock tree has about 3.3 ns of insertion at the slow
   corner (buffers every 100 um and a delay chain at its root), which the top
   pays again at every boundary path.
