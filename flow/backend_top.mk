@@ -46,9 +46,9 @@ top_backend_time = mkdir -p $(TOP_LOGS) && /usr/bin/time -v -o $(TOP_LOGS)/$(1).
 
 # The timing ECO on the routed database runs in rounds, each a flow variant of
 # its own. The final variant's database, reports and GDS are the top's. The
-# second round's incremental detailed route ended with two TopMetal1 shorts,
-# so the first round is final.
-TOP_FINAL_VARIANT = eco
+# second round's incremental detailed route ended with two TopMetal1 shorts;
+# the third, against the partition's final views, routed clean and is final.
+TOP_FINAL_VARIANT = eco3
 TOP_FINAL = $(TOP_WORK)/results/$(PLATFORM)/rake_top/$(TOP_FINAL_VARIANT)
 
 .PHONY: cts-top grt-top route-top finish-top backend-top

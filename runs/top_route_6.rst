@@ -117,3 +117,26 @@ with the machine to itself, and the partition's sign-off and the top's
 rounds were running.
 
 .. image:: top_routed_6.png
+
+Third round
+-----------
+
+A third round (``eco3``) ran from the first round's database with the second
+round's constraints, against the partition's final views (16 minutes on 4
+threads): 21 buffers for 3 fanout and 17 capacitance violations, hold
+repair of 28 endpoints to +0.032 ns against its margin, 18 tie cells moved,
+858 of 887 changed nets routed again, and no violation after one antenna
+round. Sign-off's reading (``--only parasitics,slack,electrical,antenna``, 6
+jobs, flow of ``b656b67``)::
+
+    PASS  antenna      1 of 1 items passed, 62 s
+    PASS  electrical   37 of 37 items passed, 192 s
+    PASS  parasitics   3 of 3 items passed, 193 s
+    FAIL  slack        hold/func/fast_1p32V_m40C: -0.061837 ns, scan_in[11] to u_partition_1/scan_in[5]; 4 of 8044 endpoints miss
+    figures: period_ns=8.68 setup_slack_ns=0.16519 hold_slack_ns=-0.061837
+
+The third round is the top's final database. Only the chain input
+``scan_in[11]`` into ``u_partition_1`` still misses hold, as after the
+first round of the first build, although the round repaired it with 0.3 ns
+of margin on the placement estimates. Its GDS has not been written in this
+build (``make finish-top``).

@@ -35,16 +35,14 @@ earlier top figures from `runs/top_route_5.rst`.
   unfinished (LVS, DRC, gatesim, mutants, rtl, power, IR and timing
   without a result).
 - The top, routed with its TopMetal2 trunks split into straps of 28 um or
-  less, is judged on its first ECO round against the partition's final
-  views (`--only` run, flow of `15c7903`): setup +0.166 ns and clocks and
-  parasitics pass; hold misses by 0.184 ns at the fast corner into
-  `u_partition_3`'s finger update bus (8 endpoints), whose hold requirement
-  the partition's third round changed after the top had been repaired
-  against the first round's views; 6 capacitance pins, one buffer driving 9
-  pins in shift and one antenna ratio of 201.7 (at most 200) remain. The
+  less, is judged on its third ECO round, repaired against the partition's
+  final views (`--only` run, flow of `b656b67`): setup +0.165 ns,
+  electrical, antenna and parasitics pass; hold misses by 0.062 ns at the
+  fast corner from `scan_in[11]` into `u_partition_1` (4 endpoints). The
   project's wide-metal check finds no TopMetal2 shape wider than 30 um in
-  the top's GDS; the whole-chip DRC, which needs the machine alone, has not
-  been run on the split trunks.
+  the first round's GDS; the whole-chip DRC, which needs the machine alone,
+  has not been run on the split trunks, and the third round's GDS has not
+  been written in this build.
 
 ## Targets and results
 
@@ -61,8 +59,8 @@ runs are described in `runs/`.
 | top size | 13,000 cells planned, at most 39,000 synthesized | 8,885 logic cells | `runs/top_route_4.rst`, commit `26efa48` | met |
 | partition placed timing, `func`, slow corner, OCV | WNS no worse than -0.43 ns | +0.64 ns with ideal clocks on the estimates raised to sign-off's wire load; -0.088 ns (TNS -0.1) after the tree stage's repair | `runs/partition_build_2.rst`, commit `bbb5182` | met |
 | top placed timing, `func` | WNS no worse than -0.43 ns | +0.098 ns after the tree stage's repair of the final build (placement of the second trial) | `runs/top_route_5.rst`, commit `3297eb1` | met |
-| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition at sign-off: +0.495 ns (third ECO round); top at sign-off: +0.166 ns (first ECO round, on the partition's final views) | `runs/partition_build_2_eco.rst`, `runs/top_route_6.rst` (flow of `15c7903`) | met at both levels |
-| hold at slow and fast | at or above 0 | partition +0.020 ns at sign-off; top -0.184 ns at the fast corner (`u_finger_unit` into `u_partition_3/upd_data[30]`, 8 endpoints, every mode) | same runs | partition met; top open |
+| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition at sign-off: +0.495 ns (third ECO round); top at sign-off: +0.165 ns (third ECO round, on the partition's final views) | `runs/partition_build_2_eco.rst`, `runs/top_route_6.rst` (flow of `15c7903`) | met at both levels |
+| hold at slow and fast | at or above 0 | partition +0.020 ns at sign-off; top -0.062 ns at the fast corner (`scan_in[11]` into `u_partition_1`, 4 endpoints, every mode) | same runs | partition met; top open |
 | scan | 30 placement-ordered chains, lengths within 2% per level, lockup latches at tree changes | partition: 6 chains of 1,272 and 1,273, which shift through the final netlist; top: 6 chains of 569 and 570 with one lockup latch | `make -f flow/own_checks.mk dft-scan-partition`, `runs/top_route_4.rst`, commit `7ac7860` | met |
 | partition utilization | 53% | 52% placed; 56.5% final (cells 1.27 mm2, with the tree, the repairs, the ECO and diodes) | `runs/own_checks_2.rst` (`make -f flow/own_checks.mk check-physical`) | open: 0.5 points past the band |
 | channels between partitions | at most 40 um | 39.8 um | `runs/top_placement.rst` | met |
@@ -70,8 +68,8 @@ runs are described in `runs/`.
 | top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.714 ns in the project's physical check on sign-off's extraction of the final top (1.645 ns in the flow's final report); symbol output at 2.204 ns against 2.777 ns | `runs/own_checks_2.rst`, commit `00679ca` | met |
 | static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition at most 7.08 mV (0.59%), top 8.63 mV (0.72%), final databases of the second build | `runs/own_checks_2.rst`, `make -f flow/own_checks.mk check-ir` | met |
 | early sign-off | lock, sdc, constrained, exceptions | pass at both levels | `ci-flow` | met |
-| routing, antennas, DRC, LVS, GDS | clean | partition: routing, antenna, DRC and LVS passed at sign-off on the first ECO round, and antenna on the third; top: antenna ratio 201.7 on one net of the first ECO round; whole-chip DRC not run on the split trunks (the last run, on unsplit trunks, failed only Slt.c.TM2); the project's wide-metal check passes on the top's GDS | `runs/partition_build_2_eco.rst`, `runs/top_route_6.rst`, `runs/top_route_5.rst` | partition met; top open (antenna, DRC) |
-| full sign-off run, all four modes | SIGNOFF PASS at each level | partition: first ECO round 27 checks pass, electrical failed; third round `--only` run of slack, electrical, parasitics, clocks and antenna passes, full run cut off unfinished after 12 checks passed; top: `--only` run of slack, electrical, clocks, antenna and parasitics on the first ECO round, three fail; DRC separate | `signoff run ...`, flow of `b71bc73` and `15c7903` | open |
+| routing, antennas, DRC, LVS, GDS | clean | partition: routing, antenna, DRC and LVS passed at sign-off on the first ECO round, and antenna on the third; top: routing and antenna clean after its third ECO round; whole-chip DRC not run on the split trunks (the last run, on unsplit trunks, failed only Slt.c.TM2); the project's wide-metal check passes on the top's GDS | `runs/partition_build_2_eco.rst`, `runs/top_route_6.rst`, `runs/top_route_5.rst` | partition met; top open (DRC) |
+| full sign-off run, all four modes | SIGNOFF PASS at each level | partition: first ECO round 27 checks pass, electrical failed; third round `--only` run of slack, electrical, parasitics, clocks and antenna passes, full run cut off unfinished after 12 checks passed; top: `--only` run of slack, electrical, antenna and parasitics on the third ECO round, slack fails (hold); DRC separate | `signoff run ...`, flow of `b71bc73` and `15c7903` | open |
 
 ## Building and testing
 
@@ -153,12 +151,10 @@ Open, with their figures:
   The partition's clock tree has about 3.3 ns of insertion at the slow
   corner (buffers every 100 um and a delay chain at its root), which the top
   pays again at every boundary path.
-- The top's hold into the partitions' finger update bus (-0.184 ns at the
-  fast corner, 8 endpoints), 6 capacitance pins, one fanout of 9 in shift
-  and one antenna ratio of 201.7 (`runs/top_route_6.rst`). The top's ECO
-  rounds ran against the views of the partition's first round; they must be
-  run again against its final views. The second top round ended with two
-  TopMetal1 shorts and is not used.
+- The top's hold from `scan_in[11]` into `u_partition_1` (-0.062 ns at the
+  fast corner, 4 endpoints) after its third ECO round
+  (`runs/top_route_6.rst`). The second top round ended with two TopMetal1
+  shorts and is not used.
 - Flat timing across the levels fails (`runs/own_checks_2.rst`): setup
   -1.090 ns (the partitions' `row_q` paths), hold -1.965 ns in shift at the
   top, and -0.978 ns across the boundary from the BIST controller into a
