@@ -277,12 +277,12 @@ core without fill.
      - `<partition_build_2_eco.rst>`_
    * - top route 6
      - rake_top
-     - split TopMetal2 trunks, tree stage to GDS, two ECO rounds (the second not used), sign-off reading against the partition's final views
+     - split TopMetal2 trunks, tree stage to GDS, three ECO rounds (the second not used, the third against the partition's final views), sign-off readings
      - 8,963 (8,885)
-     - +0.137 after the tree stage; +0.166 at sign-off after the first round
+     - +0.137 after the tree stage; +0.165 at sign-off after the third round
      - 0 at sign-off
-     - -0.184 at sign-off (fast, into ``u_partition_3``'s update bus)
+     - -0.062 at sign-off after the third round (fast, ``scan_in[11]`` into ``u_partition_1``)
      - 0
-     - 0 after the first round; 2 TopMetal1 shorts after the second; wide-metal check passes, whole-chip DRC not run
+     - 0 after the first and third rounds; 2 TopMetal1 shorts after the second; wide-metal check passes, whole-chip DRC not run
      - 0.40
      - `<top_route_6.rst>`_

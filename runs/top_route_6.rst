@@ -122,7 +122,7 @@ Third round
 -----------
 
 A third round (``eco3``) ran from the first round's database with the second
-round's constraints, against the partition's final views (16 minutes on 4
+round's constraints, against the partition's final views (26 minutes on 4
 threads): 21 buffers for 3 fanout and 17 capacitance violations, hold
 repair of 28 endpoints to +0.032 ns against its margin, 18 tie cells moved,
 858 of 887 changed nets routed again, and no violation after one antenna
