@@ -18,8 +18,9 @@ corners, the coefficient stores in the northern corners, the branch ring in
 the middle.
 
 **The design is not signed off.** The RTL is frozen at `26efa48`. Both
-levels are routed at full size from it, with final databases and GDS, and
-the top's GDS holds the partition's four times. The partition's figures come
+levels are routed at full size from it, with final databases; the
+partition's final GDS is written, and the top's GDS of its first ECO round
+holds it four times (the final top round's GDS is not yet written). The partition's figures come
 from its second build with three ECO rounds on sign-off's extraction
 (`runs/partition_build_2_eco.rst`, flow of `15c7903`); the top's from its
 sixth route with split TopMetal2 trunks (`runs/top_route_6.rst`); the
