@@ -50,6 +50,7 @@ help:
 
 include $(ROOT)/flow/backend.mk
 include $(ROOT)/flow/backend_top.mk
+include $(ROOT)/flow/handoff.mk
 
 # Partition
 

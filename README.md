@@ -87,6 +87,7 @@ Verilog, KLayout and the IHP SG13G2 PDK under `/opt/pdk`.
 | `make backend-partition` | the partition from placement through the clock tree, routing, fill, GDS and its routed LEF and Liberty views (`flow/backend.mk`) |
 | `make backend-top` | the top from placement through its clock trees, routing and GDS with the partitions merged (`flow/backend_top.mk`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and every own check, at a pinned thread count (`SIGNOFF_CORES`, 8) |
+| `make -j3 handoff` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC, scan chain order) into `build/handoff/` with a manifest, from the final databases and the extraction of the sign-off runs in `PARTITION_SIGNOFF` and `TOP_SIGNOFF` (`flow/handoff.mk`) |
 | `make -f flow/own_checks.mk own-checks` | the project's own checks: four-state simulation, scan shift through every chain entered through the TAP, BIST through the TAP with a passing and a faulty macro |
 | `make -f flow/own_checks.mk own-checks-layout` | flat timing across both levels in all four modes, static IR with BIST on all 20 macros, and the physical targets (utilization, channels, aspect ratios, tree latency and skew, the symbol budget); `own-checks-layout-bad` shows each failing on its bad input |
 | `python3 tools/gen_cases.py` | regenerates the bench cases in `tests/cases/` from the reference model |
