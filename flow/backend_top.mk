@@ -82,12 +82,11 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb
 	$(call top_backend_time,5_3_fillcell) $(ORFS_TOP_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, DEF, netlist, parasitics and reports
-# The stock report's IR analysis stops on the split trunks (PSM-0069: the
-# spine's west end and parts of the channel read as unconnected, although
-# every trunk's middle strap carries its TopVia2 array), so it is left out and
-# the grid is judged by sign-off's grid and ir checks and by check-ir.
+# The report's IR analysis first checks that each rail is one connected grid.
+# It stops with PSM-0069 on a database whose split trunks have no bridges
+# between their straps, as in every top built before the bridges were added.
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
-	$(call top_backend_time,6_report) $(ORFS_TOP_BACKEND) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= \
+	$(call top_backend_time,6_report) $(ORFS_TOP_BACKEND) \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # Timing ECO on the routed database
@@ -133,8 +132,7 @@ $(TOP_VARIANTS)/$(1)/6_1_fill.odb: $(TOP_VARIANTS)/$(2)/6_final.odb $(TOP_SCRIPT
 $(TOP_VARIANTS)/$(1)/6_final.odb: $(TOP_VARIANTS)/$(1)/6_1_fill.odb
 	cp $(TOP_VARIANTS)/$(1)/6_1_fill.sdc $(TOP_VARIANTS)/$(1)/6_final.sdc
 	/usr/bin/time -v -o $(TOP_WORK)/logs/$(PLATFORM)/rake_top/$(1)/6_report.time \
-	  $(ORFS_TOP_BACKEND) FLOW_VARIANT=$(1) ROUTE_LAYERS_TCL=$(TOP_SCRIPTS)/top_route_layers.tcl \
-	  PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_report
+	  $(ORFS_TOP_BACKEND) FLOW_VARIANT=$(1) ROUTE_LAYERS_TCL=$(TOP_SCRIPTS)/top_route_layers.tcl do-6_report
 endef
 $(eval $(call top_eco_round,eco,base,$(ROOT)/flow/sdc/rake_top.eco.sdc))
 # The first round's hold repair of the chain inputs did not hold once routed

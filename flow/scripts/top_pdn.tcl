@@ -161,6 +161,11 @@ foreach cover $covers {
 # an odd number of straps at most 28 um wide with 5 um between them, the
 # spacing of wide TopMetal2 lines. The middle strap stays centred on the
 # TopMetal1 strap below, under the TopVia2 array.
+# Only the middle strap has vias, so TopMetal2 bridges 10 um wide cross the
+# whole trunk every 100 um to join the outer straps to it. Without them each
+# outer strap hangs on its own two taps, carries no current into the block,
+# and check_power_grid stops with PSM-0069. A 30 um square fits nowhere in the
+# bridged trunk, so it still needs no slits.
 proc trunk_straps { center width } {
   set gap [ord::microns_to_dbu 5.0]
   set widest [ord::microns_to_dbu 28.0]
@@ -180,6 +185,8 @@ proc trunk_straps { center width } {
   return $straps
 }
 set tap_depth [ord::microns_to_dbu 4.0]
+set bridge_width [ord::microns_to_dbu 10.0]
+set bridge_pitch [ord::microns_to_dbu 100.0]
 set topmetal1 [$tech findLayer TopMetal1]
 set topmetal2 [$tech findLayer TopMetal2]
 set topvia2 [$tech findLayer TopVia2]
@@ -205,8 +212,17 @@ foreach net_name {VDD VSS} {
         $pin setPlacementStatus FIRM
       }
     }
+
+    set bridges 0
+    set trunk_left [lindex $straps 0 0]
+    set trunk_right [lindex $straps end 1]
+    for { set y [expr { [$core yMin] + $bridge_pitch / 2 }] } { $y + $bridge_width <= [$core yMax] } \
+        { incr y $bridge_pitch } {
+      odb::dbSBox_create $swire $topmetal2 $trunk_left $y $trunk_right [expr { $y + $bridge_width }] STRIPE
+      incr bridges
+    }
     utl::info FLW 60 "$net_name trunk at [ord::dbu_to_microns $x] um, [ord::dbu_to_microns $width] um wide\
-      in [llength $straps] straps"
+      in [llength $straps] straps with $bridges bridges"
   }
 }
 
