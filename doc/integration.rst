@@ -144,6 +144,13 @@ from the top's final database.
      - 89.98 µm each
      - 3 of 26.66 µm
 
+In the final database of this commit only the middle strap of each trunk
+is joined to the grid below it. The outer straps hang on their own two taps
+and carry no current into the block (``runs/top_power_grid.rst``). The flow
+now draws TopMetal2 bridges across every trunk each 100 µm, but the top has
+not been placed and routed again with them, so the handed-off GDS and LEF
+still have the unbridged trunks. The pins stay where they are.
+
 The current figures are estimates, because both rest on the SRAMs' typical
 power views at the typical corner, and the top counts each partition as one
 instance at its own power.
@@ -175,15 +182,37 @@ them evenly.
 The block's static drop is limited to 2% per rail at 1.25 times the heavier
 case's power. The specification gives each level 0.8% (9.6 mV) at the
 case's own power, which is 1.0% at 1.25 times, so the two levels take the
-whole 2% between them. The last IR run
-(``runs/own_checks_2.rst``, BIST on all 20 macros) measured at most 7.08 mV
-(0.59%) in a partition and 8.63 mV (0.72%) at the top, both on ``VSS``.
-Added, that is 1.31%, or 1.64% at 1.25 times the power, which leaves 0.36%
-(4.4 mV) of the 2% unused. If the chip counts its own grid up to the taps
-into the same 2%, that is all it has. These figures are estimates, and they
-come from the second build with unsplit trunks. The straps leave 80 µm and
-110 µm of metal in a trunk where that run had 90 µm and 130 µm, and the IR
-run has not been repeated on them.
+whole 2% between them and leave none of it to the chip's grid. The project's
+own IR check with BIST on all 20 macros gave the drops below. They are
+estimates, and the worst rail of each level is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - Trunks
+     - Partition
+     - Top
+     - Run
+   * - solid, 90 µm and 130 µm (second build)
+     - 7.08 mV (0.59%)
+     - 8.63 mV (0.72%)
+     - ``runs/own_checks_2.rst``
+   * - split, middle straps alone (the handed-off database)
+     - 7.04 mV (0.59%)
+     - 31.13 mV (2.59%)
+     - ``runs/top_power_grid.rst``
+   * - split, bridged every 100 µm (a copy of that database)
+     - 7.04 mV (0.59%)
+     - 14.34 mV (1.20%)
+     - ``runs/top_power_grid.rst``
+
+With solid trunks the two levels' drops add up to 1.31%, or 1.64% at 1.25
+times the power, which would leave 0.36% (4.4 mV) of the 2% unused. On the
+handed-off database the top alone is over its share, and with the bridges
+it is still over it, although that record doubts the solver's mesh of a
+bridged trunk. No IR share can be given to the chip until the top is
+rebuilt with the bridged trunks and analysed again.
 
 Clocks
 ------
@@ -430,8 +459,9 @@ Open items
 * Flat timing across both levels failed on the second build (setup
   -1.090 ns, hold -1.965 ns in shift, ``runs/own_checks_2.rst``) and has not
   been run on the final databases.
-* Static IR has not been analysed on the split trunks, and the stock IR
-  analysis stops there (PSM-0069), so the drop figures above are those of
-  the unsplit trunks.
+* The handed-off top has split trunks whose outer straps are not joined to
+  the grid, and its IR drop is over its share on them. The bridges that join
+  them are in the flow but not yet in a routed database
+  (``runs/top_power_grid.rst``).
 * The partition's utilization is 56.5%, half a point past its band.
 * The IDCODE manufacturer field is 0 until the chip assigns one.
