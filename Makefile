@@ -38,8 +38,8 @@ help:
 	@echo "  floorplan-top         top floorplan, partitions, pins and power trunks"
 	@echo "  place-top             top through detailed placement"
 	@echo "  check-floorplan       hold the placed levels to the floorplan and scan targets"
-	@echo "  ci-flow               partition through placement, early sign-off"
-	@echo "                        of the placed partition and the top netlist, floorplan check"
+	@echo "  ci-flow               partition through global placement, early sign-off of it and"
+	@echo "                        of the top netlist, floorplan check after detailed placement"
 	@echo "  clean-partition, clean-top"
 	@echo "  signoff               both levels to GDS, sign-off at each level and the own checks"
 	@echo "Partition back end (flow/backend.mk), each stage from the previous database:"
@@ -150,44 +150,77 @@ check-floorplan:
 
 # Warnings that the flow itself lets pass: an SDC name that matches nothing
 SDC_UNMATCHED = WARNING STA-[0-9]+\] .*not found|no valid objects specified
+SDC_CHECK = if grep -E "$(SDC_UNMATCHED)" $(PARTITION_LOGS)/*.log; then \
+  echo "FAIL: a constraint matches nothing"; exit 1; fi
 
-.PHONY: ci-flow
+# CI stops the partition at global placement, where the flow's own checks
+# fail on an unconstrained endpoint, an illegal macro or an unconnected
+# supply, and both early sign-offs start from there. The floorplan check
+# counts cells inside the keep-outs and traces every cell to its rail, which
+# only legal rows pass, so resizing and detailed placement go on beside the
+# early runs for that check alone.
+GP_ODB = $(PARTITION_RESULTS)/3_3_place_gp.odb
+EARLY_JOBS ?= 2
+
+.PHONY: ci-flow ci-early-partition ci-early-top ci-check-floorplan check-floorplan-bad
+# The flow's own stages must run one at a time
 ci-flow:
-	$(MAKE) --no-print-directory place-partition
-	@if grep -E "$(SDC_UNMATCHED)" $(PARTITION_LOGS)/*.log; then \
-	  echo "FAIL: a constraint matches nothing"; exit 1; fi
-	signoff run signoff/rake_partition.toml --early $(PARTITION_RESULTS)/3_place.odb
-	$(MAKE) --no-print-directory abstract-partition
+	$(MAKE) --no-print-directory -j1 gp-partition
+	@$(SDC_CHECK)
+	$(MAKE) --no-print-directory -j3 ci-early-partition ci-early-top ci-check-floorplan
+
+ci-early-partition:
+	signoff run signoff/rake_partition.toml --early $(GP_ODB) -j $(EARLY_JOBS)
+
+ci-early-top:
+	$(MAKE) --no-print-directory abstract-partition ABSTRACT_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory synth-top
 	signoff run signoff/rake_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
-	  -D partition_views=build/rake_partition/abstract
-	$(MAKE) --no-print-directory check-floorplan
+	  -D partition_views=build/rake_partition/abstract -j 1
 
-# Tests, as CI runs them
+ci-check-floorplan:
+	$(ORFS_PARTITION) -j1 do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	@$(SDC_CHECK)
+	$(MAKE) --no-print-directory -j2 check-floorplan check-floorplan-bad
 
-SIGNOFF_JOBS ?= 8
-
-.PHONY: test test-model test-function test-ci-flow
-# The function tests and the flow run side by side
-test:
-	$(MAKE) --no-print-directory -j3 test-model test-function test-ci-flow
-
-test-model:
-	$(PYTHON) -m pytest -q model
-
-# The partition is tested where it stands, through the top's bench
-test-function:
-	signoff run signoff/rake_top.toml --only lock,design,bench,coverage,mutants \
-	  -j $(SIGNOFF_JOBS) --out build/ci/rake_top
-	signoff run signoff/rake_partition.toml --only lock,design,bench \
-	  -j $(SIGNOFF_JOBS) --out build/ci/rake_partition
-
-# The flow's own stages must run one at a time
-test-ci-flow:
-	$(MAKE) --no-print-directory -j1 ci-flow
+check-floorplan-bad:
 	@if CHECK_EDIT="$(ROOT)/tests/cases/check_floorplan_bad.tcl" \
 	   CHECK_ODB=$(PARTITION_RESULTS)/3_place.odb openroad -exit -no_init -threads 4 \
 	   $(ROOT)/flow/scripts/check_floorplan.tcl > $(PARTITION_WORK)/check_floorplan_bad.log 2>&1; then \
 	  echo "FAIL: the floorplan check passed its bad case"; exit 1; fi
 	@grep -E "^FAIL" $(PARTITION_WORK)/check_floorplan_bad.log
 	@echo "The floorplan check rejected its bad case"
+
+# Tests, as CI runs them
+
+# The function runs and the flow share NUM_CORES (six in CI). During global
+# placement the flow has three threads and the mutant runs the rest. Before
+# it, synthesis keeps one core and each Verilator build about one, although
+# signoff counts a build as up to four of its slots. Five slots are the
+# fewest at which the bench and coverage builds start together.
+CI_FLOW_CORES ?= 3
+MUTANT_JOBS ?= $(shell expr $(NUM_CORES) - $(CI_FLOW_CORES))
+FUNCTION_JOBS ?= 5
+
+.PHONY: test test-model test-function test-function-top test-mutants test-function-partition test-ci-flow
+test:
+	$(MAKE) --no-print-directory -j5 test-model test-function test-ci-flow
+
+test-model:
+	$(PYTHON) -m pytest -q model
+
+# The partition is tested where it stands, through the top's bench
+test-function: test-function-top test-mutants test-function-partition
+
+test-function-top:
+	signoff run signoff/rake_top.toml --only lock,design,bench,coverage \
+	  -j $(FUNCTION_JOBS) --out build/ci/rake_top
+
+test-mutants:
+	signoff run signoff/rake_top.toml --only mutants -j $(MUTANT_JOBS) --out build/ci/rake_top_mutants
+
+test-function-partition:
+	signoff run signoff/rake_partition.toml --only lock,design,bench -j 1 --out build/ci/rake_partition
+
+test-ci-flow:
+	$(MAKE) --no-print-directory ci-flow NUM_CORES=$(CI_FLOW_CORES)
