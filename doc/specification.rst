@@ -63,6 +63,18 @@ Levels, clocks and modes
      - 50 ns
      - TAP, instruction and data registers, mode register
 
+Inside the partition, ``clk_core`` reaches the registers through a tree with a
+mean insertion of 1.8 ns or less and a skew of 0.4 ns or less at the slow corner,
+over every register and on sign-off's extraction. The top reaches a partition's
+clock pin about 0.6 ns after its own ``clk_core`` pin, so the partition's
+registers land about 2.4 ns after it, within 0.5 ns of the top's own registers
+(constraints document, section Partition port budgets). The tree starts with a
+buffer at the partition's pin and runs a trunk on Metal4 and Metal5 under a
+non-default rule to the middle of the core, where it branches by region down to
+leaf clusters of eight registers, the library's fanout limit. Clock gates whose
+registers spread over more than 300 µm are copied, one copy for each group of
+registers, so that no gated branch is longer than the rest of the tree.
+
 The three clocks are mutually asynchronous. In ``shift`` the chip drives its
 25 MHz test clock into both ``clk_core`` and ``clk_reg``, so they are one clock
 there. The chip's clock controller gives the two at-speed capture pulses on

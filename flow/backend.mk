@@ -35,7 +35,7 @@ CTS_SETUP_REPAIR_ARGS ?=
 ORFS_BACKEND = $(ORFS_PARTITION) NUM_CORES=$(BACKEND_CORES) \
   TIMING_SDC=$(FLOW_SDC) \
   CTS_BUF_LIST="sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
-  PRE_CTS_TCL=$(BACKEND_SCRIPTS)/cts_bist_clocks.tcl \
+  PRE_CTS_TCL=$(BACKEND_SCRIPTS)/cts_partition_tree.tcl \
   POST_CTS_TCL=$(BACKEND_SCRIPTS)/cts_repair.tcl \
   CTS_SETUP_REPAIR_ARGS="$(CTS_SETUP_REPAIR_ARGS)" \
   PRE_GLOBAL_ROUTE_TCL=$(BACKEND_SCRIPTS)/partition_route_prepare.tcl \
@@ -64,6 +64,7 @@ backend-partition: finish-partition views-partition
 # Clock tree
 $(PARTITION_RESULTS)/4_cts.odb: $(PARTITION_RESULTS)/3_place.odb $(FLOW_SDC) $(PARTITION_SDC) \
     $(ROOT)/flow/sdc/rake_partition.ports.tcl $(BACKEND_SCRIPTS)/cts_bist_clocks.tcl \
+    $(BACKEND_SCRIPTS)/cts_partition_tree.tcl \
     $(BACKEND_SCRIPTS)/cts_repair.tcl
 	$(call backend_time,4_cts) $(ORFS_BACKEND) do-4_1_cts do-4_cts
 

@@ -247,3 +247,6 @@ check-physical-bad:
 	! PHYS_LEVEL=rake_top PHYS_ODB=$(DEV_TOP_ODB) PHYS_DOC_DIR=$(DEV_WORK)/bad/doc \
 	  openroad -exit -no_init -threads 2 $(ROOT)/flow/scripts/check_physical.tcl > $(DEV_WORK)/bad/physical_doc.log
 	grep -E '^FAIL +figure channel' $(DEV_WORK)/bad/physical_doc.log
+	! PHYS_LEVEL=rake_partition PHYS_ODB=$(PARTITION_ODB) PHYS_EDIT=$(ROOT)/tests/cases/check_physical_bad_tree.tcl \
+	  openroad -exit -no_init -threads 2 $(ROOT)/flow/scripts/check_physical.tcl > $(DEV_WORK)/bad/physical_tree.log
+	grep -E '^FAIL +clock_tree ' $(DEV_WORK)/bad/physical_tree.log

@@ -62,7 +62,7 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 500
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Routing

@@ -36,6 +36,8 @@ set channel_limit [document_figure specification.rst {(\d+) µm channel between}
 set symbol_budget [document_figure constraints.rst {or ([\d.]+) ns after the setup uncertainty} symbol_budget]
 set latency_limit [document_figure constraints.rst {latency of ([\d.]+) ns or less at the slow corner} latency]
 set window [expr { [document_figure constraints.rst {within (\d+) ps of the mean clock arrival} window] / 1000.0 }]
+set partition_latency [document_figure specification.rst {mean insertion of ([\d.]+) ns or less} partition_latency]
+set partition_skew [document_figure specification.rst {skew of ([\d.]+) ns or less at the slow corner} partition_skew]
 
 if { ![info exists ::env(PHYS_ODB)] || ![file readable $::env(PHYS_ODB)] } {
   result 0 database "[expr { [info exists ::env(PHYS_ODB)] ? $::env(PHYS_ODB) : {PHYS_ODB unset} }] not found"
@@ -156,7 +158,8 @@ if { $::clock_tree_built } {
   if { $level eq "rake_top" } {
     result [expr { $mean <= $latency_limit }] clock_tree "$detail (mean at most $latency_limit ns)"
   } else {
-    result 1 clock_tree $detail
+    result [expr { $mean <= $partition_latency && $latest - $earliest <= $partition_skew }] clock_tree \
+      "$detail (mean at most $partition_latency ns, skew at most $partition_skew ns)"
   }
 } else {
   set mean 0.0

@@ -17,6 +17,23 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 62 "$joined macro BIST clock pins joined to their functional clock nets"
 
+# Root buffer at the clock pin
+# The builder starts the tree at the middle of the core, so the pin would drive
+# the whole trunk. A buffer beside the pin gives the top a single input load,
+# and the trunk behind it runs on Metal4 and Metal5 under the tree's
+# non-default rule.
+estimate_parasitics -placement
+set clock_pin [$block findBTerm clk_core]
+set core [$block getCoreArea]
+insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [[$clock_pin getNet] getName]] \
+  -location [list [ord::dbu_to_microns [[$clock_pin getBBox] xCenter]] \
+               [ord::dbu_to_microns [expr { [$core yMin] + 2000 }]]] \
+  -buffer_name clk_core_root -net_name clk_core_trunk
+set root_buffer [[lindex [[$clock_pin getNet] getITerms] 0] getInst]
+set trunk [[$root_buffer findITerm X] getNet]
+$trunk setSigType CLOCK
+$trunk setNonDefaultRule [[$clock_pin getNet] getNonDefaultRule]
+utl::info FLW 113 "Root buffer [$root_buffer getName] at the clock pin drives [$trunk getName]"
 
 # Constraints on the built tree
 # The port budgets count from the registers' mean clock arrival, which exists only
@@ -73,6 +90,107 @@ foreach net [$block getNets] {
 }
 utl::info FLW 64 "$far_fixed registers more than $clock_sink_reach um from their tree buffer got a buffer of their own"
 estimate_parasitics -placement
+
+# Branch balancing
+# The builder matches the clock gates' branches to the register tree with
+# chains of delay buffers, at the root and in front of the gates, and overshoots:
+# in the trial trees the gated registers ended 0.3 ns either side of the rest.
+# Its chains are taken out, and each gated branch or macro clock pin that then
+# runs early gets buffers in front of its gate or pin until it lands within
+# 80 ps of the registers' mean arrival.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if { [string match delaybuf_* [$inst getName]] } {
+    lappend delay_buffers [$inst getName]
+  }
+}
+if { [llength $delay_buffers] } {
+  remove_buffers {*}$delay_buffers
+}
+utl::info FLW 114 "[llength $delay_buffers] delay buffers of the tree builder removed"
+estimate_parasitics -placement
+
+proc branch_head { iterm } {
+  # First clock gate above a register, or NULL for the ungated tree
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if { [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if { $input eq "NULL" } {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+set balance_tolerance 0.08
+set balance_buffers 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
+  set total 0.0
+  set branch_sum [dict create]
+  set branch_count [dict create]
+  dict for {pin corners} $arrivals {
+    set arrival [expr { [dict get $corners slow] * 1e9 }]
+    set total [expr { $total + $arrival }]
+    set head [branch_head [sta::sta_to_db_pin $pin]]
+    if { $head ne "NULL" } {
+      dict incr branch_count $head
+      dict set branch_sum $head [expr { ([dict exists $branch_sum $head] ? [dict get $branch_sum $head] : 0.0) + $arrival }]
+    }
+  }
+  set mean [expr { $total / [dict size $arrivals] }]
+  set early {}
+  dict for {head count} $branch_count {
+    if { [dict get $branch_sum $head] / $count < $mean - $balance_tolerance } {
+      lappend early [$head findITerm CLK]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core]
+      if { [dict get $times slow] * 1e9 < $mean - $balance_tolerance } {
+        lappend early $iterm
+      }
+    }
+  }
+  utl::info FLW 115 [format "Balancing pass %d: register mean %.3f ns, %d branches early" $pass $mean [llength $early]]
+  if { [llength $early] == 0 } {
+    break
+  }
+  foreach iterm $early {
+    set inst [$iterm getInst]
+    set loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    foreach other [[$iterm getNet] getITerms] {
+      # Both clock pins of a dual-port macro move together
+      if { $other ne $iterm && [$other getInst] eq $inst && ![$other isOutputSignal] } {
+        lappend loads [get_pins [$inst getName]/[[$other getMTerm] getName]]
+      }
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbalance_buf_$balance_buffers -net_name clknet_balance_$balance_buffers
+    incr balance_buffers
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 116 "$balance_buffers balancing buffers added"
 
 utl::info FLW 63 "Before repair"
 report_worst_slack -max -digits 3

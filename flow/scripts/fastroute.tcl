@@ -1,6 +1,7 @@
 # Global routing layers and capacity
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The clock tree's wire estimate (cts_partition_tree.tcl) assumes Metal4 and Metal5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
 # Capacity held back for the detailed router, by layer
 # The partition's congestion is horizontal, in the lattice engine in front of
