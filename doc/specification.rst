@@ -688,11 +688,23 @@ select is decoded in the cycle that uses it, and each bit enables or selects one
 32-bit word. The table's register holds only the bits that some row sets, and
 synthesis keeps it as written. Two equal columns of the table thus stay two
 flip-flops, each placed near its own loads, instead of one flip-flop that drives
-both fields across the engine. Writes into the register files are not dropped for
-a context that holds no lattice, because the register allocation gives each
-context its own registers at every point of the lattice pair. Only its macro
-accesses, branch reads and result are dropped. A lattice is taken one cycle before
-its slot begins, so the table address never depends on the handshake.
+both fields across the engine.
+
+Five fields are registered four times, once for each byte of the word that a bit
+gates: the scalar unit's pivot selects (``sc_pivot_sel``, ``sc_again_sel``), the
+multipliers' error and accumulator selects (``mul_error_sel``, ``mul_acc_sel``) and
+the multipliers' writes into the working vector (``mul_evec_write``). Their words
+lie along the whole engine and the selected word then travels on to a unit at
+the far side, so one flip-flop a bit had to drive 32 loads over more than a
+millimetre, and these fields set the partition's worst paths. Each copy drives
+the eight loads of its byte, which is the kit's fanout limit, and all copies of
+a bit are loaded from the same table column, so they are equal in every cycle.
+
+Writes into the register files are not dropped for a context that holds no
+lattice, because the register allocation gives each context its own registers at
+every point of the lattice pair. Only its macro accesses, branch reads and result
+are dropped. A lattice is taken one cycle before its slot begins, so the table
+address never depends on the handshake.
 
 .. list-table:: Schedule per period, 36 lattices
    :header-rows: 1

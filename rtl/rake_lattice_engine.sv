@@ -4,8 +4,9 @@
 // slot apart. A generated schedule, indexed by the position in a pair of
 // slots, steers the complex multipliers, the scalar unit, the branch reads
 // and the coefficient accesses every cycle. Its write enables and operand
-// selects are one bit each and registered, and a bubble (a context with no
-// lattice) drops only its macro accesses, branch reads and result.
+// selects are one bit each and registered, the widest of them once for every
+// byte that they gate, and a bubble (a context with no lattice) drops only its
+// macro accesses, branch reads and result.
 module rake_lattice_engine #(
   parameter int NUM_CMUL = 2
 ) (
@@ -47,39 +48,40 @@ module rake_lattice_engine #(
   localparam int PivotSources = 16 + 3 + 2;
   localparam int DataSources = CoefPairs + EnergyPairs;
   localparam logic signed [16:0] Decision = 17'sd256;
+  localparam int Bytes = 4;
 
   // Schedule table, one bit per write enable and operand source
   typedef struct packed {
-    logic                                br_rd;
-    logic                                br_rd_ctx;
-    logic [2:0]                          br_rd_j;
-    logic [15:0]                         evec_load;
-    logic                                sc_issue;
-    logic [PivotSources-1:0]             sc_pivot_sel;
-    logic [2*EnergyPairs-1:0]            sc_energy_sel;
-    logic                                sc_e_ctx;
-    logic [2*EnergyPairs-1:0]            energy_write;
-    logic [15:0]                         sc_again_sel;
-    logic [15:0]                         gain_write;
-    logic                                res_cap;
-    logic                                res_ctx;
-    logic [1:0]                          mem_en;
-    logic [1:0]                          mem_wr;
-    logic [1:0][4:0]                     mem_word;
-    logic [1:0][DataSources-1:0]         mem_data_sel;
-    logic [1:0][2*CoefPairs-1:0]         coef_load;
-    logic [1:0][2*EnergyPairs-1:0]       energy_load;
-    logic [2:0][ASources-1:0]            mul_a_sel;
-    logic [2:0][15:0]                    mul_error_sel;
-    logic [2:0]                          mul_error_ctx;
-    logic [2:0][CSources-1:0]            mul_c_sel;
-    logic [2:0]                          mul_c_gain;
-    logic [2:0][AccSources-1:0]          mul_acc_sel;
-    logic [2:0]                          mul_sub;
-    logic [2:0][15:0]                    mul_evec_write;
-    logic [2:0][UpdateRegs-1:0]          mul_update_write;
-    logic [2:0][2*CoefPairs-1:0]         mul_coef_write;
-    logic [2:0][1:0]                     mul_decision_write;
+    logic                                   br_rd;
+    logic                                   br_rd_ctx;
+    logic [2:0]                             br_rd_j;
+    logic [15:0]                            evec_load;
+    logic                                   sc_issue;
+    logic [PivotSources-1:0][Bytes-1:0]     sc_pivot_sel;
+    logic [2*EnergyPairs-1:0]               sc_energy_sel;
+    logic                                   sc_e_ctx;
+    logic [2*EnergyPairs-1:0]               energy_write;
+    logic [15:0][Bytes-1:0]                 sc_again_sel;
+    logic [15:0]                            gain_write;
+    logic                                   res_cap;
+    logic                                   res_ctx;
+    logic [1:0]                             mem_en;
+    logic [1:0]                             mem_wr;
+    logic [1:0][4:0]                        mem_word;
+    logic [1:0][DataSources-1:0]            mem_data_sel;
+    logic [1:0][2*CoefPairs-1:0]            coef_load;
+    logic [1:0][2*EnergyPairs-1:0]          energy_load;
+    logic [2:0][ASources-1:0]               mul_a_sel;
+    logic [2:0][15:0][Bytes-1:0]            mul_error_sel;
+    logic [2:0]                             mul_error_ctx;
+    logic [2:0][CSources-1:0]               mul_c_sel;
+    logic [2:0]                             mul_c_gain;
+    logic [2:0][AccSources-1:0][Bytes-1:0]  mul_acc_sel;
+    logic [2:0]                             mul_sub;
+    logic [2:0][15:0][Bytes-1:0]            mul_evec_write;
+    logic [2:0][UpdateRegs-1:0]             mul_update_write;
+    logic [2:0][2*CoefPairs-1:0]            mul_coef_write;
+    logic [2:0][1:0]                        mul_decision_write;
   } control_t;
 
   logic [6:0]              slot_cycles;
@@ -152,6 +154,13 @@ module rake_lattice_engine #(
 
   function automatic logic [31:0] error(input logic [31:0] value, input logic [1:0] negative);
     return {error_part(value[31:16], negative[1]), error_part(value[15:0], negative[0])};
+  endfunction
+
+  // A select or enable held once for every byte of its word
+  function automatic logic [31:0] byte_mask(input logic [Bytes-1:0] copies);
+    for (int b = 0; b < Bytes; b++) begin
+      byte_mask[8 * b +: 8] = {8{copies[b]}};
+    end
   endfunction
 
   function automatic logic [15:0] saturate(input logic signed [16:0] value);
@@ -341,7 +350,7 @@ module rake_lattice_engine #(
     always_comb begin
       error_in = 32'd0;
       for (int i = 0; i < 16; i++) begin
-        error_in |= {32{ctl.mul_error_sel[x][i]}} & evec[i];
+        error_in |= byte_mask(ctl.mul_error_sel[x][i]) & evec[i];
       end
     end
 
@@ -411,7 +420,7 @@ module rake_lattice_engine #(
       end
       mul_acc[x] = 32'd0;
       for (int i = 0; i < AccSources; i++) begin
-        mul_acc[x] |= {32{ctl.mul_acc_sel[x][i]}} & acc_source[i];
+        mul_acc[x] |= byte_mask(ctl.mul_acc_sel[x][i]) & acc_source[i];
       end
     end
 
@@ -432,7 +441,7 @@ module rake_lattice_engine #(
   always_comb begin
     sc_pivot = 32'd0;
     for (int i = 0; i < PivotSources; i++) begin
-      sc_pivot |= {32{ctl.sc_pivot_sel[i]}} & pivot_source[i];
+      sc_pivot |= byte_mask(ctl.sc_pivot_sel[i]) & pivot_source[i];
     end
     sc_energy_in = 32'd0;
     for (int i = 0; i < 2 * EnergyPairs; i++) begin
@@ -440,7 +449,7 @@ module rake_lattice_engine #(
     end
     sc_pivot_again = 32'd0;
     for (int i = 0; i < 16; i++) begin
-      sc_pivot_again |= {32{ctl.sc_again_sel[i]}} & evec[i];
+      sc_pivot_again |= byte_mask(ctl.sc_again_sel[i]) & evec[i];
     end
   end
 
@@ -470,8 +479,10 @@ module rake_lattice_engine #(
         evec[i] <= branch_q;
       end
       for (int x = 0; x < NUM_CMUL; x++) begin
-        if (ctl.mul_evec_write[x][i]) begin
-          evec[i] <= mul_result[x];
+        for (int b = 0; b < Bytes; b++) begin
+          if (ctl.mul_evec_write[x][i][b]) begin
+            evec[i][8 * b +: 8] <= mul_result[x][8 * b +: 8];
+          end
         end
       end
     end

@@ -527,6 +527,14 @@ MUL_FIELDS = [
     ("coef_write", 2 * KW_PAIRS), ("decision_write", 2),
 ]
 
+# Fields registered once for every byte of the word that each bit gates.
+# Their words lie across the whole engine and the selected word then goes on
+# to a unit on the far side, so one register per bit had to drive 32 loads
+# over more than a millimetre. A copy per byte drives eight loads, the kit's
+# fanout limit, and can be placed beside them.
+BYTE_COPIES = 4
+COPIED = {"sc_pivot_sel", "sc_again_sel", "mul_error_sel", "mul_acc_sel", "mul_evec_write"}
+
 
 def decl(width):
     return "" if width == 1 else f"[{width - 1}:0]"
@@ -553,34 +561,42 @@ def row_bits(row):
 
 
 def signals():
-    """Output signals: name, number of rows (None for a plain vector), width."""
+    """Output signals: name, number of rows (None for a plain vector), width, copies."""
     result = [(name, None, width) for name, width in FIELDS]
     result += [(name, 2, width) for name, width in MACRO_FIELDS]
     result += [(f"mul_{name}", 3, width) for name, width in MUL_FIELDS]
-    return result
+    return [(name, rows, width, BYTE_COPIES if name in COPIED else 1) for name, rows, width in result]
 
 
 def emit_case(s, indent):
-    """Table and its register, holding only the bits that some row sets.
+    """Table and its registers, holding only the bits that some row sets.
 
-    The register is kept whole, so that equal columns of the table stay
-    separate flip-flops next to their own loads."""
+    The registers are kept whole, so that equal columns of the table and the
+    byte copies of a column stay separate flip-flops next to their own loads.
+    A copied field's columns are contiguous in the table, and its first copy
+    is the table register itself."""
     table = [row_bits(row) for row in rom(s)]
     used = set().union(*table)
     order = []
-    for name, rows, width in signals():
+    columns = {}
+    for name, rows, width, copies in signals():
+        first = len(order)
         for index in ([None] if rows is None else range(rows)):
             for bit in range(width):
                 if (name, index, bit) in used:
                     order.append((name, index, bit))
+        if copies > 1:
+            columns[name] = (first, len(order) - 1, copies)
     position = {key: n for n, key in enumerate(order)}
     pad = " " * indent
     lines = [f"{pad}logic [{len(order) - 1}:0] row;",
-             f"{pad}logic [{len(order) - 1}:0] row_q;",
-             "",
-             f"{pad}always_comb begin",
-             f"{pad}  row = '0;",
-             f"{pad}  case (time_index)"]
+             f"{pad}logic [{len(order) - 1}:0] row_q;"]
+    for name, (low, high, copies) in columns.items():
+        lines.append(f"{pad}logic [{copies - 1}:1][{high - low}:0] {name}_copy_q;")
+    lines += ["",
+              f"{pad}always_comb begin",
+              f"{pad}  row = '0;",
+              f"{pad}  case (time_index)"]
     for t, bits in enumerate(table):
         if not bits:
             continue
@@ -594,15 +610,23 @@ def emit_case(s, indent):
               "",
               f"{pad}(* keep *)",
               f"{pad}always_ff @(posedge clk) begin",
-              f"{pad}  row_q <= row;",
-              f"{pad}end",
+              f"{pad}  row_q <= row;"]
+    for name, (low, high, copies) in columns.items():
+        lines.append(f"{pad}  {name}_copy_q <= {{{copies - 1}{{row[{high}:{low}]}}}};")
+    lines += [f"{pad}end",
               ""]
-    for name, rows, width in signals():
+    for name, rows, width, copies in signals():
         parts = []
         for index in ([None] if rows is None else reversed(range(rows))):
             for bit in reversed(range(width)):
                 key = (name, index, bit)
-                parts.append(f"row_q[{position[key]}]" if key in position else "1'b0")
+                for copy in reversed(range(copies)):
+                    if key not in position:
+                        parts.append("1'b0")
+                    elif copy == 0:
+                        parts.append(f"row_q[{position[key]}]")
+                    else:
+                        parts.append(f"{name}_copy_q[{copy}][{position[key] - columns[name][0]}]")
         text = f"{pad}assign {name} = {{"
         line = text
         for n, part in enumerate(parts):
@@ -625,8 +649,10 @@ def emit(schedules, path):
            "  output logic [6:0] slot_cycles,",
            "  output logic [6:0] visit_cycles,"]
     ports = []
-    for name, rows, width in signals():
+    for name, rows, width, copies in signals():
         dims = decl(width) if rows is None else f"[{rows - 1}:0]{decl(width)}"
+        if copies > 1:
+            dims += f"[{copies - 1}:0]"
         ports.append(f"  output logic {dims + ' ' if dims else ''}{name}")
     out.append(",\n".join(ports))
     out.append(");")
