@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and saw only the requirements and the plan. Each worked concrete cases
 through the plan and reported the faults that they could show. A second review
-of the plan later added cases S1 to S6. The table keeps every finding with its
+of the plan later added cases S1 to S6. Case T1 was not found by a review but
+by the partition's sign-off timing, and it is kept here because its fix changed
+the lattice schedule's registers. The table keeps every finding with its
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -189,3 +191,21 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - Test-Logic-Reset clears ``test_mode`` and ``bist_mode``, and the
        specification asks for ``rst_core_n`` after leaving a test mode.
      - ``+test=bist``: five TMS ones after ``MBIST_RUN``.
+   * - T1
+     - The lattice schedule registers each operand select and register-file
+       write enable in one flip-flop a bit, which gates a whole 32-bit word.
+       ``row_q[64]`` (``sc_again_sel``) thus drives 32 loads spread over 1,290
+       by 847 um along the multipliers, and the selected word goes back across
+       the engine to the scalar unit. The partition's second build missed
+       setup on this path by 0.996 ns at sign-off, and by 1.407 ns after a
+       second ECO round that only rebuffered and rerouted it.
+     - high
+     - The five fields on the worst paths (``sc_pivot_sel``,
+       ``sc_again_sel``, ``mul_error_sel``, ``mul_acc_sel`` and
+       ``mul_evec_write``) are registered once for every byte of their word,
+       so each copy drives eight loads and can be placed beside them. The
+       copies are loaded from the same table column, and no cycle changes.
+     - The lattice unit bench at both multiplier counts, the RTL benches of
+       both levels, and the fanout in the synthesized netlist (run record
+       "Lattice schedule: byte copies of the widest fields"). Timing of a
+       placed and routed build with the copies is open.

@@ -286,3 +286,14 @@ core without fill.
      - 0 after the first and third rounds; 2 TopMetal1 shorts after the second; wide-metal check passes, whole-chip DRC not run
      - 0.40
      - `<top_route_6.rst>`_
+   * - lattice schedule byte copies
+     - rake_partition
+     - synthesis and the RTL benches of both levels, not placed
+     - 53,967 (53,609), 8,076 flops
+     -
+     -
+     -
+     -
+     -
+     - 0.86 at synthesis
+     - `<row_q_replicas.rst>`_

@@ -147,6 +147,13 @@ Closed at this commit:
 
 Open, with their figures:
 
+- The lattice schedule now registers the five fields on the partition's
+  worst `row_q` paths once for every byte of their word, so each register
+  drives eight loads instead of a net across the engine (run record
+  "Lattice schedule: byte copies of the widest fields").
+  The RTL benches of both levels pass on it with the same 1,393 cycles a
+  period. No layout has been built from it yet, so the layout figures above
+  are of the RTL before that change.
 - The partition's full sign-off run on its final database: cut off
   unfinished after 12 of its checks had passed.
   The partition's clock tree has about 3.3 ns of insertion at the slow
