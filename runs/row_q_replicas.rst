@@ -283,11 +283,16 @@ lock,design,bench -j 3`` and the same for ``rake_partition``)::
     PASS  bench        12 of 12 items passed, 698 s
     figures: bench_symbol_cycles=1393
 
-The period still takes 1,393 cycles, as before the change.
+The period still takes 1,393 cycles, as before the change. The copies have
+no reset, like the table register, and the project's four-state run on the
+RTL (``make -f flow/own_checks.mk dft-four-state``) still passes::
+
+    FOUR-STATE PASS: outputs known from reset on for 6 periods
 
 Not checked
 -----------
 
-Placement, routing and sign-off timing with the copies, equivalence, the
-gate-level runs and mutants were not run. The estimate above rests on the
-old placement and is not a measurement.
+Placement, routing and sign-off timing with the copies were not run, nor
+were equivalence, coverage, mutants, the gate-level runs and the scan shift
+check. The estimate above rests on the old placement and is not a
+measurement, and the added 0.7 of a point of utilization is an estimate too.
