@@ -351,19 +351,27 @@ chip time (90 cycles) before it meets a read.
 Floorplan
 ---------
 
-The partition estimate is 18,000 cells, about 0.42 mm² with scan and the clock
-tree, and its five macros take 0.64 mm². At 53% utilization the core is
-(0.42 + 0.64) / 0.53 = 2.0 mm², or about 1,735 µm by 1,157 µm at 1.5 to 1. The
-first synthesis corrects these figures, and the outline goes into the limits at
-RTL freeze.
+The partition's outline comes from its frozen synthesis: 53,659 logic cells with
+0.98 mm² of cell area (ABC's buffers left out), about 0.10 mm² more for the scan
+flip-flops and 0.07 mm² for repair, and 0.64 mm² for its five macros. At 53%
+utilization that needs (0.98 + 0.10 + 0.07 + 0.64) / 0.53 = 3.38 mm² of core,
+or about 2,251 µm by 1,501 µm at 1.5 to 1. On the row grid the core is
+2,250.72 µm by 1,500.66 µm (397 rows), and with 10 µm margins the die is
+2,270.88 µm by 1,523.34 µm. The placed partition fills 52% of that core. The
+plan's estimate of 18,000 cells was about a third of the frozen count, mostly
+because the lattice engine holds more than half of the registers (the
+coefficients, pending updates, gains and error vectors of the lattices in
+flight) and the multiplexers around them.
 
-The top places the partitions two by two around a spine of about 370 µm, with a
-40 µm channel between the two partitions of each row and 20 µm margins. Two
-partitions and the channel across, and two partitions and the spine high, come to
-about 3,550 µm by 2,720 µm with the margins, which we round up to 3,590 µm by
-2,760 µm for the 1.3 to 1 outline. The northern partitions are placed as drawn and
-the southern ones mirrored about the x axis, so every partition has its ports on
-the spine side. The spine is the top's logic area, not a channel.
+The top places the partitions two by two around a spine, with a 40 µm channel
+between the two partitions of each row and 20 µm margins. Two partitions and the
+channel across come to 4,622.08 µm, and the die is 3,560.76 µm high on the row
+grid for the 1.3 to 1 outline. Two partitions with the margins take 3,086.68 µm
+of that height, which leaves a spine of about 470 µm (468.7 µm between the rows
+on the row grid). The
+northern partitions are placed as drawn and the southern ones mirrored about the
+x axis, so every partition has its ports on the spine side. The spine is the
+top's logic area, not a channel.
 
 ::
 
