@@ -110,46 +110,62 @@ Supply
 ------
 
 The top has one supply, ``VDD`` and ``VSS`` at 1.2 V. Each rail enters on
-five TopMetal2 trunks that run north to south over the partitions, each with
-a tap on the north and the south edge. The west column of partitions carries
-three ``VDD`` trunks of 90 µm and two ``VSS`` trunks of 130 µm, and the east
-column the opposite. Each trunk is drawn as straps of at most 28 µm with
-5 µm between them, because the kit asks for slits in TopMetal2 wider than
-30 µm, so a 90 µm trunk is three straps of 26.66 µm and a 130 µm trunk five
-straps of 22.00 µm. Every strap is a pin at both edges. The positions are
-from the top's final database.
+five TopMetal2 trunks that run north to south over the partitions, and each
+trunk has a tap on the north and the south edge. A trunk is a group of
+straps 114 µm apart, each over a partition TopMetal1 strap of its own net,
+and every strap is a pin 4 µm deep at both edges. A tap is therefore a group
+of three or four pins, and the chip grid must reach every pin of it. The
+west column of partitions carries three ``VDD`` trunks of three straps
+26.66 µm wide and two ``VSS`` trunks of four straps 27.50 µm wide, and the
+east column the opposite. No strap is wider than 28 µm, because the kit asks
+for slits in TopMetal2 wider than 30 µm. The positions below are from the
+floorplan-stage build of the top in the run record Top power grid, section
+Trunks over the partition straps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 30 30
+   :widths: 10 20 70
 
    * - Rail
-     - Trunk centres (x, µm)
-     - Trunk span
      - Straps
+     - Strap centres (x, µm)
    * - ``VDD``
-     - 424.24, 1,108.24, 1,906.24
-     - 89.98 µm each
      - 3 of 26.66 µm
+     - 82.24, 196.24, 310.24
    * - ``VDD``
-     - 2,848.96, 3,988.96
-     - 130.00 µm each
-     - 5 of 22.00 µm
-   * - ``VSS``
-     - 640.24, 1,780.24
-     - 130.00 µm each
-     - 5 of 22.00 µm
-   * - ``VSS``
-     - 2,722.96, 3,520.96, 4,204.96
-     - 89.98 µm each
      - 3 of 26.66 µm
+     - 994.24, 1,108.24, 1,222.24
+   * - ``VDD``
+     - 3 of 26.66 µm
+     - 2,020.24, 2,134.24, 2,248.24
+   * - ``VDD``
+     - 4 of 27.50 µm
+     - 2,848.96, 2,962.96, 3,076.96, 3,190.96
+   * - ``VDD``
+     - 4 of 27.50 µm
+     - 3,760.96, 3,874.96, 3,988.96, 4,102.96
+   * - ``VSS``
+     - 4 of 27.50 µm
+     - 526.24, 640.24, 754.24, 868.24
+   * - ``VSS``
+     - 4 of 27.50 µm
+     - 1,438.24, 1,552.24, 1,666.24, 1,780.24
+   * - ``VSS``
+     - 3 of 26.66 µm
+     - 2,380.96, 2,494.96, 2,608.96
+   * - ``VSS``
+     - 3 of 26.66 µm
+     - 3,406.96, 3,520.96, 3,634.96
+   * - ``VSS``
+     - 3 of 26.66 µm
+     - 4,318.96, 4,432.96, 4,546.96
 
-In the final database of this commit only the middle strap of each trunk
-is joined to the grid below it. The outer straps hang on their own two taps
-and carry no current into the block (``runs/top_power_grid.rst``). The flow
-now draws TopMetal2 bridges across every trunk each 100 µm, but the top has
-not been placed and routed again with them, so the handed-off GDS and LEF
-still have the unbridged trunks. The pins stay where they are.
+The handed-off GDS and LEF come from the top's third ECO round and still
+have the earlier trunks, three or five straps 5 µm apart of which only the
+middle one is joined to the grid. The flow now draws the trunks of the table,
+but the top has not been placed and routed with them, so the handed-off
+views will change. The pins move with the straps, so the chip grid must
+follow the table and not the handed-off LEF.
 
 The current figures are estimates, because both rest on the SRAMs' typical
 power views at the typical corner, and the top counts each partition as one
@@ -176,8 +192,8 @@ instance at its own power.
      - 614 mA
      - the design case of the IR limit
 
-At 614 mA each of the ten trunk ends carries about 61 mA when the chip feeds
-them evenly.
+At 614 mA each of the ten taps of a rail carries about 61 mA when the chip
+feeds them evenly, or 15 to 20 mA a pin.
 
 The block's static drop is limited to 2% per rail at 1.25 times the heavier
 case's power. The specification gives each level 0.8% (9.6 mV) at the
@@ -193,26 +209,31 @@ estimates, and the worst rail of each level is given.
    * - Trunks
      - Partition
      - Top
-     - Run
+     - Run record
    * - solid, 90 µm and 130 µm (second build)
      - 7.08 mV (0.59%)
      - 8.63 mV (0.72%)
-     - ``runs/own_checks_2.rst``
+     - Own checks on the second build of both levels
    * - split, middle straps alone (the handed-off database)
      - 7.04 mV (0.59%)
      - 31.13 mV (2.59%)
-     - ``runs/top_power_grid.rst``
+     - Top power grid
    * - split, bridged every 100 µm (a copy of that database)
      - 7.04 mV (0.59%)
      - 14.34 mV (1.20%)
-     - ``runs/top_power_grid.rst``
+     - Top power grid
+   * - every strap over a partition strap (a copy of that database with
+       the grid drawn again by the flow)
+     - 2.58 mV (0.21%)
+     - 8.37 mV (0.70%)
+     - Top power grid
 
-With solid trunks the two levels' drops add up to 1.31%, or 1.64% at 1.25
-times the power, which would leave 0.36% (4.4 mV) of the 2% unused. On the
-handed-off database the top alone is over its share, and with the bridges
-it is still over it, although that record doubts the solver's mesh of a
-bridged trunk. No IR share can be given to the chip until the top is
-rebuilt with the bridged trunks and analysed again.
+With the trunks that the flow now draws, the two levels add up to 0.91%, or
+1.14% at 1.25 times the power, which would leave 0.86% (10.3 mV) of the 2%
+to the chip's grid. The top's worst drop is in the spine, at its west end
+on ``VSS``, and not on the trunks. These figures come from a copy of the
+final database, so the chip should count on that share only after the
+rebuilt top has been analysed again.
 
 Clocks
 ------
@@ -460,8 +481,9 @@ Open items
   -1.090 ns, hold -1.965 ns in shift, ``runs/own_checks_2.rst``) and has not
   been run on the final databases.
 * The handed-off top has split trunks whose outer straps are not joined to
-  the grid, and its IR drop is over its share on them. The bridges that join
-  them are in the flow but not yet in a routed database
-  (``runs/top_power_grid.rst``).
+  the grid, and its IR drop is over its share on them. The flow now draws
+  trunks whose straps all lie over partition straps of their net, which
+  meet the share on a copy of the final database, but no routed database has
+  them yet (run record Top power grid).
 * The partition's utilization is 56.5%, half a point past its band.
 * The IDCODE manufacturer field is 0 until the chip assigns one.

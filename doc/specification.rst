@@ -425,12 +425,28 @@ else over a partition, so 816 of its 996 vertical tracks stay free for the
 top's south nets.
 
 The top feeds the partitions from TopMetal2 trunks that run north to south
-with taps on both die edges, five per rail. A column of two partitions
-carries either three trunks of one net, 90 µm wide, or two of the other,
-130 µm wide, and each trunk lies over a same-net partition strap, joined to
-it by TopVia2 arrays. In the spine, Metal4 pairs every 50.4 µm across and
-Metal5 pairs every 75.6 µm along it carry the top's own current to TopMetal1
-straps under the trunks.
+with taps on both die edges, five per rail on each edge. A column of two
+partitions carries five trunks that alternate between the nets, VDD, VSS,
+VDD, VSS, VDD over the west column and the reverse over the east one. Each
+column draws about half of each rail's current, and both nets get about the
+same TopMetal2 over it: three trunks of 80 µm or two of 110 µm. TopMetal2
+wider than 30 µm needs slits, so a trunk is a group of straps at most 28 µm
+wide: three of 26.66 µm or four of 27.5 µm. Each strap is centred over a
+partition TopMetal1 strap of its own net and joined to it by a TopVia2 array
+along the partition strap's whole length, so the straps of a trunk lie
+114 µm apart. A tap on the die edge is therefore a group of three or four
+pins.
+
+The partition's VDD and VSS straps come in pairs 12 µm apart, and only one
+TopMetal2 strap fits over a pair, so the 17 straps of a column take 17 of
+its 20 pairs. The column is shared out between its trunks by strap count.
+Counted from the west, VDD takes pairs 1 to 3, 9 to 11 and 18 to 20 over the
+west column, and VSS pairs 5 to 8 and 13 to 16. Straps of different nets are
+at least 98.9 µm apart. In the spine, Metal4 pairs every 50.4 µm across and
+Metal5 pairs every 75.6 µm along it carry the top's own current to a
+TopMetal1 strap under every TopMetal2 strap, which is joined to the Metal5
+straps by TopVia1 and to the strap above by TopVia2. No spine cell is more
+than 503 µm east or west of a TopMetal1 strap of each net.
 
 Static drop is held to 0.8% of the supply (9.6 mV) on each net at each
 level, both for sign-off's workload and for BIST on all 20 macros, which

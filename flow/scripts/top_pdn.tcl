@@ -1,13 +1,14 @@
 # Top power grid
 #
-# The chip grid feeds each rail through five TopMetal2 taps on the north
-# edge and five on the south edge. From each pair of taps a trunk runs
-# north-south on TopMetal2 straight over a partition TopMetal1 strap of the
-# same net and joins it, and the spine's strap under it, with TopVia2
-# arrays. pdngen draws a layer only in its preferred direction (east-west on
+# The chip grid feeds each rail through five groups of TopMetal2 taps on the
+# north edge and five on the south edge. Each group is a trunk of straps that
+# run north-south, each straight over a partition TopMetal1 strap of its own
+# net, joined to it and to the spine's strap under it by TopVia2 arrays.
+# pdngen draws a layer only in its preferred direction (east-west on
 # TopMetal2), so the trunks and their vias are drawn here. The spine has
 # Metal1 rails, Metal4 straps across it, Metal5 straps along it and TopMetal1
-# straps under the trunks. Each channel has its rails and two TopMetal1 straps.
+# straps under the trunks' straps. Each channel has its rails and two
+# TopMetal1 straps.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -52,40 +53,55 @@ proc partition_straps { inst net_name } {
 }
 
 # Trunk positions
-# Five trunks of a rail can't serve two columns evenly, so VDD gets three
-# over the west column and two over the east one, and VSS the reverse. Three
-# trunks sit near 1/6, 1/2 and 5/6 of the partition width, two near 1/4 and
-# 3/4, which keeps every cell within about 600 um of a trunk of each net.
-# Each trunk snaps to the partition strap of its net nearest that point.
-# A trunk of a pair carries half of its column's current, one of three a
-# third, so pairs are 130 um wide and the others 90 um. That leaves 16 um
-# between the close VSS and VDD trunks at the middle of the die.
-set trunk_fractions [dict create \
-  VDD [list {0.1667 0.5 0.8333} {0.25 0.75}] \
-  VSS [list {0.25 0.75} {0.1667 0.5 0.8333}]]
+# A column carries five trunks that alternate between the nets: VDD, VSS,
+# VDD, VSS, VDD over the west column and the reverse over the east one.
+# Each trunk of the net with three is 80 um of TopMetal2 in three straps,
+# and each of the other two 110 um in four, so no strap is wider than 28 um
+# and none needs slits (Slt.c.TM2). A strap can only have vias where it lies
+# over a partition strap of its own net, so each is centred on one, and a
+# trunk takes consecutive straps of its net, 114 um apart.
+# The column is shared out between its trunks by strap count, and each trunk
+# takes the straps nearest the centre of its share that clear the trunk
+# before it by the 5 um spacing of wide TopMetal2. The partition's VDD and
+# VSS straps come in pairs 12 um apart, under which only one net's strap
+# fits, so the 17 straps of a column take 17 of its 20 pairs.
+set column_nets {{VDD VSS VDD VSS VDD} {VSS VDD VSS VDD VSS}}
+set spacing [ord::microns_to_dbu 5.0]
 set trunks {}
-set trunk_widths {}
-foreach net_name {VDD VSS} {
-  foreach column $columns fractions [dict get $trunk_fractions $net_name] {
-    foreach inst $partitions {
-      if { [[$inst getBBox] xMin] == $column } {
-        set reference $inst
-      }
+set east_edge [expr { [$die xMin] - $spacing }]
+foreach column $columns nets $column_nets {
+  foreach inst $partitions {
+    if { [[$inst getBBox] xMin] == $column } {
+      set reference $inst
     }
-    set box [$reference getBBox]
+  }
+  set box [$reference getBBox]
+  set counts [lmap net_name $nets { expr { $net_name eq [lindex $nets 0] ? 3 : 4 } }]
+  set shares [tcl::mathop::+ {*}$counts]
+  set taken 0
+  foreach net_name $nets count $counts {
+    set width [ord::microns_to_dbu [expr { $count == 3 ? 26.66 : 27.5 }]]
+    set target [expr { [$box xMin] + ($taken + $count / 2.0) / $shares * [$box getDX] }]
+    incr taken $count
     set centers [lsort -integer -unique [lmap strap [partition_straps $reference $net_name] {
       expr { ([lindex $strap 0] + [lindex $strap 1]) / 2 } }]]
-    foreach fraction $fractions {
-      set target [expr { [$box xMin] + $fraction * [$box getDX] }]
-      set best [lindex $centers 0]
-      foreach center $centers {
-        if { abs($center - $target) < abs($best - $target) } {
-          set best $center
-        }
+    set best {}
+    for { set first 0 } { $first + $count <= [llength $centers] } { incr first } {
+      set window [lrange $centers $first [expr { $first + $count - 1 }]]
+      if { [lindex $window 0] - $width / 2 < $east_edge + $spacing } {
+        continue
       }
-      dict lappend trunks $net_name $best
-      dict set trunk_widths $best [ord::microns_to_dbu [expr { [llength $fractions] == 2 ? 130.0 : 90.0 }]]
+      set middle [expr { ([lindex $window 0] + [lindex $window end]) / 2.0 }]
+      if { ![llength $best] || abs($middle - $target) < $best_distance } {
+        set best $window
+        set best_distance [expr { abs($middle - $target) }]
+      }
     }
+    if { ![llength $best] } {
+      utl::error FLW 64 "No room for a $net_name trunk of $count straps over [$reference getName]"
+    }
+    lappend trunks [list $net_name $width $best]
+    set east_edge [expr { [lindex $best end] + $width / 2 }]
   }
 }
 
@@ -128,16 +144,17 @@ add_pdn_stripe -grid spine -layer Metal4 -width 1.6 -spacing 23.6 -pitch 50.4 \
   -offset [expr { fmod($channel_offset, 50.4) - 0.8 }]
 
 # Metal5 along the spine
-# The spine's cells reach the trunks east-west over up to 620 um (the
-# sample packer at the west end), so the Metal5 straps are 10 um wide, a
-# pair every 75.6 um, 26% of the spine's Metal5.
+# The spine's cells reach a TopMetal1 strap of their net east-west over up
+# to 503 um (VSS at the sample packer, the west end), so the Metal5 straps
+# are 10 um wide, a pair every 75.6 um, 26% of the spine's Metal5.
 add_pdn_stripe -grid spine -layer Metal5 -width 10.0 -spacing 27.8 -pitch 75.6 \
   -offset [expr { [ord::dbu_to_microns [expr { $spine_bottom - [$core yMin] }]] + 20.0 }]
 
-# TopMetal1 under the trunks and in the channels
+# TopMetal1 under the straps and in the channels
 set single_pitch [ord::dbu_to_microns [$core dx]]
-foreach net_name {VDD VSS} {
-  foreach x [dict get $trunks $net_name] {
+foreach trunk $trunks {
+  lassign $trunk net_name width centers
+  foreach x $centers {
     add_pdn_stripe -grid spine -layer TopMetal1 -nets $net_name -width 6.0 -pitch $single_pitch \
       -offset [ord::dbu_to_microns [expr { $x - [$core xMin] }]]
   }
@@ -157,77 +174,43 @@ foreach cover $covers {
 }
 
 # Trunks and taps
-# TopMetal2 wider than 30 um needs slits (Slt.c.TM2), so each trunk is drawn as
-# an odd number of straps at most 28 um wide with 5 um between them, the
-# spacing of wide TopMetal2 lines. The middle strap stays centred on the
-# TopMetal1 strap below, under the TopVia2 array.
-# Only the middle strap has vias, so TopMetal2 bridges 10 um wide cross the
-# whole trunk every 100 um to join the outer straps to it. Without them each
-# outer strap hangs on its own two taps, carries no current into the block,
-# and check_power_grid stops with PSM-0069. A 30 um square fits nowhere in the
-# bridged trunk, so it still needs no slits.
-proc trunk_straps { center width } {
-  set gap [ord::microns_to_dbu 5.0]
-  set widest [ord::microns_to_dbu 28.0]
-  set count [expr { int(ceil(double($width + $gap) / ($widest + $gap))) }]
-  if { $count % 2 == 0 } {
-    incr count
-  }
-  # Strap width on the 10 nm grid
-  set strap [expr { (($width - ($count - 1) * $gap) / $count) / 10 * 10 }]
-  set span [expr { $count * $strap + ($count - 1) * $gap }]
-  set left [expr { $center - $span / 2 }]
-  set straps {}
-  for { set index 0 } { $index < $count } { incr index } {
-    lappend straps [list $left [expr { $left + $strap }]]
-    incr left [expr { $strap + $gap }]
-  }
-  return $straps
-}
+# Every strap is a tap pin at both die edges, so a tap of the chip grid is a
+# group of three or four pins.
 set tap_depth [ord::microns_to_dbu 4.0]
-set bridge_width [ord::microns_to_dbu 10.0]
-set bridge_pitch [ord::microns_to_dbu 100.0]
 set topmetal1 [$tech findLayer TopMetal1]
 set topmetal2 [$tech findLayer TopMetal2]
 set topvia2 [$tech findLayer TopVia2]
+set swires {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set swire [odb::dbSWire_create $net ROUTED]
+  dict set swires $net_name [odb::dbSWire_create $net ROUTED]
   set bterm [$block findBTerm $net_name]
   if { $bterm eq "NULL" } {
     set bterm [odb::dbBTerm_create $net $net_name]
   }
   $bterm setSigType [expr { $net_name eq "VDD" ? "POWER" : "GROUND" }]
   $bterm setIoType INOUT
-  foreach x [dict get $trunks $net_name] {
-    set width [dict get $trunk_widths $x]
-    set straps [trunk_straps $x $width]
-    foreach strap $straps {
-      lassign $strap left right
-      odb::dbSBox_create $swire $topmetal2 $left [$die yMin] $right [$die yMax] STRIPE
-      foreach {bottom top} [list [$die yMin] [expr { [$die yMin] + $tap_depth }] \
-                              [expr { [$die yMax] - $tap_depth }] [$die yMax]] {
-        set pin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $pin $topmetal2 $left $bottom $right $top
-        $pin setPlacementStatus FIRM
-      }
+}
+foreach trunk $trunks {
+  lassign $trunk net_name width centers
+  set bterm [$block findBTerm $net_name]
+  foreach x $centers {
+    set left [expr { $x - $width / 2 }]
+    set right [expr { $left + $width }]
+    odb::dbSBox_create [dict get $swires $net_name] $topmetal2 $left [$die yMin] $right [$die yMax] STRIPE
+    foreach {bottom top} [list [$die yMin] [expr { [$die yMin] + $tap_depth }] \
+                            [expr { [$die yMax] - $tap_depth }] [$die yMax]] {
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $topmetal2 $left $bottom $right $top
+      $pin setPlacementStatus FIRM
     }
-
-    set bridges 0
-    set trunk_left [lindex $straps 0 0]
-    set trunk_right [lindex $straps end 1]
-    for { set y [expr { [$core yMin] + $bridge_pitch / 2 }] } { $y + $bridge_width <= [$core yMax] } \
-        { incr y $bridge_pitch } {
-      odb::dbSBox_create $swire $topmetal2 $trunk_left $y $trunk_right [expr { $y + $bridge_width }] STRIPE
-      incr bridges
-    }
-    utl::info FLW 60 "$net_name trunk at [ord::dbu_to_microns $x] um, [ord::dbu_to_microns $width] um wide\
-      in [llength $straps] straps with $bridges bridges"
   }
+  utl::info FLW 60 "$net_name trunk of [llength $centers] straps of [ord::dbu_to_microns $width] um\
+    at [join [lmap x $centers { ord::dbu_to_microns $x }] {, }] um"
 }
 
 # TopVia2 arrays
-# One array joins a trunk to each TopMetal1 strap of its net beneath it,
+# One array joins a strap to each TopMetal1 strap of its net beneath it,
 # partition pins and the spine's own straps alike: three columns of cuts
 # across the 6 um strap, one row every 1.96 um along it.
 set cut [ord::microns_to_dbu 0.9]
@@ -236,7 +219,6 @@ set enclosure [ord::microns_to_dbu 0.5]
 set arrays 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set swire [lindex [$net getSWires] end]
   set straps {}
   foreach inst $partitions {
     lappend straps {*}[partition_straps $inst $net_name]
@@ -248,7 +230,13 @@ foreach net_name {VDD VSS} {
       }
     }
   }
-  foreach x [dict get $trunks $net_name] {
+  set centers {}
+  foreach trunk $trunks {
+    if { [lindex $trunk 0] eq $net_name } {
+      lappend centers {*}[lindex $trunk 2]
+    }
+  }
+  foreach x $centers {
     foreach strap $straps {
       lassign $strap left right bottom top
       if { ($left + $right) / 2 != $x || $top - $bottom < 2 * $cut_pitch } {
@@ -271,7 +259,7 @@ foreach net_name {VDD VSS} {
           }
         }
       }
-      odb::dbSBox_create $swire $via $x [expr { ($bottom + $top) / 2 }] STRIPE
+      odb::dbSBox_create [dict get $swires $net_name] $via $x [expr { ($bottom + $top) / 2 }] STRIPE
       incr arrays
     }
   }
