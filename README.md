@@ -81,7 +81,7 @@ Verilog, KLayout and the IHP SG13G2 PDK under `/opt/pdk`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test that CI runs: model self-checks, `signoff --only lock,design,bench,coverage,mutants`, the partition through placement with early sign-off of both levels, and the floorplan and scan check with its bad case |
+| `make test` | the test that CI runs, all side by side on `NUM_CORES` (6 in CI): model self-checks, `signoff --only lock,design,bench,coverage` and `--only mutants` of the top and `--only lock,design,bench` of the partition, the partition through global placement with early sign-off of both levels from it, and the floorplan and scan check with its bad case on the partition's detailed placement |
 | `make place-partition`, `make place-top` | each level through detailed placement, builds under `build/` |
 | `make abstract-partition` | the partition's LEF and one Liberty view per corner, from placement |
 | `make backend-partition` | the partition from placement through the clock tree, routing, fill, GDS and its routed LEF and Liberty views (`flow/backend.mk`) |
@@ -194,12 +194,15 @@ Open, with their figures:
   databases; their last results are those of `runs/own_checks_2.rst`.
 - `make signoff` was not run end to end in this build: the stages were run
   one by one from a clean build folder, with the commands in the records.
-- CI (`make test`, the function checks and the partition flow side by
-  side) passed through `.ci/run` with an empty HOME in a fresh clone of
-  `cc80930` in 43.4 minutes, pinned to 6 of the machine's 15 cores beside
-  the partition's routing, against the 20-minute aim (27.0 minutes at
-  `00679ca` on a shared machine); the mutant run and the partition's
-  placement are the long parts.
+- CI (`make test`) passed through `.ci/run` with an empty HOME in a fresh
+  clone of `f48fe23` in 44.9 minutes, pinned to 6 of the machine's 15
+  cores while other routing, DRC and simulation jobs ran on them too,
+  against the 20-minute aim. The CI before it took 59.4 minutes under the
+  same load (43.4 minutes at `cc80930` under less). Its processor time is
+  about 30 minutes of six cores, and the long part is the flow's path of
+  mostly one thread through synthesis, global placement and the detailed
+  placement that the floorplan check still needs (run record *CI time on
+  six cores*).
 
 Mutants of the partition that survive in the mutant set of signoff 1.6d, with
 the staging sweep (`+test=staging`) in the bench (26 of 30 caught, 14 of 20 in
