@@ -211,5 +211,21 @@ when the session ended::
     PASS  lock, design, size, structure, placement, antenna, grid, crossings,
           bench, equiv, coverage, routing
 
-LVS, DRC, gatesim, mutants, rtl, power, IR and the timing checks of that run
-have no result; the final database's full verdict is still open.
+That run's LVS, DRC, gatesim, mutants, rtl, power, IR and timing checks had
+no result. The next session ran it again from the same database and the same
+flow, with the lock of ``323c0dc`` (``signoff run signoff/rake_partition.toml
+-j 8 --record``, 131 minutes beside other runs), and it passed whole::
+
+    PASS  lvs          12 of 12 items passed, 3622 s
+    PASS  slack        78 of 78 items passed, 4168 s
+    PASS  ir           2 of 2 items passed, 5331 s
+    PASS  gatesim      18 of 18 items passed, 5510 s
+    PASS  rtl          7 of 7 items passed, 5552 s
+    PASS  mutants      2 of 2 items passed, 6236 s
+    PASS  drc          3 of 3 items passed, 7835 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS rake_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures (setup +0.495 ns, hold +0.020 ns, 102.1 mW, 1.275 mm² of
+cells) are in ``runs/signoff.csv``. The bench took 43 s in all, over its
+40 s, with the machine loaded by five other jobs.
