@@ -586,7 +586,8 @@ Recursion of one visit
 ~~~~~~~~~~~~~~~~~~~~~~
 
 1. If the lattice's reseed flag is set: ``K = 0``, ``E = E_INIT``, ``J = J_INIT``,
-   ``W[m] = conj(G[m])`` from the staging area, and the flag clears.
+   ``W[m] = conj(G[m])`` from the staging area, with an imaginary part of
+   -32,768 turned into 32,767, and the flag clears.
 2. ``e[j] = x[j]`` for ``j`` = 0 to 7.
 3. For ``m`` = 0 to 7:
 
@@ -1256,7 +1257,8 @@ code, the carrier scrambling code and ``j^i``, through three paths each at delay
 0 to 47 chips with gains from a half-wavelength array of eight antennas, plus
 noise, quantized to int8. Midamble chips are random QPSK and the guard is silent.
 Every finger update carries the path's delay and gains scaled as in section
-Finger updates.
+Finger updates, except in the fullscale case, whose updates carry 40 times those
+gains, saturated.
 
 Cycles count rising ``clk_core`` edges from the release of ``rst_core_n``.
 Updates and register writes in traffic are offered between 60 and 700 cycles after
@@ -1360,6 +1362,16 @@ cycle and then checks that every expected symbol has arrived and no other.
      - 72
      - 24
      - 52 kB
+   * - fullscale
+     - eight users at three times the usual amplitude, with forgetting
+       exponents 3, 6 and 9, reseeded at every other strobe by updates whose
+       gains are 40 times the estimate, so that the error energy ``J`` is
+       updated with errors of 3,000 to 11,000 and reaches 2^26 to 2^28, with
+       carries out of bit 25 of the energy adder
+     - 19,500
+     - 48
+     - 96
+     - 56 kB
    * - staging
      - 36 slots, nine in each partition, and one pair of updates to one of
        their lattices at each of nine strobes, one pair for each partition,

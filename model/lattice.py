@@ -28,7 +28,7 @@ def csat16(value):
 
 
 def conj(value):
-    return (value[0], -value[1])
+    return (value[0], sat16(-value[1]))
 
 
 class OperationCount:

@@ -130,12 +130,12 @@ def test_reseed_sets_every_word():
     state.k = [(5, 5)] * CELLS
     state.e = [123456] * 8
     state.j = 99
-    gains = [(100 * a, -7 * a) for a in range(8)]
+    gains = [(100 * a, -7 * a) for a in range(7)] + [(-32768, -32768)]
     state.reseed(gains)
     assert state.k == [(0, 0)] * CELLS
     assert state.e == [E_INIT] * 8
     assert state.j == J_INIT
-    assert state.w == [(100 * a, 7 * a) for a in range(8)]
+    assert state.w == [(100 * a, 7 * a) for a in range(7)] + [(-32768, 32767)]
 
 
 def equal_gain_branches(symbol, amplitude=300):

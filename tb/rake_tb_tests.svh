@@ -75,8 +75,13 @@ task automatic test_headers();
   run_whole_case("headers");
 endtask
 
+// Small energies, then strong users whose error energies pass 2^25
 task automatic test_energies();
   run_whole_case("energies");
+  pulse_core_reset();
+  start_case("fullscale");
+  u_symbols.timing_check = 1;
+  finish_case("fullscale");
 endtask
 
 // Two updates to one lattice back to back, each burst of pairs a cycle closer to its strobe.

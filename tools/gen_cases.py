@@ -37,12 +37,12 @@ FORMATS = {
 class Case:
     """Stimulus of one bench run in clk_core cycles after the release of rst_core_n."""
 
-    def __init__(self, name, seed, timer_start, scramble=None):
+    def __init__(self, name, seed, timer_start, scramble=None, amplitude=8.0):
         self.name = name
         self.rng = random.Random(seed)
         if scramble is None:
             scramble = [self.rng.randrange(1, 1 << 16) for _ in range(3)]
-        self.sector = Sector(seed + 1, scramble)
+        self.sector = Sector(seed + 1, scramble, amplitude=amplitude)
         self.timer_start = timer_start
         self.samples = []
         self.fingers = []
@@ -403,6 +403,37 @@ def case_small_energies():
     return case
 
 
+
+# Full scale
+FULL_SCALE_GAIN = 40
+FULL_SCALE_UPDATES = (3, 5, 7)
+
+
+def case_full_scale():
+    """Strong users whose updates carry gains far above the estimate, so that each reseed visit
+    sees errors of several thousand and the error energy J passes 2**25."""
+    case = Case("fullscale", 909, timer_start=3000, amplitude=24.0)
+    slots = [2, 7, 13, 19, 26, 31, 37, 44]
+    add_users(case, slots, forget_choices=(3, 6, 9))
+    for carrier in range(3):
+        case.sector.add_field(carrier, 0, midamble=True)
+    initial_setup(case, slots)
+
+    # Gains saturate near full scale, and every other strobe reseeds each lattice with them
+    for period in FULL_SCALE_UPDATES:
+        for slot in slots:
+            for finger in range(3):
+                _, gains = case.sector.finger_gains(slot, finger, 0)
+                strong = [(sat16(FULL_SCALE_GAIN * g[0]), sat16(FULL_SCALE_GAIN * g[1])) for g in gains]
+                case.update(case.period_cycle(period, UPDATE_OFFSET), slot, finger, gains=strong)
+    last_period = FULL_SCALE_UPDATES[-1] + 2
+    for slot in slots:
+        case.enable_slot(case.period_cycle(last_period, REGISTER_OFFSET), slot, enable=False)
+    case.send_chips(0, CHIPS_PER_SYMBOL * (last_period + 2) - 1)
+    case.finish(last_period)
+    return case
+
+
 # Staging sweep
 SWEEP_FIRST = 6
 SWEEP_STROBES = 9
@@ -500,6 +531,7 @@ CASES = {
     "traffic": case_mid_traffic,
     "headers": case_bad_headers,
     "energies": case_small_energies,
+    "fullscale": case_full_scale,
     "staging": case_staging,
 }
 
