@@ -152,10 +152,17 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - high
      - Each update is written into its lattice's own staging words in the
        coefficient store in free macro cycles, whether or not the lattice is
-       in flight or enabled, and takes effect at the next symbol strobe.
+       in flight or enabled, and takes effect at the next symbol strobe. The
+       bench's reseed sweep later showed that a strobe during the staging
+       writes for a lattice that still carried an earlier update's reseed flag
+       let the reseed visit read pair words of two updates. Such a strobe now
+       takes the update under way, and its remaining writes go out before the
+       engine's first access of the period.
      - ``+test=fingers`` and ``+test=traffic``: updates in descending order
        and to disabled slots. ``+test=staging``: two updates to one lattice
-       with a strobe at every offset around the second one's staging writes.
+       with a strobe at every offset around the second one's staging writes,
+       then the same on lattices that still carry a reseed flag
+       (runs/tests_review_cases.rst).
    * - S3
      - Reset ends in the first chip of a field after carrier 0's word, so
        carrier 1's ``smp_first`` starts the timer and carrier 0 is stored one

@@ -538,9 +538,12 @@ resource.
    * - Two updates to one lattice back to back, with a period start among
        their last words
      - The first takes effect at that period start or never, and the second
-       there or at the next one. The finger never uses gains of both, unless
-       its lattice still waits for the reseed of an earlier update (the
-       specification, section Staging, pending and reseed).
+       there or at the next one. The finger never uses the gains of both, nor
+       the gains of one with the delay of another. When the lattice still
+       waits for the reseed of an earlier update, for example in a slot that
+       is enabled at that period start, the second takes effect there if the
+       partition has taken its last word before it (the specification,
+       section Staging, pending and reseed).
    * - Register write to a slot in use
      - The running period keeps the values it started with, and the write takes
        effect at the next period start.

@@ -831,13 +831,17 @@ schedule, and the update takes effect at the first strobe after its last staging
 write. The model rejects an update that arrives in the period of its lattice's
 reseed visit, because its outcome would depend on timing inside the period.
 
-Note a known weakness of this rule. Suppose an update's staging writes have
-started for a lattice that is not processed in the running period, but still
-carries the reseed flag of an earlier update, and the next strobe brings the
-lattice into the schedule before the four writes are done. The writes then wait
-for the visit, and the visit reads two pair words of each update. This needs an
-update accepted within a few cycles of a strobe, inside the window that the
-table below leaves open, and it is not tested.
+A strobe can also arrive while an update is in its staging writes for a lattice
+that is not processed in the running period but still carries the reseed flag of
+an earlier update, for example a slot that is enabled at that strobe. If the
+writes waited for the reseed visit as above, the visit would read pair words of
+two updates and the delay of the earlier one. The strobe therefore takes the
+update that is under way. Its delay and enable go into the active finger table,
+a pending entry of the lattice is dropped, and the remaining staging writes go
+out in the cycles right after the strobe without waiting for the visit. They
+need at most four cycles, while the engine's first coefficient access of a
+period waits for the despreader to read the 16 chips of the period's first
+lattice, so the visit reads the new update whole.
 
 At each ``sym_start`` every lattice with a pending flag, and no staging write for
 it in progress, moves its pending delay and enable into the active finger table
@@ -859,6 +863,9 @@ symbol.
      - takes effect at that strobe or at the next one
    * - Two updates to one lattice before a strobe
      - the later one wins
+   * - Staging writes under way at a strobe, for a lattice that still carries a
+       reseed flag
+     - takes effect at that strobe
    * - Update with enable = 0
      - the finger stops being processed from that strobe on, and its state is
        kept until the next update reseeds it
@@ -1271,7 +1278,12 @@ pending and the second not yet in its staging writes, and the first takes effect
 there. It can find both staged, and the second does. Or it can meet the second
 update's staging writes, and then neither moves and the second takes effect at
 the next strobe. symbols.hex gives the last outcome for every pair, and two more
-files give the others.
+files give the others. The reseed case runs the same sweep on lattices that still
+carry the reseed flag of their start-up update, because each slot is enabled only
+at its pair's strobe. There the second update takes effect at the strobe if its
+staging writes have begun, which symbols.hex gives, and otherwise the first
+takes effect there and the second at the next strobe, which symbols_first.hex
+gives.
 
 .. list-table:: Files of a case
    :header-rows: 1
@@ -1292,9 +1304,10 @@ files give the others.
      - ``period sym_user sym_data``: each user's symbols must arrive in file
        order, users interleave freely
    * - symbols_first.hex, symbols_second.hex
-     - staging case only, as symbols.hex, with the first or the second update of
-       every pair taking effect at the pair's strobe. Each user's symbols must
-       match one of the three files
+     - staging and reseed cases only (reseed has no symbols_second.hex), as
+       symbols.hex, with the first or the second update of every pair taking
+       effect at the pair's strobe. Each user's symbols must match one of the
+       case's files
    * - run.hex
      - timer start cycle, end cycle, and the number of symbols, sample words,
        finger words and register accesses, one per line
@@ -1383,6 +1396,15 @@ cycle and then checks that every expected symbol has arrived and no other.
      - 504
      - 180
      - 116 kB
+   * - reseed
+     - the staging sweep, with the last words from 20 cycles before the strobe
+       to 15 after it, on 36 slots that are enabled four at a time at strobes 4
+       to 12, so that every swept lattice still carries the reseed flag of its
+       start-up update, which has a third delay and gains
+     - 28,100
+     - 252
+     - 180
+     - 96 kB
 
 Regenerate the cases with ``python3 tools/gen_cases.py`` after any change of the
 model.

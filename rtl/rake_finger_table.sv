@@ -179,7 +179,27 @@ module rake_finger_table (
     end
   end
 
-  assign stage_valid = (state == WRITE) && primed && !reseed_wait && (strobe_seen == 2'b00);
+  // Early take
+  // A strobe that finds the staging lattice still carrying a reseed flag takes the update
+  // under way, because the coming reseed visit would otherwise read pair words of two
+  // updates. Its remaining writes go out at once, well before the engine's first access of
+  // the period, which waits for the despreader's first 16 chips.
+  logic early_take;
+  logic taken;
+
+  assign early_take = strobe_taken && (state == WRITE) && !taken && finger_reseed[stage_lattice];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else if (stage_done) begin
+      taken <= 1'b0;
+    end else if (early_take) begin
+      taken <= 1'b1;
+    end
+  end
+
+  assign stage_valid = (state == WRITE) && primed && (taken || !reseed_wait && strobe_seen == 2'b00);
 
   always_ff @(posedge clk) begin
     if (!primed) begin
@@ -193,22 +213,32 @@ module rake_finger_table (
   logic [35:0] pending;
 
   for (genvar l = 0; l < LATTICES; l++) begin : g_lattice
+    logic target;
     logic staging;
+    logic entry;
     logic load;
     logic take;
+    logic early;
     logic pending_clk;
     logic active_clk;
 
-    assign staging = (state == WRITE) && (stage_lattice == 6'(l));
-    assign load    = stage_done && staging;
+    // The entry is written as the update enters its staging writes. A pending entry of the
+    // same lattice is never taken from then on, so it can be overwritten.
+    assign target  = (stage_lattice == 6'(l));
+    assign staging = (state == WRITE) && target;
+    assign entry   = gains_complete && target;
+    assign load    = stage_done && staging && !taken;
     assign take    = strobe_taken && pending[l] && !staging;
+    assign early   = early_take && target;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pending[l]       <= 1'b0;
         finger_reseed[l] <= 1'b0;
       end else begin
-        if (load) begin
+        if (early) begin
+          pending[l] <= 1'b0;
+        end else if (load) begin
           pending[l] <= 1'b1;
         end else if (take) begin
           pending[l] <= 1'b0;
@@ -225,14 +255,14 @@ module rake_finger_table (
     // Entries
     rake_clock_gate u_pending_gate (
       .clk       (clk),
-      .enable    (load),
+      .enable    (entry),
       .scan_en   (scan_en),
       .gated_clk (pending_clk)
     );
 
     rake_clock_gate u_active_gate (
       .clk       (clk),
-      .enable    (take),
+      .enable    (take || early),
       .scan_en   (scan_en),
       .gated_clk (active_clk)
     );

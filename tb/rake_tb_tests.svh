@@ -84,6 +84,34 @@ task automatic test_energies();
   finish_case("fullscale");
 endtask
 
+// Pairs share their offer cycle and header. Each pair's outcome is named after the file that its
+// user's symbols matched, and keyed by the offset of its second update's last word from the strobe.
+task automatic pair_outcomes(input string names[3], ref string outcome[int]);
+  for (int n = 0; n < u_fingers.update_taken.size(); n++) begin
+    automatic int          planned = u_fingers.word_cycle[FINGER_WORDS * n];
+    automatic logic [31:0] header  = u_fingers.word_value[FINGER_WORDS * n];
+    for (int m = 0; m < n; m++)
+      if (u_fingers.word_cycle[FINGER_WORDS * m] == planned
+          && u_fingers.word_value[FINGER_WORDS * m][7:0] == header[7:0]) begin
+        automatic int offset = u_fingers.update_taken[n] - u_fingers.next_strobe(planned);
+        case (u_symbols.candidates[header[5:0]])
+          3'b001:  outcome[offset] = names[0];
+          3'b010:  outcome[offset] = names[1];
+          3'b100:  outcome[offset] = names[2];
+          default: outcome[offset] = "unclear";
+        endcase
+      end
+  end
+endtask
+
+function automatic string outcome_map(string outcome[int]);
+  string text = "";
+  for (int offset = -PERIOD_CYCLES; offset <= PERIOD_CYCLES; offset++)
+    if (outcome.exists(offset))
+      text = {text, $sformatf(" %0d %s", offset, outcome[offset])};
+  return text;
+endfunction
+
 // Two updates to one lattice back to back, each burst of pairs a cycle closer to its strobe.
 // A strobe that meets the second update's staging writes leaves the first update pending, so
 // the second replaces it and takes effect at the next strobe. Any of the three outcomes that
@@ -91,7 +119,6 @@ endtask
 task automatic test_staging();
   string folder = "tests/cases/staging";
   string outcome[int];
-  string sweep = "";
   int    met = 0;
 
   power_on();
@@ -101,32 +128,41 @@ task automatic test_staging();
   u_symbols.timing_check = 1;
   u_fingers.lead_check   = 0;
   wait_core(case_cut);
-
-  // Pairs share their offer cycle and header; the offset is that of the second one's last word
-  for (int n = 0; n < u_fingers.update_taken.size(); n++) begin
-    automatic int          planned = u_fingers.word_cycle[FINGER_WORDS * n];
-    automatic logic [31:0] header  = u_fingers.word_value[FINGER_WORDS * n];
-    for (int m = 0; m < n; m++)
-      if (u_fingers.word_cycle[FINGER_WORDS * m] == planned
-          && u_fingers.word_value[FINGER_WORDS * m][7:0] == header[7:0]) begin
-        automatic int offset = u_fingers.update_taken[n] - u_fingers.next_strobe(planned);
-        case (u_symbols.candidates[header[5:0]])
-          3'b001:  outcome[offset] = "none";
-          3'b010:  outcome[offset] = "first";
-          3'b100:  outcome[offset] = "second";
-          default: outcome[offset] = "unclear";
-        endcase
-        if (outcome[offset] == "none" && offset <= 0)
-          met++;
-      end
-  end
-  for (int offset = -PERIOD_CYCLES; offset <= PERIOD_CYCLES; offset++)
-    if (outcome.exists(offset))
-      sweep = {sweep, $sformatf(" %0d %s", offset, outcome[offset])};
-  note($sformatf("staging sweep, second update's last word against the strobe and the update that took effect there:%s", sweep));
+  pair_outcomes('{"none", "first", "second"}, outcome);
+  foreach (outcome[offset])
+    if (outcome[offset] == "none" && offset <= 0)
+      met++;
+  note($sformatf("staging sweep, second update's last word against the strobe and the update that took effect there:%s",
+                 outcome_map(outcome)));
   if (met == 0)
     fail("no strobe of the staging sweep fell within a second update's staging writes");
   finish_case("staging");
+
+  reseed_sweep();
+endtask
+
+// The same sweep on lattices that still carry an earlier update's reseed flag, so each strobe
+// brings a reseed visit. The visit reads one update whole: the second if the strobe takes it,
+// else the first, and then the second reseeds the lattice at the next strobe.
+task automatic reseed_sweep();
+  string folder = "tests/cases/reseed";
+  string outcome[int];
+  int    count[string];
+
+  pulse_core_reset();
+  start_case("reseed");
+  u_symbols.load_outcome({folder, "/symbols_first.hex"}, 1 << 30);
+  u_symbols.timing_check = 1;
+  u_fingers.lead_check   = 0;
+  wait_core(case_cut);
+  pair_outcomes('{"second", "first", "none"}, outcome);
+  foreach (outcome[offset])
+    count[outcome[offset]] = count.exists(outcome[offset]) ? count[outcome[offset]] + 1 : 1;
+  note($sformatf("reseed sweep, second update's last word against the strobe and the update that took effect there:%s",
+                 outcome_map(outcome)));
+  if (!count.exists("first") || !count.exists("second"))
+    fail("the reseed sweep did not reach both sides of the strobe");
+  finish_case("reseed");
 endtask
 
 // Value that the case wrote first to a register, or the reset value
@@ -471,13 +507,22 @@ task automatic test_resets();
     fail($sformatf("ID read across a register-port reset gave %h", data));
   finish_case("traffic");
 
-  // Core reset alone from a random state, in the middle of a finger update
+  // Core reset alone in random traffic, released between the carrier words of a field's first
+  // chip (design review S3). The reset synchronizer drops the words of the first two cycles, so
+  // only a carrier-0 word from the third cycle on may start the chip timer.
+  released_in_field_chip('{2, 3, 4}, 1);
+  released_in_field_chip('{0, 1, 2}, 0);
+  released_in_field_chip('{0, 30, 60}, 0);
+
+  // Core reset alone from a random state, in the middle of a finger update. Carrier 1 brings
+  // the first word after it, with smp_first, and the case's timer start follows.
   random_start_state(5000);
   stop_random_registers();
   wait (u_fingers.position == 4);
   @(negedge clk_core);
   #1.1;
   pulse_core_reset();
+  u_samples.field_chip('{1, 2, 3});
   replay_after_core_reset();
 
   // All resets together from a random state

@@ -516,6 +516,92 @@ def case_staging():
     return case
 
 
+# Reseed sweep
+RESEED_FIRST = 4
+RESEED_STROBES = 9
+RESEED_LEAD = 64
+RESEED_SHIFT = 11
+
+
+def case_reseed():
+    """Pairs of updates to lattices that still carry the reseed flag of an earlier update."""
+    case = Case("reseed", 808, timer_start=3000)
+    slots = [LOCAL_SLOTS * p + s for p in range(PARTITIONS) for s in range(RESEED_STROBES)]
+    add_users(case, slots)
+    for carrier in range(3):
+        case.sector.add_field(carrier, 0, midamble=True)
+    case.configure_scramble(16)
+
+    # Every slot stays disabled until its strobe, so its lattices keep the reseed flags of their
+    # start-up updates until then. The swept lattice starts from a third delay and gains. The
+    # pairs are laid out as in the staging sweep, and the second updates' last words cover 36
+    # consecutive offsets around the strobe.
+    start_up = []
+    first_only = []
+    second = []
+    at_next = []
+    swept = {}
+    for j in range(RESEED_STROBES):
+        strobe = RESEED_FIRST + j
+        offer = case.period_cycle(strobe, -RESEED_LEAD + j)
+        pairs = []
+        for k in range(PARTITIONS):
+            slot = LOCAL_SLOTS * ((k - j) % PARTITIONS) + j
+            finger = j % 3
+            delay, gains = case.sector.finger_gains(slot, finger, 0)
+            far = finger_header(slot, finger, (delay + RESEED_SHIFT) % 48, True)
+            start_up.append((16, far, [(sat16(-g[0]), sat16(-g[1])) for g in gains]))
+            moved = finger_header(slot, finger, (delay + SWEEP_TURN) % 48, True)
+            rotated = [(sat16(-g[1]), g[0]) for g in gains]
+            pairs.append(((moved, rotated), (finger_header(slot, finger, delay, True), gains)))
+            swept[slot] = (strobe, finger)
+            case.enable_slot(case.period_cycle(strobe - 1, REGISTER_OFFSET), slot)
+        for n in range(2):
+            for pair in pairs:
+                header, gains = pair[n]
+                for word in [header] + [pack_complex(g) for g in gains]:
+                    case.close_fingers.append((offer, word))
+        for (header_a, gains_a), (header_b, gains_b) in pairs:
+            first_only.append((case.period_cycle(strobe - 1, UPDATE_OFFSET), header_a, gains_a))
+            second.append((case.period_cycle(strobe - 1, UPDATE_OFFSET), header_a, gains_a))
+            second.append((case.period_cycle(strobe - 1, UPDATE_OFFSET + 150), header_b, gains_b))
+            at_next.append((case.period_cycle(strobe, UPDATE_OFFSET), header_b, gains_b))
+
+    for slot in slots:
+        for finger in range(3):
+            if finger != swept[slot][1]:
+                case.update(16, slot, finger, chip=0)
+    for cycle, header, gains in start_up:
+        for word in [header] + [pack_complex(g) for g in gains]:
+            case.fingers.append((cycle, word))
+    last_period = RESEED_FIRST + RESEED_STROBES + 1
+    for slot in slots:
+        case.enable_slot(case.period_cycle(last_period, REGISTER_OFFSET), slot, enable=False)
+    case.send_chips(0, CHIPS_PER_SYMBOL * (last_period + 2) - 1)
+
+    # The expected outcome is that the second update takes effect at its strobe, where the
+    # lattice's reseed visit reads it whole
+    base = list(case.events)
+    case.events = base + update_events(start_up + second)
+    model = case.finish(last_period)
+
+    # Or the first update takes effect there, and the second reseeds the lattice at the next
+    # strobe. The model rejects an update in the period of its lattice's reseed visit, so the
+    # later symbols come from a run in which the swept lattice has no start-up update.
+    first = run_events(base + update_events(start_up + first_only), case.end_cycle)
+    late = run_events(base + update_events(at_next), case.end_cycle)
+    first = {(p, u): d for p, u, d in first.symbols}
+    late = {(p, u): d for p, u, d in late.symbols}
+    outcome = []
+    for p, u, d in model.symbols:
+        strobe = swept[u][0]
+        outcome.append((p, u, first[(p, u)] if p == strobe else late[(p, u)] if p > strobe else d))
+    case.outcomes["symbols_first"] = outcome
+    differing = {(p, u) for (p, u, d), (_, _, e) in zip(model.symbols, outcome) if d != e}
+    assert {(strobe, u) for u, (strobe, _) in swept.items()} <= differing
+    return case
+
+
 def update_events(updates):
     events = []
     for cycle, header, gains in updates:
@@ -533,6 +619,7 @@ CASES = {
     "energies": case_small_energies,
     "fullscale": case_full_scale,
     "staging": case_staging,
+    "reseed": case_reseed,
 }
 
 
