@@ -133,7 +133,8 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        handshake phase. The core side never acknowledges in reset, and a
        request that waits through a core reset is served after it.
      - ``+test=resets``: each reset across every phase of a read and a
-       write, and an access in the first cycle after each reset.
+       write, and an access in the first cycle after each reset, on the
+       sample port as well (runs/tests_review_cases.rst).
    * - S1
      - Equal gains on eight antennas and a converged lattice: pivot 1 carries
        the signal and pivots 2 to 8 almost only noise. A finger update that
@@ -171,8 +172,11 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - The carrier order and arrival window within a chip are specified, and
        the timer starts only on carrier 0's ``smp_first``.
      - ``+test=headers`` drops the words before carrier 0's first
-       ``smp_first``. A core reset released between carrier words is not
-       tested yet.
+       ``smp_first``. ``+test=resets``: core resets in random traffic released
+       between the carrier words of a field's first chip, with carrier 0's
+       word in the reset or in the first cycles after it and carrier 1 or 2
+       in the first cycle that is taken, then the traffic case replayed
+       (runs/tests_review_cases.rst).
    * - S4
      - The decoder holds ``sym_ready`` low for several symbol periods and the
        output FIFOs fill. Stalling breaks the 1,440-cycle schedule, and a

@@ -228,7 +228,12 @@ period 30. The FIELDS registers count the words with ``smp_first`` that are
 taken, per carrier.
 
 Samples are dropped while ``rst_core_n`` is asserted, in BIST, and after BIST
-until the next core reset.
+until the next core reset. The release of ``rst_core_n`` passes a two-flop
+synchronizer, so the words of the first two cycles after it are dropped as well,
+and the word in the third cycle is the first that can be taken. If the
+carrier-0 word of a field's first chip falls in the reset or in those cycles,
+the chip timer waits for the next carrier-0 word with ``smp_first``, and the
+words of carriers 1 and 2 are dropped until then (design review S3).
 
 Finger updates
 --------------

@@ -21,6 +21,10 @@ module rake_tb_samples (
   bit           playing;
   bit           noise;
 
+  // Words of the bench's own, in cycles counted from the last core reset release
+  int           extra_cycle[$];
+  logic [2:0]   extra_tag[$];
+
   task automatic load(string folder);
     int     file;
     string  line;
@@ -64,6 +68,16 @@ module rake_tb_samples (
   task automatic stop();
     playing = 0;
     noise   = 0;
+    extra_cycle.delete();
+    extra_tag.delete();
+  endtask
+
+  // The first chip of a field, with each carrier's word in the given cycle
+  task automatic field_chip(int carrier_cycle[3]);
+    for (int c = 0; c < 3; c++) begin
+      extra_cycle.push_back(carrier_cycle[c]);
+      extra_tag.push_back({1'b1, 2'(c)});
+    end
   endtask
 
   initial begin
@@ -83,7 +97,13 @@ module rake_tb_samples (
     smp_first   <= 1'($urandom_range(1));
     smp_carrier <= 2'($urandom_range(3));
     smp_data    <= {$urandom, $urandom, $urandom, $urandom};
-    if (playing && upcoming < last_cycle) begin
+    if (extra_cycle.size() != 0 && extra_cycle[0] == upcoming) begin
+      smp_valid   <= 1'b1;
+      smp_first   <= extra_tag[0][2];
+      smp_carrier <= extra_tag[0][1:0];
+      void'(extra_cycle.pop_front());
+      void'(extra_tag.pop_front());
+    end else if (playing && upcoming < last_cycle) begin
       while (next_word < word_cycle.size() && word_cycle[next_word] < upcoming) begin
         fail($sformatf("sample word %0d of cycle %0d was not sent", next_word, word_cycle[next_word]));
         next_word++;

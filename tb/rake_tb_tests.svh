@@ -563,6 +563,21 @@ task automatic test_resets();
   fingers_disabled_after_reset();
 endtask
 
+task automatic released_in_field_chip(int carrier_cycle[3], bit starts);
+  logic [31:0] status = starts ? 32'h4 : 32'h0;
+
+  random_start_state(600);
+  stop_random_registers();
+  pulse_core_reset();
+  u_samples.field_chip(carrier_cycle);
+  wait_core(carrier_cycle[2] + 20);
+  u_registers.check(REG_STATUS, status, 32'h4);
+  for (int c = 0; c < 3; c++)
+    u_registers.check(REG_FIELDS + 10'(c), 32'(starts));
+  note($sformatf("core reset released before a field's first chip, carrier words in cycles %0d, %0d and %0d",
+                 carrier_cycle[0], carrier_cycle[1], carrier_cycle[2]));
+endtask
+
 // A core reset in a stalled link, with a word waiting in the input buffer
 task automatic wait_link_stall();
   int waited = 0;
