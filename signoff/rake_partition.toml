@@ -62,6 +62,30 @@ output_pct = [0, 45]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# BIST with one faulty coefficient macro, which a March of one data value alone would pass
+[[extra_bench]]
+top = "rake_faulty_tb"
+files = [
+  "rtl/rake_bist_controller.sv",
+  "rtl/rake_pipe_stage.sv",
+  "rtl/rake_finger_unit.sv",
+  "rtl/rake_output_slice.sv",
+  "rtl/rake_sync.sv",
+  "rtl/rake_register_block.sv",
+  "rtl/rake_register_port.sv",
+  "rtl/rake_chip_timer.sv",
+  "rtl/rake_sample_packer.sv",
+  "rtl/rake_symbol_merger.sv",
+  "rtl/rake_tap_controller.sv",
+  "rtl/rake_tap.sv",
+  "rtl/rake_top.sv",
+  "tb/rake_tb_pkg.sv",
+  "tb/rake_tb_tap.sv",
+  "tb/faulty_sram_1p512x64.v",
+  "tb/rake_faulty_tb.sv"
+]
+plusargs = ["+seed=1"]
+
 [[crossing]]
 scheme = "other"
 modes = ["shift", "capture"]
