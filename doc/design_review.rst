@@ -135,7 +135,8 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        handshake phase. The core side never acknowledges in reset, and a
        request that waits through a core reset is served after it.
      - ``+test=resets``: each reset across every phase of a read and a
-       write, and an access in the first cycle after each reset.
+       write, and an access in the first cycle after each reset, on the
+       sample port as well (runs/tests_review_cases.rst).
    * - S1
      - Equal gains on eight antennas and a converged lattice: pivot 1 carries
        the signal and pivots 2 to 8 almost only noise. A finger update that
@@ -154,10 +155,17 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - high
      - Each update is written into its lattice's own staging words in the
        coefficient store in free macro cycles, whether or not the lattice is
-       in flight or enabled, and takes effect at the next symbol strobe.
+       in flight or enabled, and takes effect at the next symbol strobe. The
+       bench's reseed sweep later showed that a strobe during the staging
+       writes for a lattice that still carried an earlier update's reseed flag
+       let the reseed visit read pair words of two updates. Such a strobe now
+       takes the update under way, and its remaining writes go out before the
+       engine's first access of the period.
      - ``+test=fingers`` and ``+test=traffic``: updates in descending order
        and to disabled slots. ``+test=staging``: two updates to one lattice
-       with a strobe at every offset around the second one's staging writes.
+       with a strobe at every offset around the second one's staging writes,
+       then the same on lattices that still carry a reseed flag
+       (runs/tests_review_cases.rst).
    * - S3
      - Reset ends in the first chip of a field after carrier 0's word, so
        carrier 1's ``smp_first`` starts the timer and carrier 0 is stored one
@@ -166,8 +174,11 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - The carrier order and arrival window within a chip are specified, and
        the timer starts only on carrier 0's ``smp_first``.
      - ``+test=headers`` drops the words before carrier 0's first
-       ``smp_first``. A core reset released between carrier words is not
-       tested yet.
+       ``smp_first``. ``+test=resets``: core resets in random traffic released
+       between the carrier words of a field's first chip, with carrier 0's
+       word in the reset or in the first cycles after it and carrier 1 or 2
+       in the first cycle that is taken, then the traffic case replayed
+       (runs/tests_review_cases.rst).
    * - S4
      - The decoder holds ``sym_ready`` low for several symbol periods and the
        output FIFOs fill. Stalling breaks the 1,440-cycle schedule, and a

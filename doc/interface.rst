@@ -228,7 +228,12 @@ period 30. The FIELDS registers count the words with ``smp_first`` that are
 taken, per carrier.
 
 Samples are dropped while ``rst_core_n`` is asserted, in BIST, and after BIST
-until the next core reset.
+until the next core reset. The release of ``rst_core_n`` passes a two-flop
+synchronizer, so the words of the first two cycles after it are dropped as well,
+and the word in the third cycle is the first that can be taken. If the
+carrier-0 word of a field's first chip falls in the reset or in those cycles,
+the chip timer waits for the next carrier-0 word with ``smp_first``, and the
+words of carriers 1 and 2 are dropped until then (design review S3).
 
 Finger updates
 --------------
@@ -538,9 +543,12 @@ resource.
    * - Two updates to one lattice back to back, with a period start among
        their last words
      - The first takes effect at that period start or never, and the second
-       there or at the next one. The finger never uses gains of both, unless
-       its lattice still waits for the reseed of an earlier update (the
-       specification, section Staging, pending and reseed).
+       there or at the next one. The finger never uses the gains of both, nor
+       the gains of one with the delay of another. When the lattice still
+       waits for the reseed of an earlier update, for example in a slot that
+       is enabled at that period start, the second takes effect there if the
+       partition has taken its last word before it (the specification,
+       section Staging, pending and reseed).
    * - Register write to a slot in use
      - The running period keeps the values it started with, and the write takes
        effect at the next period start.

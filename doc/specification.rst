@@ -622,7 +622,8 @@ Recursion of one visit
 ~~~~~~~~~~~~~~~~~~~~~~
 
 1. If the lattice's reseed flag is set: ``K = 0``, ``E = E_INIT``, ``J = J_INIT``,
-   ``W[m] = conj(G[m])`` from the staging area, and the flag clears.
+   ``W[m] = conj(G[m])`` from the staging area, with an imaginary part of
+   -32,768 turned into 32,767, and the flag clears.
 2. ``e[j] = x[j]`` for ``j`` = 0 to 7.
 3. For ``m`` = 0 to 7:
 
@@ -878,13 +879,17 @@ schedule, and the update takes effect at the first strobe after its last staging
 write. The model rejects an update that arrives in the period of its lattice's
 reseed visit, because its outcome would depend on timing inside the period.
 
-Note a known weakness of this rule. Suppose an update's staging writes have
-started for a lattice that is not processed in the running period, but still
-carries the reseed flag of an earlier update, and the next strobe brings the
-lattice into the schedule before the four writes are done. The writes then wait
-for the visit, and the visit reads two pair words of each update. This needs an
-update accepted within a few cycles of a strobe, inside the window that the
-table below leaves open, and it is not tested.
+A strobe can also arrive while an update is in its staging writes for a lattice
+that is not processed in the running period but still carries the reseed flag of
+an earlier update, for example a slot that is enabled at that strobe. If the
+writes waited for the reseed visit as above, the visit would read pair words of
+two updates and the delay of the earlier one. The strobe therefore takes the
+update that is under way. Its delay and enable go into the active finger table,
+a pending entry of the lattice is dropped, and the remaining staging writes go
+out in the cycles right after the strobe without waiting for the visit. They
+need at most four cycles, while the engine's first coefficient access of a
+period waits for the despreader to read the 16 chips of the period's first
+lattice, so the visit reads the new update whole.
 
 At each ``sym_start`` every lattice with a pending flag, and no staging write for
 it in progress, moves its pending delay and enable into the active finger table
@@ -906,6 +911,9 @@ symbol.
      - takes effect at that strobe or at the next one
    * - Two updates to one lattice before a strobe
      - the later one wins
+   * - Staging writes under way at a strobe, for a lattice that still carries a
+       reseed flag
+     - takes effect at that strobe
    * - Update with enable = 0
      - the finger stops being processed from that strobe on, and its state is
        kept until the next update reseeds it
@@ -1304,7 +1312,8 @@ code, the carrier scrambling code and ``j^i``, through three paths each at delay
 0 to 47 chips with gains from a half-wavelength array of eight antennas, plus
 noise, quantized to int8. Midamble chips are random QPSK and the guard is silent.
 Every finger update carries the path's delay and gains scaled as in section
-Finger updates.
+Finger updates, except in the fullscale case, whose updates carry 40 times those
+gains, saturated.
 
 Cycles count rising ``clk_core`` edges from the release of ``rst_core_n``.
 Updates and register writes in traffic are offered between 60 and 700 cycles after
@@ -1317,7 +1326,12 @@ pending and the second not yet in its staging writes, and the first takes effect
 there. It can find both staged, and the second does. Or it can meet the second
 update's staging writes, and then neither moves and the second takes effect at
 the next strobe. symbols.hex gives the last outcome for every pair, and two more
-files give the others.
+files give the others. The reseed case runs the same sweep on lattices that still
+carry the reseed flag of their start-up update, because each slot is enabled only
+at its pair's strobe. There the second update takes effect at the strobe if its
+staging writes have begun, which symbols.hex gives, and otherwise the first
+takes effect there and the second at the next strobe, which symbols_first.hex
+gives.
 
 .. list-table:: Files of a case
    :header-rows: 1
@@ -1338,9 +1352,10 @@ files give the others.
      - ``period sym_user sym_data``: each user's symbols must arrive in file
        order, users interleave freely
    * - symbols_first.hex, symbols_second.hex
-     - staging case only, as symbols.hex, with the first or the second update of
-       every pair taking effect at the pair's strobe. Each user's symbols must
-       match one of the three files
+     - staging and reseed cases only (reseed has no symbols_second.hex), as
+       symbols.hex, with the first or the second update of every pair taking
+       effect at the pair's strobe. Each user's symbols must match one of the
+       case's files
    * - run.hex
      - timer start cycle, end cycle, and the number of symbols, sample words,
        finger words and register accesses, one per line
@@ -1408,6 +1423,16 @@ cycle and then checks that every expected symbol has arrived and no other.
      - 72
      - 24
      - 52 kB
+   * - fullscale
+     - eight users at three times the usual amplitude, with forgetting
+       exponents 3, 6 and 9, reseeded at every other strobe by updates whose
+       gains are 40 times the estimate, so that the error energy ``J`` is
+       updated with errors of 3,000 to 11,000 and reaches 2^26 to 2^28, with
+       carries out of bit 25 of the energy adder
+     - 19,500
+     - 48
+     - 96
+     - 56 kB
    * - staging
      - 36 slots, nine in each partition, and one pair of updates to one of
        their lattices at each of nine strobes, one pair for each partition,
@@ -1419,6 +1444,15 @@ cycle and then checks that every expected symbol has arrived and no other.
      - 504
      - 180
      - 116 kB
+   * - reseed
+     - the staging sweep, with the last words from 20 cycles before the strobe
+       to 15 after it, on 36 slots that are enabled four at a time at strobes 4
+       to 12, so that every swept lattice still carries the reseed flag of its
+       start-up update, which has a third delay and gains
+     - 28,100
+     - 252
+     - 180
+     - 96 kB
 
 Regenerate the cases with ``python3 tools/gen_cases.py`` after any change of the
 model.
