@@ -178,6 +178,48 @@ the registers' mean rather than clocked early for their read paths.
 draw both trees from driver to load (``flow/scripts/clock_tree_edges.tcl``
 and ``tools/clock_tree_image.py``), darker near the root.
 
+Third build
+-----------
+
+The third build (RTL with the lattice schedule's byte copies, 8,076
+registers) placed at 52% and ran the tree stage with this tree at 8
+threads. Two more trials on its placement changed only the leaf buffer,
+which the builder had chosen as ``sg13g2_buf_16``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf buffer
+     - mean (ns)
+     - min to max (ns)
+     - balancing buffers
+     - hold buffers
+     - utilization after the tree
+   * - ``sg13g2_buf_16`` (builder's choice)
+     - 1.502
+     - 1.341 to 1.692
+     - 47
+     - 409
+     - 55% (1,857,311 um²)
+   * - ``sg13g2_buf_8``
+     - 1.486
+     - 1.323 to 1.692
+     - 34
+     - 395
+     - 54% (1,830,507 um²)
+   * - ``sg13g2_buf_4``
+     - 1.532
+     - 1.316 to 1.768
+     - 24
+     - 395
+     - 54% (1,819,835 um²)
+
+A leaf drives eight registers within 50 um, and ``sg13g2_buf_8`` does that
+at the same latency for 26,800 um² less (0.8 points of utilization), while
+``sg13g2_buf_4`` widens the skew to 0.452 ns. The tree uses
+``sg13g2_buf_8`` leaves from here on. Its skew on estimates, 0.369 ns,
+leaves little of the 0.4 ns limit.
+
 Not yet measured
 ----------------
 

@@ -163,8 +163,11 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 # trial trees (300, 400 and 700 were slower). The clock gates and macros form
 # the builder's second tree; clusters of eight within 300 um keep its leaves
 # local (the default of four within 1,570 um strung gates across the core).
+# A leaf drives eight registers within 50 um, which a sg13g2_buf_8 does with
+# the same latency as the builder's choice of sg13g2_buf_16, for 0.8 points
+# less utilization in the third build.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers 500 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 300 \
-  -buf_list $::env(CTS_BUF_LIST) -root_buf sg13g2_buf_16]
+  -buf_list $::env(CTS_BUF_LIST) -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_8]
 utl::info FLW 110 "Tree arguments: $::env(CTS_ARGS)"
