@@ -217,8 +217,18 @@ which the builder had chosen as ``sg13g2_buf_16``:
 A leaf drives eight registers within 50 um, and ``sg13g2_buf_8`` does that
 at the same latency for 26,800 um² less (0.8 points of utilization), while
 ``sg13g2_buf_4`` widens the skew to 0.452 ns. The tree uses
-``sg13g2_buf_8`` leaves from here on. Its skew on estimates, 0.369 ns,
-leaves little of the 0.4 ns limit.
+``sg13g2_buf_8`` leaves from here on.
+
+Its skew on estimates, 0.369 ns, left little of the 0.4 ns limit. The
+earliest registers (1.32 ns) were ungated ones that the builder hung on a
+fanout buffer one level above the leaves, and the latest (1.69 ns) those of a
+gain gate copy whose branch ran through a long-wire buffer. The balancing
+now also moves a late gate one level up its branch where its buffer has other
+loads, and gives each group of early ungated registers on one net a buffer.
+Run again on the ``sg13g2_buf_8`` tree, it added 42 buffers and moved 38
+gates: mean 1.481 ns, 1.411 to 1.661 ns, a skew of 0.250 ns. Fifteen gated
+branches stay up to 0.18 ns late, because the buffer in front of each drives
+the gate alone.
 
 Not yet measured
 ----------------

@@ -95,9 +95,11 @@ estimate_parasitics -placement
 # The builder matches the clock gates' branches to the register tree with
 # chains of delay buffers, at the root and in front of the gates, and overshoots:
 # in the trial trees the gated registers ended 0.3 ns either side of the rest.
-# Its chains are taken out, and each gated branch or macro clock pin that then
-# runs early gets buffers in front of its gate or pin until it lands within
-# 80 ps of the registers' mean arrival.
+# Its chains are taken out. Then each gated branch or macro clock pin that runs
+# more than 80 ps early gets a buffer in front of its gate or pin, each late
+# gate moves one level up its branch where its buffer has other loads, and
+# ungated registers that the builder hung one level above the leaves get a
+# buffer for each group on one net, pass by pass.
 set delay_buffers {}
 foreach inst [$block getInsts] {
   if { [string match delaybuf_* [$inst getName]] } {
@@ -133,6 +135,7 @@ proc branch_head { iterm } {
 
 set balance_tolerance 0.08
 set balance_buffers 0
+set balance_moves 0
 for {set pass 0} {$pass < 8} {incr pass} {
   set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
   set total 0.0
@@ -149,9 +152,24 @@ for {set pass 0} {$pass < 8} {incr pass} {
   }
   set mean [expr { $total / [dict size $arrivals] }]
   set early {}
+  set late {}
   dict for {head count} $branch_count {
-    if { [dict get $branch_sum $head] / $count < $mean - $balance_tolerance } {
+    set branch_mean [expr { [dict get $branch_sum $head] / $count }]
+    if { $branch_mean < $mean - $balance_tolerance } {
       lappend early [$head findITerm CLK]
+    } elseif { $branch_mean > $mean + $balance_tolerance } {
+      lappend late [$head findITerm CLK]
+    }
+  }
+
+  # Ungated registers hung one level above the leaves, grouped by their net
+  set early_groups [dict create]
+  dict for {pin corners} $arrivals {
+    if { [dict get $corners slow] * 1e9 < $mean - $balance_tolerance } {
+      set iterm [sta::sta_to_db_pin $pin]
+      if { [branch_head $iterm] eq "NULL" } {
+        dict lappend early_groups [$iterm getNet] $pin
+      }
     }
   }
   foreach inst [$block getInsts] {
@@ -169,9 +187,43 @@ for {set pass 0} {$pass < 8} {incr pass} {
       }
     }
   }
-  utl::info FLW 115 [format "Balancing pass %d: register mean %.3f ns, %d branches early" $pass $mean [llength $early]]
-  if { [llength $early] == 0 } {
+  utl::info FLW 115 [format "Balancing pass %d: register mean %.3f ns, %d branches early, %d late, %d register groups early" \
+    $pass $mean [llength $early] [llength $late] [dict size $early_groups]]
+  if { [llength $early] + [llength $late] + [dict size $early_groups] == 0 } {
     break
+  }
+  set moves_before $balance_moves
+
+  # A late gate moves one level up its branch
+  foreach iterm $late {
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver eq "NULL" || [$driver getInst] eq "NULL" } {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input [$buffer findITerm A]
+    # A buffer that drives the gate alone stays, since removing it would
+    # leave the estimator's parasitics stale (EST-0104).
+    if { $input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"
+         || [llength [[$driver getNet] getITerms]] <= 2 } {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [$input getNet]
+    incr balance_moves
+  }
+  estimate_parasitics -placement
+  if { [llength $early] + [dict size $early_groups] == 0 && $balance_moves == $moves_before } {
+    break
+  }
+
+  dict for {net pins} $early_groups {
+    set inst [[sta::sta_to_db_pin [lindex $pins 0]] getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbalance_buf_$balance_buffers -net_name clknet_balance_$balance_buffers
+    incr balance_buffers
   }
   foreach iterm $early {
     set inst [$iterm getInst]
@@ -190,7 +242,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
   }
   estimate_parasitics -placement
 }
-utl::info FLW 116 "$balance_buffers balancing buffers added"
+utl::info FLW 116 "$balance_buffers balancing buffers added, $balance_moves late gates moved up"
 
 utl::info FLW 63 "Before repair"
 report_worst_slack -max -digits 3
