@@ -297,3 +297,14 @@ core without fill.
      -
      - 0.86 at synthesis
      - `<row_q_replicas.rst>`_
+   * - own checks 3
+     - both levels
+     - own layout checks on the third ECO rounds; netlist checks read from the hand-off's run
+     -
+     - -0.747 flat (``scan_in[3]`` into ``u_partition_0``, port budgets at a partition register)
+     - -14.39 flat
+     - -1.978 flat (shift, ``sym_*`` outputs); -0.545 at fast on the boundary (reset synchronizer)
+     -
+     - wide-metal check 0 places; top IR grid not connected
+     - 1.27 (partition 56.6%, tree 3.128 ns mean, 0.758 ns skew)
+     - `<own_checks_3.rst>`_
