@@ -136,6 +136,7 @@ proc branch_head { iterm } {
 set balance_tolerance 0.08
 set balance_buffers 0
 set balance_moves 0
+set hoisted [dict create]
 for {set pass 0} {$pass < 8} {incr pass} {
   set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
   set total 0.0
@@ -203,13 +204,18 @@ for {set pass 0} {$pass < 8} {incr pass} {
     set buffer [$driver getInst]
     set input [$buffer findITerm A]
     # A buffer that drives the gate alone stays, since removing it would
-    # leave the estimator's parasitics stale (EST-0104).
-    if { $input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"
-         || [llength [[$driver getNet] getITerms]] <= 2 } {
+    # leave the estimator's parasitics stale (EST-0104). A gate moves once, and
+    # only onto a net with room under the fanout limit of 8: moved freely, gates
+    # piled onto the upper nets, slowed them and made more branches late.
+    if { [dict exists $hoisted $iterm] || $input eq "NULL" || [$input getNet] eq "NULL"
+         || [[$input getNet] getFirstOutput] eq "NULL"
+         || [llength [[$driver getNet] getITerms]] <= 2
+         || [llength [[$input getNet] getITerms]] >= 9 } {
       continue
     }
     $iterm disconnect
     $iterm connect [$input getNet]
+    dict set hoisted $iterm 1
     incr balance_moves
   }
   estimate_parasitics -placement
