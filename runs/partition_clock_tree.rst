@@ -225,10 +225,19 @@ fanout buffer one level above the leaves, and the latest (1.69 ns) those of a
 gain gate copy whose branch ran through a long-wire buffer. The balancing
 now also moves a late gate one level up its branch where its buffer has other
 loads, and gives each group of early ungated registers on one net a buffer.
-Run again on the ``sg13g2_buf_8`` tree, it added 42 buffers and moved 38
-gates: mean 1.481 ns, 1.411 to 1.661 ns, a skew of 0.250 ns. Fifteen gated
-branches stay up to 0.18 ns late, because the buffer in front of each drives
-the gate alone.
+Applied a second time to the balanced ``sg13g2_buf_8`` tree, it added 42
+buffers and moved 38 gates: mean 1.481 ns, 1.411 to 1.661 ns, a skew of
+0.250 ns.
+
+From scratch, on the fourth build's placement (the reseed fix added to the
+RTL), the same passes diverged: each late gate moved up again in every pass,
+gates piled onto the upper nets (one net with a fanout of 114), those nets
+slowed and more branches turned late, and the mean rose to 1.926 ns by the
+eighth pass. A gate now moves at most once, and only onto a net with fewer
+than eight loads. The tree stage then converged in five passes (54 buffers,
+9 gates moved): mean 1.475 ns, 1.397 to 1.748 ns, a skew of 0.351 ns, with
+31 gated branches still late, because the buffer in front of each drives
+the gate alone or its parent net is full.
 
 Not yet measured
 ----------------
