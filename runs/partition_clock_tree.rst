@@ -239,6 +239,26 @@ than eight loads. The tree stage then converged in five passes (54 buffers,
 31 gated branches still late, because the buffer in front of each drives
 the gate alone or its parent net is full.
 
+The physical check
+------------------
+
+The specification's clocking paragraph now holds the partition's tree to a
+mean of 1.8 ns and a skew of 0.4 ns at the slow corner, and
+``check_physical.tcl`` reads both figures from it. Its bad case
+(``tests/cases/check_physical_bad_tree.tcl``) puts one register's clock pin
+behind twenty ``sg13g2_buf_1``. On the fourth build's tree stage, without
+an extraction, the check reads the clock wires with the platform's clock
+resistance, four times that of Metal4 and Metal5, so it fails the good case
+too::
+
+    FAIL  clock_tree  clk_core mean 1.768 ns, 1.599 to 2.160 ns over 8077 registers, skew 0.561 ns
+    FAIL  clock_tree  clk_core mean 1.768 ns, 1.599 to 3.403 ns over 8077 registers, skew 1.804 ns   (bad case)
+
+With six buffers in the bad case the latest register moved by only 20 ps,
+since the one edited was an early one, so the bad case uses twenty. The
+figure that counts is the check on sign-off's extraction of a routed
+partition, where the clock nets lie on Metal4 and Metal5.
+
 Not yet measured
 ----------------
 

@@ -1,4 +1,4 @@
-# Puts one register's clock pin behind six sg13g2_buf_1, about 0.6 ns later than its neighbours
+# Puts one register's clock pin behind twenty sg13g2_buf_1, well over a nanosecond later than its neighbours
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_buf_1]
 foreach inst [$block getInsts] {
@@ -10,7 +10,7 @@ foreach inst [$block getInsts] {
 set clock [$flop findITerm CLK]
 set net [$clock getNet]
 lassign [$flop getLocation] x y
-for {set stage 0} {$stage < 6} {incr stage} {
+for {set stage 0} {$stage < 20} {incr stage} {
   set buffer [odb::dbInst_create $block $master bad_tree_delay_$stage]
   set output [odb::dbNet_create $block bad_tree_net_$stage]
   [$buffer findITerm A] connect $net

@@ -17,33 +17,31 @@ round (`runs/partition_build_2.rst`): the sample rings in the southern
 corners, the coefficient stores in the northern corners, the branch ring in
 the middle.
 
-**The design is not signed off.** The RTL is frozen at `26efa48`. Both
-levels are routed at full size from it, with final databases; the
-partition's final GDS is written, and the top's GDS of its first ECO round
-holds it four times (the final top round's GDS is not yet written). The partition's figures come
-from its second build with three ECO rounds on sign-off's extraction
-(`runs/partition_build_2_eco.rst`, flow of `15c7903`); the top's from its
-sixth route with split TopMetal2 trunks (`runs/top_route_6.rst`); the
-earlier top figures from `runs/top_route_5.rst`.
+**The design is not signed off.** The partition's second build, with its
+third ECO round, is signed off on its own: a full `signoff run` gives
+SIGNOFF PASS (29 checks, setup +0.495 ns, hold +0.020 ns, flow of `15c7903`,
+RTL of `26efa48`, `runs/partition_build_2_eco.rst`). The top built on it
+misses hold by 0.062 ns and has no whole-chip DRC (`runs/top_route_6.rst`),
+and flat timing across the two levels fails, mostly because the
+partition's clock tree was 3.1 ns deep (`runs/own_checks_3.rst`).
 
-- The partition's final database (third ECO round) passes slack (setup and
-  hold in all four modes at all three corners), electrical, parasitics,
-  clocks and antenna at sign-off (`--only` run, flow of `15c7903`): setup
-  +0.495 ns, hold +0.020 ns, no slew, capacitance or fanout pin over. The
-  first round's database passed 27 checks in a full run, all but
-  electrical (`runs/partition_build_2_eco.rst`); the full run of the final
-  database had passed 12 checks, none failed, when it was cut off
-  unfinished (LVS, DRC, gatesim, mutants, rtl, power, IR and timing
-  without a result).
-- The top, routed with its TopMetal2 trunks split into straps of 28 um or
-  less, is judged on its third ECO round, repaired against the partition's
-  final views (`--only` run, flow of `b656b67`): setup +0.165 ns,
-  electrical, antenna and parasitics pass; hold misses by 0.062 ns at the
-  fast corner from `scan_in[11]` into `u_partition_1` (4 endpoints). The
-  project's wide-metal check finds no TopMetal2 shape wider than 30 um in
-  the first round's GDS; the whole-chip DRC, which needs the machine alone,
-  has not been run on the split trunks, and the third round's GDS has not
-  been written in this build.
+The flow and RTL at this commit have moved on from those databases, and no
+level has been signed off from them yet:
+
+- The partition's clock tree is the project's own (gate copies by region,
+  buffers 500 um apart on Metal4 and Metal5, a root buffer at the pin,
+  per-branch balancing in place of the builder's delay chains). At the tree
+  stage it brings the mean insertion from 3.14 to about 1.48 ns and the
+  skew from 0.87 to about 0.35 ns, on placement estimates
+  (`runs/partition_clock_tree.rst`).
+- The RTL has the lattice schedule's byte copies of its widest control
+  fields (`runs/row_q_replicas.rst`) and the finger table's fix for the
+  staging and reseed window, with new bench runs for that window, for core
+  resets between carrier words and for full-scale energies
+  (`runs/tests_review_cases.rst`).
+- The top's TopMetal2 trunks are redrawn so that every strap sits on a
+  partition strap of its net (`runs/top_power_grid.rst`); no top has been
+  routed with it.
 
 ## Targets and results
 
@@ -116,10 +114,14 @@ Closed at this commit:
   the design review, with the second review's cases S1 to S6 settled in the
   design.
 - The reference model (32 self-checks) and seven generated bench cases.
-- The full RTL of both levels, at full size, with all 20 macros. The RTL is
+- The full RTL of both levels, at full size, with all 20 macros. The RTL was
   frozen at `26efa48`: the seed registers of the scalar unit hold 15 bits,
   and synthesis keeps the state machines as written (`-nofsm`), so that
-  sign-off's `rtl` check pairs every register and passes.
+  sign-off's `rtl` check pairs every register and passes. Two changes
+  followed, each with its reason in the design review: the lattice
+  schedule's byte copies (the second build's worst sign-off path) and the
+  finger table's staging and reseed fix (a bench run that failed on
+  `26efa48`).
 - The self-checking top-level bench: every run passes, on RTL and on the
   synthesized and final netlists from random starts (gatesim), with coverage
   above 90% and the mutant bars met at both levels.
@@ -128,13 +130,14 @@ Closed at this commit:
 - Synthesis, floorplans, power grids, scan stitching, clock trees, global
   and detailed routing, antenna repair, fill and GDS of both levels, from a
   clean build directory, with the top's GDS holding the partition's.
-- The partition's layout checks at sign-off: placement, grid, routing,
-  antenna, DRC, LVS, corners, parasitics, macros, clocks, power
-  (102.07 mW) and IR on the first ECO round of its second build, and slack,
-  electrical, parasitics, clocks and antenna on its third, final round
-  (`runs/partition_build_2_eco.rst`).
-- Setup and hold in the partition (+0.495 and +0.020 ns at sign-off), and
-  setup at the top (+0.166 ns).
+- The partition's second build with its third ECO round: SIGNOFF PASS in
+  a full run, all four modes at all three corners, LVS, DRC, gatesim,
+  mutants and IR included (`runs/partition_build_2_eco.rst`).
+- Setup at the top (+0.165 ns at sign-off on the partition's views).
+- The partition's own checks on that database: IR with BIST on all macros
+  (at most 7.04 mV), the chains, BIST through the TAP with a clean and a
+  faulty macro and the four-state run on its final netlist
+  (`runs/own_checks_3.rst`).
 - The partition's keep-in box: its wiring stays within 2.88 um of its core
   on three sides, both of its abstracts obstruct exactly that box, and the
   routed abstract's own check fails when a wire leaves it. The top's LVS
@@ -143,57 +146,44 @@ Closed at this commit:
   (lifted exceptions during hold repair) and the chain outputs' setup.
 - The partition's scan chains shift through its final netlist.
 - The project's own four-state, scan shift, BIST-through-TAP, flat timing,
-  BIST IR and physical-target checks, each seen to fail on its bad input;
-  the four-state and BIST runs pass on RTL at this commit.
+  BIST IR and physical-target checks, each seen to fail on its bad input
+  (the partition tree's new limits in the physical check: see
+  `runs/partition_clock_tree.rst`); the four-state and BIST runs pass on RTL
+  at this commit.
 
 Open, with their figures:
 
-- The lattice schedule now registers the five fields on the partition's
-  worst `row_q` paths once for every byte of their word, so each register
-  drives eight loads instead of a net across the engine (run record
-  "Lattice schedule: byte copies of the widest fields").
-  The RTL benches of both levels pass on it with the same 1,393 cycles a
-  period. No layout has been built from it yet, so the layout figures above
-  are of the RTL before that change.
-- The partition's full sign-off run on its final database: cut off
-  unfinished after 12 of its checks had passed.
-  The partition's clock tree has about 3.3 ns of insertion at the slow
-  corner (buffers every 100 um and a delay chain at its root), which the top
-  pays again at every boundary path.
-- The top's hold from `scan_in[11]` into `u_partition_1` (-0.062 ns at the
-  fast corner, 4 endpoints) after its third ECO round
-  (`runs/top_route_6.rst`). The second top round ended with two TopMetal1
-  shorts and is not used.
-- Flat timing across the levels fails (`runs/own_checks_2.rst`): setup
-  -1.090 ns (the partitions' `row_q` paths), hold -1.965 ns in shift at the
-  top, and -0.978 ns across the boundary from the BIST controller into a
-  partition's collar. The partition's Liberty views are written with the
-  functional constraints, which hold `bist_mode` at 0, and leave its
-  `bist_valid` and `bist_mode` pins without any arc, so the top's sign-off
-  cannot see that path. The views are now written with `bist_mode` free
-  and carry those arcs, but flat timing has not been run again. The
-  partition's utilization is 56.5%, half a point past its
-  band. IR with BIST on all macros (at most 8.63 mV), the top's clock
-  latency (1.714 ns) and symbol budget, and the chains, four-state and BIST
-  runs (clean and faulty macro) on the final netlists pass.
-- The top's whole-chip DRC has not been run on the split TopMetal2 trunks:
-  it needs about 40 GB and 1.5 hours alone on the machine (a run beside
-  other jobs was killed for memory at 38 GB). The last whole-chip run, on
-  the unsplit 90 and 130 um trunks, failed only Slt.c.TM2
-  (`runs/top_route_5.rst`). The project's wide-metal check
-  (`make -f flow/own_checks.mk check-wide-metal`, which rejects its bad case
-  of a 40 um strap) finds no TopMetal2 shape wider than 30 um in the top's
-  GDS; it measures that one rule and nothing else.
-- The stock final report's IR analysis stops at the top on the split trunks
-  (PSM-0069: the spine's west end and parts of the channel read as
-  unconnected, although the grid below TopMetal2 is unchanged and each
-  trunk's middle strap carries the TopVia2 arrays). It is left out of the
-  top's final report; the cause is not found.
-- The flat-timing, IR and physical own checks and the chain, four-state and
-  BIST runs on the final netlists have not been run on this build's final
-  databases; their last results are those of `runs/own_checks_2.rst`.
-- `make signoff` was not run end to end in this build: the stages were run
-  one by one from a clean build folder, with the commands in the records.
+- The partition with the new tree and RTL: the third build (byte copies,
+  the tree without the final balancing) was placed at 52%, and its global
+  route converged only once the layer adjustments were lowered
+  (`flow/scripts/fastroute.tcl`); its detailed route had not finished at
+  this commit (`runs/partition_build_3.rst`). The fourth build (all RTL
+  changes, the final tree) has been placed and run through the tree stage
+  at 4 threads only. Neither has been extracted, so the specification's
+  limits on the partition's tree (mean 1.8 ns, skew 0.4 ns on sign-off's
+  extraction) are not yet shown, and the physical check fails them on the
+  signed-off database (3.128 ns, 0.758 ns).
+- The partition's utilization: 56.6% on the signed-off database, past its
+  53% band by 0.6 points; the new tree's `sg13g2_buf_8` leaves save 0.8
+  points at the tree stage, and the rest of the recovery (hold buffers, the
+  ECO rounds' margins, diodes) is not done.
+- The top: hold from `scan_in[11]` into `u_partition_1` (-0.062 ns at the
+  fast corner) on the old partition views; the top's tree has not been
+  rebalanced against a new partition tree, and its grid redraw, scan-input
+  hold on the scan path and whole-chip DRC wait for that rebuild. The
+  whole-chip DRC needs about 40 GB and 1.5 hours alone on the machine.
+- Flat timing on the signed-off databases (`runs/own_checks_3.rst`): setup
+  -0.747 ns and hold -1.978 ns, mostly because the top's port budgets count
+  from a mean clock arrival that, flat, includes the partitions' registers
+  on the old 3.1 ns tree; also a hold miss of -0.728 ns on the reset into
+  each partition's reset synchronizer, which the partition's views carry no
+  arc for, and -0.125 ns at fast on `out_data[32]`, where the views read
+  0.157 ns more slack than flat timing.
+- The top's own IR run on the signed-off top fails (its split trunks'
+  outer straps are not connected, 20,000 opens); the redrawn grid reads
+  7.85 and 8.37 mV on a copy of that top (`runs/top_power_grid.rst`).
+- `make signoff` has not been run end to end from a clean checkout, and the
+  release has not been made.
 - CI (`make test`) passed through `.ci/run` with an empty HOME in a fresh
   clone of `f48fe23` in 44.9 minutes, pinned to 6 of the machine's 15
   cores while other routing, DRC and simulation jobs ran on them too,
@@ -203,6 +193,9 @@ Open, with their figures:
   mostly one thread through synthesis, global placement and the detailed
   placement that the floorplan check still needs (run record *CI time on
   six cores*).
+- The top's bench on the RTL of this commit passes (15 items, 1,393 cycles
+  a period), but its runs took 57 s together on a loaded machine, over the
+  40 s that the requirements allow.
 
 Mutants of the partition that survive in the mutant set of signoff 1.6d, with
 the staging sweep (`+test=staging`) in the bench (26 of 30 caught, 14 of 20 in
