@@ -61,14 +61,15 @@ runs are described in `runs/`.
 | clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition at sign-off: +0.495 ns (third ECO round); top at sign-off: +0.165 ns (third ECO round, on the partition's final views) | `runs/partition_build_2_eco.rst`, `runs/top_route_6.rst` (flow of `15c7903`) | met at both levels |
 | hold at slow and fast | at or above 0 | partition +0.020 ns at sign-off; top -0.062 ns at the fast corner (`scan_in[11]` into `u_partition_1`, 4 endpoints, every mode) | same runs | partition met; top open |
 | scan | 30 placement-ordered chains, lengths within 2% per level, lockup latches at tree changes | partition: 6 chains of 1,272 and 1,273, which shift through the final netlist; top: 6 chains of 569 and 570 with one lockup latch | `make -f flow/own_checks.mk dft-scan-partition`, `runs/top_route_4.rst`, commit `7ac7860` | met |
-| partition utilization | 53% | 52% placed; 56.5% final (cells 1.27 mm2, with the tree, the repairs, the ECO and diodes) | `runs/own_checks_2.rst` (`make -f flow/own_checks.mk check-physical`) | open: 0.5 points past the band |
+| partition utilization | 53% | 52% placed; 56.6% final (cells 1.275 mm2, with the tree, the repairs, the ECO and diodes); third build 55% after global route | `runs/own_checks_3.rst`, `runs/partition_build_3.rst` | open: 0.6 points past the band |
 | channels between partitions | at most 40 um | 39.8 um | `runs/top_placement.rst` | met |
 | outlines | partition 1.5:1, top 1.3:1 | 2,250.72 x 1,500.66 um core; 4,622.08 x 3,560.76 um die | same runs | met, larger than planned |
 | top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.714 ns in the project's physical check on sign-off's extraction of the final top (1.645 ns in the flow's final report); symbol output at 2.204 ns against 2.777 ns | `runs/own_checks_2.rst`, commit `00679ca` | met |
-| static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition at most 7.08 mV (0.59%), top 8.63 mV (0.72%), final databases of the second build | `runs/own_checks_2.rst`, `make -f flow/own_checks.mk check-ir` | met |
+| partition clock tree | mean insertion at most 1.8 ns, skew at most 0.4 ns, slow corner, on sign-off's extraction | signed-off database (stock tree): 3.128 ns, 0.758 ns; the new tree at the tree stage on estimates: 1.475 ns, 0.351 ns (fourth build) | `runs/own_checks_3.rst`, `runs/partition_clock_tree.rst` | open: not yet extracted |
+| static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition at most 7.04 mV (0.59%) on its signed-off database; top not connected on its split trunks (20,000 opens), 7.85 and 8.37 mV with the redrawn grid on a copy of the same top | `runs/own_checks_3.rst`, `runs/top_power_grid.rst` | partition met; top open |
 | early sign-off | lock, sdc, constrained, exceptions | pass at both levels | `ci-flow` | met |
 | routing, antennas, DRC, LVS, GDS | clean | partition: routing, antenna, DRC and LVS passed at sign-off on the first ECO round, and antenna on the third; top: routing and antenna clean after its third ECO round; whole-chip DRC not run on the split trunks (the last run, on unsplit trunks, failed only Slt.c.TM2); the project's wide-metal check passes on the top's GDS | `runs/partition_build_2_eco.rst`, `runs/top_route_6.rst`, `runs/top_route_5.rst` | partition met; top open (DRC) |
-| full sign-off run, all four modes | SIGNOFF PASS at each level | partition: first ECO round 27 checks pass, electrical failed; third round `--only` run of slack, electrical, parasitics, clocks and antenna passes, full run cut off unfinished after 12 checks passed; top: `--only` run of slack, electrical, antenna and parasitics on the third ECO round, slack fails (hold); DRC separate | `signoff run ...`, flow of `b71bc73` and `15c7903` | open |
+| full sign-off run, all four modes | SIGNOFF PASS at each level | partition: SIGNOFF PASS on its second build's third ECO round (29 checks); top: `--only` run of slack, electrical, antenna and parasitics on its third ECO round, slack fails (hold); DRC not run | `runs/partition_build_2_eco.rst` (flow of `15c7903`, lock of `323c0dc`), `runs/top_route_6.rst` | partition met; top open |
 
 ## Building and testing
 
