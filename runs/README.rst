@@ -308,3 +308,36 @@ core without fill.
      - wide-metal check 0 places; top IR grid not connected
      - 1.27 (partition 56.6%, tree 3.128 ns mean, 0.758 ns skew)
      - `<own_checks_3.rst>`_
+   * - partition tree trials
+     - rake_partition
+     - tree stage only, on the second build's placement, ten trial trees
+     - 2,146 clock nets (chosen tree)
+     - +0.056 after the tree stage's repair
+     -
+     - +0.050 (repair margin)
+     -
+     -
+     - mean insertion 3.141 -> 1.511 ns, skew 0.872 -> 0.306 ns (estimates)
+     - `<partition_clock_tree.rst>`_
+   * - partition third build
+     - rake_partition
+     - global route converged on lowered layer adjustments; detailed route started
+     - 53,967 (53,609), 8,076 flops
+     - -0.058 at global route
+     -
+     - +0.009 at global route
+     - 0 (61 to 68 with the old adjustments)
+     -
+     - 1.21 (55%) after global route
+     - `<partition_build_3.rst>`_
+   * - partition fourth build
+     - rake_partition
+     - tree stage at 4 threads; global route started
+     - 54,589 (54,231), 8,077 flops
+     -
+     -
+     -
+     -
+     -
+     - 1.20 (54%) after the tree; mean 1.475 ns, skew 0.351 ns (estimates)
+     - `<partition_build_3.rst>`_
