@@ -84,9 +84,23 @@ Detailed route
 
 Started at 06:52 from the converged global route, 8 threads.
 
+Fourth build, global route
+--------------------------
+
+With the new adjustments the fourth build's first global route converged
+with none over in 96 seconds. The repair that follows then stopped in its
+incremental route::
+
+    [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 15%
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+after setup repair on 20% of the 141 failing endpoints (-0.900 to
+-0.340 ns) and hold repair that was still at -0.235 ns on the coefficient
+store's ``A_DIN[44]``. The repair's buffers, not the first route, overflow
+somewhere; where is not yet read from its congestion report.
+
 Not run
 -------
 
 Neither build has been extracted or judged at sign-off, and no timing view
-or top has been built from them. The fourth build's global route was
-started at 4 threads for the next session.
+or top has been built from them.

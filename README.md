@@ -160,7 +160,8 @@ Open, with their figures:
   (`flow/scripts/fastroute.tcl`); its detailed route had not finished at
   this commit (`runs/partition_build_3.rst`). The fourth build (all RTL
   changes, the final tree) has been placed and run through the tree stage
-  at 4 threads only. Neither has been extracted, so the specification's
+  at 4 threads only; its global route converged, but the repair after it
+  stopped on congestion in its incremental route (GRT-0232). Neither has been extracted, so the specification's
   limits on the partition's tree (mean 1.8 ns, skew 0.4 ns on sign-off's
   extraction) are not yet shown, and the physical check fails them on the
   signed-off database (3.128 ns, 0.758 ns).
