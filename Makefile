@@ -42,6 +42,7 @@ help:
 	@echo "                        of the top netlist, floorplan check after detailed placement"
 	@echo "  clean-partition, clean-top"
 	@echo "  signoff               both levels to GDS, sign-off at each level and the own checks"
+	@echo "  handoff               hand-off views of both levels into build/handoff (flow/handoff.mk)"
 	@echo "Partition back end (flow/backend.mk), each stage from the previous database:"
 	@echo "  cts-partition, grt-partition, route-partition, finish-partition (GDS),"
 	@echo "  views-partition (LEF and one Liberty per corner), backend-partition (all)"

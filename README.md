@@ -102,7 +102,7 @@ committed files.
 | `tb/` | the self-checking top-level testbench, unit benches and the own DFT benches |
 | `model/` | the Python reference model, bit for bit with the specification |
 | `tests/cases/` | generated bench stimulus and expected symbols, and bad inputs of the own checks |
-| `doc/` | the specification, the interface description, the constraints and the design review |
+| `doc/` | the specification, the interface description, the constraints, the design review, the test engineer's notes (`test.rst`) and the chip team's integration notes (`integration.rst`) |
 | `flow/` | constraints by level and mode, flow settings and the project's hooks |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | the run table and a record of each run that decided something |
