@@ -1242,7 +1242,9 @@ The mode register (two bits, ``tck`` domain, never scanned) is loaded at
 Update-IR and cleared by ``trst_n`` and in Test-Logic-Reset, so five ``tap_tms``
 ones leave any test mode (design review S6). After leaving a test mode the
 system must pulse ``rst_core_n``, because scan leaves every core flip-flop and
-BIST every macro in an arbitrary state. The ``done`` bit crosses into ``tck``
+BIST every macro in an arbitrary state. After scan it must pulse ``rst_reg_n``
+as well, because the register port's ``clk_reg`` flip-flops are in a top chain
+and a request bit shifted in as 1 would start an access. The ``done`` bit crosses into ``tck``
 through a synchronizer, and pass and the map are stable once done is seen.
 
 Memory BIST
