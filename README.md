@@ -195,9 +195,13 @@ Open, with their figures:
   mostly one thread through synthesis, global placement and the detailed
   placement that the floorplan check still needs (run record *CI time on
   six cores*).
-- The top's bench on the RTL of this commit passes (15 items, 1,393 cycles
-  a period), but its runs took 57 s together on a loaded machine, over the
-  40 s that the requirements allow.
+- CI passed again in a fresh clone of `55c8bd2` (the RTL changes, the new
+  bench runs and the tree), in 42.0 minutes on 6 pinned cores beside a
+  detailed route. Its benches pass (top 15 items, partition 12, 1,393
+  cycles a period) and the mutant bars hold, but the bench runs took 65 s
+  (top) and 53 s (partition) together on that loaded machine, over the
+  40 s that the requirements allow; they have not been timed on a quiet
+  machine since the new runs were added.
 
 Mutants of the partition that survive in the mutant set of signoff 1.6d, with
 the staging sweep (`+test=staging`) in the bench (26 of 30 caught, 14 of 20 in
