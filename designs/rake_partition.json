@@ -69,6 +69,7 @@
       "+test=slots",
       "+test=fingers",
       "+test=headers",
+      "+test=energies",
       "+test=staging",
       "+test=traffic +seed=3",
       "+test=backpressure +seed=5",
