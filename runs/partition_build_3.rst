@@ -79,10 +79,61 @@ Cells without the five macros (0.638 mm²), over the core of 3.378 mm²:
      - 1.275 (56.6%)
      -
 
-Detailed route
---------------
+Detailed route and sign-off reading
+-----------------------------------
 
-Started at 06:52 from the converged global route, 8 threads.
+Detailed routing ran from the converged global route at 8 threads, beside
+other jobs, in 2 h 27 min: 49,875 violations after the first pass, 0 after
+the sixteenth, then three rounds of antenna repair (72, then 2 pin
+violations) and 0 at the end::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0001] Found 0 pin violations.
+    [INFO ANT-0002] Found 0 net violations.
+
+A first attempt at the final report rebuilt the tree stage, because the
+balancing script had changed since the tree was built; it was stopped in
+its global route, and the report was made from the routed database as it
+stood (``make -o .../5_route.odb``). Sign-off's reading of that database,
+before any ECO round (``signoff run`` of a copy of the configuration with
+``--only parasitics,slack,electrical,antenna,clocks``)::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   29 of 37 items passed
+    FAIL  slack        69 of 78 items passed
+    PASS  clocks       20 of 20 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, before any ECO round
+     - second build
+     - third build
+   * - setup, slow
+     - -0.996 ns (``row_q[64]`` into the scalar unit)
+     - -0.074 ns, one endpoint (BIST collar ``expected`` to ``bist_fail[4]``)
+   * - hold
+     - +0.048 ns
+     - -0.178 ns slow, -0.071 ns fast, 14 to 23 endpoints, despreader
+       ``branch_re``/``branch_im`` into the branch ring's ``A_DIN``
+   * - capacitance pins over
+     - 146 (freeze run)
+     - 3, worst ``row_q[248]`` 375.7 fF (at most 300)
+   * - partition clock tree (physical check on sign-off's extraction)
+     - 3.128 ns mean, 0.758 ns skew
+     - 1.502 ns mean, 1.284 to 1.985 ns, 0.701 ns skew
+   * - utilization
+     - 56% after routing
+     - 54.7%
+
+The ``row_q`` broadcast no longer limits setup: its worst copy fails only
+on capacitance. The mean insertion meets the specification's 1.8 ns, but
+the skew does not meet 0.4 ns: on the extraction the spread is twice the
+estimate's (0.369 ns). The bad case of the check reads 1.870 ns on the same
+database. The hold misses into the branch ring say that its clock pin now
+lands late against the despreader's registers; which branch carries the
+tails has not been read yet.
 
 Fourth build, global route
 --------------------------
@@ -102,5 +153,6 @@ somewhere; where is not yet read from its congestion report.
 Not run
 -------
 
-Neither build has been extracted or judged at sign-off, and no timing view
-or top has been built from them.
+No ECO round, timing view, full sign-off run or top has been built from
+either build; the fourth build's tree (with the late-branch balancing) has
+not been routed.

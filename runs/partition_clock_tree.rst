@@ -259,11 +259,12 @@ since the one edited was an early one, so the bad case uses twenty. The
 figure that counts is the check on sign-off's extraction of a routed
 partition, where the clock nets lie on Metal4 and Metal5.
 
-Not yet measured
-----------------
+On sign-off's extraction
+------------------------
 
-These are placement estimates. The specification's limits (1.8 ns mean,
-0.4 ns skew) are judged by the physical check on sign-off's extraction of
-the routed partition, which has not been built with this tree yet. The
-third build (RTL with the lattice schedule's byte copies) uses it from
-synthesis on.
+The third build, routed (``runs/partition_build_3.rst``), read 1.502 ns of
+mean insertion and 0.701 ns of skew (1.284 to 1.985 ns) in the physical
+check on sign-off's slow extraction, and sign-off's own clocks check passed.
+The mean meets the specification's 1.8 ns; the skew misses 0.4 ns, and it is
+listed in ``signoff/pending``. That tree predates the balancing of late
+branches and early ungated registers, which the fourth build carries.

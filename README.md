@@ -65,7 +65,7 @@ runs are described in `runs/`.
 | channels between partitions | at most 40 um | 39.8 um | `runs/top_placement.rst` | met |
 | outlines | partition 1.5:1, top 1.3:1 | 2,250.72 x 1,500.66 um core; 4,622.08 x 3,560.76 um die | same runs | met, larger than planned |
 | top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.714 ns in the project's physical check on sign-off's extraction of the final top (1.645 ns in the flow's final report); symbol output at 2.204 ns against 2.777 ns | `runs/own_checks_2.rst`, commit `00679ca` | met |
-| partition clock tree | mean insertion at most 1.8 ns, skew at most 0.4 ns, slow corner, on sign-off's extraction | signed-off database (stock tree): 3.128 ns, 0.758 ns; the new tree at the tree stage on estimates: 1.475 ns, 0.351 ns (fourth build) | `runs/own_checks_3.rst`, `runs/partition_clock_tree.rst` | open: not yet extracted |
+| partition clock tree | mean insertion at most 1.8 ns, skew at most 0.4 ns, slow corner, on sign-off's extraction | signed-off database (stock tree): 3.128 ns, 0.758 ns; the new tree, third build routed before any ECO round: 1.502 ns, 0.701 ns; fourth build's tree at the tree stage on estimates: 1.475 ns, 0.351 ns | `runs/own_checks_3.rst`, `runs/partition_build_3.rst` | mean met on the third build; skew open |
 | static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition at most 7.04 mV (0.59%) on its signed-off database; top not connected on its split trunks (20,000 opens), 7.85 and 8.37 mV with the redrawn grid on a copy of the same top | `runs/own_checks_3.rst`, `runs/top_power_grid.rst` | partition met; top open |
 | early sign-off | lock, sdc, constrained, exceptions | pass at both levels | `ci-flow` | met |
 | routing, antennas, DRC, LVS, GDS | clean | partition: routing, antenna, DRC and LVS passed at sign-off on the first ECO round, and antenna on the third; top: routing and antenna clean after its third ECO round; whole-chip DRC not run on the split trunks (the last run, on unsplit trunks, failed only Slt.c.TM2); the project's wide-metal check passes on the top's GDS | `runs/partition_build_2_eco.rst`, `runs/top_route_6.rst`, `runs/top_route_5.rst` | partition met; top open (DRC) |
@@ -155,16 +155,16 @@ Closed at this commit:
 Open, with their figures:
 
 - The partition with the new tree and RTL: the third build (byte copies,
-  the tree without the final balancing) was placed at 52%, and its global
-  route converged only once the layer adjustments were lowered
-  (`flow/scripts/fastroute.tcl`); its detailed route had not finished at
-  this commit (`runs/partition_build_3.rst`). The fourth build (all RTL
-  changes, the final tree) has been placed and run through the tree stage
-  at 4 threads only; its global route converged, but the repair after it
-  stopped on congestion in its incremental route (GRT-0232). Neither has been extracted, so the specification's
-  limits on the partition's tree (mean 1.8 ns, skew 0.4 ns on sign-off's
-  extraction) are not yet shown, and the physical check fails them on the
-  signed-off database (3.128 ns, 0.758 ns).
+  the tree before its late-branch balancing) routed clean (0 DRC, 0
+  antenna) after the layer adjustments were lowered, and sign-off reads it,
+  before any ECO round, at setup -0.074 ns (one BIST collar endpoint), hold
+  -0.178 ns (into the branch ring's `A_DIN`) and 3 capacitance pins over;
+  its tree has 1.502 ns of mean insertion (the specification's 1.8 ns met)
+  and 0.701 ns of skew (0.4 ns missed) on sign-off's extraction
+  (`runs/partition_build_3.rst`). The fourth build (all RTL changes, the
+  final tree) has been run through the tree stage at 4 threads only; its
+  global route converged, but the repair after it stopped on congestion in
+  its incremental route (GRT-0232).
 - The partition's utilization: 56.6% on the signed-off database, past its
   53% band by 0.6 points; the new tree's `sg13g2_buf_8` leaves save 0.8
   points at the tree stage, and the rest of the recovery (hold buffers, the
