@@ -127,6 +127,8 @@ before any ECO round (``signoff run`` of a copy of the configuration with
      - 56% after routing
      - 54.7%
 
+.. image:: partition_routed_build3.png
+
 The ``row_q`` broadcast no longer limits setup: its worst copy fails only
 on capacitance. The mean insertion meets the specification's 1.8 ns, but
 the skew does not meet 0.4 ns: on the extraction the spread is twice the
