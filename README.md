@@ -204,20 +204,19 @@ Open, with their figures:
   machine since the new runs were added.
 
 Mutants of the partition that survive in the mutant set of signoff 1.6d, with
-the staging sweep (`+test=staging`) in the bench (26 of 30 caught, 14 of 20 in
-control), and why:
+the staging and reseed sweeps, the full-scale energies case and the
+faulty-macro bench in the partition's sign-off (28 of 30 caught, 14 of 20 in
+control, at `59927f5`, run record "Bench cases for the review's open items";
+26 of 30 before), and why:
 
 - 4 and 13, an SRAM wrapper's enable gating with `test_mode` stuck at 0:
   they act only while `test_mode` is 1, where the specification defines no
   functional output, and a core reset with its initialization pass comes
   before any later use. The scan flops that would show the macro output
   exist only in the netlist.
-- 6, the BIST collar's data pattern stuck at 1: fault-free macros still
-  pass a March of ones. The faulty-macro bench (`tb/rake_faulty_tb.sv`)
-  would catch it, but it is not a run of the partition's sign-off bench.
-- 21, one generate bit of the scalar unit's energy adder: it needs both
-  operands at 2^25 or above, and the bench cases stay near 2^20. A trial
-  full-scale case reached 2^26 only briefly and did not catch it.
+- 6 (the BIST collar's data pattern stuck at 1) and 21 (the energy adder's
+  high bit) are caught now, by the faulty-macro bench and by the
+  full-scale energies case.
 - 93 and 106, the coefficient store's `init_lattice` reset value and reset:
   after a core reset every finger is disabled, so each lattice's first
   visit is a reseed visit that rewrites its state before anything reads it.
