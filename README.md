@@ -236,18 +236,15 @@ lattice 26 stuck at 0, is caught by `+test=staging`: a strobe during the
 second update's staging writes takes the first update, and the lattice's
 next symbol comes from a mix of both updates' gains.
 
-Known weaknesses, found by reasoning or by the benches and not yet tested:
+Known weaknesses, found by reasoning or by the benches:
 
 - The staging sweep places lattice 26 of each partition on the update pairs
   that end 1 to 4 cycles before their strobe, the window in which survivor 99
   shows with the current RTL's internal timing. If that timing moves, the
   test still passes on correct RTL but may no longer reach the window for
   that lattice; the run prints its map of offsets, which shows it.
-- A finger update whose staging writes start just before a strobe, for a
-  lattice that still carries an earlier update's reseed, can leave that
-  lattice's reseed visit with two pair words of each update
-  (the specification, section Staging, pending and reseed).
-- A core reset released between the carrier words of a chip is not tested
-  (design review case S3).
+- The reseed sweep and the resets between carrier words, which found and
+  now guard the finger table's fix and design review case S3, run on RTL
+  only: no netlist has the fix yet, so gatesim has not run them.
 - The joint-process weight saturates for a pivot amplitude below about 64
   (the specification, section Lattice).
