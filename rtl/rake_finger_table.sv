@@ -4,8 +4,10 @@
 // written as four pair words into the lattice's staging area of the coefficient store,
 // and then its delay and enable wait in the pending table. At each strobe the taken
 // pending entries move into the active table and mark their lattice for a reseed, which
-// the lattice's next processed visit consumes. upd_ready and stage_data are registers,
-// and the header is decoded from registered fields, so no port sees logic beyond a gate.
+// the lattice's next processed visit consumes. A strobe during the staging writes of a
+// lattice that still waits for its reseed takes that update at once. upd_ready and
+// stage_data are registers, and the header is decoded from registered fields, so no port
+// sees logic beyond a gate.
 module rake_finger_table (
   input  logic         clk,
   input  logic         rst_n,

@@ -17,8 +17,11 @@ round (`runs/partition_build_2.rst`): the sample rings in the southern
 corners, the coefficient stores in the northern corners, the branch ring in
 the middle.
 
-**The design is not signed off.** The RTL is frozen at `26efa48`. Both
-levels are routed at full size from it, with final databases; the
+**The design is not signed off.** The RTL is frozen at `26efa48`, apart
+from a fix to the finger table (`0a90574`) that the bench's reseed sweep
+found (`runs/tests_review_cases.rst`). Both levels are routed at full size
+from `26efa48`, so neither layout holds that fix yet, and both must be
+rebuilt. The final databases are these: the
 partition's final GDS is written, and the top's GDS of its first ECO round
 holds it four times (the final top round's GDS is not yet written). The partition's figures come
 from its second build with three ECO rounds on sign-off's extraction
@@ -53,9 +56,9 @@ runs are described in `runs/`.
 | target | specification | measured | from | status |
 |---|---|---|---|---|
 | symbol throughput | at most 1,440 cycles a period | 1,393 cycles (`FIGURE symbol_cycles`) | `signoff --only bench`, commit `82ee872` | met on RTL |
-| testbench | every run passes, twelve runs at most, under 40 s together | partition: 9 runs pass, 22.6 s together; top: 10 runs and the faulty-macro bench pass, 24.9 s for the 10 runs (machine shared with other runs) | `signoff --only lock,design,bench` at commit `29612e2` | met |
-| coverage | 90% of lines and branches | partition 99.74% lines, 98.5% branches; top 99.76% lines, 98.3% branches | `signoff --only coverage` at commit `29612e2` | met |
-| mutants | 85% of 30, 70% of 20 in control | partition 86.7% (26 of 30) and 70% (14 of 20); top 90% (27 of 30) and 90% (18 of 20), with the mutant set of signoff 1.6d | `signoff --only lock,design,bench,coverage,mutants` at commit `29612e2` | met |
+| testbench | every run passes, twelve runs at most, under 40 s together | partition: 10 runs pass, 47.5 s together; top: 10 runs pass, 56.3 s together; the faulty-macro bench passes at both levels. The machine was loaded: the same top bench took 50.5 s at `323c0dc` and 24.9 s at `29612e2`, and its simulated time grew by 10% | `signoff --only lock,design,bench,coverage,mutants`, top at `ee1850f`, partition at `59927f5` | runs met; time open on this machine |
+| coverage | 90% of lines and branches | partition 99.74% lines, 98.77% branches; top 99.76% lines, 98.47% branches | same runs | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 93.3% (28 of 30) and 70% (14 of 20); top 90% (27 of 30) and 90% (18 of 20), with the mutant set of signoff 1.6d | same runs | met |
 | partition size | 18,000 cells planned, at most 54,000 synthesized (1.5 times 36,000) | 53,659 logic cells | `signoff run signoff/rake_partition.toml`, configuration of `7ac7860`, RTL of `26efa48` | met, 341 cells of margin |
 | top size | 13,000 cells planned, at most 39,000 synthesized | 8,885 logic cells | `runs/top_route_4.rst`, commit `26efa48` | met |
 | partition placed timing, `func`, slow corner, OCV | WNS no worse than -0.43 ns | +0.64 ns with ideal clocks on the estimates raised to sign-off's wire load; -0.088 ns (TNS -0.1) after the tree stage's repair | `runs/partition_build_2.rst`, commit `bbb5182` | met |
@@ -114,14 +117,16 @@ Closed at this commit:
 - The specification, the interface description, the constraints document and
   the design review, with the second review's cases S1 to S6 settled in the
   design.
-- The reference model (32 self-checks) and seven generated bench cases.
+- The reference model (32 self-checks) and nine generated bench cases.
 - The full RTL of both levels, at full size, with all 20 macros. The RTL is
   frozen at `26efa48`: the seed registers of the scalar unit hold 15 bits,
   and synthesis keeps the state machines as written (`-nofsm`), so that
   sign-off's `rtl` check pairs every register and passes.
-- The self-checking top-level bench: every run passes, on RTL and on the
-  synthesized and final netlists from random starts (gatesim), with coverage
-  above 90% and the mutant bars met at both levels.
+- The self-checking top-level bench: every run passes on RTL at `59927f5`,
+  with coverage above 90% and the mutant bars met at both levels. It passed
+  on the synthesized and final netlists of `26efa48` from random starts
+  (gatesim) before the reseed sweep, the full-scale case and the resets
+  between carrier words were added; gatesim has not been run since.
 - Per-mode constraints of both levels, which pass sign-off's `sdc`,
   `constrained` and `exceptions` checks on the routed partition.
 - Synthesis, floorplans, power grids, scan stitching, clock trees, global
@@ -147,6 +152,9 @@ Closed at this commit:
 
 Open, with their figures:
 
+- The finger table's fix (`0a90574`, `rtl/rake_finger_table.sv`) is in
+  neither level's netlist or layout. Synthesis, equivalence, gatesim and the
+  flow have not been run on it, so both levels must be rebuilt from it.
 - The partition's full sign-off run on its final database: cut off
   unfinished after 12 of its checks had passed.
   The partition's clock tree has about 3.3 ns of insertion at the slow
@@ -193,21 +201,15 @@ Open, with their figures:
   `00679ca` on a shared machine); the mutant run and the partition's
   placement are the long parts.
 
-Mutants of the partition that survive in the mutant set of signoff 1.6d, with
-the staging sweep (`+test=staging`) in the bench (26 of 30 caught, 14 of 20 in
-control), and why:
+Mutants of the partition that survive in the mutant set of signoff 1.6d
+(28 of 30 caught, 14 of 20 in control, `runs/tests_review_cases.rst`), and
+why:
 
 - 4 and 13, an SRAM wrapper's enable gating with `test_mode` stuck at 0:
   they act only while `test_mode` is 1, where the specification defines no
   functional output, and a core reset with its initialization pass comes
   before any later use. The scan flops that would show the macro output
   exist only in the netlist.
-- 6, the BIST collar's data pattern stuck at 1: fault-free macros still
-  pass a March of ones. The faulty-macro bench (`tb/rake_faulty_tb.sv`)
-  would catch it, but it is not a run of the partition's sign-off bench.
-- 21, one generate bit of the scalar unit's energy adder: it needs both
-  operands at 2^25 or above, and the bench cases stay near 2^20. A trial
-  full-scale case reached 2^26 only briefly and did not catch it.
 - 93 and 106, the coefficient store's `init_lattice` reset value and reset:
   after a core reset every finger is disabled, so each lattice's first
   visit is a reseed visit that rewrites its state before anything reads it.
@@ -220,12 +222,17 @@ control), and why:
 - 96, the scalar unit's `seed_6` load condition inverted: the seed that is
   used is the same, because jobs are never one cycle apart.
 - 108, the finger table's state without reset: a reset in its write state
-  leaves a pending entry with enable 0, which any later update overwrites.
+  writes four staging words and a pending flag for lattice 0 with whatever
+  the pending entry held, and every case updates each finger that it uses
+  before its first strobe, which replaces them.
 
-Survivor 99 of the earlier bench, the finger table's staging guard for
-lattice 26 stuck at 0, is caught by `+test=staging`: a strobe during the
-second update's staging writes takes the first update, and the lattice's
-next symbol comes from a mix of both updates' gains.
+Survivor 6 of the earlier bench, the BIST collar's data pattern stuck at 1,
+is caught by the faulty-macro bench (`tb/rake_faulty_tb.sv`), now an extra
+bench of the partition's sign-off. Survivor 21, one carry of the scalar
+unit's energy adder at bit 25, is caught by the full-scale case in
+`+test=energies`, now a run of the partition's bench, whose error energies
+reach 2^26 to 2^28. Survivor 99 of an earlier bench, the finger table's
+staging guard for lattice 26 stuck at 0, is caught by `+test=staging`.
 
 Known weaknesses, found by reasoning or by the benches and not yet tested:
 
@@ -233,12 +240,12 @@ Known weaknesses, found by reasoning or by the benches and not yet tested:
   that end 1 to 4 cycles before their strobe, the window in which survivor 99
   shows with the current RTL's internal timing. If that timing moves, the
   test still passes on correct RTL but may no longer reach the window for
-  that lattice; the run prints its map of offsets, which shows it.
-- A finger update whose staging writes start just before a strobe, for a
-  lattice that still carries an earlier update's reseed, can leave that
-  lattice's reseed visit with two pair words of each update
-  (the specification, section Staging, pending and reseed).
-- A core reset released between the carrier words of a chip is not tested
-  (design review case S3).
+  that lattice; the run prints its map of offsets, which shows it. The
+  reseed sweep in the same run covers 36 offsets on every partition and
+  prints its own map.
+- The finger table's early take relies on the engine's first access of a
+  period coming after the remaining staging writes. In the bench it comes
+  30 cycles after the strobe and the writes need at most four, but this is
+  seen in simulation, not proved.
 - The joint-process weight saturates for a pivot amplitude below about 64
   (the specification, section Lattice).
