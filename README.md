@@ -154,6 +154,9 @@ Closed at this commit:
 
 Open, with their figures:
 
+- The finger table's fix (`0a90574`) is in no netlist yet: the third build
+  was synthesized before it, and the fourth build, which has it, is not
+  routed. Equivalence and gatesim have not been run on it.
 - The partition with the new tree and RTL: the third build (byte copies,
   the tree before its late-branch balancing) routed clean (0 DRC, 0
   antenna) after the layer adjustments were lowered, and sign-off reads it,
@@ -229,7 +232,9 @@ control, at `59927f5`, run record "Bench cases for the review's open items";
 - 96, the scalar unit's `seed_6` load condition inverted: the seed that is
   used is the same, because jobs are never one cycle apart.
 - 108, the finger table's state without reset: a reset in its write state
-  leaves a pending entry with enable 0, which any later update overwrites.
+  writes four staging words and a pending flag for lattice 0 with whatever
+  the pending entry held, and every case updates each finger that it uses
+  before its first strobe, which replaces them.
 
 Survivor 99 of the earlier bench, the finger table's staging guard for
 lattice 26 stuck at 0, is caught by `+test=staging`: a strobe during the
