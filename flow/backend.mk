@@ -132,7 +132,7 @@ endef
 define signoff_parasitics
 $(PARTITION_VARIANTS)/$(1)/signoff/parasitics/slow_1p08V_125C.spef: $(PARTITION_VARIANTS)/$(1)/6_final.odb
 	mkdir -p $(PARTITION_VARIANTS)/$(1)/signoff
-	sed 's#rake_partition/$(ECO_VARIANT)/6_final#rake_partition/$(1)/6_final#' \
+	sed -e 's#"build/rake_partition/#"$(PARTITION_WORK)/#' -e 's#rake_partition/$(ECO_VARIANT)/6_final#rake_partition/$(1)/6_final#' \
 	  $(ROOT)/signoff/rake_partition.toml > $(PARTITION_VARIANTS)/$(1)/signoff/$(1).toml
 	cd $(ROOT) && signoff run $(PARTITION_VARIANTS)/$(1)/signoff/$(1).toml --only parasitics -j $(BACKEND_CORES) \
 	  --out $(PARTITION_VARIANTS)/$(1)/signoff/run

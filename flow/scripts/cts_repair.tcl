@@ -95,8 +95,9 @@ estimate_parasitics -placement
 # The builder matches the clock gates' branches to the register tree with
 # chains of delay buffers, at the root and in front of the gates, and overshoots:
 # in the trial trees the gated registers ended 0.3 ns either side of the rest.
-# Its chains are taken out. Then each gated branch or macro clock pin that runs
-# more than 80 ps early gets a buffer in front of its gate or pin, each late
+# Its chains are taken out. Then each gated branch that runs more than 80 ps
+# early, or macro clock pin more than 80 ps ahead of its aim below, gets a
+# buffer in front of its gate or pin, each late
 # gate moves one level up its branch where its buffer has other loads, and
 # ungated registers that the builder hung one level above the leaves get a
 # buffer for each group on one net, pass by pass.
@@ -134,6 +135,15 @@ proc branch_head { iterm } {
 }
 
 set balance_tolerance 0.08
+# The SRAMs are clocked ahead of the registers. Their data inputs need 0.36 ns
+# of hold at the fast corner and 1.05 ns at the slow one, and their read paths
+# take 6.4 ns of the 8.68 ns period at the slow corner. Balanced to the
+# register mean, the fourth build's macros got three or four balancing buffers
+# each and their clock pins ended 0.19 ns after the registers that write them
+# at the fast corner: hold repair at global route stopped at -0.235 ns on a
+# coefficient store's data input, with its buffers piled at the macros' pin
+# edges (GRT-0232). A macro's clock pin aims 0.3 ns before the register mean.
+set macro_lead 0.3
 set balance_buffers 0
 set balance_moves 0
 set hoisted [dict create]
@@ -183,7 +193,11 @@ for {set pass 0} {$pass < 8} {incr pass} {
       }
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_core]
-      if { [dict get $times slow] * 1e9 < $mean - $balance_tolerance } {
+      # Each macro gets a buffer of its own in the first pass whatever its
+      # arrival: left on a tree net, a coefficient store's clock pins slowed
+      # that net to 0.6 ns of slew and eight gain gate copies below it by
+      # 0.2 ns.
+      if { [dict get $times slow] * 1e9 < $mean - $macro_lead - $balance_tolerance || $pass == 0 } {
         lappend early $iterm
       }
     }

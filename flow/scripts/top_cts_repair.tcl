@@ -48,6 +48,68 @@ foreach net [$block getNets] {
 detailed_placement
 global_connect
 
+# Tree offsets
+# The partitions' registers land at their clock pin's arrival plus their own
+# tree's mean, about 1.2 and 1.5 ns at the slow corner, some 2.7 ns after the
+# clk_core pin, while the top's own registers came at 1.68 ns and those of
+# clk_reg, which shift with clk_core as one clock, at 1.02 ns. Every path from
+# the top into a partition then needed the difference as hold delay: in the
+# first tree against the partition's fourth build, 1,513 hold buffers, 550 of
+# them on the configuration words from the clk_reg register block. The roots
+# of the top's clk_core tree (the output slice excepted, whose registers launch
+# the symbol outputs) and of clk_reg are therefore delayed until their mean
+# comes as close to the specification's bound for the top's mean (2.0 ns) as
+# 0.07 ns of margin allows. The output slice, whose registers launch the
+# symbol outputs, stays where it is, 0.3 to 0.4 ns ahead of the mean, within
+# sign-off's 0.5 ns for port registers.
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layers {Metal4 Metal5}
+estimate_parasitics -placement
+set offset_target 1.93
+set delay_master sg13g2_buf_8
+proc top_register_mean { clock } {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    if { ![string match u_output_slice.* [get_full_name [$pin instance]]] } {
+      lappend times [dict get $corners slow]
+    }
+  }
+  return [expr { [tcl::mathfunc::sum {*}$times] / [llength $times] * 1e9 }]
+}
+proc tcl::mathfunc::sum { args } {
+  set total 0.0
+  foreach value $args {
+    set total [expr { $total + $value }]
+  }
+  return $total
+}
+foreach clock {clk_core clk_reg} {
+  set root [$block findInst ${clock}_root]
+  lassign [$root getLocation] root_x root_y
+  set before [top_register_mean $clock]
+  set mean $before
+  set added 0
+  # A buffer is added only while the mean stays at or below the target after
+  # it, counting each buffer like the last one (about 0.09 ns).
+  set step 0.09
+  while { $mean + $step <= $offset_target && $added < 24 } {
+    set previous $mean
+    insert_buffer -buffer_cell $delay_master -load_pins [get_pins ${clock}_root/A] \
+      -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
+      -buffer_name ${clock}_offset_$added -net_name ${clock}_offset_$added
+    incr added
+    estimate_parasitics -placement
+    set mean [top_register_mean $clock]
+    set step [expr { max($mean - $previous, 0.01) }]
+  }
+  utl::info FLW 98 [format "%s: %d offset buffers ahead of the root, register mean %.3f -> %.3f ns at the slow corner" \
+    $clock $added $before $mean]
+}
+detailed_placement
+global_connect
+
 # Constraints on the built tree
 # The port budgets count from the registers' mean clock arrival, which exists only
 # now, so the mode's SDC is read again with the tree marked as built.
