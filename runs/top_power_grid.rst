@@ -318,3 +318,39 @@ for. Sign-off's grid, ir and drc checks were not run, nor was the
 whole-chip DRC. The kit's deck read only TopMetal1, TopVia1, TopVia2 and
 TopMetal2 of the streamed GDS files. The stock IR analysis of the final
 report, with the flow's activity, was not run on the new grid.
+
+Trunks clear of the pin fields
+------------------------------
+
+The first top placed and routed with this grid, on the partition's fourth
+build (``runs/top_route_7.rst``), stopped in its global route::
+
+    Metal5          601363        109335           18.18%             2 /  0 / 290
+    Total          2758821        437378           15.85%             5 /  4 / 315
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion report names 23 routing cells, all at the ends of the
+partitions' pin fields in the spine (x = 820 to 871 um and 3175 to 3182 um,
+at the partitions' edges, y = 1548 and 2016 um), with the spine's
+broadcast, configuration and statistics nets and their hold cells as the
+sources. Those two places are where the new trunks put a spine strap: the
+west columns' VSS trunk at 526.24 to 868.24 um and the east columns' VDD
+trunk at 2848.96 to 3190.96 um each had one strap over a pin field
+(829.92 to 922.56 um and 3140.64 to 3233.28 um). Under every such strap
+pdngen stacks vias from each Metal1 rail up to TopMetal1 across the whole
+spine, so the column blocks the horizontal layers where the field's nets
+leave it. The old trunks stood clear of both fields. Passing the overflow
+on to the detailed router is no way round: the flow's next incremental
+route stops on it (GRT-0116 again, with ``-allow_congestion``).
+
+``top_pdn.tcl`` now finds each partition's pin field (a pin with at least
+16 others within 5 um, as for the placement bands) and takes no trunk
+window with a strap within 20 um of one. The two trunks move by one pair::
+
+    [INFO FLW-0067] u_partition_0: no trunk strap within 20.0 um of its pin field, 829.92 to 922.56 um
+    [INFO FLW-0060] VSS trunk of 4 straps of 27.5 um at 412.24, 526.24, 640.24, 754.24 um
+    [INFO FLW-0060] VDD trunk of 4 straps of 27.5 um at 2734.96, 2848.96, 2962.96, 3076.96 um
+    [INFO FLW-0063] 102 TopVia2 arrays onto partition and spine straps
+
+Every other trunk, the strap widths, the tap count and the via arrays are
+as before.

@@ -65,6 +65,58 @@ proc partition_straps { inst net_name } {
 # before it by the 5 um spacing of wide TopMetal2. The partition's VDD and
 # VSS straps come in pairs 12 um apart, under which only one net's strap
 # fits, so the 17 straps of a column take 17 of its 20 pairs.
+#
+# No strap stands over a partition's signal pin field. The spine's TopMetal1
+# strap under it joins the Metal1 rails through via stacks every row, which
+# block the horizontal layers where the field's nets leave it: with a VSS
+# strap at 868 um in the west fields and a VDD strap at 3191 um in the east
+# ones, the first global route of the rebuilt top overflowed there (315 over,
+# 290 of them on Metal5) and stopped with GRT-0116.
+set field_clearance [ord::microns_to_dbu 20.0]
+# A pin is in the field when at least 16 others stand within 5 um of it, as for
+# the placement bands in front of the fields (top_pin_bands.tcl).
+set fields {}
+foreach inst $partitions {
+  set pin_xs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+      lappend pin_xs [[$iterm getBBox] xCenter]
+    }
+  }
+  set pin_xs [lsort -integer $pin_xs]
+  set field_xs {}
+  set count [llength $pin_xs]
+  set low 0
+  set high 0
+  set reach [ord::microns_to_dbu 5.0]
+  for { set i 0 } { $i < $count } { incr i } {
+    set x [lindex $pin_xs $i]
+    while { [lindex $pin_xs $low] < $x - $reach } {
+      incr low
+    }
+    while { $high + 1 < $count && [lindex $pin_xs [expr { $high + 1 }]] <= $x + $reach } {
+      incr high
+    }
+    if { $high - $low >= 16 } {
+      lappend field_xs $x
+    }
+  }
+  if { [llength $field_xs] } {
+    lappend fields [list [lindex $field_xs 0] [lindex $field_xs end]]
+    utl::info FLW 67 "[$inst getName]: no trunk strap within [ord::dbu_to_microns $field_clearance] um of its pin field,\
+      [ord::dbu_to_microns [lindex $field_xs 0]] to [ord::dbu_to_microns [lindex $field_xs end]] um"
+  }
+}
+proc over_field { x width fields clearance } {
+  foreach field $fields {
+    lassign $field low high
+    if { $x + $width / 2 > $low - $clearance && $x - $width / 2 < $high + $clearance } {
+      return 1
+    }
+  }
+  return 0
+}
 set column_nets {{VDD VSS VDD VSS VDD} {VSS VDD VSS VDD VSS}}
 set spacing [ord::microns_to_dbu 5.0]
 set trunks {}
@@ -89,6 +141,15 @@ foreach column $columns nets $column_nets {
     for { set first 0 } { $first + $count <= [llength $centers] } { incr first } {
       set window [lrange $centers $first [expr { $first + $count - 1 }]]
       if { [lindex $window 0] - $width / 2 < $east_edge + $spacing } {
+        continue
+      }
+      set clear 1
+      foreach x $window {
+        if { [over_field $x $width $fields $field_clearance] } {
+          set clear 0
+        }
+      }
+      if { !$clear } {
         continue
       }
       set middle [expr { ([lindex $window 0] + [lindex $window end]) / 2.0 }]
