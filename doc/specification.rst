@@ -65,15 +65,26 @@ Levels, clocks and modes
 
 Inside the partition, ``clk_core`` reaches the registers through a tree with a
 mean insertion of 1.8 ns or less and a skew of 0.4 ns or less at the slow corner,
-over every register and on sign-off's extraction. The top reaches a partition's
-clock pin about 0.6 ns after its own ``clk_core`` pin, so the partition's
-registers land about 2.4 ns after it, within 0.5 ns of the top's own registers
-(constraints document, section Partition port budgets). The tree starts with a
+over every register and on sign-off's extraction. The tree starts with a
 buffer at the partition's pin and runs a trunk on Metal4 and Metal5 under a
 non-default rule to the middle of the core, where it branches by region down to
 leaf clusters of eight registers, the library's fanout limit. Clock gates whose
 registers spread over more than 300 µm are copied, one copy for each group of
-registers, so that no gated branch is longer than the rest of the tree.
+registers, so that no gated branch is longer than the rest of the tree. Each
+SRAM's clock pins hang on a buffer of their own, aimed 0.3 ns before the
+registers' mean: the macros' data inputs need 0.36 ns of hold at the fast
+corner and 1.05 ns at the slow one, and their reads take 6.4 ns of the period
+at the slow corner.
+
+The top reaches a partition's clock pin about 1.2 ns after its own ``clk_core``
+pin at the slow corner, over 2.9 mm of trunk and spine, so the partition's
+registers land about 2.7 ns after it. The top's own ``clk_core`` registers (the
+output slice excepted) and its ``clk_reg`` registers, which shift with
+``clk_core`` as one clock, are delayed at their roots to a mean of about 1.87 ns,
+close to the 2.0 ns bound below, which leaves the partitions' registers about
+0.8 ns after the top's. The constraints document (section Partition port
+budgets) counts 0.5 ns for that offset; the difference is listed as open in the
+README. The output slice stays about 0.3 ns ahead of the top's mean.
 
 The three clocks are mutually asynchronous. In ``shift`` the chip drives its
 25 MHz test clock into both ``clk_core`` and ``clk_reg``, so they are one clock

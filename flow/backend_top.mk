@@ -103,7 +103,8 @@ ECO_TOP_SPEF_NAMES = "slow slow_1p08V_125C fast fast_1p32V_m40C"
 define top_signoff_parasitics
 $(TOP_VARIANTS)/$(1)/signoff/parasitics/slow_1p08V_125C.spef: $(TOP_VARIANTS)/$(1)/6_final.odb
 	mkdir -p $(TOP_VARIANTS)/$(1)/signoff
-	sed 's#rake_top/$(TOP_FINAL_VARIANT)/6_final#rake_top/$(1)/6_final#' \
+	sed -e 's#"build/rake_top/#"$(TOP_WORK)/#' -e 's#"build/rake_partition/#"$(PARTITION_WORK)/#' \
+	  -e 's#rake_top/$(TOP_FINAL_VARIANT)/6_final#rake_top/$(1)/6_final#' \
 	  $(ROOT)/signoff/rake_top.toml > $(TOP_VARIANTS)/$(1)/signoff/$(1).toml
 	cd $(ROOT) && signoff run $(TOP_VARIANTS)/$(1)/signoff/$(1).toml --only parasitics -j $(TOP_BACKEND_CORES) \
 	  -D partition_views=$(patsubst $(ROOT)/%,%,$(TOP_PARTITION_VIEWS)) --out $(TOP_VARIANTS)/$(1)/signoff/run

@@ -51,17 +51,16 @@ global_connect
 # Tree offsets
 # The partitions' registers land at their clock pin's arrival plus their own
 # tree's mean, about 1.2 and 1.5 ns at the slow corner, some 2.7 ns after the
-# clk_core pin, while the top's own registers came at 1.68 ns and those of
+# clk_core pin, while the top's own registers came at 1.69 ns and those of
 # clk_reg, which shift with clk_core as one clock, at 1.02 ns. Every path from
 # the top into a partition then needed the difference as hold delay: in the
-# first tree against the partition's fourth build, 1,513 hold buffers, 550 of
-# them on the configuration words from the clk_reg register block. The roots
-# of the top's clk_core tree (the output slice excepted, whose registers launch
-# the symbol outputs) and of clk_reg are therefore delayed until their mean
-# comes as close to the specification's bound for the top's mean (2.0 ns) as
-# 0.07 ns of margin allows. The output slice, whose registers launch the
-# symbol outputs, stays where it is, 0.3 to 0.4 ns ahead of the mean, within
-# sign-off's 0.5 ns for port registers.
+# first tree against the partition's fourth build, 1,513 hold cells, 550 of
+# them on the configuration words. The roots of the top's clk_core trees (the
+# register tree and the output slice's together, since the merger feeds the
+# slice: delayed alone, the register tree left the slice's inputs -0.16 ns)
+# and of clk_reg are therefore delayed until their mean comes as close to
+# the specification's bound for the top's mean (2.0 ns) as 0.07 ns of margin
+# allows. The symbol outputs had 1.4 ns of slack before the delay.
 set ::clock_tree_built 1
 source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
@@ -69,12 +68,11 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 estimate_parasitics -placement
 set offset_target 1.93
 set delay_master sg13g2_buf_8
+set offset_roots [dict create clk_core {clk_core_root/A clk_core_slice_root/A} clk_reg {clk_reg_root/A}]
 proc top_register_mean { clock } {
   set times {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-    if { ![string match u_output_slice.* [get_full_name [$pin instance]]] } {
-      lappend times [dict get $corners slow]
-    }
+    lappend times [dict get $corners slow]
   }
   return [expr { [tcl::mathfunc::sum {*}$times] / [llength $times] * 1e9 }]
 }
@@ -96,7 +94,7 @@ foreach clock {clk_core clk_reg} {
   set step 0.09
   while { $mean + $step <= $offset_target && $added < 24 } {
     set previous $mean
-    insert_buffer -buffer_cell $delay_master -load_pins [get_pins ${clock}_root/A] \
+    insert_buffer -buffer_cell $delay_master -load_pins [get_pins [dict get $offset_roots $clock]] \
       -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
       -buffer_name ${clock}_offset_$added -net_name ${clock}_offset_$added
     incr added
