@@ -87,7 +87,10 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - A lockup latch at every step from one clock tree to another, in either
        direction, clocked by the launching tree.
      - The stitch report and the CI floorplan check count lockup latches
-       against tree changes; ``shift`` hold in sign-off (open).
+       against tree changes; ``shift`` hold in sign-off: met at both corners
+       on the seventh top, +0.059 ns at the fast corner, on the partition's
+       tree-stage views (runs/top_route_7.rst); open until the top is timed
+       on the partition's final views.
    * - R8
      - A stock tree from the south edge gives the spine about 3.1 ns of
        latency, so ``sym_data`` arrives at 3.37 ns against 2.78 ns.
@@ -108,7 +111,10 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        only at the trunk positions. The partition's grid has Metal5 straps
        across the rows, and the spine Metal4 and Metal5 straps.
      - The project's BIST IR run on the placed databases: partition 7.5 mV,
-       top 5.4 mV against 9.6 mV. Sign-off ``ir`` at both levels (open).
+       top 5.4 mV against 9.6 mV; on the routed fourth partition build and
+       seventh top, partition 3.00 mV and top 7.14 mV. Sign-off ``ir`` at
+       the top: 2.865 mV (runs/top_route_7.rst); at the partition, see
+       runs/partition_build_4.rst.
    * - R10
      - The stock partition abstract blocks TopMetal1 over all four partitions,
        so 147 south nets must share the channel's 178 vertical tracks.

@@ -332,12 +332,23 @@ core without fill.
      - `<partition_build_3.rst>`_
    * - partition fourth build
      - rake_partition
-     - tree stage at 4 threads; global route started
+     - tree rebuilt (SRAMs 0.3 ns early), routed, sign-off ``--only`` before any ECO round
      - 54,589 (54,231), 8,077 flops
-     -
-     -
-     -
-     -
-     -
-     - 1.20 (54%) after the tree; mean 1.475 ns, skew 0.351 ns (estimates)
-     - `<partition_build_3.rst>`_
+     - met at sign-off, every mode and corner
+     - 0
+     - -0.088 at sign-off (branch ring ``A_DIN``)
+     - 0
+     - 0 (DRC, LVS pass at sign-off; see record)
+     - 1.22 (54.9%); tree 1.510 ns mean, 0.544 ns skew on sign-off's extraction
+     - `<partition_build_4.rst>`_
+   * - top seventh build
+     - rake_top
+     - rebuilt on the partition's tree-stage views, root offsets, grid clear of the pin fields; routed, sign-off ``--only``
+     - 8,963 (8,885), 3,465 flops
+     - -0.367 at sign-off (``sym_ready`` into the output slice)
+     - -1.21
+     - +0.059 at sign-off (shift, fast)
+     - 0 (315 before the grid fix)
+     - 0 after detailed route; whole-chip DRC not run
+     - mean 1.911 ns; IR 7.14 mV (BIST), 2.865 mV (sign-off)
+     - `<top_route_7.rst>`_

@@ -95,3 +95,140 @@ The stage took 39 minutes. On the global route's parasitics the register
 arrivals spread wider than at the tree stage::
 
     [INFO FLW-0070] Register clock arrival, slow: 8077 registers, mean 1.680 ns, min 1.548, 1% 1.559, 99% 2.097, max 2.178
+
+Detailed route
+--------------
+
+Detailed routing ran from that global route at 8 threads, beside the top's
+route at 4, in 2 h 53 min (5.7 GB). Violations after each pass, then after
+each of the two rounds of antenna repair (194 diodes for 88 nets, then 9
+for 6)::
+
+    50280 26709 25738 1572 222 194 193 187 186 186 184 36 6 6 1 1 0
+    repair 1: 5290 976 765 67 5 5 1 1 0
+    repair 2: 554 151 131 18 18 ... 0
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+Stage times: tree 8 min 52 s (4 threads), global route with repair 38 min
+58 s, detailed route 2 h 52 min 37 s, fill 8 s (8 threads).
+
+Sign-off's reading, before any ECO round
+----------------------------------------
+
+``signoff run`` of a copy of the configuration pointed at the fourth
+build's routed database (``base/6_final``), with ``--only
+parasitics,slack,electrical,antenna,clocks,grid,ir,routing,drc,lvs,equiv``,
+8 threads, into ``build/so_b4``::
+
+    PASS  antenna      1 of 1 items passed, 115 s
+    PASS  equiv        6 of 6 items passed, 143 s
+    PASS  grid         7 of 7 items passed, 191 s
+    PASS  parasitics   3 of 3 items passed, 361 s
+    FAIL  electrical   29 of 37 items passed, 361 s
+            fail capacitance/func/slow_1p08V_125C: 2 pins over; worst _42969_/Y 364.9 fF (at most 300), u_lattice_engine.branch_q[12]$_DFF_P_/Q 305.3 fF (at most 300)
+    FAIL  slack        72 of 78 items passed, 365 s
+            fail hold/func/slow_1p08V_125C: -0.087963 ns (at least 0), u_despreader.branch_re[4][9]$_DFF_P_/Q to u_branch_ring.u_macro/A_DIN[25]; 3 of 17049 endpoints miss, by 0.1386 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.061649 ns (at least 0), u_despreader.lattice[5]$_DFFE_PN0P_/Q to u_branch_ring.u_macro/A_ADDR[8]; 8 of 17049 endpoints miss, by 0.2603 ns in all
+    PASS  clocks       20 of 20 items passed, 808 s
+    PASS  routing      6 of 6 items passed, 884 s
+
+Setup is met in every mode at every corner. Equivalence passes, so the
+finger table's staging and reseed fix is now in a routed netlist that
+matches the RTL. The hold misses are the same class as the third build's,
+smaller: the branch ring's clock pin lands at 1.365 ns on the extraction,
+against 1.057 ns on the tree stage's estimate.
+
+The project's physical check on this extraction::
+
+    PASS  aspect                 1.491:1 (die 2270.88 by 1523.34 um, target 1.5:1 within 2%)
+    PASS  utilization            54.9% (cells 1216931 um2, macros 637216 um2, core 3377565 um2; 53% within 3 points)
+    FAIL  clock_tree             clk_core mean 1.510 ns, 1.381 to 1.926 ns over 8077 registers, skew 0.544 ns (mean at most 1.8 ns, skew at most 0.4 ns)
+
+Tree on the extraction
+----------------------
+
+The median register lands at 1.492 ns, the 99th percentile at 1.881 ns. Every
+register later than 1.72 ns is behind a copy of the finger table's gain
+gate, regions 15 to 31, at 1.75 to 1.93 ns, and regions 18, 19, 21, 23
+and 24 to 31 stand at 1.88 to 1.93 ns. Those copies hang, with the north-east coefficient store's clock
+pin, below the builder's repeater ``wire41674``, whose upper net spans
+about 450 by 320 um; the coefficient store's pin lands at 1.526 ns on the
+extraction against 1.133 ns on the tree stage's estimate, and the other
+macros 1.10 to 1.43 ns. The tree stage's Metal4 and Metal5 estimate reads
+that branch about 0.2 ns short, so the balancing saw those gates as on
+time.
+
+Three tree designs have now missed the 0.4 ns skew on sign-off's
+extraction, each for a stated cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - mean / skew (ns)
+     - what limits it
+   * - stock builder (second build)
+     - 3.128 / 0.758
+     - buffers every 100 um for the platform's clock wire, delay chains, the gain gate's half-core subtree
+   * - own tree by region, early branches balanced (third build)
+     - 1.502 / 0.701
+     - late gated branches left as built
+   * - own tree, late branches moved up, SRAMs on their own buffers 0.3 ns early (fourth build)
+     - 1.510 / 0.544
+     - the gain gate copies under one long upper net, which the estimate reads short
+
+The best figure, 0.544 ns, goes into ``signoff/pending`` under the check's
+key with this cause. A fourth design would balance on the global route's
+parasitics of the clock nets, or give the gain gate copies an upper net of
+their own per region.
+
+Area by stage
+-------------
+
+Cell area over the core (3.378 mm²) with the five macros (0.637 mm²), fill
+and decap left out, from ``flow/scripts/report_area.tcl`` on each stage's
+database; the kinds are by instance name (tree buffers and gate copies,
+``hold*`` cells, the repair's buffers, diodes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells (mm²)
+     - utilization
+     - tree
+     - hold
+     - repair
+     - diodes
+   * - placement
+     - 1.119
+     - 52.0%
+     - 0
+     - 0
+     - 0.088
+     - 0
+   * - tree
+     - 1.205
+     - 54.6%
+     - 0.078
+     - 0.006
+     - 0.088
+     - 0
+   * - global route with repair
+     - 1.216
+     - 54.9%
+     - 0.078
+     - 0.013
+     - 0.089
+     - 0.003
+   * - detailed route, two rounds of antenna repair
+     - 1.217
+     - 54.9%
+     - 0.078
+     - 0.013
+     - 0.089
+     - 0.004
+
+The tree is the largest step (2.3 points). The band of 53% within 3 points
+holds through routing.

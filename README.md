@@ -10,38 +10,35 @@ the symbol streams and holds the register port, an IEEE 1149.1 TAP and a
 March C- BIST controller. One hardened partition, `rake_partition`, is placed
 four times and serves 12 user slots with five SRAM macros, 20 in all.
 
-![Partition, second build, routed after its ECO round](runs/partition_routed_2.png)
+![The top with its four partitions, routed (seventh build)](runs/top_routed_7.png)
 
-The picture is the partition of its second build, routed after its ECO
-round (`runs/partition_build_2.rst`): the sample rings in the southern
-corners, the coefficient stores in the northern corners, the branch ring in
-the middle.
+The picture is the top of its seventh build with the four partitions'
+fourth build merged in (`runs/top_route_7.rst`): the partitions in the
+corners, each with its sample rings and coefficient stores at the corners
+and its branch ring in the middle, and the spine between the two rows.
 
-**The design is not signed off.** The partition's second build, with its
-third ECO round, is signed off on its own: a full `signoff run` gives
-SIGNOFF PASS (29 checks, setup +0.495 ns, hold +0.020 ns, flow of `15c7903`,
-RTL of `26efa48`, `runs/partition_build_2_eco.rst`). The top built on it
-misses hold by 0.062 ns and has no whole-chip DRC (`runs/top_route_6.rst`),
-and flat timing across the two levels fails, mostly because the
-partition's clock tree was 3.1 ns deep (`runs/own_checks_3.rst`).
+**The design is not signed off.** No database of either level has a full
+SIGNOFF PASS at this commit's flow and RTL. The last full pass is the
+partition's second build with its third ECO round (29 checks, flow of
+`15c7903`, RTL of `26efa48`, `runs/partition_build_2_eco.rst`); its RTL
+lacks the lattice schedule's byte copies and the finger table's fix.
 
-The flow and RTL at this commit have moved on from those databases, and no
-level has been signed off from them yet:
+This session's databases, built from the RTL with every change and the flow
+of `9313dcf` and after (figures at the commit that records them):
 
-- The partition's clock tree is the project's own (gate copies by region,
-  buffers 500 um apart on Metal4 and Metal5, a root buffer at the pin,
-  per-branch balancing in place of the builder's delay chains). At the tree
-  stage it brings the mean insertion from 3.14 to about 1.48 ns and the
-  skew from 0.87 to about 0.35 ns, on placement estimates
-  (`runs/partition_clock_tree.rst`).
-- The RTL has the lattice schedule's byte copies of its widest control
-  fields (`runs/row_q_replicas.rst`) and the finger table's fix for the
-  staging and reseed window, with new bench runs for that window, for core
-  resets between carrier words and for full-scale energies
-  (`runs/tests_review_cases.rst`).
-- The top's TopMetal2 trunks are redrawn so that every strap sits on a
-  partition strap of its net (`runs/top_power_grid.rst`); no top has been
-  routed with it.
+- Partition, fourth build, routed (0 DRC, 0 antenna, `runs/partition_build_4.rst`):
+  sign-off's `--only` run reads setup met at every corner and mode, hold
+  -0.088 ns (3 endpoints into the branch ring's `A_DIN`/`A_ADDR`), 2
+  capacitance pins over, equivalence, grid, antenna and parasitics passing;
+  utilization 54.9% (band 53% within 3 points, met); clock tree 1.510 ns mean
+  (met) and 0.544 ns skew (0.4 ns missed).
+- Top, seventh build, on the partition's tree-stage views (`runs/top_route_7.rst`):
+  routed clean; hold met at both corners in all four modes, the scan inputs
+  included; setup -0.367 ns on `sym_ready` into the output slice (7
+  endpoints); 22 capacitance pins over on hold cells; sign-off's `grid`
+  passes; the flow's IR analysis is back in its final report; the project's
+  IR check with BIST passes at both levels (top 7.14 mV, partition 3.00 mV,
+  limit 9.6 mV).
 
 ## Targets and results
 
@@ -58,15 +55,15 @@ runs are described in `runs/`.
 | top size | 13,000 cells planned, at most 39,000 synthesized | 8,885 logic cells | `runs/top_route_4.rst`, commit `26efa48` | met |
 | partition placed timing, `func`, slow corner, OCV | WNS no worse than -0.43 ns | +0.64 ns with ideal clocks on the estimates raised to sign-off's wire load; -0.088 ns (TNS -0.1) after the tree stage's repair | `runs/partition_build_2.rst`, commit `bbb5182` | met |
 | top placed timing, `func` | WNS no worse than -0.43 ns | +0.098 ns after the tree stage's repair of the final build (placement of the second trial) | `runs/top_route_5.rst`, commit `3297eb1` | met |
-| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition at sign-off: +0.495 ns (third ECO round); top at sign-off: +0.165 ns (third ECO round, on the partition's final views) | `runs/partition_build_2_eco.rst`, `runs/top_route_6.rst` (flow of `15c7903`) | met at both levels |
-| hold at slow and fast | at or above 0 | partition +0.020 ns at sign-off; top -0.062 ns at the fast corner (`scan_in[11]` into `u_partition_1`, 4 endpoints, every mode) | same runs | partition met; top open |
+| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition, fourth build routed, before any ECO round: setup met at every corner and mode; top, seventh build on the partition's tree-stage views: -0.367 ns on `sym_ready` into the output slice (7 endpoints) | `runs/partition_build_4.rst`, `runs/top_route_7.rst` (flow of `9313dcf`) | partition met; top open |
+| hold at slow and fast | at or above 0 | partition, fourth build routed: -0.088 ns (3 endpoints into the branch ring's `A_DIN`); top, seventh build: met at both corners in every mode (+0.059 ns), the chain inputs included | same runs | top met on tree-stage views; partition open before its ECO round |
 | scan | 30 placement-ordered chains, lengths within 2% per level, lockup latches at tree changes | partition: 6 chains of 1,272 and 1,273, which shift through the final netlist; top: 6 chains of 569 and 570 with one lockup latch | `make -f flow/own_checks.mk dft-scan-partition`, `runs/top_route_4.rst`, commit `7ac7860` | met |
-| partition utilization | 53% | 52% placed; 56.6% final (cells 1.275 mm2, with the tree, the repairs, the ECO and diodes); third build 55% after global route | `runs/own_checks_3.rst`, `runs/partition_build_3.rst` | open: 0.6 points past the band |
+| partition utilization | 53% | 52% placed, 54.6% after the tree, 54.9% after global route and routed (fourth build, before any ECO round) | `runs/partition_build_4.rst` | met |
 | channels between partitions | at most 40 um | 39.8 um | `runs/top_placement.rst` | met |
 | outlines | partition 1.5:1, top 1.3:1 | 2,250.72 x 1,500.66 um core; 4,622.08 x 3,560.76 um die | same runs | met, larger than planned |
-| top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.714 ns in the project's physical check on sign-off's extraction of the final top (1.645 ns in the flow's final report); symbol output at 2.204 ns against 2.777 ns | `runs/own_checks_2.rst`, commit `00679ca` | met |
-| partition clock tree | mean insertion at most 1.8 ns, skew at most 0.4 ns, slow corner, on sign-off's extraction | signed-off database (stock tree): 3.128 ns, 0.758 ns; the new tree, third build routed before any ECO round: 1.502 ns, 0.701 ns; fourth build's tree at the tree stage on estimates: 1.475 ns, 0.351 ns | `runs/own_checks_3.rst`, `runs/partition_build_3.rst` | mean met on the third build; skew open |
-| static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition at most 7.04 mV (0.59%) on its signed-off database; top not connected on its split trunks (20,000 opens), 7.85 and 8.37 mV with the redrawn grid on a copy of the same top | `runs/own_checks_3.rst`, `runs/top_power_grid.rst` | partition met; top open |
+| top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.911 ns on sign-off's extraction of the seventh top (roots delayed towards the partitions); symbol output at 2.602 ns against 2.777 ns | `runs/top_route_7.rst` | met |
+| partition clock tree | mean insertion at most 1.8 ns, skew at most 0.4 ns, slow corner, on sign-off's extraction | three designs: stock builder 3.128 / 0.758 ns; own tree, third build 1.502 / 0.701 ns; own tree with late-branch balancing and SRAMs 0.3 ns early, fourth build 1.510 / 0.544 ns (tail: the gain gate's copies, 1.75 to 1.93 ns) | `runs/own_checks_3.rst`, `runs/partition_build_3.rst`, `runs/partition_build_4.rst` | mean met; skew open, listed after three designs |
+| static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition at most 3.00 mV, top 7.14 mV, on the routed fourth partition build and seventh top; sign-off's `ir` passes at both (top 2.865 mV) | `runs/top_route_7.rst` | met |
 | early sign-off | lock, sdc, constrained, exceptions | pass at both levels | `ci-flow` | met |
 | routing, antennas, DRC, LVS, GDS | clean | partition: routing, antenna, DRC and LVS passed at sign-off on the first ECO round, and antenna on the third; top: routing and antenna clean after its third ECO round; whole-chip DRC not run on the split trunks (the last run, on unsplit trunks, failed only Slt.c.TM2); the project's wide-metal check passes on the top's GDS | `runs/partition_build_2_eco.rst`, `runs/top_route_6.rst`, `runs/top_route_5.rst` | partition met; top open (DRC) |
 | full sign-off run, all four modes | SIGNOFF PASS at each level | partition: SIGNOFF PASS on its second build's third ECO round (29 checks); top: `--only` run of slack, electrical, antenna and parasitics on its third ECO round, slack fails (hold); DRC not run | `runs/partition_build_2_eco.rst` (flow of `15c7903`, lock of `323c0dc`), `runs/top_route_6.rst` | partition met; top open |
@@ -134,7 +131,17 @@ Closed at this commit:
 - The partition's second build with its third ECO round: SIGNOFF PASS in
   a full run, all four modes at all three corners, LVS, DRC, gatesim,
   mutants and IR included (`runs/partition_build_2_eco.rst`).
-- Setup at the top (+0.165 ns at sign-off on the partition's views).
+- The partition's fourth build (all RTL changes, the project's tree with
+  the SRAMs clocked early) routed clean, with setup met and equivalence,
+  LVS, IR, grid, routing, antenna and clocks passing at sign-off, and
+  utilization 54.9% within its band (`runs/partition_build_4.rst`).
+- The top's power grid: every TopMetal2 strap over a partition strap of its
+  net and clear of the pin fields; sign-off's `grid` and `ir` pass at the
+  top, the flow's IR analysis is back in its final report, and the project's
+  BIST IR check passes at both levels (`runs/top_power_grid.rst`,
+  `runs/top_route_7.rst`).
+- Hold at the top in every mode at both corners, the scan inputs included,
+  on the partition's tree-stage views (`runs/top_route_7.rst`).
 - The partition's own checks on that database: IR with BIST on all macros
   (at most 7.04 mV), the chains, BIST through the TAP with a clean and a
   faulty macro and the four-state run on its final netlist
@@ -154,57 +161,39 @@ Closed at this commit:
 
 Open, with their figures:
 
-- The finger table's fix (`0a90574`) is in no netlist yet: the third build
-  was synthesized before it, and the fourth build, which has it, is not
-  routed. Equivalence and gatesim have not been run on it.
-- The partition with the new tree and RTL: the third build (byte copies,
-  the tree before its late-branch balancing) routed clean (0 DRC, 0
-  antenna) after the layer adjustments were lowered, and sign-off reads it,
-  before any ECO round, at setup -0.074 ns (one BIST collar endpoint), hold
-  -0.178 ns (into the branch ring's `A_DIN`) and 3 capacitance pins over;
-  its tree has 1.502 ns of mean insertion (the specification's 1.8 ns met)
-  and 0.701 ns of skew (0.4 ns missed) on sign-off's extraction
-  (`runs/partition_build_3.rst`). The fourth build (all RTL changes, the
-  final tree) has been run through the tree stage at 4 threads only; its
-  global route converged, but the repair after it stopped on congestion in
-  its incremental route (GRT-0232).
-- The partition's utilization: 56.6% on the signed-off database, past its
-  53% band by 0.6 points; the new tree's `sg13g2_buf_8` leaves save 0.8
-  points at the tree stage, and the rest of the recovery (hold buffers, the
-  ECO rounds' margins, diodes) is not done.
-- The top: hold from `scan_in[11]` into `u_partition_1` (-0.062 ns at the
-  fast corner) on the old partition views; the top's tree has not been
-  rebalanced against a new partition tree, and its grid redraw, scan-input
-  hold on the scan path and whole-chip DRC wait for that rebuild. The
-  whole-chip DRC needs about 40 GB and 1.5 hours alone on the machine.
-- Flat timing on the signed-off databases (`runs/own_checks_3.rst`): setup
-  -0.747 ns and hold -1.978 ns, mostly because the top's port budgets count
-  from a mean clock arrival that, flat, includes the partitions' registers
-  on the old 3.1 ns tree; also a hold miss of -0.728 ns on the reset into
-  each partition's reset synchronizer, which the partition's views carry no
-  arc for, and -0.125 ns at fast on `out_data[32]`, where the views read
-  0.157 ns more slack than flat timing.
-- The top's own IR run on the signed-off top fails (its split trunks'
-  outer straps are not connected, 20,000 opens); the redrawn grid reads
-  7.85 and 8.37 mV on a copy of that top (`runs/top_power_grid.rst`).
+- No full `signoff run` of this commit's databases: the partition's fourth
+  build was read with `--only` runs (DRC, LVS, equivalence, IR, grid,
+  routing, antenna, clocks, parasitics, slack and electrical), and its
+  bench, coverage, mutants, gatesim and power were not run on it; gatesim
+  has therefore not run the reseed and carrier-word cases on a netlist with
+  the finger table's fix, though equivalence passes on it.
+- The partition's hold into the branch ring (-0.088 ns) and two capacitance
+  pins over, before its ECO round (`runs/partition_build_4.rst`).
+- The partition's tree skew: 0.544 ns against 0.4 ns on sign-off's
+  extraction after three tree designs; the tail is the finger table's gain
+  gate copies under one long upper net, which the tree stage's estimate
+  reads 0.2 ns short (listed in `signoff/pending`).
+- The partitions' registers land about 0.8 ns after the top's mean, not
+  within 0.5 ns: the partition pin is reached after 1.2 ns of trunk and
+  spine wire, and the top's own mean is bounded at 2.0 ns by the symbol
+  budget. Delaying the top's roots took its tree-stage hold cells from
+  1,513 to 1,300 (`runs/top_route_7.rst`).
+- The top is timed on the partition's tree-stage views, not on views of a
+  final partition database; its ECO round (setup -0.367 ns on `sym_ready`,
+  22 capacitance and 4 slew pins on hold cells) has not been run.
+- The whole-chip DRC of the seventh top's GDS has not been run (about
+  40 GB and 1.5 hours alone on the machine).
+- Flat timing across both levels: see `runs/top_route_7.rst`.
+- The hand-off views, doc/integration.rst's latency table and doc/test.rst's
+  simulated-netlist section still describe the second build's third ECO
+  round and the sixth top.
 - `make signoff` has not been run end to end from a clean checkout, and the
   release has not been made.
-- CI (`make test`) passed through `.ci/run` with an empty HOME in a fresh
-  clone of `f48fe23` in 44.9 minutes, pinned to 6 of the machine's 15
-  cores while other routing, DRC and simulation jobs ran on them too,
-  against the 20-minute aim. The CI before it took 59.4 minutes under the
-  same load (43.4 minutes at `cc80930` under less). Its processor time is
-  about 30 minutes of six cores, and the long part is the flow's path of
-  mostly one thread through synthesis, global placement and the detailed
-  placement that the floorplan check still needs (run record *CI time on
-  six cores*).
-- CI passed again in a fresh clone of `55c8bd2` (the RTL changes, the new
-  bench runs and the tree), in 42.0 minutes on 6 pinned cores beside a
-  detailed route. Its benches pass (top 15 items, partition 12, 1,393
-  cycles a period) and the mutant bars hold, but the bench runs took 65 s
-  (top) and 53 s (partition) together on that loaded machine, over the
-  40 s that the requirements allow; they have not been timed on a quiet
-  machine since the new runs were added.
+- CI (`make test`) passed in a fresh clone of `55c8bd2` in 42.0 minutes on
+  6 pinned cores beside a detailed route, against the 20-minute aim (run
+  record *CI time on six cores*); its bench runs took 65 s (top) and 53 s
+  (partition) on that loaded machine, over the 40 s that the requirements
+  allow, and have not been timed on a quiet machine.
 
 Mutants of the partition that survive in the mutant set of signoff 1.6d, with
 the staging and reseed sweeps, the full-scale energies case and the
@@ -250,6 +239,7 @@ Known weaknesses, found by reasoning or by the benches:
   that lattice; the run prints its map of offsets, which shows it.
 - The reseed sweep and the resets between carrier words, which found and
   now guard the finger table's fix and design review case S3, run on RTL
-  only: no netlist has the fix yet, so gatesim has not run them.
+  only: the fourth partition build has the fix and passes equivalence, but
+  gatesim has not run on it.
 - The joint-process weight saturates for a pivot amplitude below about 64
   (the specification, section Lattice).
