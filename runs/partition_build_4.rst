@@ -232,3 +232,35 @@ database; the kinds are by instance name (tree buffers and gate copies,
 
 The tree is the largest step (2.3 points). The band of 53% within 3 points
 holds through routing.
+
+ECO round: stopped in its antenna round
+---------------------------------------
+
+The first ECO round (``make .../eco/6_final.odb``, the flow's round of
+``backend.mk`` on sign-off's extraction of ``base``, 4 threads) repaired
+on the extraction with its margins (0.05 ns setup and hold, 20% slew and
+capacitance)::
+
+    [INFO FLW-0070] Before the ECO
+    worst slack max -0.418
+    worst slack min -0.088
+    [INFO RSZ-0038] Inserted 77 buffers in 69 nets.
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    [INFO FLW-0071] 1180 nets changed, 1064 of them lose their wires
+
+(the setup figure counts the round's 0.05 ns margin and its own constraints,
+``rake_partition.eco.sdc``; sign-off reads setup met). Its detailed route
+ended with 0 violations (8,961, 1,680, 1,330, ..., 3, 0), and then its
+first antenna round stopped::
+
+    [INFO FLW-0073] Antenna round 1 after the ECO route
+    [INFO GRT-0012] Found 12 antenna violations.
+    [ERROR DRT-0352] Input route guides are congested.
+
+The antenna round reroutes the diodes' nets globally with congestion
+allowed (the round takes the ECO's ``-allow_congestion``), and the detailed
+router then refuses the congested guides. The second build's rounds had no
+antenna violation after their route, so they never reached this path. The
+round was not run again: with 35 minutes of detailed route it would not
+have finished within the session. The fourth build therefore has no ECO'd
+database; its figures above are from the routed database before any round.

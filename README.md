@@ -168,7 +168,11 @@ Open, with their figures:
   has therefore not run the reseed and carrier-word cases on a netlist with
   the finger table's fix, though equivalence passes on it.
 - The partition's hold into the branch ring (-0.088 ns) and two capacitance
-  pins over, before its ECO round (`runs/partition_build_4.rst`).
+  pins over: its ECO round routed clean and then stopped in its antenna
+  round (DRT-0352, congested guides after the antenna repair's global
+  reroute with congestion allowed), so the fourth build has no ECO'd
+  database (`runs/partition_build_4.rst`). The flow's ECO rounds can stop
+  the same way on any database with antenna violations after their route.
 - The partition's tree skew: 0.544 ns against 0.4 ns on sign-off's
   extraction after three tree designs; the tail is the finger table's gain
   gate copies under one long upper net, which the tree stage's estimate
