@@ -334,7 +334,7 @@ core without fill.
      - rake_partition
      - tree rebuilt (SRAMs 0.3 ns early), routed, sign-off ``--only`` before any ECO round
      - 54,589 (54,231), 8,077 flops
-     - met at sign-off, every mode and corner
+     - +0.215 at sign-off
      - 0
      - -0.088 at sign-off (branch ring ``A_DIN``)
      - 0

@@ -132,8 +132,12 @@ parasitics,slack,electrical,antenna,clocks,grid,ir,routing,drc,lvs,equiv``,
             fail hold/func/fast_1p32V_m40C: -0.061649 ns (at least 0), u_despreader.lattice[5]$_DFFE_PN0P_/Q to u_branch_ring.u_macro/A_ADDR[8]; 8 of 17049 endpoints miss, by 0.2603 ns in all
     PASS  clocks       20 of 20 items passed, 808 s
     PASS  routing      6 of 6 items passed, 884 s
+    PASS  lvs          12 of 12 items passed, 1477 s
+    PASS  ir           2 of 2 items passed, 1699 s
+    PASS  drc          3 of 3 items passed, 4718 s
+    figures: wire_length_um=6.1383e+06 period_ns=8.68 setup_slack_ns=0.21473 hold_slack_ns=-0.087963
 
-Setup is met in every mode at every corner. Equivalence passes, so the
+Setup is met in every mode at every corner (+0.215 ns). DRC and LVS pass. Equivalence passes, so the
 finger table's staging and reseed fix is now in a routed netlist that
 matches the RTL. The hold misses are the same class as the third build's,
 smaller: the branch ring's clock pin lands at 1.365 ns on the extraction,
@@ -264,3 +268,14 @@ antenna violation after their route, so they never reached this path. The
 round was not run again: with 35 minutes of detailed route it would not
 have finished within the session. The fourth build therefore has no ECO'd
 database; its figures above are from the routed database before any round.
+
+Not run
+-------
+
+The bench, coverage, mutants, gatesim, power, rtl and the other checks of
+a full ``signoff run`` were not run on the fourth build, nor were the
+partition's timing views of its routed database: the top was timed on the
+tree stage's views. The build ran synthesis, placement and the tree at 4
+threads and global and detailed routing at 8, while ``make signoff`` runs
+every stage at ``SIGNOFF_CORES`` (8), so a clean rebuild there would not
+repeat it exactly.

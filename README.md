@@ -27,9 +27,10 @@ This session's databases, built from the RTL with every change and the flow
 of `9313dcf` and after (figures at the commit that records them):
 
 - Partition, fourth build, routed (0 DRC, 0 antenna, `runs/partition_build_4.rst`):
-  sign-off's `--only` run reads setup met at every corner and mode, hold
-  -0.088 ns (3 endpoints into the branch ring's `A_DIN`/`A_ADDR`), 2
-  capacitance pins over, equivalence, grid, antenna and parasitics passing;
+  sign-off's `--only` run reads setup +0.215 ns, hold -0.088 ns (3
+  endpoints into the branch ring's `A_DIN`/`A_ADDR`), 2 capacitance pins
+  over, and DRC, LVS, equivalence, IR, grid, routing, antenna, clocks and
+  parasitics passing;
   utilization 54.9% (band 53% within 3 points, met); clock tree 1.510 ns mean
   (met) and 0.544 ns skew (0.4 ns missed).
 - Top, seventh build, on the partition's tree-stage views (`runs/top_route_7.rst`):
@@ -55,7 +56,7 @@ runs are described in `runs/`.
 | top size | 13,000 cells planned, at most 39,000 synthesized | 8,885 logic cells | `runs/top_route_4.rst`, commit `26efa48` | met |
 | partition placed timing, `func`, slow corner, OCV | WNS no worse than -0.43 ns | +0.64 ns with ideal clocks on the estimates raised to sign-off's wire load; -0.088 ns (TNS -0.1) after the tree stage's repair | `runs/partition_build_2.rst`, commit `bbb5182` | met |
 | top placed timing, `func` | WNS no worse than -0.43 ns | +0.098 ns after the tree stage's repair of the final build (placement of the second trial) | `runs/top_route_5.rst`, commit `3297eb1` | met |
-| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition, fourth build routed, before any ECO round: setup met at every corner and mode; top, seventh build on the partition's tree-stage views: -0.367 ns on `sym_ready` into the output slice (7 endpoints) | `runs/partition_build_4.rst`, `runs/top_route_7.rst` (flow of `9313dcf`) | partition met; top open |
+| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition, fourth build routed, before any ECO round: setup +0.215 ns; top, seventh build on the partition's tree-stage views: -0.367 ns on `sym_ready` into the output slice (7 endpoints) | `runs/partition_build_4.rst`, `runs/top_route_7.rst` (flow of `9313dcf`) | partition met; top open |
 | hold at slow and fast | at or above 0 | partition, fourth build routed: -0.088 ns (3 endpoints into the branch ring's `A_DIN`); top, seventh build: met at both corners in every mode (+0.059 ns), the chain inputs included | same runs | top met on tree-stage views; partition open before its ECO round |
 | scan | 30 placement-ordered chains, lengths within 2% per level, lockup latches at tree changes | partition: 6 chains of 1,272 and 1,273, which shift through the final netlist; top: 6 chains of 569 and 570 with one lockup latch | `make -f flow/own_checks.mk dft-scan-partition`, `runs/top_route_4.rst`, commit `7ac7860` | met |
 | partition utilization | 53% | 52% placed, 54.6% after the tree, 54.9% after global route and routed (fourth build, before any ECO round) | `runs/partition_build_4.rst` | met |
@@ -132,8 +133,8 @@ Closed at this commit:
   a full run, all four modes at all three corners, LVS, DRC, gatesim,
   mutants and IR included (`runs/partition_build_2_eco.rst`).
 - The partition's fourth build (all RTL changes, the project's tree with
-  the SRAMs clocked early) routed clean, with setup met and equivalence,
-  LVS, IR, grid, routing, antenna and clocks passing at sign-off, and
+  the SRAMs clocked early) routed clean, with setup met (+0.215 ns) and DRC,
+  equivalence, LVS, IR, grid, routing, antenna and clocks passing at sign-off, and
   utilization 54.9% within its band (`runs/partition_build_4.rst`).
 - The top's power grid: every TopMetal2 strap over a partition strap of its
   net and clear of the pin fields; sign-off's `grid` and `ir` pass at the
@@ -162,7 +163,7 @@ Closed at this commit:
 Open, with their figures:
 
 - No full `signoff run` of this commit's databases: the partition's fourth
-  build was read with `--only` runs (DRC, LVS, equivalence, IR, grid,
+  build was read with one `--only` run (DRC, LVS, equivalence, IR, grid,
   routing, antenna, clocks, parasitics, slack and electrical), and its
   bench, coverage, mutants, gatesim and power were not run on it; gatesim
   has therefore not run the reseed and carrier-word cases on a netlist with
