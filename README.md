@@ -66,8 +66,8 @@ runs are described in `runs/`.
 | partition clock tree | mean insertion at most 1.8 ns, skew at most 0.4 ns, slow corner, on sign-off's extraction | three designs: stock builder 3.128 / 0.758 ns; own tree, third build 1.502 / 0.701 ns; own tree with late-branch balancing and SRAMs 0.3 ns early, fourth build 1.510 / 0.544 ns (tail: the gain gate's copies, 1.75 to 1.93 ns) | `runs/own_checks_3.rst`, `runs/partition_build_3.rst`, `runs/partition_build_4.rst` | mean met; skew open, listed after three designs |
 | static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition at most 3.00 mV, top 7.14 mV, on the routed fourth partition build and seventh top; sign-off's `ir` passes at both (top 2.865 mV) | `runs/top_route_7.rst` | met |
 | early sign-off | lock, sdc, constrained, exceptions | pass at both levels | `ci-flow` | met |
-| routing, antennas, DRC, LVS, GDS | clean | partition: routing, antenna, DRC and LVS passed at sign-off on the first ECO round, and antenna on the third; top: routing and antenna clean after its third ECO round; whole-chip DRC not run on the split trunks (the last run, on unsplit trunks, failed only Slt.c.TM2); the project's wide-metal check passes on the top's GDS | `runs/partition_build_2_eco.rst`, `runs/top_route_6.rst`, `runs/top_route_5.rst` | partition met; top open (DRC) |
-| full sign-off run, all four modes | SIGNOFF PASS at each level | partition: SIGNOFF PASS on its second build's third ECO round (29 checks); top: `--only` run of slack, electrical, antenna and parasitics on its third ECO round, slack fails (hold); DRC not run | `runs/partition_build_2_eco.rst` (flow of `15c7903`, lock of `323c0dc`), `runs/top_route_6.rst` | partition met; top open |
+| routing, antennas, DRC, LVS, GDS | clean | partition, fourth build: 0 route and antenna violations, DRC and LVS pass at sign-off; top, seventh build: 0 route and antenna violations, GDS with the partitions merged written; whole-chip DRC not run | `runs/partition_build_4.rst`, `runs/top_route_7.rst` | partition met; top open (DRC) |
+| full sign-off run, all four modes | SIGNOFF PASS at each level | partition: SIGNOFF PASS only on its second build's third ECO round (29 checks, older RTL); fourth build read with one `--only` run (slack and electrical fail on hold and 2 capacitance pins); top: `--only` runs on its seventh build (slack and electrical fail) | `runs/partition_build_2_eco.rst`, `runs/partition_build_4.rst`, `runs/top_route_7.rst` | open at both levels |
 
 ## Building and testing
 
