@@ -64,13 +64,50 @@ if { $parasitics eq "spef" } {
 
 # Constraints
 # The port budgets in the SDC measure from the mean arrival of a built tree, so the
-# tree is declared built before the SDC is read whenever clocks are propagated. Note
-# that the mean then covers the partitions' registers and the macros' clock pins as
-# well, because sta has no database to tell a macro from a register.
+# tree is declared built before the SDC is read whenever clocks are propagated.
+# The top's sign-off measures that mean over the top's own registers, since there
+# each partition is a block with a timing view. Flat, sta has no database to tell
+# a block from its registers, and the mean took in the partitions' registers and
+# macros as well: 2.707 ns against the top's 1.91 ns on the seventh top, which
+# moved every port budget of the top by 0.8 ns. So each time the SDC sources
+# sign-off's helper, its register list is narrowed to the top's own registers.
+proc narrow_clock_arrival { args } {
+  if { ![string match "*signoff/sdc.tcl*" [lindex $args 0]] } {
+    return
+  }
+  if { [info commands ::clock_arrival::latencies_flat] ne "" } {
+    rename ::clock_arrival::latencies_flat {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::latencies_flat
+  proc ::clock_arrival::latencies { {skip {}} } {
+    set found {}
+    dict for {clock pins} [::clock_arrival::latencies_flat $skip] {
+      dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        if { [string match u_partition_* $name] } {
+          continue
+        }
+        dict set found $clock $pin $corners
+      }
+    }
+    incr ::flat_narrowed
+    return $found
+  }
+}
+set ::flat_narrowed 0
+trace add execution source leave narrow_clock_arrival
 if { $clocks eq "propagated" } {
   set ::clock_tree_built 1
 }
 read_sdc $sdc
+trace remove execution source leave narrow_clock_arrival
+# Port budgets measured over a register list that was not narrowed would be
+# the partitions' again, so a propagated run that never narrowed it fails.
+puts "FLAT_RESULT narrowed_means $::flat_narrowed"
+if { $clocks eq "propagated" && $::flat_narrowed == 0 } {
+  puts "FLAT_ERROR the SDC's mean clock arrival was not narrowed to the top's registers"
+  exit 1
+}
 if { $clocks eq "propagated" } {
   set_propagated_clock [all_clocks]
 }

@@ -232,6 +232,31 @@ while { [check_antennas] && $antenna_round < 3 } {
     grt::set_allow_congestion 1
   }
   repair_antennas
+  # With congestion allowed, the antenna repair's reroute flags the guides of
+  # the crowded cells as congested, and the detailed router refuses the whole
+  # input on the first one (DRT-0352: the fourth partition build's ECO round
+  # stopped so). The round's first detailed route had taken the same overflow
+  # from the incremental global route, unflagged, and routed it clean, so the
+  # flags are cleared here and the guides kept.
+  set flagged 0
+  foreach net [$block getNets] {
+    set congested {}
+    foreach guide [$net getGuides] {
+      if { [$guide isCongested] } {
+        lappend congested [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+          [$guide isConnectedToTerm] [$guide isJumper]]
+        odb::dbGuide_destroy $guide
+      }
+    }
+    foreach entry $congested {
+      lassign $entry layer via_layer box to_term jumper
+      set copy [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $copy setIsConnectedToTerm $to_term
+      $copy setIsJumper $jumper
+      incr flagged
+    }
+  }
+  utl::info FLW 76 "$flagged congested guides of the antenna repair passed on unflagged"
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route {*}$route_args
 }
