@@ -10,15 +10,15 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 SRAM_LEFS = $(wildcard $(PDK_ROOT)/$(PLATFORM)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*_bist.lef)
 PYTHON_EXE ?= python3
 
-# The timing ECO on the routed database runs in rounds, each a flow variant
-# of its own that starts from the previous round's extracted database. The
-# final variant's database, reports and GDS are the partition's. Each round
-# times the nets that it changes on placement estimates under sign-off's
-# extraction of the rest. The third round is final: the second left one slew
-# and four capacitance pins over at sign-off, the third none.
+# The timing ECO on the routed database runs as a flow variant of its own that
+# starts from the routed database and sign-off's extraction of it. Its final
+# database, reports and GDS are the partition's. With the project's own tree
+# (fourth build), one round repaired what remained: 77 slew and capacitance
+# buffers, 3 hold buffers and 4 resized cells. The second build, on the stock
+# tree, took three rounds.
 # These names come before the targets that use them, since make expands a
 # target's prerequisites as it reads them.
-ECO_VARIANT = eco3
+ECO_VARIANT = eco
 PARTITION_VARIANTS = $(PARTITION_WORK)/results/$(PLATFORM)/rake_partition
 PARTITION_FINAL = $(PARTITION_VARIANTS)/$(ECO_VARIANT)
 ECO_LOGS = $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/$(ECO_VARIANT)
@@ -141,11 +141,9 @@ $(PARTITION_VARIANTS)/$(1)/signoff/parasitics/slow_1p08V_125C.spef: $(PARTITION_
 endef
 $(eval $(call signoff_parasitics,base))
 $(eval $(call signoff_parasitics,eco))
-$(eval $(call signoff_parasitics,eco2))
-$(eval $(call signoff_parasitics,eco3))
 
-# Both rounds repair on sign-off's extraction, with margins for the nets that
-# they change, which they time on placement estimates.
+# The round repairs on sign-off's extraction, with margins for the nets that it
+# changes, which it times on placement estimates.
 ECO_SPEF_NAMES = "slow slow_1p08V_125C fast fast_1p32V_m40C"
 # The freeze run's second round stopped in its incremental global route on
 # congestion (GRT-0232), so what overflow remains goes on to the detailed router.
@@ -154,14 +152,6 @@ ECO_PARTITION_GRT_ARGS = ECO_GRT_ARGS="-congestion_iterations 30 -allow_congesti
 $(eval $(call eco_round,eco,base,$(ECO_PARTITION_GRT_ARGS) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_DESIGN_MARGIN=20 \
   ECO_SPEF_DIR=$(PARTITION_VARIANTS)/base/signoff/parasitics ECO_SPEF_NAMES=$(ECO_SPEF_NAMES),\
   $(PARTITION_VARIANTS)/base/signoff/parasitics/slow_1p08V_125C.spef))
-$(eval $(call eco_round,eco2,eco,$(ECO_PARTITION_GRT_ARGS) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_DESIGN_MARGIN=20 \
-  ECO_SPEF_DIR=$(PARTITION_VARIANTS)/eco/signoff/parasitics ECO_SPEF_NAMES=$(ECO_SPEF_NAMES),\
-  $(PARTITION_VARIANTS)/eco/signoff/parasitics/slow_1p08V_125C.spef))
-# The rounds converge on the nets that each one changes: the third is given
-# 30% of slew and capacitance margin for their estimates.
-$(eval $(call eco_round,eco3,eco2,$(ECO_PARTITION_GRT_ARGS) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_DESIGN_MARGIN=30 \
-  ECO_SPEF_DIR=$(PARTITION_VARIANTS)/eco2/signoff/parasitics ECO_SPEF_NAMES=$(ECO_SPEF_NAMES),\
-  $(PARTITION_VARIANTS)/eco2/signoff/parasitics/slow_1p08V_125C.spef))
 
 # GDS
 $(PARTITION_FINAL)/6_final.gds: $(PARTITION_FINAL)/6_final.odb

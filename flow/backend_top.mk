@@ -44,11 +44,10 @@ ORFS_TOP_BACKEND = $(ORFS_TOP) NUM_CORES=$(TOP_BACKEND_CORES) \
 # Run time and peak memory of each stage
 top_backend_time = mkdir -p $(TOP_LOGS) && /usr/bin/time -v -o $(TOP_LOGS)/$(1).time
 
-# The timing ECO on the routed database runs in rounds, each a flow variant of
-# its own. The final variant's database, reports and GDS are the top's. The
-# second round's incremental detailed route ended with two TopMetal1 shorts;
-# the third, against the partition's final views, routed clean and is final.
-TOP_FINAL_VARIANT = eco3
+# The timing ECO on the routed database runs as a flow variant of its own,
+# against the views of the partition's final database. Its database, reports
+# and GDS are the top's.
+TOP_FINAL_VARIANT = eco
 TOP_FINAL = $(TOP_WORK)/results/$(PLATFORM)/rake_top/$(TOP_FINAL_VARIANT)
 
 .PHONY: cts-top grt-top route-top finish-top backend-top
@@ -136,15 +135,6 @@ $(TOP_VARIANTS)/$(1)/6_final.odb: $(TOP_VARIANTS)/$(1)/6_1_fill.odb
 	  $(ORFS_TOP_BACKEND) FLOW_VARIANT=$(1) ROUTE_LAYERS_TCL=$(TOP_SCRIPTS)/top_route_layers.tcl do-6_report
 endef
 $(eval $(call top_eco_round,eco,base,$(ROOT)/flow/sdc/rake_top.eco.sdc))
-# The first round's hold repair of the chain inputs did not hold once routed
-# (scan_in[11] into u_partition_1 at -0.062 ns), and its constraints left the
-# shift-mode fanout of the scan enable's buffers unseen, so the second round
-# pads the chain inputs further and leaves the scan enable free.
-$(eval $(call top_eco_round,eco2,eco,$(ROOT)/flow/sdc/rake_top.eco2.sdc))
-# The same round from the first one, against the views of the partition's
-# final database (abstract_routed), whose third round changed the hold
-# requirement of the finger update inputs
-$(eval $(call top_eco_round,eco3,eco,$(ROOT)/flow/sdc/rake_top.eco2.sdc))
 
 # GDS, with the partition's own layout merged in once it exists
 $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(wildcard $(TOP_PARTITION_GDS))

@@ -10,8 +10,8 @@ partition_views = "build/rake_partition/abstract_routed"
 
 [files]
 synth = "build/rake_top/results/ihp-sg13g2/rake_top/base/1_2_yosys.v"
-odb = "build/rake_top/results/ihp-sg13g2/rake_top/eco3/6_final.odb"
-gds = "build/rake_top/results/ihp-sg13g2/rake_top/eco3/6_final.gds"
+odb = "build/rake_top/results/ihp-sg13g2/rake_top/eco/6_final.odb"
+gds = "build/rake_top/results/ihp-sg13g2/rake_top/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -171,4 +171,4 @@ plusargs = ["+seed=1"]
 name = "rake_partition"
 lef = "$partition_views/rake_partition.lef"
 lib = { slow = "$partition_views/rake_partition_slow.lib", typical = "$partition_views/rake_partition_typ.lib", fast = "$partition_views/rake_partition_fast.lib" }
-gds = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco3/6_final.gds"
+gds = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco/6_final.gds"

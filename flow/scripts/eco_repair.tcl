@@ -135,6 +135,71 @@ repair_design {*}$design_args
 repair_timing -setup {*}$repair_args
 repair_timing -hold {*}$repair_args
 
+# Cells that the repair put over a block
+# repair_design buffers long nets along their Steiner trees, and at the top some
+# of those cross a partition, which has no rows there: the seventh top's round
+# put wire11905 over one, more than the legalizer's 100 rows from a free row,
+# and legalization failed (DPL-0036). Each new cell whose centre lies over a
+# block or its halo moves to the nearest point outside them, inside the core,
+# before legalization.
+set core [$block getCoreArea]
+set margin [ord::microns_to_dbu 2.0]
+set block_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if { $halo ne "NULL" } {
+      lappend block_boxes [list [expr { [$box xMin] - [$halo xMin] }] [expr { [$box yMin] - [$halo yMin] }] \
+        [expr { [$box xMax] + [$halo xMax] }] [expr { [$box yMax] + [$halo yMax] }]]
+    } else {
+      lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set moved_off 0
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] || [[$inst getMaster] isBlock] || [[$inst getMaster] isFiller] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set width [$box getDX]
+  set height [$box getDY]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  foreach keep $block_boxes {
+    lassign $keep x0 y0 x1 y1
+    if { $x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1 } {
+      continue
+    }
+    # Lower left corners just outside each side, kept where the cell fits in the core
+    set best {}
+    foreach candidate [list \
+        [list [expr { $x0 - $width - $margin }] [expr { $y - $height / 2 }]] \
+        [list [expr { $x1 + $margin }] [expr { $y - $height / 2 }]] \
+        [list [expr { $x - $width / 2 }] [expr { $y0 - $height - $margin }]] \
+        [list [expr { $x - $width / 2 }] [expr { $y1 + $margin }]]] {
+      lassign $candidate cx cy
+      if { $cx < [$core xMin] || $cy < [$core yMin] || $cx + $width > [$core xMax] || $cy + $height > [$core yMax] } {
+        continue
+      }
+      set distance [expr { abs($cx + $width / 2 - $x) + abs($cy + $height / 2 - $y) }]
+      if { $best eq {} || $distance < [lindex $best 0] } {
+        set best [list $distance $cx $cy]
+      }
+    }
+    if { $best ne {} } {
+      $inst setLocation [lindex $best 1] [lindex $best 2]
+      incr moved_off
+      utl::info FLW 79 "[$inst getName] moved off a block from\
+        ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) to\
+        ([ord::dbu_to_microns [lindex $best 1]], [ord::dbu_to_microns [lindex $best 2]]) um"
+    }
+    break
+  }
+}
+utl::info FLW 77 "$moved_off new cells moved off the blocks"
+
 # Only new and resized cells are legalized. Left free, the legalizer moved
 # cells that the repair had not touched, and every net on them lost its wires.
 # Cells that placement scripts left FIRM are locked as well, and every cell gets
@@ -150,7 +215,12 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 74 "[llength $locked] unchanged cells locked for legalization"
-detailed_placement
+# A new cell that finds no free site within the legalizer's default reach
+# (500 sites and 100 rows) among the locked cells is given a wider one.
+if { [catch { detailed_placement } message] } {
+  utl::warn FLW 78 "Legalization failed within the default reach ($message); again within 1,000 um"
+  detailed_placement -max_displacement {1000 1000}
+}
 foreach entry $locked {
   lassign $entry inst status
   $inst setPlacementStatus $status
