@@ -135,18 +135,19 @@ repair_design {*}$design_args
 repair_timing -setup {*}$repair_args
 repair_timing -hold {*}$repair_args
 
-# Cells that the repair put over a block
+# Cells that the repair put over a block (ECO_MOVE_OFF_BLOCKS)
 # repair_design buffers long nets along their Steiner trees, and at the top some
 # of those cross a partition, which has no rows there: the seventh top's round
 # put wire11905 over one, more than the legalizer's 100 rows from a free row,
 # and legalization failed (DPL-0036). Each new cell whose centre lies over a
 # block or its halo moves to the nearest point outside them, inside the core,
-# before legalization.
+# before legalization. The partition's SRAMs are small enough for the
+# legalizer's reach, so there the step is left out.
 set core [$block getCoreArea]
 set margin [ord::microns_to_dbu 2.0]
 set block_boxes {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
+  if { [info exists ::env(ECO_MOVE_OFF_BLOCKS)] && $::env(ECO_MOVE_OFF_BLOCKS) && [[$inst getMaster] isBlock] } {
     set box [$inst getBBox]
     set halo [$inst getHalo]
     if { $halo ne "NULL" } {
