@@ -13,12 +13,13 @@ PYTHON_EXE ?= python3
 # The timing ECO on the routed database runs as a flow variant of its own that
 # starts from the routed database and sign-off's extraction of it. Its final
 # database, reports and GDS are the partition's. With the project's own tree
-# (fourth build), one round repaired what remained: 77 slew and capacitance
-# buffers, 3 hold buffers and 4 resized cells. The second build, on the stock
-# tree, took three rounds.
+# (fourth build), the first round repaired the hold misses, and sign-off then
+# read three capacitance pins over by up to 10 fF on nets that the round had
+# timed on placement estimates; the second round, from the first one's
+# extraction, is final. The second build, on the stock tree, took three rounds.
 # These names come before the targets that use them, since make expands a
 # target's prerequisites as it reads them.
-ECO_VARIANT = eco
+ECO_VARIANT = eco2
 PARTITION_VARIANTS = $(PARTITION_WORK)/results/$(PLATFORM)/rake_partition
 PARTITION_FINAL = $(PARTITION_VARIANTS)/$(ECO_VARIANT)
 ECO_LOGS = $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/$(ECO_VARIANT)
@@ -141,6 +142,7 @@ $(PARTITION_VARIANTS)/$(1)/signoff/parasitics/slow_1p08V_125C.spef: $(PARTITION_
 endef
 $(eval $(call signoff_parasitics,base))
 $(eval $(call signoff_parasitics,eco))
+$(eval $(call signoff_parasitics,eco2))
 
 # The round repairs on sign-off's extraction, with margins for the nets that it
 # changes, which it times on placement estimates.
@@ -152,6 +154,12 @@ ECO_PARTITION_GRT_ARGS = ECO_GRT_ARGS="-congestion_iterations 30 -allow_congesti
 $(eval $(call eco_round,eco,base,$(ECO_PARTITION_GRT_ARGS) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_DESIGN_MARGIN=20 \
   ECO_SPEF_DIR=$(PARTITION_VARIANTS)/base/signoff/parasitics ECO_SPEF_NAMES=$(ECO_SPEF_NAMES),\
   $(PARTITION_VARIANTS)/base/signoff/parasitics/slow_1p08V_125C.spef))
+# Nets that a round changes are timed on placement estimates, which read the
+# first round's long repaired nets up to 10 fF under sign-off's 300 fF, so the
+# second round repairs with 30% of slew and capacitance margin.
+$(eval $(call eco_round,eco2,eco,$(ECO_PARTITION_GRT_ARGS) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_DESIGN_MARGIN=30 \
+  ECO_SPEF_DIR=$(PARTITION_VARIANTS)/eco/signoff/parasitics ECO_SPEF_NAMES=$(ECO_SPEF_NAMES),\
+  $(PARTITION_VARIANTS)/eco/signoff/parasitics/slow_1p08V_125C.spef))
 
 # GDS
 $(PARTITION_FINAL)/6_final.gds: $(PARTITION_FINAL)/6_final.odb

@@ -3,8 +3,8 @@ design = "designs/rake_partition.json"
 
 [files]
 synth = "build/rake_partition/results/ihp-sg13g2/rake_partition/base/1_2_yosys.v"
-odb = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco/6_final.odb"
-gds = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco/6_final.gds"
+odb = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco2/6_final.odb"
+gds = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco2/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
