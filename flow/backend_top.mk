@@ -44,10 +44,12 @@ ORFS_TOP_BACKEND = $(ORFS_TOP) NUM_CORES=$(TOP_BACKEND_CORES) \
 # Run time and peak memory of each stage
 top_backend_time = mkdir -p $(TOP_LOGS) && /usr/bin/time -v -o $(TOP_LOGS)/$(1).time
 
-# The timing ECO on the routed database runs as a flow variant of its own,
-# against the views of the partition's final database. Its database, reports
-# and GDS are the top's.
-TOP_FINAL_VARIANT = eco
+# The timing ECO on the routed database runs in rounds, each a flow variant
+# of its own, against the views of the partition's final database. On the
+# seventh top the first round met setup and hold at sign-off, and its reroute
+# left two register outputs in the symbol merger over the 300 fF limit (346 and
+# 318 fF), so a second round from its extraction is final.
+TOP_FINAL_VARIANT = eco2
 TOP_FINAL = $(TOP_WORK)/results/$(PLATFORM)/rake_top/$(TOP_FINAL_VARIANT)
 
 .PHONY: cts-top grt-top route-top finish-top backend-top
@@ -112,6 +114,7 @@ $(TOP_VARIANTS)/$(1)/signoff/parasitics/slow_1p08V_125C.spef: $(TOP_VARIANTS)/$(
 endef
 $(eval $(call top_signoff_parasitics,base))
 $(eval $(call top_signoff_parasitics,eco))
+$(eval $(call top_signoff_parasitics,eco2))
 
 # A round: variant $(1) from variant $(2)'s final database and sign-off's
 # extraction of it, with the ECO's own constraints $(3)
@@ -135,6 +138,7 @@ $(TOP_VARIANTS)/$(1)/6_final.odb: $(TOP_VARIANTS)/$(1)/6_1_fill.odb
 	  $(ORFS_TOP_BACKEND) FLOW_VARIANT=$(1) ROUTE_LAYERS_TCL=$(TOP_SCRIPTS)/top_route_layers.tcl do-6_report
 endef
 $(eval $(call top_eco_round,eco,base,$(ROOT)/flow/sdc/rake_top.eco.sdc))
+$(eval $(call top_eco_round,eco2,eco,$(ROOT)/flow/sdc/rake_top.eco.sdc))
 
 # GDS, with the partition's own layout merged in once it exists
 $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(wildcard $(TOP_PARTITION_GDS))
