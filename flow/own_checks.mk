@@ -113,6 +113,27 @@ export FLOW_HOME PDK_ROOT
 .PHONY: own-checks-layout check-flat-timing check-ir check-physical check-wide-metal
 own-checks-layout: check-flat-timing check-ir check-physical check-wide-metal
 
+# The top's worst path across a partition's edge in each mode and corner, as
+# sign-off reads the top (partition views, sign-off's extraction), for the
+# side-by-side table with flat timing in the run records. A report, no check.
+PARTITION_VIEWS ?= $(dir $(PARTITION_LIB))
+BOUNDARY_CORNER_slow = slow_1p08V_125C
+BOUNDARY_CORNER_fast = fast_1p32V_m40C
+.PHONY: report-boundary-paths
+report-boundary-paths:
+	@mkdir -p $(CHECKS_WORK)/boundary; status=0; \
+	for mode in func shift capture bist; do for corner in slow fast; do \
+	  full=$$(case $$corner in slow) echo $(BOUNDARY_CORNER_slow);; fast) echo $(BOUNDARY_CORNER_fast);; esac); \
+	  checks=$$(test $$corner = slow && echo "setup hold" || echo hold); \
+	  BOUNDARY_LIBS="$(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_$${full}.lib $(PARTITION_VIEWS)rake_partition_$${corner}.lib" \
+	  BOUNDARY_ODB=$(SIGNOFF_OUT)/rake_top/layout/final.odb BOUNDARY_SPEF=$(SIGNOFF_OUT)/rake_top/parasitics/$${full}.spef \
+	  BOUNDARY_SDC=$(ROOT)/flow/sdc/rake_top.$${mode}.sdc BOUNDARY_CHECKS="$$checks" \
+	  openroad -exit -no_init -threads 2 $(ROOT)/flow/scripts/report_boundary_paths.tcl \
+	    > $(CHECKS_WORK)/boundary/$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep -q BOUNDARY_DONE $(CHECKS_WORK)/boundary/$${mode}_$${corner}.log || status=1; \
+	  sed -n "s/^BOUNDARY \([a-z]*\) /$${mode} $${corner} \1 /p" $(CHECKS_WORK)/boundary/$${mode}_$${corner}.log; \
+	done; done; exit $$status
+
 check-flat-timing:
 	$(PYTHON) $(ROOT)/tools/check_flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) \
 	  --partition-netlist $(FLAT_PARTITION_NETLIST) --top-spef '$(FLAT_TOP_SPEF)' \
