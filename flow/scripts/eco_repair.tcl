@@ -136,13 +136,16 @@ repair_timing -setup {*}$repair_args
 repair_timing -hold {*}$repair_args
 
 # Cells that the repair put over a block (ECO_MOVE_OFF_BLOCKS)
-# repair_design buffers long nets along their Steiner trees, and at the top some
-# of those cross a partition, which has no rows there: the seventh top's round
-# put wire11905 over one, more than the legalizer's 100 rows from a free row,
-# and legalization failed (DPL-0036). Each new cell whose centre lies over a
-# block or its halo moves to the nearest point outside them, inside the core,
-# before legalization. The partition's SRAMs are small enough for the
-# legalizer's reach, so there the step is left out.
+# repair_design and the hold repair buffer long nets along their Steiner trees,
+# and at the top some of those cross a partition, which has no rows there: the
+# seventh top's round put wire11905 and three hold buffers of the chain inputs
+# over one, more than the legalizer's 100 rows from a free row, and
+# legalization failed (DPL-0036). Each new cell whose centre lies over a block
+# or its halo moves just outside it, inside the core, to the side nearest the
+# pins of its nets. Moved to the nearest side instead, hold11907 landed in the
+# channel 1.5 mm from the partition pin that it serves and drove 0.38 pF.
+# The partition's SRAMs are small enough for the legalizer's reach, so there
+# the step is left out.
 set core [$block getCoreArea]
 set margin [ord::microns_to_dbu 2.0]
 set block_boxes {}
@@ -157,6 +160,31 @@ foreach inst [$block getInsts] {
       lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+}
+# Pins of the nets of a cell, other than its own and the diodes': instance
+# pins where placed, and ports
+proc net_pin_points { inst } {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if { [$other getInst] eq $inst || [string match sg13g2_antenna* [[[$other getInst] getMaster] getName]] } {
+        continue
+      }
+      lassign [$other getAvgXY] found px py
+      if { $found } {
+        lappend points [list $px $py]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set bbox [$bterm getBBox]
+      lappend points [list [expr { ([$bbox xMin] + [$bbox xMax]) / 2 }] [expr { ([$bbox yMin] + [$bbox yMax]) / 2 }]]
+    }
+  }
+  return $points
 }
 set moved_off 0
 foreach inst [$block getInsts] {
@@ -173,7 +201,9 @@ foreach inst [$block getInsts] {
     if { $x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1 } {
       continue
     }
-    # Lower left corners just outside each side, kept where the cell fits in the core
+    set points [net_pin_points $inst]
+    # Lower left corners just outside each side, kept where the cell fits in
+    # the core; the cost is the wire to the pins of its nets, else the move
     set best {}
     foreach candidate [list \
         [list [expr { $x0 - $width - $margin }] [expr { $y - $height / 2 }]] \
@@ -184,9 +214,18 @@ foreach inst [$block getInsts] {
       if { $cx < [$core xMin] || $cy < [$core yMin] || $cx + $width > [$core xMax] || $cy + $height > [$core yMax] } {
         continue
       }
-      set distance [expr { abs($cx + $width / 2 - $x) + abs($cy + $height / 2 - $y) }]
-      if { $best eq {} || $distance < [lindex $best 0] } {
-        set best [list $distance $cx $cy]
+      set mx [expr { $cx + $width / 2 }]
+      set my [expr { $cy + $height / 2 }]
+      set cost 0
+      foreach point $points {
+        lassign $point px py
+        set cost [expr { $cost + abs($mx - $px) + abs($my - $py) }]
+      }
+      if { ![llength $points] } {
+        set cost [expr { abs($mx - $x) + abs($my - $y) }]
+      }
+      if { $best eq {} || $cost < [lindex $best 0] } {
+        set best [list $cost $cx $cy]
       }
     }
     if { $best ne {} } {
