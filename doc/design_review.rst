@@ -77,8 +77,10 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - medium
      - Each macro's functional and BIST clock pins share one net in the
        wrapper.
-     - The CI floorplan check compares the nets; ``bist`` timing in sign-off
-       (open).
+     - The CI floorplan check compares the nets; ``bist`` timing passes at
+       all three corners in the partition's full sign-off run on its final
+       database (runs/partition_build_4_eco.rst) and at the top
+       (runs/top_route_7_eco.rst).
    * - R7
      - A top chain enters the ``clk_reg`` flops and leaves again. The step
        back to ``clk_core`` had no lockup latch and misses hold by several
@@ -88,9 +90,9 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        direction, clocked by the launching tree.
      - The stitch report and the CI floorplan check count lockup latches
        against tree changes; ``shift`` hold in sign-off: met at both corners
-       on the seventh top, +0.059 ns at the fast corner, on the partition's
-       tree-stage views (runs/top_route_7.rst); open until the top is timed
-       on the partition's final views.
+       on the final top, timed on the views of the partition's final
+       database, and in flat timing of both levels (+0.017 ns in ``shift``
+       at the fast corner) (runs/top_route_7_eco.rst).
    * - R8
      - A stock tree from the south edge gives the spine about 3.1 ns of
        latency, so ``sym_data`` arrives at 3.37 ns against 2.78 ns.
@@ -98,10 +100,12 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - The symbol budget is taken from the clock pin, and the top's tree is
        built to a mean ``clk_core`` latency of 2.0 ns or less at the slow
        corner from a TopMetal1 trunk.
-     - Sign-off timing in ``func`` and ``capture`` and flat timing (open).
-       The top's first tree gave 1.72 ns after the tree and 2.40 ns with
-       global-route parasitics, 0.95 ns of it the port model driving the
-       trunk, with the output slice 0.25 ns ahead of the mean.
+     - Sign-off timing in ``func`` and ``capture`` (setup +0.059 ns) and
+       flat timing (+0.026 ns) on the final databases; ``clk_core`` mean
+       1.913 ns, ``sym_data`` at 2.605 ns against 2.777 ns
+       (runs/top_route_7_eco.rst). The top's first tree gave 1.72 ns after
+       the tree and 2.40 ns with global-route parasitics, 0.95 ns of it the
+       port model driving the trunk.
    * - R9
      - BIST draws 2.5 times the workload current at the branch ring, and the
        partition's own analysis fed every TopMetal1 strap while the top feeds
@@ -112,9 +116,9 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        across the rows, and the spine Metal4 and Metal5 straps.
      - The project's BIST IR run on the placed databases: partition 7.5 mV,
        top 5.4 mV against 9.6 mV; on the routed fourth partition build and
-       seventh top, partition 3.00 mV and top 7.14 mV. Sign-off ``ir`` at
-       the top: 2.865 mV (runs/top_route_7.rst); at the partition, see
-       runs/partition_build_4.rst.
+       seventh top, partition 3.00 mV and top 7.14 mV, the same on the final
+       databases. Sign-off ``ir``: partition 1.637 mV, top 2.865 mV
+       (runs/partition_build_4_eco.rst, runs/top_route_7_eco.rst).
    * - R10
      - The stock partition abstract blocks TopMetal1 over all four partitions,
        so 147 south nets must share the channel's 178 vertical tracks.
@@ -184,7 +188,8 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        between the carrier words of a field's first chip, with carrier 0's
        word in the reset or in the first cycles after it and carrier 1 or 2
        in the first cycle that is taken, then the traffic case replayed
-       (runs/tests_review_cases.rst).
+       (runs/tests_review_cases.rst); it passes on the partition's final
+       netlist in gatesim (runs/partition_build_4_eco.rst).
    * - S4
      - The decoder holds ``sym_ready`` low for several symbol periods and the
        output FIFOs fill. Stalling breaks the 1,440-cycle schedule, and a

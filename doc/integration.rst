@@ -11,12 +11,17 @@ and TopMetal2 carries only the supply trunks. The chip sees only the top:
 its LEF, Liberty views, netlists, parasitics and constraints.
 
 ``make -j3 handoff`` writes every view into ``build/handoff`` from the final
-databases (the ``eco3`` variants of both levels at this commit) and sign-off's
-extraction of them. Its ``MANIFEST.txt`` lists each file with its size,
-checksum and source, the commit, and the figures that change with every
-rebuild, such as the clock latencies. The figures below name the database
-or run they come from, and they hold for the databases of this commit until
-the levels are rebuilt.
+databases and sign-off's extraction of them. At this commit the final
+databases are the ``eco2`` variants of both levels: the partition's fourth
+build after its second ECO round (``PARTITION_WORK=build/rake_partition_b4``)
+and the seventh top after its second ECO round
+(``TOP_WORK=build/rake_top_b4``). The extraction is that of the full
+sign-off run of each level (``PARTITION_SIGNOFF=build/signoff/rake_partition``,
+``TOP_SIGNOFF=build/signoff/rake_top``). The hand-off's ``MANIFEST.txt`` lists each file
+with its size, checksum and source, the commit, and the figures that change
+with every rebuild, such as the clock latencies. The figures below name the
+database or run they come from. Those taken from an earlier database say
+so.
 
 The block is not signed off. What is still open is listed at the end.
 
@@ -24,8 +29,8 @@ Outline and pins
 ----------------
 
 Every signal pin sits on the die edge. The table is taken from the top's
-final database (``lef/rake_top.pins`` in the hand-off, which gives every pin
-with its position).
+final database (``lef/rake_top.pins`` in the hand-off of the ``eco2``
+databases, which gives every pin with its position).
 
 .. list-table::
    :header-rows: 1
@@ -42,26 +47,26 @@ with its position).
        ``smp_data[127:0]``
      - west
      - Metal3
-     - y 1,584.66 to 1,924.44
+     - y 1,583.82 to 1,894.62
      - 0.20 by 0.72
    * - Finger link
      - ``fng_valid``, ``fng_ready``, ``fng_data[31:0]``
      - west
      - Metal3
-     - y 1,842.12 to 1,970.64
+     - y 1,834.56 to 1,983.66
      - 0.20 by 0.72
    * - Symbols
      - ``sym_valid``, ``sym_ready``, ``sym_user[5:0]``, ``sym_data[31:0]``
      - east
      - Metal3
-     - y 1,680.84 to 1,853.88
+     - y 1,642.20 to 1,866.90
      - 0.20 by 0.72
    * - Register port
      - ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr[9:0]``,
        ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
      - south
      - TopMetal1
-     - x 1,750.40 to 2,288.48
+     - x 1,736.72 to 2,283.92
      - 1.64 by 3.28
    * - Scan
      - ``scan_en``, ``scan_in[29:0]``, ``scan_out[29:0]``
@@ -73,7 +78,7 @@ with its position).
      - ``rst_reg_n``, ``rst_core_n``
      - south
      - TopMetal1
-     - x 2,183.60 and 2,188.16
+     - x 2,110.64 and 2,115.20
      - 1.64 by 3.28
    * - Clocks
      - ``clk_core``, ``clk_reg``, ``tck``
@@ -118,9 +123,12 @@ of three or four pins, and the chip grid must reach every pin of it. The
 west column of partitions carries three ``VDD`` trunks of three straps
 26.66 µm wide and two ``VSS`` trunks of four straps 27.50 µm wide, and the
 east column the opposite. No strap is wider than 28 µm, because the kit asks
-for slits in TopMetal2 wider than 30 µm. The positions below are from the
-floorplan-stage build of the top in the run record Top power grid, section
-Trunks over the partition straps.
+for slits in TopMetal2 wider than 30 µm. The positions below are the supply
+pins of the final top (``lef/rake_top.pins``). Two trunks stand one strap
+pair off the even spacing, the west ``VSS`` trunk at 412.24 µm and the east
+``VDD`` trunk at 2,734.96 µm, because no strap may lie within 20 µm of a
+partition's pin field (run record *Top power grid: bridges across the split
+supply trunks*, section Trunks clear of the pin fields).
 
 .. list-table::
    :header-rows: 1
@@ -140,13 +148,13 @@ Trunks over the partition straps.
      - 2,020.24, 2,134.24, 2,248.24
    * - ``VDD``
      - 4 of 27.50 µm
-     - 2,848.96, 2,962.96, 3,076.96, 3,190.96
+     - 2,734.96, 2,848.96, 2,962.96, 3,076.96
    * - ``VDD``
      - 4 of 27.50 µm
      - 3,760.96, 3,874.96, 3,988.96, 4,102.96
    * - ``VSS``
      - 4 of 27.50 µm
-     - 526.24, 640.24, 754.24, 868.24
+     - 412.24, 526.24, 640.24, 754.24
    * - ``VSS``
      - 4 of 27.50 µm
      - 1,438.24, 1,552.24, 1,666.24, 1,780.24
@@ -160,16 +168,10 @@ Trunks over the partition straps.
      - 3 of 26.66 µm
      - 4,318.96, 4,432.96, 4,546.96
 
-The handed-off GDS and LEF come from the top's third ECO round and still
-have the earlier trunks, three or five straps 5 µm apart of which only the
-middle one is joined to the grid. The flow now draws the trunks of the table,
-but the top has not been placed and routed with them, so the handed-off
-views will change. The pins move with the straps, so the chip grid must
-follow the table and not the handed-off LEF.
-
-The current figures are estimates, because both rest on the SRAMs' typical
-power views at the typical corner, and the top counts each partition as one
-instance at its own power.
+The current figures below are estimates, because both rest on the SRAMs'
+typical power views at the typical corner, and the top counts each partition
+as one instance at its own power. Both were measured on earlier databases
+and have not been measured again on the final ones.
 
 .. list-table::
    :header-rows: 1
@@ -182,11 +184,13 @@ instance at its own power.
    * - Full load, sign-off's workload of 48 users
      - 443.2 mW
      - 369 mA
-     - sign-off's power check of the top, ``runs/top_route_5.rst``
+     - sign-off's power check of the fifth top (run record *Top on the
+       keep-in abstract: four trials and the final build*)
    * - BIST on all 20 macros
      - 589.4 mW
      - 491 mA
-     - ``make -f flow/own_checks.mk check-ir``, ``runs/own_checks_2.rst``
+     - ``make -f flow/own_checks.mk check-ir`` on the second build of both
+       levels (run record *Own checks on the second build of both levels*)
    * - 1.25 times the heavier (BIST)
      - 737 mW
      - 614 mA
@@ -206,34 +210,33 @@ estimates, and the worst rail of each level is given.
    :header-rows: 1
    :widths: 40 18 18 24
 
-   * - Trunks
+   * - Trunks and databases
      - Partition
      - Top
      - Run record
-   * - solid, 90 µm and 130 µm (second build)
+   * - solid, 90 µm and 130 µm (second build of both levels)
      - 7.08 mV (0.59%)
      - 8.63 mV (0.72%)
-     - Own checks on the second build of both levels
-   * - split, middle straps alone (the handed-off database)
+     - *Own checks on the second build of both levels*
+   * - split, middle straps alone (third ECO rounds)
      - 7.04 mV (0.59%)
      - 31.13 mV (2.59%)
-     - Top power grid
-   * - split, bridged every 100 µm (a copy of that database)
-     - 7.04 mV (0.59%)
-     - 14.34 mV (1.20%)
-     - Top power grid
-   * - every strap over a partition strap (a copy of that database with
-       the grid drawn again by the flow)
-     - 2.58 mV (0.21%)
-     - 8.37 mV (0.70%)
-     - Top power grid
+     - *Top power grid: bridges across the split supply trunks*
+   * - every strap over a partition strap, routed (partition's fourth
+       build and seventh top, before their ECO rounds and after them)
+     - 3.00 mV (0.25%)
+     - 7.14 mV (0.59%)
+     - *Top, seventh build: new partition views, tree offsets, grid clear
+       of the pin fields*
 
-With the trunks that the flow now draws, the two levels add up to 0.91%, or
-1.14% at 1.25 times the power, which would leave 0.86% (10.3 mV) of the 2%
-to the chip's grid. The top's worst drop is in the spine, at its west end
-on ``VSS``, and not on the trunks. These figures come from a copy of the
-final database, so the chip should count on that share only after the
-rebuilt top has been analysed again.
+On the routed fourth partition build and seventh top the two levels add up
+to 10.14 mV (0.85%), or 12.68 mV (1.06%) at 1.25 times the power, which
+leaves 11.3 mV (0.94%) of the 2% to the chip's grid. The same check on the
+final databases (``eco2`` of both levels) reads the same drops, 3.00 mV
+and 7.14 mV, and sign-off's own IR check reads 1.637 mV in the partition
+and 2.865 mV (0.24%) at the top (run records *Partition, fourth build: ECO
+round and full sign-off* and *Top, seventh build: ECO rounds against the
+partition's final views*).
 
 Clocks
 ------
@@ -273,11 +276,13 @@ capture the test clock may also give one slow pulse on both clocks, as
 described in Test, section Scan protocol.
 
 The latency from each clock pin is given below for the final databases, on
-sign-off's extraction (``make handoff``, manifest of the ``eco3``
-databases). The top's registers are counted as sign-off counts them for the
-port budgets, midway between early and late arrival. A partition register's
+sign-off's extraction (``make handoff`` on the ``eco2`` databases, from the
+top's register arrivals and the clock tree arcs of the partition's views).
+The top's registers are counted as sign-off counts them for the port
+budgets, midway between early and late arrival. A partition register's
 latency is the arrival at its partition's ``clk_core`` pin plus the
-partition's own tree.
+partition's own tree. The partition's SRAMs are clocked about 0.3 ns ahead
+of its registers, so the low end of that column is a macro clock pin.
 
 .. list-table:: Clock latency (ns)
    :header-rows: 1
@@ -290,23 +295,32 @@ partition's own tree.
      - ``clk_reg`` (mean)
      - ``tck`` (mean)
    * - slow
-     - 1.187 to 1.744 (1.648)
-     - 1.024 to 1.200
-     - 2.374 to 3.268
-     - 0.793
-     - 0.708
+     - 1.552 to 2.009 (1.852)
+     - 1.003 to 1.148
+     - 1.014 to 1.862
+     - 1.837
+     - 0.933
    * - typical
-     - 0.838 to 1.187 (1.113)
-     - 0.725 to 0.855
-     - 1.562 to 2.122
-     - 0.530
-     - 0.494
+     - 1.086 to 1.391 (1.259)
+     - 0.712 to 0.822
+     - 0.707 to 1.298
+     - 1.207
+     - 0.659
    * - fast
-     - 0.627 to 0.860 (0.801)
-     - 0.545 to 0.646
-     - 1.106 to 1.499
-     - 0.381
-     - 0.370
+     - 0.803 to 1.029 (0.913)
+     - 0.536 to 0.620
+     - 0.521 to 0.957
+     - 0.859
+     - 0.493
+
+The top delays the roots of its ``clk_core`` and ``clk_reg`` trees with
+buffers, so that fewer hold cells are needed between the top and the
+partitions, which is why ``clk_reg`` arrives about as late as ``clk_core``.
+The final report of the top's second ECO round, on the flow's own
+extraction, puts the output slice in front of the symbol pins earliest
+(1.539 to 1.562 ns at the slow corner, 0.3 ns before the mean) and reads
+the partitions' pins at 1.047 to 1.083 ns at the slow corner and 0.622 to
+0.651 ns at the fast one.
 
 Every signal port meets a register of the top and none of a partition, so
 the chip's timing against the block depends on the top's registers only. The symbol outputs
@@ -463,27 +477,52 @@ chip drives the pins itself. ``sdc/rake_top_CORNER.views.sdc`` records those
 constraints. The top's views time the partitions through the partition's own
 Liberty views, which the hand-off also carries in ``build/handoff/rake_partition``
 with its netlists and SPEF, for timing across both levels.
+The partition's views are written the same way, one corner to a session,
+on sign-off's extraction of that corner of the final partition, whose
+parasitics are those of the handed-off SPEF.
 
 Open items
 ----------
 
-* The top misses hold by 0.062 ns at the fast corner on ``scan_in[11]``
-  into ``u_partition_1`` (4 endpoints, every mode) after its third ECO round
-  (``runs/top_route_6.rst``). The scan protocol's input window covers it.
-* The flow has not written the GDS of the top's final round, so the hand-off
-  streams it from the final DEF with the partitions' GDS, as the flow would.
-  Sign-off's DRC and LVS have not read this file. The whole-chip DRC has not
-  run on the split trunks. The last one, on 90 µm and 130 µm trunks, failed
-  only ``Slt.c.TM2`` (``runs/top_route_5.rst``).
-* The partition's full sign-off run on its final database was cut off after
-  12 checks had passed (``runs/partition_build_2_eco.rst``).
-* Flat timing across both levels failed on the second build (setup
-  -1.090 ns, hold -1.965 ns in shift, ``runs/own_checks_2.rst``) and has not
-  been run on the final databases.
-* The handed-off top has split trunks whose outer straps are not joined to
-  the grid, and its IR drop is over its share on them. The flow now draws
-  trunks whose straps all lie over partition straps of their net, which
-  meet the share on a copy of the final database, but no routed database has
-  them yet (run record Top power grid).
-* The partition's utilization is 56.5%, half a point past its band.
+* The block is not signed off. The views were written from the extraction
+  of the full sign-off runs of both final databases while those runs went
+  on. The partition's run ended in SIGNOFF FAIL with 29 checks passed
+  (setup +0.200 ns, hold +0.039 ns, DRC, LVS, IR, gatesim and mutants among
+  them) and only its ``record`` check failed, because the figures recorded
+  for it are still the second build's. The top's first full run reported
+  ERROR on ``lvs``, because its configuration shows nothing that proves the
+  partition macro clean, although the partition's own LVS passes, and the
+  run was started again before it ended. The results of both levels' runs
+  are recorded in the run records *Partition, fourth build: ECO round and
+  full sign-off* and *Top, seventh build: ECO rounds against the
+  partition's final views*. The whole-chip DRC of the top's GDS with the
+  partitions merged is part of the top's run and has no result yet.
+* ``make handoff`` wrote every view but stopped at its manifest, because
+  the top's sign-off run holds no ``report.json`` until it ends, so its
+  extraction cannot yet be traced to the final top.
+* The project's four-state run on the final netlists fails. Two symbols
+  leave with ``sym_valid`` asserted and all of ``sym_data`` unknown within
+  the six periods after reset, where the run on RTL and the run on the third
+  ECO rounds' netlists pass (Test, section Simulation on the netlists). The
+  cause has not been found.
+* Before its ECO rounds the seventh top read setup -0.367 ns on
+  ``sym_ready`` at sign-off. After its first round sign-off read setup and
+  hold met in all four modes at every corner, with two capacitance pins over
+  (346 and 318 fF against 300 fF). The second round buffered 6 nets.
+  Sign-off's ``--only`` run of parasitics, slack, electrical, clocks, grid,
+  routing, antenna and ir on it (``build/so_top_eco2_q``) meets setup
+  (+0.059 ns) and hold (+0.058 ns) in all four modes at every corner, with
+  no slew or capacitance pin over. It failed only on the pending rows for
+  slack and electrical, which had nothing under them and are removed.
+* The partition's tree skew is 0.541 ns against 0.4 ns on sign-off's
+  extraction of its second ECO round, after three tree designs. This is
+  inside the partition and does not change the latencies above.
+* Flat timing across both levels passes on the final databases in all
+  four modes (setup +0.026 ns, hold +0.004 ns), with the top's port budgets
+  measured over the top's own registers as in its sign-off. At the
+  partitions' edges the top's sign-off through the views reads 0.08 to
+  0.23 ns better than flat timing (run record *Top, seventh build: ECO
+  rounds against the partition's final views*, section Flat timing and the
+  boundary paths).
+* The power figures under Supply come from earlier databases.
 * The IDCODE manufacturer field is 0 until the chip assigns one.

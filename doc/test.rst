@@ -17,18 +17,28 @@ from the final databases: the full chain order
 (``rake_top/scan/rake_top.chains``), the final and scan-inserted netlists
 (``rake_top/netlist``, ``rake_partition/netlist``) and the constraints of the
 four modes (``rake_top/sdc``). Its ``MANIFEST.txt`` names the databases and
-the commit that every file came from.
+the commit that every file came from. For the ``eco2`` databases every view
+is written but the manifest is not yet, for the reasons given in
+Integration, section Open items.
 
 Scan chains
 -----------
 
 The table is taken from the scan view that ``make handoff`` traced in the
-third ECO rounds' final databases (``eco3`` of both levels). The four partitions are copies of one
-layout, so their chains hold the same cells in the same order. Cell names
+final databases, the partition's fourth build after its second ECO round
+and the seventh top after its second ECO round (the ``eco2`` variants of
+both levels). The four partitions are copies of one layout, so their chains
+hold the same cells in the same order. Cell names
 are as in the netlists, where each one is a single escaped identifier, and a
 partition's cells are named from their instance (for example
-``u_partition_2/u_bist_collar.macro_hold$_DFF_PN0_``). The length is the
-number of shift cycles. No chain inverts its data.
+``u_partition_2/u_output_fifo.g_entry[9].stored[11]$_DFF_P_``). The length
+is the number of shift cycles. No chain inverts its data.
+
+The partition's chains hold 8,077 registers, 1,346 or 1,347 to a chain
+(0.07% apart), and the top's hold 3,416, 569 or 570 to a chain (0.18%
+apart). The lattice schedule's byte copies and the finger table's fix have
+added 442 registers to the partition since its second build, so its chains
+are 74 cells longer than before.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -42,191 +52,192 @@ number of shift cycles. No chain inverts its data.
      - Last cell (at ``scan_out``)
    * - 0
      - ``rake_partition`` in ``u_partition_0``, chain 0
-     - 1273
+     - 1347
      - ``clk_core``
-     - ``u_output_fifo.g_entry[5].stored[9]$_DFF_P_``
-     - ``u_finger_table.g_lattice[11].active_delay[3]$_DFF_P_``
+     - ``u_output_fifo.g_entry[9].stored[11]$_DFF_P_``
+     - ``u_despreader.antenna[2]$_DFFE_PN0P_``
    * - 1
      - ``rake_partition`` in ``u_partition_0``, chain 1
-     - 1273
+     - 1346
      - ``clk_core``
-     - ``u_finger_table.g_lattice[11].active_delay[4]$_DFF_P_``
-     - ``u_lattice_engine.res_rj[6]$_DFFE_PP_``
+     - ``u_despreader.antenna[1]$_DFFE_PN0P_``
+     - ``u_lattice_engine.g_mul[0].u_cmul.prod_ri[31]$_DFF_P_``
    * - 2
      - ``rake_partition`` in ``u_partition_0``, chain 2
-     - 1273
+     - 1346
      - ``clk_core``
-     - ``u_bist_collar.macro_hold$_DFF_PN0_``
-     - ``u_lattice_engine.a_source[1014]$_DFFE_PP_``
+     - ``u_lattice_engine.g_mul[0].u_cmul.prod_ri[30]$_DFF_P_``
+     - ``u_lattice_engine.a_source[978]$_DFFE_PP_``
    * - 3
      - ``rake_partition`` in ``u_partition_0``, chain 3
-     - 1272
+     - 1346
      - ``clk_core``
-     - ``u_lattice_engine.a_source[409]$_DFFE_PP_``
-     - ``u_lattice_engine.acc_source[530]$_DFFE_PP_``
+     - ``u_lattice_engine.a_source[946]$_DFFE_PP_``
+     - ``u_lattice_engine.a_source[337]$_DFFE_PP_``
    * - 4
      - ``rake_partition`` in ``u_partition_0``, chain 4
-     - 1272
+     - 1346
      - ``clk_core``
-     - ``u_lattice_engine.u_scalar.gain_re_12[14]$_DFF_P_``
-     - ``u_lattice_engine.energy[59]$_DFFE_PP_``
+     - ``u_lattice_engine.a_source[371]$_DFFE_PP_``
+     - ``u_lattice_engine.c_source[1437]$_DFFE_PP_``
    * - 5
      - ``rake_partition`` in ``u_partition_0``, chain 5
-     - 1272
+     - 1346
      - ``clk_core``
-     - ``u_lattice_engine.acc_source[1341]$_DFFE_PP_``
-     - ``u_finger_table.gains[214]$_DFF_P_``
+     - ``u_lattice_engine.acc_source[1215]$_DFFE_PP_``
+     - ``u_finger_table.gains[249]$_DFF_P_``
    * - 6
      - ``rake_partition`` in ``u_partition_1``, chain 0
-     - 1273
+     - 1347
      - ``clk_core``
-     - ``u_output_fifo.g_entry[5].stored[9]$_DFF_P_``
-     - ``u_finger_table.g_lattice[11].active_delay[3]$_DFF_P_``
+     - ``u_output_fifo.g_entry[9].stored[11]$_DFF_P_``
+     - ``u_despreader.antenna[2]$_DFFE_PN0P_``
    * - 7
      - ``rake_partition`` in ``u_partition_1``, chain 1
-     - 1273
+     - 1346
      - ``clk_core``
-     - ``u_finger_table.g_lattice[11].active_delay[4]$_DFF_P_``
-     - ``u_lattice_engine.res_rj[6]$_DFFE_PP_``
+     - ``u_despreader.antenna[1]$_DFFE_PN0P_``
+     - ``u_lattice_engine.g_mul[0].u_cmul.prod_ri[31]$_DFF_P_``
    * - 8
      - ``rake_partition`` in ``u_partition_1``, chain 2
-     - 1273
+     - 1346
      - ``clk_core``
-     - ``u_bist_collar.macro_hold$_DFF_PN0_``
-     - ``u_lattice_engine.a_source[1014]$_DFFE_PP_``
+     - ``u_lattice_engine.g_mul[0].u_cmul.prod_ri[30]$_DFF_P_``
+     - ``u_lattice_engine.a_source[978]$_DFFE_PP_``
    * - 9
      - ``rake_partition`` in ``u_partition_1``, chain 3
-     - 1272
+     - 1346
      - ``clk_core``
-     - ``u_lattice_engine.a_source[409]$_DFFE_PP_``
-     - ``u_lattice_engine.acc_source[530]$_DFFE_PP_``
+     - ``u_lattice_engine.a_source[946]$_DFFE_PP_``
+     - ``u_lattice_engine.a_source[337]$_DFFE_PP_``
    * - 10
      - ``rake_partition`` in ``u_partition_1``, chain 4
-     - 1272
+     - 1346
      - ``clk_core``
-     - ``u_lattice_engine.u_scalar.gain_re_12[14]$_DFF_P_``
-     - ``u_lattice_engine.energy[59]$_DFFE_PP_``
+     - ``u_lattice_engine.a_source[371]$_DFFE_PP_``
+     - ``u_lattice_engine.c_source[1437]$_DFFE_PP_``
    * - 11
      - ``rake_partition`` in ``u_partition_1``, chain 5
-     - 1272
+     - 1346
      - ``clk_core``
-     - ``u_lattice_engine.acc_source[1341]$_DFFE_PP_``
-     - ``u_finger_table.gains[214]$_DFF_P_``
+     - ``u_lattice_engine.acc_source[1215]$_DFFE_PP_``
+     - ``u_finger_table.gains[249]$_DFF_P_``
    * - 12
      - ``rake_partition`` in ``u_partition_2``, chain 0
-     - 1273
+     - 1347
      - ``clk_core``
-     - ``u_output_fifo.g_entry[5].stored[9]$_DFF_P_``
-     - ``u_finger_table.g_lattice[11].active_delay[3]$_DFF_P_``
+     - ``u_output_fifo.g_entry[9].stored[11]$_DFF_P_``
+     - ``u_despreader.antenna[2]$_DFFE_PN0P_``
    * - 13
      - ``rake_partition`` in ``u_partition_2``, chain 1
-     - 1273
+     - 1346
      - ``clk_core``
-     - ``u_finger_table.g_lattice[11].active_delay[4]$_DFF_P_``
-     - ``u_lattice_engine.res_rj[6]$_DFFE_PP_``
+     - ``u_despreader.antenna[1]$_DFFE_PN0P_``
+     - ``u_lattice_engine.g_mul[0].u_cmul.prod_ri[31]$_DFF_P_``
    * - 14
      - ``rake_partition`` in ``u_partition_2``, chain 2
-     - 1273
+     - 1346
      - ``clk_core``
-     - ``u_bist_collar.macro_hold$_DFF_PN0_``
-     - ``u_lattice_engine.a_source[1014]$_DFFE_PP_``
+     - ``u_lattice_engine.g_mul[0].u_cmul.prod_ri[30]$_DFF_P_``
+     - ``u_lattice_engine.a_source[978]$_DFFE_PP_``
    * - 15
      - ``rake_partition`` in ``u_partition_2``, chain 3
-     - 1272
+     - 1346
      - ``clk_core``
-     - ``u_lattice_engine.a_source[409]$_DFFE_PP_``
-     - ``u_lattice_engine.acc_source[530]$_DFFE_PP_``
+     - ``u_lattice_engine.a_source[946]$_DFFE_PP_``
+     - ``u_lattice_engine.a_source[337]$_DFFE_PP_``
    * - 16
      - ``rake_partition`` in ``u_partition_2``, chain 4
-     - 1272
+     - 1346
      - ``clk_core``
-     - ``u_lattice_engine.u_scalar.gain_re_12[14]$_DFF_P_``
-     - ``u_lattice_engine.energy[59]$_DFFE_PP_``
+     - ``u_lattice_engine.a_source[371]$_DFFE_PP_``
+     - ``u_lattice_engine.c_source[1437]$_DFFE_PP_``
    * - 17
      - ``rake_partition`` in ``u_partition_2``, chain 5
-     - 1272
+     - 1346
      - ``clk_core``
-     - ``u_lattice_engine.acc_source[1341]$_DFFE_PP_``
-     - ``u_finger_table.gains[214]$_DFF_P_``
+     - ``u_lattice_engine.acc_source[1215]$_DFFE_PP_``
+     - ``u_finger_table.gains[249]$_DFF_P_``
    * - 18
      - ``rake_partition`` in ``u_partition_3``, chain 0
-     - 1273
+     - 1347
      - ``clk_core``
-     - ``u_output_fifo.g_entry[5].stored[9]$_DFF_P_``
-     - ``u_finger_table.g_lattice[11].active_delay[3]$_DFF_P_``
+     - ``u_output_fifo.g_entry[9].stored[11]$_DFF_P_``
+     - ``u_despreader.antenna[2]$_DFFE_PN0P_``
    * - 19
      - ``rake_partition`` in ``u_partition_3``, chain 1
-     - 1273
+     - 1346
      - ``clk_core``
-     - ``u_finger_table.g_lattice[11].active_delay[4]$_DFF_P_``
-     - ``u_lattice_engine.res_rj[6]$_DFFE_PP_``
+     - ``u_despreader.antenna[1]$_DFFE_PN0P_``
+     - ``u_lattice_engine.g_mul[0].u_cmul.prod_ri[31]$_DFF_P_``
    * - 20
      - ``rake_partition`` in ``u_partition_3``, chain 2
-     - 1273
+     - 1346
      - ``clk_core``
-     - ``u_bist_collar.macro_hold$_DFF_PN0_``
-     - ``u_lattice_engine.a_source[1014]$_DFFE_PP_``
+     - ``u_lattice_engine.g_mul[0].u_cmul.prod_ri[30]$_DFF_P_``
+     - ``u_lattice_engine.a_source[978]$_DFFE_PP_``
    * - 21
      - ``rake_partition`` in ``u_partition_3``, chain 3
-     - 1272
+     - 1346
      - ``clk_core``
-     - ``u_lattice_engine.a_source[409]$_DFFE_PP_``
-     - ``u_lattice_engine.acc_source[530]$_DFFE_PP_``
+     - ``u_lattice_engine.a_source[946]$_DFFE_PP_``
+     - ``u_lattice_engine.a_source[337]$_DFFE_PP_``
    * - 22
      - ``rake_partition`` in ``u_partition_3``, chain 4
-     - 1272
+     - 1346
      - ``clk_core``
-     - ``u_lattice_engine.u_scalar.gain_re_12[14]$_DFF_P_``
-     - ``u_lattice_engine.energy[59]$_DFFE_PP_``
+     - ``u_lattice_engine.a_source[371]$_DFFE_PP_``
+     - ``u_lattice_engine.c_source[1437]$_DFFE_PP_``
    * - 23
      - ``rake_partition`` in ``u_partition_3``, chain 5
-     - 1272
+     - 1346
      - ``clk_core``
-     - ``u_lattice_engine.acc_source[1341]$_DFFE_PP_``
-     - ``u_finger_table.gains[214]$_DFF_P_``
+     - ``u_lattice_engine.acc_source[1215]$_DFFE_PP_``
+     - ``u_finger_table.gains[249]$_DFF_P_``
    * - 24
      - ``rake_top``
      - 570
      - ``clk_core``
-     - ``u_register_block.cfg_slot_forget[136]$_DFFE_PN0P_``
-     - ``u_register_block.cfg_slot_forget[189]$_DFFE_PN1P_``
+     - ``u_register_block.cfg_slot_forget[139]$_DFFE_PN0P_``
+     - ``u_register_block.slot_code[161]$_DFFE_PN0P_``
    * - 25
      - ``rake_top``
      - 570
      - ``clk_core``
-     - ``u_register_block.cfg_slot_code[148]$_DFFE_PN0P_``
-     - ``u_sample_packer.queue_data[1][84]$_DFFE_PP_``
+     - ``u_register_block.slot_forget[163]$_DFFE_PN0P_``
+     - ``u_symbol_merger.g_west_lane[2].u_middle_stage.skid_data[9]$_DFF_P_``
    * - 26
      - ``rake_top``
      - 569
      - ``clk_core``
-     - ``u_sample_packer.queue_data[3][5]$_DFFE_PP_``
-     - ``u_register_block.cfg_slot_code[122]$_DFFE_PN0P_``
+     - ``u_symbol_merger.g_west_lane[2].u_middle_stage.skid_data[11]$_DFF_P_``
+     - ``u_bist_controller.fail_seen[1]$_DFF_PN0_``
    * - 27
      - ``rake_top``
      - 569
      - ``clk_core``
-     - ``u_register_block.cfg_slot_code[127]$_DFFE_PN0P_``
-     - ``u_register_block.access_wdata[20]$_DFFE_PP_``
+     - ``u_register_block.cfg_slot_code[33]$_DFFE_PN0P_``
+     - ``u_sample_packer.queue_data[0][17]$_DFFE_PP_``
    * - 28
      - ``rake_top``
      - 569
      - ``clk_core``
-     - ``u_sample_packer.queue_data[3][0]$_DFFE_PP_``
-     - ``u_register_block.cfg_slot_code[78]$_DFFE_PN0P_``
+     - ``u_symbol_merger.g_west_lane[0].u_middle_stage.skid_data[14]$_DFF_P_``
+     - ``u_symbol_merger.g_port[1].u_port_stage.out_data[24]$_DFFE_PP_``
    * - 29
      - ``rake_top``
      - 569
      - ``clk_core`` to position 486, lockup latch ``scan_lockup_29_0`` at 487, ``clk_reg`` from 488
-     - ``u_register_block.cfg_slot_code[80]$_DFFE_PN0P_``
-     - ``u_register_port.request_wdata[20]$_DFFE_PN_``
+     - ``u_register_block.cfg_slot_enable[21]$_DFFE_PN0P_``
+     - ``u_register_port.request_wdata[23]$_DFFE_PN_``
 
 The partitions' chains lie on the partition's ``clk_core`` tree alone, which
 the top feeds from its own ``clk_core`` tree, so they need no lockup latch.
 The top's chains 24 to 28 lie on ``clk_core``. Chain 29 changes tree once,
-from ``clk_core`` after position 486 (``u_register_block.cfg_slot_forget[26]$_DFFE_PN1P_``)
-to ``clk_reg`` at position 488 (``u_reg_reset_sync.synced$_DFF_PN0_``). The
-lockup latch ``scan_lockup_29_0`` (``sg13g2_dllrq_1``) stands between them.
+from ``clk_core`` after position 486
+(``u_register_block.cfg_slot_forget[27]$_DFFE_PN0P_``) to ``clk_reg`` at
+position 488 (``u_register_port.request_wdata[13]$_DFFE_PN_``). The lockup
+latch ``scan_lockup_29_0`` (``sg13g2_dllrq_1``) stands between them.
 It is clocked by ``clk_core`` and is transparent while that clock is low, so
 it adds no shift cycle. The scan view lists it as a cell of its own.
 
@@ -257,18 +268,22 @@ Run-Test/Idle with ``tap_tms`` low, or stop ``tck``).
 edge of the test clock. The clock gates (``sg13g2_slgcp_1``) take
 ``scan_en`` as their test enable, so every gated clock runs. The scan ports
 keep 45% of the 40 ns period outside the block, counted from the mean clock
-arrival at the top's registers, which is 1.65 ns after the edge at the
-``clk_core`` pin at the slow corner and 0.80 ns at the fast one (hand-off
-manifest of the third ECO rounds). At the pins this means:
+arrival at the top's registers. On sign-off's extraction of the final top
+that arrival is 1.85 ns after the edge at the ``clk_core`` pin at the slow
+corner and 0.91 ns at the fast one (``make handoff``, clock latency of the
+``eco2`` databases). At the pins this means:
 
 * ``scan_in`` and ``scan_en`` change between 2 ns and 18 ns after a rising
   edge of the test clock;
 * ``scan_out`` is strobed from 24 ns after a rising edge up to the next
   rising edge.
 
-The hold miss that the top still has on ``scan_in[11]`` (-0.062 ns at the
-fast corner, ``runs/top_route_6.rst``) is covered by this window with more
-than a nanosecond to spare.
+The window holds for arrivals of up to 2 ns at the slow corner, so the
+strobe at 24 ns has 0.15 ns to spare on the final top. Sign-off meets
+setup and hold on the final top at both corners in every mode, the chain
+ports included (worst hold +0.058 ns, ``--only`` run in
+``build/so_top_eco2_q``, recorded in the run record *Top, seventh build:
+ECO rounds against the partition's final views*).
 
 **Capture.** ``scan_en`` falls after the last shift edge, within the same
 18 ns, and the first capture edge comes at least 40 ns after that shift
@@ -572,37 +587,50 @@ Simulation on the netlists
 
 The project's own benches run these protocols on netlists that
 ``tools/odb_to_verilog.tcl`` writes from the final databases, with the kit's
-cell models and delayed register outputs (``flow/own_checks.mk``). They ran
-on the netlists of the third ECO rounds, which are the ones handed off
-(``make -f flow/own_checks.mk -j3 own-checks-netlist`` at commit
-``323c0dc``, 33 minutes), and before that on the second build's first ECO
-round of the partition and the fifth top route (``runs/own_checks_2.rst``).
+cell models and delayed register outputs (``flow/own_checks.mk``). On the
+``eco2`` databases they ran as ``make -k -f flow/own_checks.mk own-checks``
+with ``PARTITION_ODB`` and ``TOP_ODB`` set to the two final databases and
+``DFT_WORK=build/dft11``, one bench after the other. The netlists that it
+wrote match sign-off's netlists of the same databases byte for byte. The
+results are recorded in the run record *Top, seventh build: ECO rounds
+against the partition's final views*. The earlier column is the third ECO
+rounds of both levels (run record *Own checks on the third ECO rounds of
+both levels*).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Check
-     - Netlists of the third ECO rounds
-     - Earlier netlists (``runs/own_checks_2.rst``)
+     - Final netlists (``eco2``)
+     - Third ECO rounds
    * - Shift through the partition's six chains alone: zeros, a single one
        that measures each length, a flush pattern and a random pattern
+     - pass, lengths 1,347 (one) and 1,346 (five)
      - pass, lengths 1,273 (three) and 1,272 (three)
-     - pass
    * - Shift through all 30 chains of the top with its four partitions,
        SCAN_MODE entered through the TAP, the same patterns
      - pass, every measured length as in the table above
      - pass
    * - BIST through the TAP, clean macros
      - pass, MBIST_STATUS 0x000003 (map 00000)
-     - pass
+     - pass, MBIST_STATUS 0x000003 (map 00000)
    * - BIST through the TAP with bit 17 of coefficient store 1 of
        ``u_partition_2`` stuck at 0
      - pass, MBIST_STATUS 0x010001 (map 04000)
-     - pass
+     - pass, MBIST_STATUS 0x010001 (map 04000)
    * - Four-state run: no control output unknown after reset
+     - fails, 2 unknown values
      - pass
-     - pass
+
+The four-state run on the final netlists fails. Of the two symbols that
+leave within its six periods, both carry ``sym_valid`` with all 32 bits of
+``sym_data`` unknown and a known user number (at 58,790 ns and
+71,289 ns), and
+``FOUR-STATE FAIL: 2 unknown values`` closes the run. The same bench passes
+on RTL in the same run, and it passed on the third ECO rounds' netlists.
+The cause has not been found. It stands among the open items in
+Integration, section Open items.
 
 The shift bench checks each chain's length and contents end to end at the
 scan ports. It does not check the order of the cells inside a chain, which

@@ -206,7 +206,7 @@ check-physical-dev:
 
 # Bad inputs, each of which must fail for the reason named in its grep
 .PHONY: own-checks-layout-bad check-flat-timing-bad check-ir-bad check-physical-bad
-own-checks-layout-bad: check-flat-timing-bad check-ir-bad check-physical-bad check-wide-metal-bad
+own-checks-layout-bad: check-flat-timing-bad check-flat-timing-bad-budget check-ir-bad check-physical-bad check-wide-metal-bad
 
 # Straps of 28, 30 and 40 um: only the 40 um one may be reported
 .PHONY: check-wide-metal-bad
@@ -236,6 +236,16 @@ check-flat-timing-bad: dev-views
 # partition's slow-corner SPEF is dropped, and the loaded drivers left without
 # parasitics must fail the check
 .PHONY: check-flat-timing-bad-final
+# Port budgets that never pass through sign-off's helper: the check must stop
+# rather than time the top's ports against a mean it did not narrow
+check-flat-timing-bad-budget:
+	mkdir -p $(CHECKS_WORK)/bad
+	! $(PYTHON) $(ROOT)/tools/check_flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) \
+	  --partition-netlist $(FLAT_PARTITION_NETLIST) --top-spef '$(FLAT_TOP_SPEF)' \
+	  --partition-spef '$(FLAT_PARTITION_SPEF)' --sdc-dir $(ROOT)/tests/cases/flat_budget \
+	  --modes func --corners slow --work $(CHECKS_WORK)/bad/flat_timing_budget > $(CHECKS_WORK)/bad/flat_timing_budget.log
+	grep -E '^FAIL flat_timing: .*not narrowed' $(CHECKS_WORK)/bad/flat_timing_budget.log
+
 check-flat-timing-bad-final:
 	mkdir -p $(CHECKS_WORK)/bad
 	spef=$(subst {corner},slow_1p08V_125C,$(FLAT_PARTITION_SPEF)); \

@@ -352,3 +352,25 @@ core without fill.
      - 0 after detailed route; whole-chip DRC not run
      - mean 1.911 ns; IR 7.14 mV (BIST), 2.865 mV (sign-off)
      - `<top_route_7.rst>`_
+   * - partition fourth build, two ECO rounds
+     - rake_partition
+     - ECO rounds ``eco`` and ``eco2`` on sign-off's extraction; full ``signoff run``
+     - 54,589 (54,231), 8,077 flops
+     - +0.200 at sign-off
+     - 0
+     - +0.039 at sign-off
+     - 0
+     - 0 (full sign-off: 29 checks pass, ``record`` fails on the second build's recorded figures)
+     - 1.22 (55.0%); tree 1.509 ns mean, 0.541 ns skew
+     - `<partition_build_4_eco.rst>`_
+   * - top seventh build, two ECO rounds
+     - rake_top
+     - ECO rounds ``eco`` and ``eco2`` against the partition's final views; sign-off ``--only`` reading, flat timing, own checks
+     - 8,963 (8,885), 3,465 flops
+     - +0.059 at sign-off; flat +0.026
+     - 0
+     - +0.058 at sign-off; flat +0.004
+     - 0
+     - 0 after detailed route; whole-chip DRC in the full run (see record)
+     - mean 1.913 ns; IR 7.14 mV (BIST), 2.865 mV (sign-off)
+     - `<top_route_7_eco.rst>`_

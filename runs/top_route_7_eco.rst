@@ -1,0 +1,285 @@
+Top, seventh build: ECO rounds against the partition's final views
+=====================================================================
+
+The seventh top (``runs/top_route_7.rst``, ``TOP_WORK=build/rake_top_b4``)
+was routed on the partition's tree-stage views and read setup -0.367 ns on
+``sym_ready`` into the output slice (7 endpoints) and 22 capacitance and 4
+slew pins over on hold cells at sign-off. This record covers its ECO rounds
+against the views of the partition's ECO'd databases
+(``runs/partition_build_4_eco.rst``), each view written in a session with
+only its own corner loaded, from sign-off's extraction of that corner.
+Rounds at 8 threads, flow of ``e96d5cf`` and after.
+
+First round: legalization over the partitions
+---------------------------------------------
+
+The round (``make .../rake_top/eco/6_final.odb``, on sign-off's extraction
+of ``base`` and the views of the partition's first round) repaired 38
+capacitance, 9 slew and 4 fanout pins with 51 buffers, met setup on
+``sym_ready`` by resizing one cell, and padded the chain inputs against an
+arrival 0.3 ns early::
+
+    [INFO FLW-0070] Before the ECO
+    worst slack max -0.367
+    worst slack min -0.030
+    [INFO RSZ-0038] Inserted 51 buffers in 46 nets.
+    [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+
+Its legalization then stopped::
+
+    [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+    [INFO DPL-0035]  wire11905
+    [ERROR DPL-0036] Detailed placement failed.
+
+The repair buffers a long net along its Steiner tree, and the chain inputs'
+nets cross the partitions: ``scan_in[20]`` enters on the south edge under
+``u_partition_3`` and ends at that partition's ``scan_in[2]`` pin on its
+north edge, 1.5 mm away. The repair put ``wire11905`` and three hold buffers
+of the chain inputs over a partition, which has no rows there, more than the
+legalizer's 100 rows from a free one.
+
+The round now moves each new cell whose centre lies over a block or its halo
+to just outside the block before legalization (``ECO_MOVE_OFF_BLOCKS``, set
+at the top only), and a legalization that still fails is run again with a
+reach of 1,000 um. The first version moved each cell to the nearest side::
+
+    [INFO FLW-0079] hold11907 moved off a block from (2932.9, 780.517) to (2324.56, 778.627) um
+
+and legalization again failed on four cells in the crowded channel and
+passed with the wider reach, but the flow's final report then read setup
+-0.26 ns on ``scan_in[20]`` into ``u_partition_3/scan_in[2]`` and
+``hold11907/X`` driving 0.38 pF with 2.43 ns of slew: the buffer sat at the
+channel's south end, 1.5 mm from the pin that it serves. The side is now the
+one nearest the pins of the cell's nets (diodes aside)::
+
+    [INFO FLW-0079] hold11907 moved off a block from (2932.9, 780.517) to (2930.74, 1548.02) um
+    [INFO FLW-0079] wire11905 moved off a block from (2333.456, 708.444) to (2330.336, 1548.02) um
+    [INFO FLW-0077] 5 new cells moved off the blocks
+    [INFO FLW-0074] 17317 unchanged cells locked for legalization
+    [INFO FLW-0071] 759 nets changed, 704 of them lose their wires
+
+and the cells legalized within the default reach, in the spine beside the
+partitions' north edges. Detailed route: 0 violations; one antenna round
+for 10 nets, then 0 antenna violations; 10 minutes for the round, 2 for its
+report.
+
+Sign-off's reading of the first round (``signoff run --only
+parasitics,slack,electrical,clocks -j 4``, partition views of its first
+round)::
+
+    PASS  parasitics   3 of 3 items passed, 148 s
+    PASS  slack        78 of 78 items passed, 148 s
+    FAIL  electrical   29 of 37 items passed, 147 s
+            fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_symbol_merger.g_port[1].u_port_stage.out_data[11]$_DFFE_PP_/Q 346 fF (at most 300), u_symbol_merger.u_merge_stage.skid_data[18]$_DFF_P_/Q 317.8 fF (at most 300)
+    PASS  clocks       44 of 44 items passed, 277 s
+    figures: period_ns=8.68 setup_slack_ns=0.086055 hold_slack_ns=0.057776
+
+Setup and hold are met in all four modes at every corner, ``sym_ready``
+included. The 22 capacitance pins of ``base`` are repaired; the two left
+are register outputs whose nets the round rerouted and timed on placement
+estimates, neither of them over the limit before the round. The second
+round starts from this extraction.
+
+Second round
+------------
+
+The second round (``eco2``, from ``eco`` and sign-off's extraction of it,
+against the views of the partition's second round) found six capacitance
+pins over its 10% margin and buffered them; setup and hold needed nothing
+beyond the chain inputs' own margin::
+
+    [INFO FLW-0070] Before the ECO
+    worst slack max 0.086
+    worst slack min -0.015
+    [INFO RSZ-0036] Found 6 capacitance violations.
+    [INFO RSZ-0038] Inserted 6 buffers in 6 nets.
+    [INFO FLW-0079] wire11918 moved off a block from (2331.504, 745.452) to (2328.384, 1548.02) um
+    [INFO FLW-0071] 44 nets changed, 37 of them lose their wires
+    [INFO DRT-0199]   Number of violations = 382.   ... 27, 20, 2, 2, 0
+
+(the hold figure is against the chain inputs' arrival 0.3 ns early, the
+round's own constraint.) Two antenna rounds, for 2 nets and then 1, ended
+with 0 violations. The round took 15 minutes at 8 threads and its report 2.
+The flow's final report reads setup +0.066 ns and hold +0.119 ns on its own
+extraction, with no pin over a limit, and the tree figures::
+
+    [INFO FLW-0081] clk_core arrival, slow: 3334 registers, mean 1.835 ns, min 1.539, 1% 1.544, 99% 1.971, max 1.980
+    [INFO FLW-0082] Output slice arrival, slow: 78 registers, 1.539 to 1.562 ns, -0.296 to -0.273 from the mean
+    [INFO FLW-0083] u_partition_0/clk_core: slow 1.047 ns, fast 0.622 ns
+    [INFO FLW-0083] u_partition_1/clk_core: slow 1.082 ns, fast 0.651 ns
+
+.. image:: top_routed_7_eco2.png
+
+The picture is the final GDS with the partitions' second round merged in
+(``tools/gds_image.py``).
+
+Sign-off's reading of the second round (``signoff run --only
+parasitics,slack,electrical,clocks,antenna,routing,grid,ir -j 3``, partition
+views of its second round), with the pending rows of the top's slack and
+electrical still in place::
+
+    PASS  antenna      1 of 1 items passed, 53 s
+    PASS  grid         7 of 7 items passed, 216 s
+    PASS  routing      6 of 6 items passed, 320 s
+    PASS  parasitics   3 of 3 items passed, 1417 s
+    FAIL  electrical   37 of 38 items passed, 1418 s
+            fail pending/*: nothing fails under the pending row rake_top:electrical: remove the row
+    FAIL  slack        78 of 79 items passed, 1419 s
+            fail pending/*: nothing fails under the pending row rake_top:slack: remove the row
+
+Both checks pass on their own items, so both rows are gone from
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off, slow corner unless named
+     - ``base`` (tree-stage views)
+     - ``eco`` (first round)
+     - ``eco2`` (second round)
+   * - setup
+     - -0.367 ns, 7 endpoints (``sym_ready``)
+     - +0.086 ns
+     - met
+   * - hold, every mode, both corners
+     - +0.059 ns
+     - +0.058 ns
+     - met
+   * - capacitance pins over 300 fF
+     - 22
+     - 2
+     - 0
+   * - slew pins over
+     - 4
+     - 0
+     - 0
+
+Flat timing and the boundary paths
+----------------------------------
+
+The project's flat timing of both final databases
+(``make -f flow/own_checks.mk check-flat-timing``, sign-off's netlists and
+extraction of both levels, the partition's module linked into all four
+instances) passes in all four modes::
+
+                       setup at slow (ns)                      hold at slow (ns)                     hold at fast (ns)
+    mode            WNS          TNS  fails  boundary       WNS        TNS  fails  boundary       WNS        TNS  fails  boundary
+    func          0.026        0.000      0     0.961     0.161      0.000      0     0.845     0.004      0.000      0     0.184
+    shift         0.141        0.000      0     1.676     0.183      0.000      0     0.845     0.017      0.000      0     0.184
+    capture       0.026        0.000      0     0.961     0.250      0.000      0     0.845     0.017      0.000      0     0.184
+    bist          0.026        0.000      0     0.961     0.161      0.000      0     0.845     0.004      0.000      0     0.184
+    PASS flat_timing: setup WNS 0.026 ns, hold WNS 0.004 ns over 4 modes
+
+The top's port budgets now measure from the top's own registers, as in the
+top's sign-off (``flow/scripts/check_flat_timing.tcl``): before, sta had
+counted the partitions' registers into the mean and read -0.596 ns of setup
+and -0.411 ns of hold at the top's own ports on the seventh top's ``base``.
+A run whose SDC never sources sign-off's helper would time the top's ports
+against a mean that was not narrowed, so the check then stops. Its bad case
+(``make -f flow/own_checks.mk check-flat-timing-bad-budget``, an SDC with
+fixed budgets in ``tests/cases/flat_budget``) fails as it must::
+
+    FAIL flat_timing: setup WNS none ns, hold WNS none ns over 1 modes; func/slow: the SDC's mean clock arrival was not narrowed to the top's registers (see .../func/slow/sta.log); ...
+
+The worst setup is ``sym_ready`` into the output slice (+0.026 ns), the
+worst hold inside a partition at the fast corner (+0.004 ns,
+``coef_lattice[2]`` into the branch ring's ``B_ADDR``), which the partition
+alone meets by +0.033 ns on its own extraction: flat, its clock pin comes
+from the top's tree.
+
+The worst path across a partition's edge in each mode, from the top's
+sign-off view (``make -f flow/own_checks.mk report-boundary-paths``: the
+top's database with the partition's timing views and sign-off's extraction,
+as sign-off reads them) and from flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and check
+     - top with views (ns), path
+     - flat (ns), path
+   * - ``func``, ``capture``, ``bist`` setup, slow
+     - +1.144, ``u_partition_1/scan_out[3]`` to ``scan_out[9]``
+     - +0.961, ``u_sample_packer.east_bus[10]`` into ``u_partition_0``'s
+       finger table clock gate ``g_lattice[32]`` (``GATE``)
+   * - ``shift`` setup, slow
+     - +3.386, ``rst_core_n`` to ``u_partition_0/rst_n``
+     - +1.676, ``rst_core_n`` into ``u_scheduler.stat_cycles[9]``
+       (``RESET_B``)
+   * - hold, slow, every mode
+     - +1.072, ``u_bist_controller.command_out[13]`` to ``u_partition_1/bist_mode``
+     - +0.845, ``scan_in[8]`` into ``u_partition_1``'s
+       ``g_mul[0].u_cmul.prod_ri[30]`` (``SCD``)
+   * - hold, fast, every mode
+     - +0.260, ``u_sample_packer.east_bus[36]`` to ``u_partition_2/smp_wr_data[25]``
+     - +0.184, ``scan_in[8]`` into the same register
+
+Both pass everywhere, and they name different worst paths: through the views
+the worst boundary path of each check reads 0.08 to 0.23 ns better than the
+worst one flat (shift setup aside, where both are reset paths with over
+1.6 ns to spare). So at the boundary the views are the more optimistic
+reading, by up to 0.23 ns on these databases. We have not traced the
+difference path by path; until it is, flat timing is the reading that the
+boundary is signed off on.
+
+Own checks on the final databases
+---------------------------------
+
+Both levels' second rounds, with sign-off's extraction from the partition's
+full run and the top's first full attempt (the same ``eco2`` database;
+``CHECKS_WORK=build/checks11``, ``DFT_WORK=build/dft11``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - verdict
+   * - flat timing, four modes, slow and fast
+     - setup +0.026 ns, hold +0.004 ns (above)
+     - PASS
+   * - IR with all 20 macros in March C- (``check-ir``)
+     - partition at most 3.00 mV, top 7.14 mV (VSS), limit 9.6 mV
+     - PASS
+   * - physical targets, top
+     - aspect 1.298:1, channels 39.84 um, ``clk_core`` mean 1.913 ns
+       (1.613 to 2.069 ns over 3,334 registers), symbol output at 2.605 ns
+       against 2.777 ns
+     - PASS
+   * - physical targets, partition
+     - utilization 55.0%, aspect 1.491:1; tree mean 1.509 ns, skew 0.541 ns
+     - FAIL on skew (listed in ``signoff/pending``)
+   * - wide metal, TopMetal1 and TopMetal2 of the top's GDS
+     - 0 places wider than 30 um
+     - PASS
+   * - scan shift through every chain, entered through the TAP
+     - partition 6 chains (1,346 or 1,347); top 30 chains, 24 through the
+       partitions and 6 of 569 or 570, one lockup latch, each measured at its
+       length
+     - PASS
+   * - BIST through the TAP, clean macros, final netlists
+     - ``MBIST_STATUS 000003``, fail map 00000
+     - PASS
+   * - BIST through the TAP, bit 17 of coefficient store 1 of ``u_partition_2`` stuck
+     - ``MBIST_STATUS 010001``, fail map 04000
+     - PASS
+   * - four-state run, RTL
+     - outputs known from reset on for 6 periods
+     - PASS
+   * - four-state run, final netlists
+     - ``FAIL 58790.0 ns: symbol with sym_valid is 000000000000000000000000xxxxxxxx``,
+       twice; ``symbols seen 2``
+     - FAIL
+
+The first own-check attempt compared the chains with the old build's chain
+report and failed on that; the run above passes each level's own report
+(``PARTITION_REPORTS`` and ``TOP_REPORTS`` of the fourth and seventh builds).
+
+The four-state run on the netlists fails: both symbols that leave the block
+within its six periods carry an unknown ``sym_data`` with a known user
+number, while the same bench on the RTL passes and the second build's
+netlists passed it (``runs/own_checks_3.rst``). Gatesim, which starts from
+random register values, passes on the partition's netlist. We have not
+found where the unknown value enters; it may be a register that the RTL's
+``if`` reads as 0 while the gate models propagate the unknown, or a real
+state that no reset reaches. It stays open, listed in ``signoff/pending``.

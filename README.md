@@ -10,36 +10,37 @@ the symbol streams and holds the register port, an IEEE 1149.1 TAP and a
 March C- BIST controller. One hardened partition, `rake_partition`, is placed
 four times and serves 12 user slots with five SRAM macros, 20 in all.
 
-![The top with its four partitions, routed (seventh build)](runs/top_routed_7.png)
+![The top with its four partitions, routed (seventh build, second ECO round)](runs/top_routed_7_eco2.png)
 
-The picture is the top of its seventh build with the four partitions'
-fourth build merged in (`runs/top_route_7.rst`): the partitions in the
-corners, each with its sample rings and coefficient stores at the corners
-and its branch ring in the middle, and the spine between the two rows.
+The picture is the final top (seventh build, second ECO round) with the
+four partitions' final layout merged in (`runs/top_route_7_eco.rst`): the
+partitions in the corners, each with its sample rings and coefficient
+stores at the corners and its branch ring in the middle, and the spine
+between the two rows.
 
-**The design is not signed off.** No database of either level has a full
-SIGNOFF PASS at this commit's flow and RTL. The last full pass is the
-partition's second build with its third ECO round (29 checks, flow of
-`15c7903`, RTL of `26efa48`, `runs/partition_build_2_eco.rst`); its RTL
-lacks the lattice schedule's byte copies and the finger table's fix.
+**The design is not signed off.** The final databases are the partition's
+fourth build after two ECO rounds and the top's seventh build after two
+ECO rounds, built from the RTL with every change and the flow of
+`3698fce` (figures at the commit that records them):
 
-This session's databases, built from the RTL with every change and the flow
-of `9313dcf` and after (figures at the commit that records them):
-
-- Partition, fourth build, routed (0 DRC, 0 antenna, `runs/partition_build_4.rst`):
-  sign-off's `--only` run reads setup +0.215 ns, hold -0.088 ns (3
-  endpoints into the branch ring's `A_DIN`/`A_ADDR`), 2 capacitance pins
-  over, and DRC, LVS, equivalence, IR, grid, routing, antenna, clocks and
-  parasitics passing;
-  utilization 54.9% (band 53% within 3 points, met); clock tree 1.510 ns mean
-  (met) and 0.544 ns skew (0.4 ns missed).
-- Top, seventh build, on the partition's tree-stage views (`runs/top_route_7.rst`):
-  routed clean; hold met at both corners in all four modes, the scan inputs
-  included; setup -0.367 ns on `sym_ready` into the output slice (7
-  endpoints); 22 capacitance pins over on hold cells; sign-off's `grid`
-  passes; the flow's IR analysis is back in its final report; the project's
-  IR check with BIST passes at both levels (top 7.14 mV, partition 3.00 mV,
-  limit 9.6 mV).
+- Partition (`runs/partition_build_4_eco.rst`): a full `signoff run`
+  passes all 29 checks of the design (DRC, LVS, equivalence, gatesim,
+  mutants, power, IR, and all four modes at all three corners: setup
+  +0.200 ns, hold +0.039 ns) and fails only `record`, because
+  `runs/signoff.csv` still holds the second build's figures. A run with
+  `--record` on the same database was started to renew them; it had not
+  ended at this commit.
+- Top (`runs/top_route_7_eco.rst`): sign-off's `--only` reading passes
+  parasitics, slack (setup +0.059 ns, hold +0.058 ns in every mode at every
+  corner), electrical, clocks, antenna, routing, grid and IR (2.865 mV). Its
+  full run, with the whole-chip DRC, was started once the partition's run
+  had passed its DRC and LVS; it had not ended at this commit.
+- Flat timing of both levels passes in all four modes (setup +0.026 ns,
+  hold +0.004 ns), and the worst boundary paths of the top's sign-off and of
+  flat timing are listed side by side in the top's record.
+- Open against the targets: the partition tree's skew (0.541 ns against
+  0.4 ns), the partitions' register offset from the top's mean (about
+  0.65 ns against 0.5 ns), and the four-state run on the final netlists.
 
 ## Targets and results
 
@@ -51,23 +52,23 @@ runs are described in `runs/`.
 | symbol throughput | at most 1,440 cycles a period | 1,393 cycles (`FIGURE symbol_cycles`) | `signoff --only bench`, commit `82ee872` | met on RTL |
 | testbench | every run passes, twelve runs at most, under 40 s together | partition: 9 runs pass, 22.6 s together; top: 10 runs and the faulty-macro bench pass, 24.9 s for the 10 runs (machine shared with other runs) | `signoff --only lock,design,bench` at commit `29612e2` | met |
 | coverage | 90% of lines and branches | partition 99.74% lines, 98.5% branches; top 99.76% lines, 98.3% branches | `signoff --only coverage` at commit `29612e2` | met |
-| mutants | 85% of 30, 70% of 20 in control | partition 86.7% (26 of 30) and 70% (14 of 20); top 90% (27 of 30) and 90% (18 of 20), with the mutant set of signoff 1.6d | `signoff --only lock,design,bench,coverage,mutants` at commit `29612e2` | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 93.3% (28 of 30) and 70% (14 of 20) in its full run on the final database; top 90% (27 of 30) and 90% (18 of 20), with the mutant set of signoff 1.6d | `runs/partition_build_4_eco.rst`; top: `signoff --only lock,design,bench,coverage,mutants` at commit `29612e2` | met |
 | partition size | 18,000 cells planned, at most 54,000 synthesized (1.5 times 36,000) | 53,659 logic cells | `signoff run signoff/rake_partition.toml`, configuration of `7ac7860`, RTL of `26efa48` | met, 341 cells of margin |
 | top size | 13,000 cells planned, at most 39,000 synthesized | 8,885 logic cells | `runs/top_route_4.rst`, commit `26efa48` | met |
 | partition placed timing, `func`, slow corner, OCV | WNS no worse than -0.43 ns | +0.64 ns with ideal clocks on the estimates raised to sign-off's wire load; -0.088 ns (TNS -0.1) after the tree stage's repair | `runs/partition_build_2.rst`, commit `bbb5182` | met |
 | top placed timing, `func` | WNS no worse than -0.43 ns | +0.098 ns after the tree stage's repair of the final build (placement of the second trial) | `runs/top_route_5.rst`, commit `3297eb1` | met |
-| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition, fourth build routed, before any ECO round: setup +0.215 ns; top, seventh build on the partition's tree-stage views: -0.367 ns on `sym_ready` into the output slice (7 endpoints) | `runs/partition_build_4.rst`, `runs/top_route_7.rst` (flow of `9313dcf`) | partition met; top open |
-| hold at slow and fast | at or above 0 | partition, fourth build routed: -0.088 ns (3 endpoints into the branch ring's `A_DIN`); top, seventh build: met at both corners in every mode (+0.059 ns), the chain inputs included | same runs | top met on tree-stage views; partition open before its ECO round |
+| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 | partition, final (fourth build, second ECO round): +0.200 ns in its full sign-off run; top, final (seventh build, second round, on the partition's final views): +0.059 ns at sign-off; flat across both levels: +0.026 ns | `runs/partition_build_4_eco.rst`, `runs/top_route_7_eco.rst` (flow of `3698fce`) | met |
+| hold at slow and fast | at or above 0 | partition, final: +0.039 ns; top, final: +0.058 ns, the chain inputs included; flat: +0.004 ns (inside a partition at the fast corner) | same runs | met |
 | scan | 30 placement-ordered chains, lengths within 2% per level, lockup latches at tree changes | partition: 6 chains of 1,272 and 1,273, which shift through the final netlist; top: 6 chains of 569 and 570 with one lockup latch | `make -f flow/own_checks.mk dft-scan-partition`, `runs/top_route_4.rst`, commit `7ac7860` | met |
-| partition utilization | 53% | 52% placed, 54.6% after the tree, 54.9% after global route and routed (fourth build, before any ECO round) | `runs/partition_build_4.rst` | met |
+| partition utilization | 53% | 52% placed, 54.6% after the tree, 54.9% routed, 55.0% after two ECO rounds (fourth build) | `runs/partition_build_4.rst`, `runs/partition_build_4_eco.rst` | met |
 | channels between partitions | at most 40 um | 39.8 um | `runs/top_placement.rst` | met |
 | outlines | partition 1.5:1, top 1.3:1 | 2,250.72 x 1,500.66 um core; 4,622.08 x 3,560.76 um die | same runs | met, larger than planned |
-| top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.911 ns on sign-off's extraction of the seventh top (roots delayed towards the partitions); symbol output at 2.602 ns against 2.777 ns | `runs/top_route_7.rst` | met |
-| partition clock tree | mean insertion at most 1.8 ns, skew at most 0.4 ns, slow corner, on sign-off's extraction | three designs: stock builder 3.128 / 0.758 ns; own tree, third build 1.502 / 0.701 ns; own tree with late-branch balancing and SRAMs 0.3 ns early, fourth build 1.510 / 0.544 ns (tail: the gain gate's copies, 1.75 to 1.93 ns) | `runs/own_checks_3.rst`, `runs/partition_build_3.rst`, `runs/partition_build_4.rst` | mean met; skew open, listed after three designs |
-| static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition at most 3.00 mV, top 7.14 mV, on the routed fourth partition build and seventh top; sign-off's `ir` passes at both (top 2.865 mV) | `runs/top_route_7.rst` | met |
+| top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.913 ns on sign-off's extraction of the final top; symbol output at 2.605 ns against 2.777 ns | `runs/top_route_7_eco.rst` | met |
+| partition clock tree | mean insertion at most 1.8 ns, skew at most 0.4 ns, slow corner, on sign-off's extraction | three designs: stock builder 3.128 / 0.758 ns; own tree, third build 1.502 / 0.701 ns; own tree with late-branch balancing and SRAMs 0.3 ns early, fourth build 1.510 / 0.544 ns routed and 1.509 / 0.541 ns final (tail: the gain gate's copies, up to 1.92 ns) | `runs/own_checks_3.rst`, `runs/partition_build_3.rst`, `runs/partition_build_4.rst`, `runs/partition_build_4_eco.rst` | mean met; skew open, listed after three designs |
+| static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition at most 3.00 mV, top 7.14 mV, on the final databases; sign-off's `ir` passes at both (partition 1.637 mV, top 2.865 mV) | `runs/top_route_7_eco.rst`, `runs/partition_build_4_eco.rst` | met |
 | early sign-off | lock, sdc, constrained, exceptions | pass at both levels | `ci-flow` | met |
-| routing, antennas, DRC, LVS, GDS | clean | partition, fourth build: 0 route and antenna violations, DRC and LVS pass at sign-off; top, seventh build: 0 route and antenna violations, GDS with the partitions merged written; whole-chip DRC not run | `runs/partition_build_4.rst`, `runs/top_route_7.rst` | partition met; top open (DRC) |
-| full sign-off run, all four modes | SIGNOFF PASS at each level | partition: SIGNOFF PASS only on its second build's third ECO round (29 checks, older RTL); fourth build read with one `--only` run (slack and electrical fail on hold and 2 capacitance pins); top: `--only` runs on its seventh build (slack and electrical fail) | `runs/partition_build_2_eco.rst`, `runs/partition_build_4.rst`, `runs/top_route_7.rst` | open at both levels |
+| routing, antennas, DRC, LVS, GDS | clean | partition, final: 0 route and antenna violations, DRC and LVS pass in its full sign-off run; top, final: 0 route and antenna violations, GDS with the partitions merged; its whole-chip DRC and LVS run in its full sign-off run, not ended at this commit | `runs/partition_build_4_eco.rst`, `runs/top_route_7_eco.rst` | partition met; top open |
+| full sign-off run, all four modes | SIGNOFF PASS at each level | partition, final: 29 checks pass, `record` fails on the second build's recorded figures (a `--record` run was started); top, final: `--only` reading passes, full run started | `runs/partition_build_4_eco.rst`, `runs/top_route_7_eco.rst` | open at both levels |
 
 ## Building and testing
 
@@ -133,27 +134,40 @@ Closed at this commit:
   a full run, all four modes at all three corners, LVS, DRC, gatesim,
   mutants and IR included (`runs/partition_build_2_eco.rst`).
 - The partition's fourth build (all RTL changes, the project's tree with
-  the SRAMs clocked early) routed clean, with setup met (+0.215 ns) and DRC,
-  equivalence, LVS, IR, grid, routing, antenna and clocks passing at sign-off, and
-  utilization 54.9% within its band (`runs/partition_build_4.rst`).
+  the SRAMs clocked early) after two ECO rounds: every check of its full
+  `signoff run` but `record` passes, with DRC, LVS, equivalence, gatesim
+  (the reseed sweep and the resets between carrier words on the netlist with
+  the finger table's fix), mutants, power and IR, and all four modes at all
+  three corners; utilization 55.0% within its band
+  (`runs/partition_build_4_eco.rst`).
+- The flow's ECO rounds: their antenna round no longer stops on the antenna
+  repair's congested guides (DRT-0352), and at the top a new cell that the
+  repair puts over a partition moves off it, towards the pins of its nets,
+  before legalization (DPL-0036) (`runs/partition_build_4_eco.rst`,
+  `runs/top_route_7_eco.rst`).
+- The top timed on the views of the partition's final database: setup,
+  hold, capacitance, slew, clocks, antenna, routing, grid and IR pass at
+  sign-off in every mode at every corner, the chain inputs and `sym_ready`
+  included (`runs/top_route_7_eco.rst`).
+- Flat timing of both final databases in all four modes at both corners,
+  with the top's port budgets measured over the top's own registers as in
+  its sign-off, and the worst boundary path of each mode from the top's
+  sign-off view and from flat timing side by side (`runs/top_route_7_eco.rst`).
 - The top's power grid: every TopMetal2 strap over a partition strap of its
   net and clear of the pin fields; sign-off's `grid` and `ir` pass at the
   top, the flow's IR analysis is back in its final report, and the project's
-  BIST IR check passes at both levels (`runs/top_power_grid.rst`,
-  `runs/top_route_7.rst`).
-- Hold at the top in every mode at both corners, the scan inputs included,
-  on the partition's tree-stage views (`runs/top_route_7.rst`).
-- The partition's own checks on that database: IR with BIST on all macros
-  (at most 7.04 mV), the chains, BIST through the TAP with a clean and a
-  faulty macro and the four-state run on its final netlist
-  (`runs/own_checks_3.rst`).
+  BIST IR check passes at both levels on the final databases
+  (`runs/top_power_grid.rst`, `runs/top_route_7_eco.rst`).
+- The project's own checks on the final databases: scan shift through all 30
+  chains entered through the TAP, BIST through the TAP with a clean and a
+  faulty macro, IR with BIST on all macros, the top's physical targets and
+  the wide-metal check (`runs/top_route_7_eco.rst`).
 - The partition's keep-in box: its wiring stays within 2.88 um of its core
   on three sides, both of its abstracts obstruct exactly that box, and the
   routed abstract's own check fails when a wire leaves it. The top's LVS
   and LEF checks pass with it (`runs/top_route_5.rst`).
 - The top's shift-mode hold from the register port into the register block
   (lifted exceptions during hold repair) and the chain outputs' setup.
-- The partition's scan chains shift through its final netlist.
 - The project's own four-state, scan shift, BIST-through-TAP, flat timing,
   BIST IR and physical-target checks, each seen to fail on its bad input
   (the partition tree's new limits in the physical check: see
@@ -162,43 +176,43 @@ Closed at this commit:
 
 Open, with their figures:
 
-- No full `signoff run` of this commit's databases: the partition's fourth
-  build was read with one `--only` run (DRC, LVS, equivalence, IR, grid,
-  routing, antenna, clocks, parasitics, slack and electrical), and its
-  bench, coverage, mutants, gatesim and power were not run on it; gatesim
-  has therefore not run the reseed and carrier-word cases on a netlist with
-  the finger table's fix, though equivalence passes on it.
-- The partition's hold into the branch ring (-0.088 ns) and two capacitance
-  pins over: its ECO round routed clean and then stopped in its antenna
-  round (DRT-0352, congested guides after the antenna repair's global
-  reroute with congestion allowed), so the fourth build has no ECO'd
-  database (`runs/partition_build_4.rst`). The flow's ECO rounds can stop
-  the same way on any database with antenna violations after their route.
-- The partition's tree skew: 0.544 ns against 0.4 ns on sign-off's
+- Neither level has a SIGNOFF PASS at this commit. The partition's full run
+  fails only `record` (the recorded figures are the second build's), and its
+  `--record` run and the top's full run, with the whole-chip DRC, had not
+  ended at this commit (`runs/partition_build_4_eco.rst`,
+  `runs/top_route_7_eco.rst`).
+- The four-state run on the final netlists fails: the two symbols that leave
+  the block within six periods of reset carry an unknown `sym_data`; the RTL
+  passes the same bench, and the source of the unknown value has not been
+  found (listed in `signoff/pending`).
+- The partition's tree skew: 0.541 ns against 0.4 ns on sign-off's
   extraction after three tree designs; the tail is the finger table's gain
   gate copies under one long upper net, which the tree stage's estimate
   reads 0.2 ns short (listed in `signoff/pending`).
-- The partitions' registers land about 0.8 ns after the top's mean, not
-  within 0.5 ns: the partition pin is reached after 1.2 ns of trunk and
-  spine wire, and the top's own mean is bounded at 2.0 ns by the symbol
-  budget. Delaying the top's roots took its tree-stage hold cells from
-  1,513 to 1,300 (`runs/top_route_7.rst`).
-- The top is timed on the partition's tree-stage views, not on views of a
-  final partition database; its ECO round (setup -0.367 ns on `sym_ready`,
-  22 capacitance and 4 slew pins on hold cells) has not been run.
-- The whole-chip DRC of the seventh top's GDS has not been run (about
-  40 GB and 1.5 hours alone on the machine).
-- Flat timing across both levels: see `runs/top_route_7.rst`.
-- The hand-off views, doc/integration.rst's latency table and doc/test.rst's
-  simulated-netlist section still describe the second build's third ECO
-  round and the sixth top.
-- `make signoff` has not been run end to end from a clean checkout, and the
+- The partitions' registers land about 0.65 ns after the top's mean, not
+  within 0.5 ns: the partition pins are reached at 1.05 to 1.08 ns over the
+  trunk and spine, the partition's own mean is 1.51 ns, and the top's own
+  mean is bounded at 2.0 ns by the symbol budget (listed in
+  `signoff/pending`).
+- At the partitions' edges the top's sign-off through the views reads 0.08
+  to 0.23 ns better than flat timing; both pass, and the difference has not
+  been traced path by path (`runs/top_route_7_eco.rst`).
+- The final databases were built at 4 threads up to the partition's tree and
+  at 8 from its global route, while `make signoff` runs every stage at
+  `SIGNOFF_CORES` (8), so a clean rebuild would not repeat them exactly.
+  `make signoff` has not been run end to end from a clean checkout, and the
   release has not been made.
+- The hand-off views and the test and integration documents are being
+  brought to the final databases; see `doc/test.rst` and
+  `doc/integration.rst` for the databases that each describes.
 - CI (`make test`) passed in a fresh clone of `55c8bd2` in 42.0 minutes on
   6 pinned cores beside a detailed route, against the 20-minute aim (run
   record *CI time on six cores*); its bench runs took 65 s (top) and 53 s
   (partition) on that loaded machine, over the 40 s that the requirements
-  allow, and have not been timed on a quiet machine.
+  allow, and have not been timed on a quiet machine. CI was not run on this
+  session's commits, which change the back-end flow, its own checks and the
+  records but none of the steps that `make test` runs (`make -n test` reads
+  the changed makefiles without error).
 
 Mutants of the partition that survive in the mutant set of signoff 1.6d, with
 the staging and reseed sweeps, the full-scale energies case and the
@@ -244,7 +258,8 @@ Known weaknesses, found by reasoning or by the benches:
   that lattice; the run prints its map of offsets, which shows it.
 - The reseed sweep and the resets between carrier words, which found and
   now guard the finger table's fix and design review case S3, run on RTL
-  only: the fourth partition build has the fix and passes equivalence, but
-  gatesim has not run on it.
+  in the bench and, through gatesim, on the fourth build's final netlist
+  (`runs/partition_build_4_eco.rst`); the four-state run on that netlist
+  fails (above).
 - The joint-process weight saturates for a pivot amplitude below about 64
   (the specification, section Lattice).
