@@ -279,7 +279,10 @@ The four-state run on the netlists fails: both symbols that leave the block
 within its six periods carry an unknown ``sym_data`` with a known user
 number, while the same bench on the RTL passes and the second build's
 netlists passed it (``runs/own_checks_3.rst``). Gatesim, which starts from
-random register values, passes on the partition's netlist. We have not
-found where the unknown value enters; it may be a register that the RTL's
+random register values, passes on the partition's netlist. Run with the
+partition's final netlist under the top's RTL
+(``tools/four_state_sim.sh -n .../rake_partition.v``), the bench fails the
+same way at the same times, so the unknown value comes from inside the
+partition's netlist. We have not found where it enters; it may be a register that the RTL's
 ``if`` reads as 0 while the gate models propagate the unknown, or a real
 state that no reset reaches. It stays open, listed in ``signoff/pending``.
