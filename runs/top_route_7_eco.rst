@@ -283,6 +283,11 @@ random register values, passes on the partition's netlist. Run with the
 partition's final netlist under the top's RTL
 (``tools/four_state_sim.sh -n .../rake_partition.v``), the bench fails the
 same way at the same times, so the unknown value comes from inside the
-partition's netlist. We have not found where it enters; it may be a register that the RTL's
+partition's netlist. The partition's synthesized netlist of the same build
+(``base/1_2_yosys.v``, before placement) fails the same way too, so the
+layout and its ECO rounds are not the cause: it lies in the RTL as
+synthesized, and the RTL changes since the second build (the lattice
+schedule's byte copies and the finger table's fix) are where to look first.
+We have not found where it enters; it may be a register that the RTL's
 ``if`` reads as 0 while the gate models propagate the unknown, or a real
 state that no reset reaches. It stays open, listed in ``signoff/pending``.
