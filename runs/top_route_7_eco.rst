@@ -288,6 +288,28 @@ partition's netlist. The partition's synthesized netlist of the same build
 layout and its ECO rounds are not the cause: it lies in the RTL as
 synthesized, and the RTL changes since the second build (the lattice
 schedule's byte copies and the finger table's fix) are where to look first.
-We have not found where it enters; it may be a register that the RTL's
-``if`` reads as 0 while the gate models propagate the unknown, or a real
-state that no reset reaches. It stays open, listed in ``signoff/pending``.
+A dump of every register of ``u_partition_0`` in the synthesized netlist's
+run, and of a few signals in the RTL run, shows where it starts. At
+58,203.74 ns the first complex multiplier's shift select (``mul_shift``,
+from ``gain_shift_sel``) reads a gain shift slot that no update has written
+yet: ``gain_shift`` has no reset, and slots 2, 4 and 6 are first written at
+58,412 to 58,542 ns. In the RTL run ``g_mul[0].u_cmul.shift_1`` is unknown
+for that one cycle too and the value does not reach a symbol; in the
+netlist run it goes on into ``shift_2``, ``c_im``, the products and
+accumulators, the scalar unit and from there into the combiner and the
+output FIFO::
+
+    58203.84 u_lattice_engine.g_mul[0].u_cmul.shift_1[0]     (first register to turn unknown)
+    58212.52 u_lattice_engine.g_mul[0].u_cmul.shift_2[0]
+    58221.2  u_lattice_engine.g_mul[0].u_cmul.c_im[15]
+    58247.24 u_lattice_engine.u_scalar.add_sum[72]
+    58707.28 symbol_data[15]
+    58715.96 u_output_fifo.out_data[0]
+
+So the netlist carries an unknown that the RTL's semantics mask, from a
+read of an unwritten gain slot. Whether that read reaches a real symbol
+(in which case the first symbols after reset depend on power-up state) or
+is discarded by logic that the gate models evaluate pessimistically has not
+been settled: a directed RTL run that loads the gain registers with random
+values before the first update, or a reset on ``gain_shift`` with the
+bench rerun, would settle it. It stays open, listed in ``signoff/pending``.
