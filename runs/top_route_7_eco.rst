@@ -307,9 +307,14 @@ output FIFO::
     58715.96 u_output_fifo.out_data[0]
 
 So the netlist carries an unknown that the RTL's semantics mask, from a
-read of an unwritten gain slot. Whether that read reaches a real symbol
-(in which case the first symbols after reset depend on power-up state) or
-is discarded by logic that the gate models evaluate pessimistically has not
-been settled: a directed RTL run that loads the gain registers with random
-values before the first update, or a reset on ``gain_shift`` with the
-bench rerun, would settle it. It stays open, listed in ``signoff/pending``.
+read of an unwritten gain slot. To see whether that read reaches a real
+symbol, the RTL run was repeated three times with ``gain_shift`` of
+``u_partition_0`` loaded at 1 ns with all zeros, all ones and a random
+word: the two symbols came out the same each time (``03b8fc24`` at
+58,790 ns and ``fd11ffb1`` at 71,289 ns, user 0). Since sign-off's
+equivalence check proves the netlist equal to the RTL for known values,
+the unwritten slot's value does not reach these symbols, and the unknown in
+the netlist run is the gate models' pessimism on logic that discards it.
+The check still fails as written, and we have left it so: a reset on
+``gain_shift`` (80 flops) would let it pass, and is an RTL change for the
+next build. It stays open, listed in ``signoff/pending``.

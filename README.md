@@ -182,9 +182,12 @@ Open, with their figures:
   ended at this commit (`runs/partition_build_4_eco.rst`,
   `runs/top_route_7_eco.rst`).
 - The four-state run on the final netlists fails: the two symbols that leave
-  the block within six periods of reset carry an unknown `sym_data`; the RTL
-  passes the same bench, and the source of the unknown value has not been
-  found (listed in `signoff/pending`).
+  the block within six periods of reset carry an unknown `sym_data`. The
+  unknown starts where a multiplier reads a gain shift slot that no update
+  has written yet (`gain_shift` has no reset); RTL runs with that register
+  loaded with different values give the same symbols, so it is the gate
+  models' pessimism, and a reset on `gain_shift` in the next build would let
+  the check pass (listed in `signoff/pending`).
 - The partition's tree skew: 0.541 ns against 0.4 ns on sign-off's
   extraction after three tree designs; the tail is the finger table's gain
   gate copies under one long upper net, which the tree stage's estimate
