@@ -208,14 +208,12 @@ Open, with their figures:
 - The hand-off views and the test and integration documents are being
   brought to the final databases; see `doc/test.rst` and
   `doc/integration.rst` for the databases that each describes.
-- CI (`make test`) passed in a fresh clone of `55c8bd2` in 42.0 minutes on
-  6 pinned cores beside a detailed route, against the 20-minute aim (run
-  record *CI time on six cores*); its bench runs took 65 s (top) and 53 s
-  (partition) on that loaded machine, over the 40 s that the requirements
-  allow, and have not been timed on a quiet machine. CI was not run on this
-  session's commits, which change the back-end flow, its own checks and the
-  records but none of the steps that `make test` runs (`make -n test` reads
-  the changed makefiles without error).
+- CI time: `make test` passed in a fresh clone of `e16ed30` in 36.3 minutes
+  on 6 pinned cores (`env HOME= taskset -c 9-14 .ci/run`), beside the two
+  full sign-off runs of this session, against the 20-minute aim; the top's
+  mutant run (2,170 s) is the longest step. Its bench runs were not timed on
+  a quiet machine (65 s and 53 s in the run record *CI time on six cores*,
+  over the 40 s that the requirements allow).
 
 Mutants of the partition that survive in the mutant set of signoff 1.6d, with
 the staging and reseed sweeps, the full-scale energies case and the
