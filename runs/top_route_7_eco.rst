@@ -318,3 +318,54 @@ the netlist run is the gate models' pessimism on logic that discards it.
 The check still fails as written, and we have left it so: a reset on
 ``gain_shift`` (80 flops) would let it pass, and is an RTL change for the
 next build. It stays open, listed in ``signoff/pending``.
+
+Full sign-off
+-------------
+
+``signoff run`` of the configuration on ``eco2`` with ``--record``
+(``-j 5``, into ``build/signoff/rake_top``) started once the partition's
+full run had ended, since the top's LVS and DRC take the partition as a
+black box only where the partition's own report shows it clean. It ran
+beside the partition's ``--record`` run and CI, in 1 hour 51 minutes::
+
+    PASS  lock, size, design, structure, equiv, placement, crossings, grid
+    PASS  lvs          10 of 10 items passed, 3902 s
+    PASS  antenna, parasitics
+    PASS  electrical   37 of 37 items passed, 3954 s
+    PASS  slack        78 of 78 items passed, 3956 s
+    PASS  corners, power, macros, bench, coverage, routing, constrained, clocks, exceptions, sdc, ir
+    FAIL  rtl          4 of 6 items passed, 5805 s
+            fail registers: 1 of 3481 registers' next states differ from the RTL: u_bist_controller.command_out[13]
+            fail macros: 162 of 1220 macro inputs differ from the RTL: u_partition_2/smp_wr_addr[0], ...
+            note: 82 registers of the RTL have no partner: u_sample_packer.west_bus[4], u_sample_packer.west_bus[5], ...
+            note: every difference comes through those registers: rebuild if the RTL changed; if synthesis moved or recoded them, keep their names or list them in [[retimed]] (signoff help logic)
+    PASS  gatesim      20 of 20 items passed, 5829 s
+    PASS  drc          3 of 3 items passed, 6217 s
+            note: black boxes, not checked inside: rake_partition (passed in .../build/signoff/rake_partition/report.json)
+    PASS  mutants      2 of 2 items passed, 6689 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail rake_partition: build/signoff/rake_partition/report.json says FAIL
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL rake_top (not signed off): 28 passed; failed: rtl, levels
+
+The whole-chip DRC passes with the partitions as black boxes, and LVS,
+gatesim, mutants (90% of all, 85% of control) and all four modes at all
+three corners pass. Two checks fail:
+
+- ``rtl``: the sample packer registers ``middle_bus`` into two copies,
+  ``west_bus`` and ``east_bus``, one for each row of partitions, and
+  synthesis merged the equal registers (82 bits have no partner), so the
+  west partitions are fed from the east copy. The flat path from
+  ``u_sample_packer.east_bus[10]`` into ``u_partition_0`` (a west
+  partition) in the boundary table above is this merge. The cure is to
+  keep both copies through synthesis (a keep attribute on the two buses)
+  and rebuild the top, which is the next build's work; listing them as
+  retimed would hide a physical duplication that the floorplan relies on.
+- ``levels``: the partition's report at ``build/signoff/rake_partition``
+  is that of its first full run, which failed on ``record`` alone. The
+  partition's ``--record`` run went to another folder, so that the top's
+  LVS and DRC could read the first report while it ran.
+
+Both stand in ``signoff/pending`` as ``rake_top:rtl`` and
+``rake_top:levels``.

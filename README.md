@@ -30,11 +30,13 @@ ECO rounds, built from the RTL with every change and the flow of
   `runs/signoff.csv` still holds the second build's figures. A run with
   `--record` on the same database was started to renew them; it had not
   ended at this commit.
-- Top (`runs/top_route_7_eco.rst`): sign-off's `--only` reading passes
-  parasitics, slack (setup +0.059 ns, hold +0.058 ns in every mode at every
-  corner), electrical, clocks, antenna, routing, grid and IR (2.865 mV). Its
-  full run, with the whole-chip DRC, was started once the partition's run
-  had passed its DRC and LVS; it had not ended at this commit.
+- Top (`runs/top_route_7_eco.rst`): a full `signoff run` passes 28
+  checks, the whole-chip DRC (partitions as black boxes), LVS, gatesim,
+  mutants and all four modes at all three corners among them (setup
+  +0.059 ns, hold +0.058 ns), and fails `rtl`, because synthesis merged the
+  sample packer's equal west and east bus registers, and `levels`, because
+  the partition report that it reads is the partition's first run (failed
+  on `record` alone).
 - Flat timing of both levels passes in all four modes (setup +0.026 ns,
   hold +0.004 ns), and the worst boundary paths of the top's sign-off and of
   flat timing are listed side by side in the top's record.
@@ -67,8 +69,8 @@ runs are described in `runs/`.
 | partition clock tree | mean insertion at most 1.8 ns, skew at most 0.4 ns, slow corner, on sign-off's extraction | three designs: stock builder 3.128 / 0.758 ns; own tree, third build 1.502 / 0.701 ns; own tree with late-branch balancing and SRAMs 0.3 ns early, fourth build 1.510 / 0.544 ns routed and 1.509 / 0.541 ns final (tail: the gain gate's copies, up to 1.92 ns) | `runs/own_checks_3.rst`, `runs/partition_build_3.rst`, `runs/partition_build_4.rst`, `runs/partition_build_4_eco.rst` | mean met; skew open, listed after three designs |
 | static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition at most 3.00 mV, top 7.14 mV, on the final databases; sign-off's `ir` passes at both (partition 1.637 mV, top 2.865 mV) | `runs/top_route_7_eco.rst`, `runs/partition_build_4_eco.rst` | met |
 | early sign-off | lock, sdc, constrained, exceptions | pass at both levels | `ci-flow` | met |
-| routing, antennas, DRC, LVS, GDS | clean | partition, final: 0 route and antenna violations, DRC and LVS pass in its full sign-off run; top, final: 0 route and antenna violations, GDS with the partitions merged; its whole-chip DRC and LVS run in its full sign-off run, not ended at this commit | `runs/partition_build_4_eco.rst`, `runs/top_route_7_eco.rst` | partition met; top open |
-| full sign-off run, all four modes | SIGNOFF PASS at each level | partition, final: 29 checks pass, `record` fails on the second build's recorded figures (a `--record` run was started); top, final: `--only` reading passes, full run started | `runs/partition_build_4_eco.rst`, `runs/top_route_7_eco.rst` | open at both levels |
+| routing, antennas, DRC, LVS, GDS | clean | partition, final: 0 route and antenna violations, DRC and LVS pass in its full sign-off run; top, final: 0 route and antenna violations, whole-chip DRC (partitions as black boxes) and LVS pass in its full sign-off run | `runs/partition_build_4_eco.rst`, `runs/top_route_7_eco.rst` | met |
+| full sign-off run, all four modes | SIGNOFF PASS at each level | partition, final: 29 checks pass, `record` fails on the second build's recorded figures (a `--record` run was started); top, final: 28 checks pass, `rtl` (merged bus registers) and `levels` fail | `runs/partition_build_4_eco.rst`, `runs/top_route_7_eco.rst` | open at both levels |
 
 ## Building and testing
 
@@ -177,10 +179,13 @@ Closed at this commit:
 Open, with their figures:
 
 - Neither level has a SIGNOFF PASS at this commit. The partition's full run
-  fails only `record` (the recorded figures are the second build's), and its
-  `--record` run and the top's full run, with the whole-chip DRC, had not
-  ended at this commit (`runs/partition_build_4_eco.rst`,
-  `runs/top_route_7_eco.rst`).
+  fails only `record` (the recorded figures were the second build's), and
+  its `--record` run had not ended at this commit
+  (`runs/partition_build_4_eco.rst`). The top's full run fails `rtl` and
+  `levels` (`runs/top_route_7_eco.rst`): synthesis merged the sample
+  packer's `west_bus` into `east_bus` (82 bits), so the west partitions are
+  fed from the east copy; the cure is a keep attribute on both buses and a
+  rebuild of the top. Both are listed in `signoff/pending`.
 - The four-state run on the final netlists fails: the two symbols that leave
   the block within six periods of reset carry an unknown `sym_data`. The
   unknown starts where a multiplier reads a gain shift slot that no update
