@@ -360,7 +360,7 @@ core without fill.
      - 0
      - +0.039 at sign-off
      - 0
-     - 0 (full sign-off: 29 checks pass, ``record`` fails on the second build's recorded figures)
+     - 0 (SIGNOFF PASS, 29 checks, in a full ``signoff run --record``)
      - 1.22 (55.0%); tree 1.509 ns mean, 0.541 ns skew
      - `<partition_build_4_eco.rst>`_
    * - top seventh build, two ECO rounds
@@ -371,6 +371,6 @@ core without fill.
      - 0
      - +0.058 at sign-off; flat +0.004
      - 0
-     - 0 after detailed route; whole-chip DRC in the full run (see record)
+     - 0; whole-chip DRC and LVS pass in its full run (28 checks pass; ``rtl`` fails on merged bus registers)
      - mean 1.913 ns; IR 7.14 mV (BIST), 2.865 mV (sign-off)
      - `<top_route_7_eco.rst>`_

@@ -222,5 +222,18 @@ corners, IR (1.637 mV, 0.14%), power (84.2 mW), mutants (28 of 30, 93.3%;
 ``runs/signoff.csv`` are still the second build's, and this build moved six
 of them by more than 2% (less cell area, wire and power, lower setup slack,
 more timed endpoints). A run with ``--record`` renews them; it was started
-at once on the same database (``build/signoff/rake_partition_rec``), and
-its verdict is in the README.
+at once on the same database (``build/signoff/rake_partition_rec``, ``-j 5``,
+beside the top's full run and CI) and took 2 hours 3 minutes::
+
+    PASS  lock, design, size, structure, equiv, crossings, grid, placement, bench, ...
+    PASS  gatesim      20 of 20 items passed, 6869 s
+    PASS  rtl          7 of 7 items passed, 6893 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_symbol_cycles=1393 synth_cells=54589 die_area_um2=3.4593e+06 core_area_um2=3.3776e+06 cell_area_um2=1.221e+06 wire_length_um=6.1612e+06 power_mw=84.194 period_ns=8.68 setup_slack_ns=0.2001 hold_slack_ns=0.039001 timed_endpoints=76753 exceptions=17 excepted_endpoints=1532 max_delays_ns=8.68
+    SIGNOFF PASS rake_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+So the partition's final database is signed off, with the same figures as
+the first run. Its report now stands at ``build/signoff/rake_partition``
+(the first run's at ``build/signoff/rake_partition_first``), and the top's
+``levels`` check passes on it (``signoff run --only levels``: 1 of 2 items,
+the other being the pending row, which is removed).

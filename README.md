@@ -18,25 +18,23 @@ partitions in the corners, each with its sample rings and coefficient
 stores at the corners and its branch ring in the middle, and the spine
 between the two rows.
 
-**The design is not signed off.** The final databases are the partition's
+**The partition is signed off; the top is not.** The final databases are the partition's
 fourth build after two ECO rounds and the top's seventh build after two
 ECO rounds, built from the RTL with every change and the flow of
 `3698fce` (figures at the commit that records them):
 
-- Partition (`runs/partition_build_4_eco.rst`): a full `signoff run`
-  passes all 29 checks of the design (DRC, LVS, equivalence, gatesim,
-  mutants, power, IR, and all four modes at all three corners: setup
-  +0.200 ns, hold +0.039 ns) and fails only `record`, because
-  `runs/signoff.csv` still holds the second build's figures. A run with
-  `--record` on the same database was started to renew them; it had not
-  ended at this commit.
+- Partition (`runs/partition_build_4_eco.rst`): SIGNOFF PASS in a full
+  `signoff run --record` of the final database, 29 checks (DRC, LVS,
+  equivalence, gatesim, mutants, power, IR, and all four modes at all three
+  corners: setup +0.200 ns, hold +0.039 ns). The run before it had failed
+  only `record`, on the second build's recorded figures.
 - Top (`runs/top_route_7_eco.rst`): a full `signoff run` passes 28
   checks, the whole-chip DRC (partitions as black boxes), LVS, gatesim,
   mutants and all four modes at all three corners among them (setup
   +0.059 ns, hold +0.058 ns), and fails `rtl`, because synthesis merged the
   sample packer's equal west and east bus registers, and `levels`, because
-  the partition report that it reads is the partition's first run (failed
-  on `record` alone).
+  the partition report that it read was the partition's first run (failed
+  on `record` alone); `levels` passes on the partition's passing report.
 - Flat timing of both levels passes in all four modes (setup +0.026 ns,
   hold +0.004 ns), and the worst boundary paths of the top's sign-off and of
   flat timing are listed side by side in the top's record.
@@ -70,7 +68,7 @@ runs are described in `runs/`.
 | static IR drop, BIST on all macros | 0.8% (9.6 mV) per level | partition at most 3.00 mV, top 7.14 mV, on the final databases; sign-off's `ir` passes at both (partition 1.637 mV, top 2.865 mV) | `runs/top_route_7_eco.rst`, `runs/partition_build_4_eco.rst` | met |
 | early sign-off | lock, sdc, constrained, exceptions | pass at both levels | `ci-flow` | met |
 | routing, antennas, DRC, LVS, GDS | clean | partition, final: 0 route and antenna violations, DRC and LVS pass in its full sign-off run; top, final: 0 route and antenna violations, whole-chip DRC (partitions as black boxes) and LVS pass in its full sign-off run | `runs/partition_build_4_eco.rst`, `runs/top_route_7_eco.rst` | met |
-| full sign-off run, all four modes | SIGNOFF PASS at each level | partition, final: 29 checks pass, `record` fails on the second build's recorded figures (a `--record` run was started); top, final: 28 checks pass, `rtl` (merged bus registers) and `levels` fail | `runs/partition_build_4_eco.rst`, `runs/top_route_7_eco.rst` | open at both levels |
+| full sign-off run, all four modes | SIGNOFF PASS at each level | partition, final: SIGNOFF PASS, 29 checks (`signoff run --record`); top, final: 28 checks pass, `rtl` (merged bus registers) and `levels` (the partition's earlier report) fail | `runs/partition_build_4_eco.rst`, `runs/top_route_7_eco.rst` | partition met; top open |
 
 ## Building and testing
 
@@ -178,14 +176,13 @@ Closed at this commit:
 
 Open, with their figures:
 
-- Neither level has a SIGNOFF PASS at this commit. The partition's full run
-  fails only `record` (the recorded figures were the second build's), and
-  its `--record` run had not ended at this commit
-  (`runs/partition_build_4_eco.rst`). The top's full run fails `rtl` and
-  `levels` (`runs/top_route_7_eco.rst`): synthesis merged the sample
-  packer's `west_bus` into `east_bus` (82 bits), so the west partitions are
-  fed from the east copy; the cure is a keep attribute on both buses and a
-  rebuild of the top. Both are listed in `signoff/pending`.
+- The top has no SIGNOFF PASS. Its full run fails `rtl` and `levels`
+  (`runs/top_route_7_eco.rst`): synthesis merged the sample packer's
+  `west_bus` into `east_bus` (82 bits), so the west partitions are fed from
+  the east copy; the cure is a keep attribute on both buses and a rebuild of
+  the top (listed in `signoff/pending`). `levels` failed on the partition's
+  earlier report and passes on its passing one, but the top's full run has
+  not been repeated since.
 - The four-state run on the final netlists fails: the two symbols that leave
   the block within six periods of reset carry an unknown `sym_data`. The
   unknown starts where a multiplier reads a gain shift slot that no update
