@@ -484,22 +484,19 @@ parasitics are those of the handed-off SPEF.
 Open items
 ----------
 
-* The block is not signed off. The views were written from the extraction
-  of the full sign-off runs of both final databases while those runs went
-  on. The partition's run ended in SIGNOFF FAIL with 29 checks passed
-  (setup +0.200 ns, hold +0.039 ns, DRC, LVS, IR, gatesim and mutants among
-  them) and only its ``record`` check failed, because the figures recorded
-  for it are still the second build's. The top's first full run reported
-  ERROR on ``lvs``, because its configuration shows nothing that proves the
-  partition macro clean, although the partition's own LVS passes, and the
-  run was started again before it ended. The results of both levels' runs
-  are recorded in the run records *Partition, fourth build: ECO round and
-  full sign-off* and *Top, seventh build: ECO rounds against the
-  partition's final views*. The whole-chip DRC of the top's GDS with the
-  partitions merged is part of the top's run and has no result yet.
-* ``make handoff`` wrote every view but stopped at its manifest, because
-  the top's sign-off run holds no ``report.json`` until it ends, so its
-  extraction cannot yet be traced to the final top.
+* The block is not signed off at the top. The partition's final database
+  has SIGNOFF PASS in a full ``signoff run --record`` (29 checks, setup
+  +0.200 ns, hold +0.039 ns). The top's full run passes 28 checks, the
+  whole-chip DRC with the partitions as black boxes and LVS among them,
+  and fails ``rtl`` because synthesis merged the sample packer's equal
+  ``west_bus`` and ``east_bus`` registers, so the west partitions are fed
+  from the east copy. A keep attribute on both buses and a rebuild of the
+  top will cure it. Its ``levels`` check failed on the partition's earlier
+  report and passes on the passing one. Both runs are recorded in the run
+  records *Partition, fourth build: ECO round and full sign-off* and *Top,
+  seventh build: ECO rounds against the partition's final views*.
+* ``make handoff`` on the final databases writes all 46 views and its
+  manifest, at commit ``ea6c036``.
 * The project's four-state run on the final netlists fails. Two symbols
   leave with ``sym_valid`` asserted and all of ``sym_data`` unknown within
   the six periods after reset, where the run on RTL and the run on the third

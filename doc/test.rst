@@ -17,9 +17,8 @@ from the final databases: the full chain order
 (``rake_top/scan/rake_top.chains``), the final and scan-inserted netlists
 (``rake_top/netlist``, ``rake_partition/netlist``) and the constraints of the
 four modes (``rake_top/sdc``). Its ``MANIFEST.txt`` names the databases and
-the commit that every file came from. For the ``eco2`` databases every view
-is written but the manifest is not yet, for the reasons given in
-Integration, section Open items.
+the commit that every file came from; for the ``eco2`` databases it was
+written at commit ``ea6c036``.
 
 Scan chains
 -----------
