@@ -158,6 +158,10 @@ Closed at this commit:
   top, the flow's IR analysis is back in its final report, and the project's
   BIST IR check passes at both levels on the final databases
   (`runs/top_power_grid.rst`, `runs/top_route_7_eco.rst`).
+- The hand-off: `make handoff` writes all 46 views of both final databases
+  and its manifest (at `ea6c036`, from the partition's passing sign-off run
+  and the top's full run), and `doc/test.rst` and `doc/integration.rst`
+  describe those databases.
 - The project's own checks on the final databases: scan shift through all 30
   chains entered through the TAP, BIST through the TAP with a clean and a
   faulty macro, IR with BIST on all macros, the top's physical targets and
@@ -207,9 +211,6 @@ Open, with their figures:
   `SIGNOFF_CORES` (8), so a clean rebuild would not repeat them exactly.
   `make signoff` has not been run end to end from a clean checkout, and the
   release has not been made.
-- The hand-off views and the test and integration documents are being
-  brought to the final databases; see `doc/test.rst` and
-  `doc/integration.rst` for the databases that each describes.
 - CI time: `make test` passed in a fresh clone of `e16ed30` in 36.3 minutes
   on 6 pinned cores (`env HOME= taskset -c 9-14 .ci/run`), beside the two
   full sign-off runs of this session, against the 20-minute aim; the top's
