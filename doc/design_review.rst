@@ -4,10 +4,10 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and saw only the requirements and the plan. Each worked concrete cases
 through the plan and reported the faults that they could show. A second review
-of the plan later added cases S1 to S6. Case T1 was not found by a review but
-by the partition's sign-off timing, and it is kept here because its fix changed
-the lattice schedule's registers. The table keeps every finding with its
-failing case, its severity, the fix now in the specification, and the test or
+of the plan later added cases S1 to S6. Cases T1 and T2 were not found by a
+review but by sign-off, and they are kept here because their fixes changed
+the RTL after it was frozen. The table keeps every finding with its failing
+case, its severity, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their ``+test`` plusarg.
 
 .. list-table::
@@ -229,5 +229,15 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        copies are loaded from the same table column, and no cycle changes.
      - The lattice unit bench at both multiplier counts, the RTL benches of
        both levels, and the fanout in the synthesized netlist (run record
-       "Lattice schedule: byte copies of the widest fields"). Timing of a
-       placed and routed build with the copies is open.
+       "Lattice schedule: byte copies of the widest fields"). The fourth
+       partition build carries the copies and passes setup at sign-off
+       (+0.200 ns, runs/partition_build_4_eco.rst).
+   * - T2
+     - The top's ``rtl`` check: synthesis merged the sample packer's
+       ``west_bus`` and ``east_bus`` registers, which hold the same word, so
+       the west partitions were fed from the east copy at 1.8 mm.
+     - medium
+     - Each copy is written in its own ``always_ff`` block with a keep
+       attribute, which synthesis honours, and the top is rebuilt.
+     - The top's ``rtl`` check and the synthesized netlist's 81 bits of each
+       copy (runs/top_route_8.rst).

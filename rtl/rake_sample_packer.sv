@@ -154,14 +154,31 @@ module rake_sample_packer (
     if (!rst_n) begin
       launch_bus <= '0;
       middle_bus <= '0;
-      west_bus   <= '0;
-      east_bus   <= '0;
     end else begin
       launch_bus <= {queue_count != 3'd0, beat_half, queue_address[read_pointer], beat_data,
                      strobe, carrier_active, chip_base};
       middle_bus <= launch_bus;
-      west_bus   <= middle_bus;
-      east_bus   <= middle_bus;
+    end
+  end
+
+  // Side registers
+  // Both copies hold the same word, and synthesis merges them unless kept. The
+  // floorplan places the west copy at 0.9 mm and the east one at 1.8 mm.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      west_bus <= '0;
+    end else begin
+      west_bus <= middle_bus;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      east_bus <= '0;
+    end else begin
+      east_bus <= middle_bus;
     end
   end
 
