@@ -128,15 +128,44 @@ clean-top:
 
 # Sign-off
 # From a clean checkout: both levels to GDS, the partition's routed views for
-# the top, then the command at each level and the project's own checks.
+# the top, then the command at each level and the project's own checks. A
+# session can end in the middle of it. The build folder then keeps each
+# finished stage, and the next checkout gives every unchanged source its
+# recorded date first (tools/source_times.py), so that make goes on from the
+# first stage whose inputs changed. Each stage's wall time goes to
+# build/signoff_times.txt. Both sign-off runs go ahead whatever the other's
+# verdict, and the target fails at the end unless both say SIGNOFF PASS.
 SIGNOFF_CORES ?= 8
+SIGNOFF_TIMES = $(ROOT)/build/signoff_times.txt
+SOURCE_TIMES = $(ROOT)/build/source_times.json
+SIGNOFF_SOURCES := $(shell cd $(ROOT) && git ls-files rtl tb tests model designs design.json flow signoff 2>/dev/null)
+signoff_time = /usr/bin/time -a -o $(SIGNOFF_TIMES) -f "$(1) %e s"
+
+$(ROOT)/build/signoff/%/report.json: $(SIGNOFF_SOURCES)
+	$(call signoff_time,signoff_$*) signoff run signoff/$*.toml -j $(SIGNOFF_CORES) \
+	  > $(ROOT)/build/signoff_$*.log 2>&1 || true
+	tail -1 $(ROOT)/build/signoff_$*.log
+	test -s $@
+
+$(ROOT)/build/signoff/rake_partition/report.json: $(PARTITION_FINAL)/6_final.gds $(PARTITION_FINAL)/6_final.odb
+$(ROOT)/build/signoff/rake_top/report.json: $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.odb \
+  $(ROOT)/build/signoff/rake_partition/report.json
+
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory -j1 backend-partition NUM_CORES=$(SIGNOFF_CORES) BACKEND_CORES=$(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory -j1 backend-top NUM_CORES=$(SIGNOFF_CORES)
-	signoff run signoff/rake_partition.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/rake_top.toml -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory -f $(ROOT)/flow/own_checks.mk own-checks own-checks-layout
+	mkdir -p $(ROOT)/build
+	$(PYTHON) $(ROOT)/tools/source_times.py restore $(SOURCE_TIMES)
+	$(PYTHON) $(ROOT)/tools/source_times.py save $(SOURCE_TIMES)
+	$(call signoff_time,backend_partition) $(MAKE) --no-print-directory -j1 backend-partition \
+	  NUM_CORES=$(SIGNOFF_CORES) BACKEND_CORES=$(SIGNOFF_CORES)
+	$(call signoff_time,backend_top) $(MAKE) --no-print-directory -j1 backend-top \
+	  NUM_CORES=$(SIGNOFF_CORES) TOP_BACKEND_CORES=$(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory $(ROOT)/build/signoff/rake_partition/report.json
+	$(MAKE) --no-print-directory $(ROOT)/build/signoff/rake_top/report.json
+	$(call signoff_time,own_checks) $(MAKE) --no-print-directory -f $(ROOT)/flow/own_checks.mk \
+	  own-checks own-checks-layout
+	tail -1 $(ROOT)/build/signoff_rake_partition.log | grep -qx "SIGNOFF PASS"
+	tail -1 $(ROOT)/build/signoff_rake_top.log | grep -qx "SIGNOFF PASS"
 
 # Checks
 
