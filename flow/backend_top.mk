@@ -117,7 +117,10 @@ $(eval $(call top_signoff_parasitics,eco))
 $(eval $(call top_signoff_parasitics,eco2))
 
 # A round: variant $(1) from variant $(2)'s final database and sign-off's
-# extraction of it, with the ECO's own constraints $(3)
+# extraction of it, with the ECO's own constraints $(3). Its setup repair keeps
+# every buffer: in the eighth top's first round, the first buffer it removed
+# stopped the incremental global route (GRT-0703, no route segment reaches the
+# pin), and sizing alone then met setup.
 define top_eco_round
 $(TOP_VARIANTS)/$(1)/6_1_fill.odb: $(TOP_VARIANTS)/$(2)/6_final.odb $(TOP_SCRIPTS)/eco_repair.tcl \
     $(TOP_SCRIPTS)/top_route_layers.tcl $(TOP_VARIANTS)/$(2)/signoff/parasitics/slow_1p08V_125C.spef $(3)
@@ -129,7 +132,7 @@ $(TOP_VARIANTS)/$(1)/6_1_fill.odb: $(TOP_VARIANTS)/$(2)/6_final.odb $(TOP_SCRIPT
 	  ECO_SPEF_DIR=$(TOP_VARIANTS)/$(2)/signoff/parasitics ECO_SPEF_NAMES=$(ECO_TOP_SPEF_NAMES) \
 	  ECO_DESIGN_MARGIN=10 ECO_EXTRA_SDC=$(3) ECO_MOVE_OFF_BLOCKS=1 \
 	  ECO_OUTPUT_ODB=$$@ ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ECO_GRT_ARGS="-congestion_iterations 5 -allow_congestion" \
+	  ECO_GRT_ARGS="-congestion_iterations 5 -allow_congestion" ECO_SETUP_ARGS=-skip_buffer_removal \
 	  RUN_SCRIPT=$(TOP_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco run
 
 $(TOP_VARIANTS)/$(1)/6_final.odb: $(TOP_VARIANTS)/$(1)/6_1_fill.odb
