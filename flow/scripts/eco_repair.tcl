@@ -49,13 +49,6 @@ foreach inst [$block getInsts] {
   dict set nets_before $name [instance_nets $inst]
 }
 
-# Incremental global route
-# It uses the stage's own layers and capacity, and starts ahead of every
-# change, so that the router routes each changed net again.
-source $::env(ROUTE_LAYERS_TCL)
-remove_fillers
-global_route -start_incremental
-
 # Tie cells far from their pin
 # Placement left over a hundred tie cells of the macros' constant inputs up to
 # 680 um from their pin, and their long nets broke the macros' slew limits. Each
@@ -88,16 +81,17 @@ foreach inst [$block getInsts] {
     if { $found && abs($pin_x - $tie_x) + abs($pin_y - $tie_y) > $tie_distance } {
       $inst setLocation [expr { $pin_x - [$box getDX] / 2 }] [expr { $pin_y - [$box getDY] / 2 }]
       $inst setPlacementStatus PLACED
-      # Its old wire and guides end where the tie stood
-      if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-      $net clearGuides
       incr ties_moved
     }
   }
 }
 utl::info FLW 75 "$ties_moved tie cells moved onto their pins"
+
+# Incremental global route
+# It uses the stage's own layers and capacity.
+source $::env(ROUTE_LAYERS_TCL)
+remove_fillers
+global_route -start_incremental
 
 # Extracted parasitics over placement estimates
 # They are loaded once the fillers are gone and the ties have moved, since
