@@ -48,8 +48,9 @@ top_backend_time = mkdir -p $(TOP_LOGS) && /usr/bin/time -v -o $(TOP_LOGS)/$(1).
 # of its own, against the views of the partition's final database. On the
 # seventh top the first round met setup and hold at sign-off, and its reroute
 # left two register outputs in the symbol merger over the 300 fF limit (346 and
-# 318 fF), so a second round from its extraction is final.
-TOP_FINAL_VARIANT = eco2
+# 318 fF), so a second round followed. On the eighth top the second round's
+# reroute left one pin at 312 fF, so a third round from its extraction is final.
+TOP_FINAL_VARIANT = eco3
 TOP_FINAL = $(TOP_WORK)/results/$(PLATFORM)/rake_top/$(TOP_FINAL_VARIANT)
 
 .PHONY: cts-top grt-top route-top finish-top backend-top
@@ -142,6 +143,8 @@ $(TOP_VARIANTS)/$(1)/6_final.odb: $(TOP_VARIANTS)/$(1)/6_1_fill.odb
 endef
 $(eval $(call top_eco_round,eco,base,$(ROOT)/flow/sdc/rake_top.eco.sdc))
 $(eval $(call top_eco_round,eco2,eco,$(ROOT)/flow/sdc/rake_top.eco.sdc))
+$(eval $(call top_signoff_parasitics,eco3))
+$(eval $(call top_eco_round,eco3,eco2,$(ROOT)/flow/sdc/rake_top.eco.sdc))
 
 # GDS, with the partition's own layout merged in once it exists
 $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(wildcard $(TOP_PARTITION_GDS))
