@@ -48,9 +48,10 @@ top_backend_time = mkdir -p $(TOP_LOGS) && /usr/bin/time -v -o $(TOP_LOGS)/$(1).
 # of its own, against the views of the partition's final database. On the
 # seventh top the first round met setup and hold at sign-off, and its reroute
 # left two register outputs in the symbol merger over the 300 fF limit (346 and
-# 318 fF), so a second round followed. On the eighth top the second round's
-# reroute left one pin at 312 fF, so a third round from its extraction is final.
-TOP_FINAL_VARIANT = eco3
+# 318 fF), so a second round followed. On the eighth top the second and third
+# rounds' reroutes each left one pin over the limit, so a fourth round with a
+# wider margin is final.
+TOP_FINAL_VARIANT = eco4
 TOP_FINAL = $(TOP_WORK)/results/$(PLATFORM)/rake_top/$(TOP_FINAL_VARIANT)
 
 .PHONY: cts-top grt-top route-top finish-top backend-top
@@ -131,7 +132,7 @@ $(TOP_VARIANTS)/$(1)/6_1_fill.odb: $(TOP_VARIANTS)/$(2)/6_final.odb $(TOP_SCRIPT
 	  $(ORFS_TOP_BACKEND) FLOW_VARIANT=$(1) ROUTE_LAYERS_TCL=$(TOP_SCRIPTS)/top_route_layers.tcl \
 	  ECO_INPUT_ODB=$(TOP_VARIANTS)/$(2)/6_final.odb ECO_INPUT_SPEF=$(TOP_VARIANTS)/$(2)/6_final.spef \
 	  ECO_SPEF_DIR=$(TOP_VARIANTS)/$(2)/signoff/parasitics ECO_SPEF_NAMES=$(ECO_TOP_SPEF_NAMES) \
-	  ECO_DESIGN_MARGIN=10 ECO_EXTRA_SDC=$(3) ECO_MOVE_OFF_BLOCKS=1 \
+	  ECO_DESIGN_MARGIN=$(or $(4),10) ECO_EXTRA_SDC=$(3) ECO_MOVE_OFF_BLOCKS=1 \
 	  ECO_OUTPUT_ODB=$$@ ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_GRT_ARGS="-congestion_iterations 5 -allow_congestion" ECO_SETUP_ARGS=-skip_buffer_removal \
 	  RUN_SCRIPT=$(TOP_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco run
@@ -145,6 +146,12 @@ $(eval $(call top_eco_round,eco,base,$(ROOT)/flow/sdc/rake_top.eco.sdc))
 $(eval $(call top_eco_round,eco2,eco,$(ROOT)/flow/sdc/rake_top.eco.sdc))
 $(eval $(call top_signoff_parasitics,eco3))
 $(eval $(call top_eco_round,eco3,eco2,$(ROOT)/flow/sdc/rake_top.eco.sdc))
+# Each round times the nets that it reroutes on placement estimates, and the
+# eighth top's second and third rounds each left one such net over 300 fF at
+# sign-off (312 and 323 fF). The fourth round repairs with 30% of slew and
+# capacitance margin, as the partition's second round does.
+$(eval $(call top_signoff_parasitics,eco4))
+$(eval $(call top_eco_round,eco4,eco3,$(ROOT)/flow/sdc/rake_top.eco.sdc,30))
 
 # GDS, with the partition's own layout merged in once it exists
 $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(wildcard $(TOP_PARTITION_GDS))
