@@ -79,8 +79,8 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        wrapper.
      - The CI floorplan check compares the nets; ``bist`` timing passes at
        all three corners in the partition's full sign-off run on its final
-       database (runs/partition_build_4_eco.rst) and at the top
-       (runs/top_route_7_eco.rst).
+       database (runs/partition_build_4_eco.rst) and at the top's third ECO
+       round of its eighth build (runs/top_route_8.rst).
    * - R7
      - A top chain enters the ``clk_reg`` flops and leaves again. The step
        back to ``clk_core`` had no lockup latch and misses hold by several
@@ -90,9 +90,9 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        direction, clocked by the launching tree.
      - The stitch report and the CI floorplan check count lockup latches
        against tree changes; ``shift`` hold in sign-off: met at both corners
-       on the final top, timed on the views of the partition's final
-       database, and in flat timing of both levels (+0.017 ns in ``shift``
-       at the fast corner) (runs/top_route_7_eco.rst).
+       on the eighth top's third ECO round, timed on the views of the
+       partition's final database (+0.052 ns at the fast corner), and in
+       flat timing of both levels (+0.017 ns in ``shift`` at the fast corner, third ECO round) (runs/top_route_8.rst).
    * - R8
      - A stock tree from the south edge gives the spine about 3.1 ns of
        latency, so ``sym_data`` arrives at 3.37 ns against 2.78 ns.
@@ -100,10 +100,11 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - The symbol budget is taken from the clock pin, and the top's tree is
        built to a mean ``clk_core`` latency of 2.0 ns or less at the slow
        corner from a TopMetal1 trunk.
-     - Sign-off timing in ``func`` and ``capture`` (setup +0.059 ns) and
-       flat timing (+0.026 ns) on the final databases; ``clk_core`` mean
-       1.913 ns, ``sym_data`` at 2.605 ns against 2.777 ns
-       (runs/top_route_7_eco.rst). The top's first tree gave 1.72 ns after
+     - Sign-off timing in ``func`` and ``capture`` on the eighth top's third
+       ECO round (setup +0.114 ns) and flat timing (+0.019 ns);
+       ``sym_data`` at 2.652 ns against 2.777 ns. The ``clk_core`` mean is
+       2.004 ns there, 4 ps over the bound and listed as open, where the
+       seventh top read 1.913 ns (runs/top_route_8.rst). The top's first tree gave 1.72 ns after
        the tree and 2.40 ns with global-route parasitics, 0.95 ns of it the
        port model driving the trunk.
    * - R9
@@ -117,8 +118,9 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - The project's BIST IR run on the placed databases: partition 7.5 mV,
        top 5.4 mV against 9.6 mV; on the routed fourth partition build and
        seventh top, partition 3.00 mV and top 7.14 mV, the same on the final
-       databases. Sign-off ``ir``: partition 1.637 mV, top 2.865 mV
-       (runs/partition_build_4_eco.rst, runs/top_route_7_eco.rst).
+       databases. On the eighth top's third ECO round the top reads
+       7.19 mV. Sign-off ``ir`` passes at both levels (partition 1.637 mV)
+       (runs/partition_build_4_eco.rst, runs/top_route_8.rst).
    * - R10
      - The stock partition abstract blocks TopMetal1 over all four partitions,
        so 147 south nets must share the channel's 178 vertical tracks.
@@ -239,5 +241,8 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - medium
      - Each copy is written in its own ``always_ff`` block with a keep
        attribute, which synthesis honours, and the top is rebuilt.
-     - The top's ``rtl`` check and the synthesized netlist's 81 bits of each
-       copy (runs/top_route_8.rst).
+     - The synthesized netlist's 81 bits of each copy, and the top's ``rtl``
+       check, which now pairs both copies and leaves one register unpaired:
+       synthesis also merged the BIST controller's ``command[13]`` with
+       ``mode_seen``, which both take ``bist_mode``. That register is listed
+       as open (runs/top_route_8.rst).

@@ -12,10 +12,10 @@ its LEF, Liberty views, netlists, parasitics and constraints.
 
 ``make -j3 handoff`` writes every view into ``build/handoff`` from the final
 databases and sign-off's extraction of them. At this commit the final
-databases are the ``eco2`` variants of both levels: the partition's fourth
-build after its second ECO round (``PARTITION_WORK=build/rake_partition_b4``)
-and the seventh top after its second ECO round
-(``TOP_WORK=build/rake_top_b4``). The extraction is that of the full
+databases are the partition's fourth build after its second ECO round
+(``eco2``, ``PARTITION_WORK=build/rake_partition_b4``) and the eighth top
+after its fourth ECO round (``eco4``, ``TOP_WORK=build/rake_top_b5``). The
+extraction is that of the full
 sign-off run of each level (``PARTITION_SIGNOFF=build/signoff/rake_partition``,
 ``TOP_SIGNOFF=build/signoff/rake_top``). The hand-off's ``MANIFEST.txt`` lists each file
 with its size, checksum and source, the commit, and the figures that change
@@ -28,9 +28,9 @@ The block is not signed off. What is still open is listed at the end.
 Outline and pins
 ----------------
 
-Every signal pin sits on the die edge. The table is taken from the top's
-final database (``lef/rake_top.pins`` in the hand-off of the ``eco2``
-databases, which gives every pin with its position).
+Every signal pin sits on the die edge. The table is taken from the DEF of
+the top's final database, and the hand-off gives every pin with its
+position in ``lef/rake_top.pins``.
 
 .. list-table::
    :header-rows: 1
@@ -47,26 +47,26 @@ databases, which gives every pin with its position).
        ``smp_data[127:0]``
      - west
      - Metal3
-     - y 1,583.82 to 1,894.62
+     - y 1,582.56 to 1,948.80
      - 0.20 by 0.72
    * - Finger link
      - ``fng_valid``, ``fng_ready``, ``fng_data[31:0]``
      - west
      - Metal3
-     - y 1,834.56 to 1,983.66
+     - y 1,832.04 to 1,926.12
      - 0.20 by 0.72
    * - Symbols
      - ``sym_valid``, ``sym_ready``, ``sym_user[5:0]``, ``sym_data[31:0]``
      - east
      - Metal3
-     - y 1,642.20 to 1,866.90
+     - y 1,646.40 to 1,831.20
      - 0.20 by 0.72
    * - Register port
      - ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr[9:0]``,
        ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
      - south
      - TopMetal1
-     - x 1,736.72 to 2,283.92
+     - x 1,837.04 to 2,407.04
      - 1.64 by 3.28
    * - Scan
      - ``scan_en``, ``scan_in[29:0]``, ``scan_out[29:0]``
@@ -87,10 +87,10 @@ databases, which gives every pin with its position).
      - x 2,300.16, 2,310.24 and 2,319.84
      - 0.20 by 1.00
    * - TAP
-     - ``tap_tms``, ``tap_tdo``, ``trst_n``, ``tap_tdi``
+     - ``tap_tms``, ``trst_n``, ``tap_tdi``, ``tap_tdo``
      - south
      - TopMetal1
-     - x 2,359.16 to 2,372.84
+     - x 2,765.00 to 2,778.68
      - 1.64 by 3.28
    * - Supply
      - ``VDD``, ``VSS``
@@ -124,7 +124,7 @@ west column of partitions carries three ``VDD`` trunks of three straps
 26.66 µm wide and two ``VSS`` trunks of four straps 27.50 µm wide, and the
 east column the opposite. No strap is wider than 28 µm, because the kit asks
 for slits in TopMetal2 wider than 30 µm. The positions below are the supply
-pins of the final top (``lef/rake_top.pins``). Two trunks stand one strap
+pins of the final top. Two trunks stand one strap
 pair off the even spacing, the west ``VSS`` trunk at 412.24 µm and the east
 ``VDD`` trunk at 2,734.96 µm, because no strap may lie within 20 µm of a
 partition's pin field (run record *Top power grid: bridges across the split
@@ -232,11 +232,13 @@ estimates, and the worst rail of each level is given.
 On the routed fourth partition build and seventh top the two levels add up
 to 10.14 mV (0.85%), or 12.68 mV (1.06%) at 1.25 times the power, which
 leaves 11.3 mV (0.94%) of the 2% to the chip's grid. The same check on the
-final databases (``eco2`` of both levels) reads the same drops, 3.00 mV
-and 7.14 mV, and sign-off's own IR check reads 1.637 mV in the partition
-and 2.865 mV (0.24%) at the top (run records *Partition, fourth build: ECO
-round and full sign-off* and *Top, seventh build: ECO rounds against the
-partition's final views*).
+partition's final database (``eco2``) reads the same 3.00 mV, and
+sign-off's own IR check reads 1.637 mV there (run record *Partition, fourth
+build: ECO round and full sign-off*). On the final top, the eighth build
+after its third ECO round, the project's check reads 7.19 mV (0.60%) and
+sign-off's ``ir`` passes (run record *Top, eighth build: both bus copies
+kept, final partition views from the start*). The fourth round only adds
+buffers, and its own runs had not ended at this commit.
 
 Clocks
 ------
@@ -275,14 +277,17 @@ because the chains step between their trees (lockup latch in chain 29). In
 capture the test clock may also give one slow pulse on both clocks, as
 described in Test, section Scan protocol.
 
-The latency from each clock pin is given below for the final databases, on
-sign-off's extraction (``make handoff`` on the ``eco2`` databases, from the
-top's register arrivals and the clock tree arcs of the partition's views).
-The top's registers are counted as sign-off counts them for the port
-budgets, midway between early and late arrival. A partition register's
-latency is the arrival at its partition's ``clk_core`` pin plus the
-partition's own tree. The partition's SRAMs are clocked about 0.3 ns ahead
-of its registers, so the low end of that column is a macro clock pin.
+The latency from each clock pin is given below for the final databases.
+The top's figures at the slow and fast corners are those of the flow's
+final report of the eighth top's fourth ECO round, on the flow's own
+extraction, which reads the mean about 0.09 ns earlier than sign-off's
+(2.004 ns on the third round). The top's registers are counted as sign-off counts them for
+the port budgets, midway between early and late arrival. A partition
+register's latency is the arrival at its partition's ``clk_core`` pin plus
+the partition's own tree, which the column inside a partition gives from
+the clock tree arcs of the partition's views. The partition's SRAMs are
+clocked about 0.3 ns ahead of its registers, so the low end of that column
+is a macro clock pin.
 
 .. list-table:: Clock latency (ns)
    :header-rows: 1
@@ -295,32 +300,27 @@ of its registers, so the low end of that column is a macro clock pin.
      - ``clk_reg`` (mean)
      - ``tck`` (mean)
    * - slow
-     - 1.552 to 2.009 (1.852)
-     - 1.003 to 1.148
+     - 1.585 to 2.153 (1.918)
+     - 1.172 to 1.180
      - 1.014 to 1.862
-     - 1.837
-     - 0.933
-   * - typical
-     - 1.086 to 1.391 (1.259)
-     - 0.712 to 0.822
-     - 0.707 to 1.298
-     - 1.207
-     - 0.659
+     - 1.922
+     - 0.868
    * - fast
-     - 0.803 to 1.029 (0.913)
-     - 0.536 to 0.620
+     - 0.900 to 1.175 (1.020)
+     - 0.722 to 0.730
      - 0.521 to 0.957
-     - 0.859
-     - 0.493
+     - 0.947
+     - 0.477
 
 The top delays the roots of its ``clk_core`` and ``clk_reg`` trees with
 buffers, so that fewer hold cells are needed between the top and the
 partitions, which is why ``clk_reg`` arrives about as late as ``clk_core``.
-The final report of the top's second ECO round, on the flow's own
-extraction, puts the output slice in front of the symbol pins earliest
-(1.539 to 1.562 ns at the slow corner, 0.3 ns before the mean) and reads
-the partitions' pins at 1.047 to 1.083 ns at the slow corner and 0.622 to
-0.651 ns at the fast one.
+At the eighth top's tree stage two buffers ahead of the ``clk_core`` root
+took the register mean from 1.686 to 1.867 ns, and nine ahead of
+``clk_reg`` took it from 1.014 to 1.860 ns (the stage's estimate at the
+slow corner). The output slice in front of the symbol pins is clocked
+earliest, at 1.585 to 1.616 ns at the slow corner (about 0.3 ns before the
+mean) and 0.900 to 0.922 ns at the fast one, in the same final report.
 
 Every signal port meets a register of the top and none of a partition, so
 the chip's timing against the block depends on the top's registers only. The symbol outputs
@@ -486,40 +486,63 @@ Open items
 
 * The block is not signed off at the top. The partition's final database
   has SIGNOFF PASS in a full ``signoff run --record`` (29 checks, setup
-  +0.200 ns, hold +0.039 ns). The top's full run passes 28 checks, the
-  whole-chip DRC with the partitions as black boxes and LVS among them,
-  and fails ``rtl`` because synthesis merged the sample packer's equal
-  ``west_bus`` and ``east_bus`` registers, so the west partitions are fed
-  from the east copy. A keep attribute on both buses and a rebuild of the
-  top will cure it. Its ``levels`` check failed on the partition's earlier
-  report and passes on the passing one. Both runs are recorded in the run
-  records *Partition, fourth build: ECO round and full sign-off* and *Top,
-  seventh build: ECO rounds against the partition's final views*.
-* ``make handoff`` on the final databases writes all 46 views and its
-  manifest, at commit ``ea6c036``.
-* The project's four-state run on the final netlists fails. Two symbols
-  leave with ``sym_valid`` asserted and all of ``sym_data`` unknown within
-  the six periods after reset, where the run on RTL and the run on the third
-  ECO rounds' netlists pass (Test, section Simulation on the netlists). The
-  cause has not been found.
-* Before its ECO rounds the seventh top read setup -0.367 ns on
-  ``sym_ready`` at sign-off. After its first round sign-off read setup and
-  hold met in all four modes at every corner, with two capacitance pins over
-  (346 and 318 fF against 300 fF). The second round buffered 6 nets.
-  Sign-off's ``--only`` run of parasitics, slack, electrical, clocks, grid,
-  routing, antenna and ir on it (``build/so_top_eco2_q``) meets setup
-  (+0.059 ns) and hold (+0.058 ns) in all four modes at every corner, with
-  no slew or capacitance pin over. It failed only on the pending rows for
-  slack and electrical, which had nothing under them and are removed.
+  +0.200 ns, hold +0.039 ns, run record *Partition, fourth build: ECO round
+  and full sign-off*). The seventh top's full run failed ``rtl`` because
+  synthesis had merged the sample packer's equal ``west_bus`` and
+  ``east_bus`` registers, so the west partitions were fed from the east
+  copy. The eighth top writes each bus in its own ``always_ff`` block with
+  a keep attribute, and both copies (81 bits each) survive its synthesis.
+  The full run of its third ECO round passes setup (+0.114 ns) and hold
+  (+0.052 ns) in every mode at every corner, LVS, equivalence, gatesim and
+  IR, and fails on one pin over the capacitance limit (323 fF against
+  300 fF), one register clock pin's slew at the typical corner (258 ps
+  against 150 ps) and one register that ``rtl`` cannot pair, because
+  synthesis merged the BIST controller's ``command[13]`` with ``mode_seen``.
+  The fourth round repairs the capacitance with a wider margin. Its full
+  run passes setup (+0.132 ns), hold (+0.046 ns) and the capacitance
+  limits, and had not ended at this commit (run record *Top, eighth build:
+  both bus copies kept, final partition views from the start*).
+* ``make handoff`` writes its views from the final databases once the
+  top's final sign-off run has ended, and it has not yet run on the
+  fourth round.
+* The project's four-state run on the final netlists fails. The first two
+  symbols leave with ``sym_valid`` asserted and ``sym_data[7:0]`` unknown,
+  where the run on RTL and the run on the third ECO rounds' netlists pass
+  (Test, section Simulation on the netlists). The unknown is pessimism of
+  the gate models. The coefficient store's macro output, which no read has
+  set since reset, meets itself on two reconvergent paths of the mapped
+  select that answers a reseed read with zeros, so the gates give an
+  unknown where the result is 0 for either value. The fix ends the
+  initialization pass with a read of word 0 in place of the write of word
+  511, which is unused. It passes on a resynthesized partition and needs a
+  new partition build (run record *Four-state run on the partition
+  netlist: cause of the unknown symbols*).
+* The eighth top's first ECO round started from setup -0.626 ns
+  (``sym_valid`` into the output slice) and hold -0.088 ns. It buffered 40
+  capacitance, 6 slew and 3 fanout pins (44 buffers), sized up 8 cells and
+  added 1 hold cell. Its setup repair keeps every buffer
+  (``-skip_buffer_removal``), because removing one stopped the incremental
+  global route with GRT-0703. The second round started from setup
+  +0.138 ns and buffered 11 capacitance pins. Both rounds routed with 0
+  violations and 0 antenna violations, and the flow's final report reads
+  setup +0.173 ns and hold +0.101 ns on its own extraction.
 * The partition's tree skew is 0.541 ns against 0.4 ns on sign-off's
   extraction of its second ECO round, after three tree designs. This is
   inside the partition and does not change the latencies above.
-* Flat timing across both levels passes on the final databases in all
-  four modes (setup +0.026 ns, hold +0.004 ns), with the top's port budgets
-  measured over the top's own registers as in its sign-off. At the
-  partitions' edges the top's sign-off through the views reads 0.08 to
-  0.23 ns better than flat timing (run record *Top, seventh build: ECO
-  rounds against the partition's final views*, section Flat timing and the
-  boundary paths).
+* The partitions' registers land about 0.65 ns after the top's mean clock
+  arrival on the seventh top, against 0.5 ns, because the trunk and spine
+  reach the partitions' pins late and the symbol budget bounds the top's
+  mean (run record *Top, seventh build: new partition views, tree offsets,
+  grid clear of the pin fields*). On the eighth top it is about 0.68 ns,
+  with the partitions' pins at 1.17 to 1.18 ns and the top's mean at
+  2.004 ns, just over its own bound of 2.0 ns.
+* Flat timing across both levels reads setup +0.019 ns and hold +0.004 ns
+  on the eighth top's third ECO round in
+  the four modes, with the top's port budgets measured over the top's own
+  registers as in its sign-off. On the seventh top the top's sign-off
+  through the views read 0.08 to 0.23 ns better than flat timing at the
+  partitions' edges (run record *Top, seventh build: ECO rounds against
+  the partition's final views*, section Flat timing and the boundary
+  paths).
 * The power figures under Supply come from earlier databases.
 * The IDCODE manufacturer field is 0 until the chip assigns one.

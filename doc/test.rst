@@ -17,27 +17,29 @@ from the final databases: the full chain order
 (``rake_top/scan/rake_top.chains``), the final and scan-inserted netlists
 (``rake_top/netlist``, ``rake_partition/netlist``) and the constraints of the
 four modes (``rake_top/sdc``). Its ``MANIFEST.txt`` names the databases and
-the commit that every file came from; for the ``eco2`` databases it was
-written at commit ``ea6c036``.
+the commit that every file came from. On the final databases it runs
+once the top's final sign-off run has ended.
 
 Scan chains
 -----------
 
-The table is taken from the scan view that ``make handoff`` traced in the
-final databases, the partition's fourth build after its second ECO round
-and the seventh top after its second ECO round (the ``eco2`` variants of
-both levels). The four partitions are copies of one layout, so their chains
-hold the same cells in the same order. Cell names
+The partition's rows are taken from the scan view that ``make handoff``
+traced in the partition's final database, its fourth build after its
+second ECO round. The top's rows are those of the eighth top's scan stitch
+report, and the lockup latch's place is read from its final netlist after
+the fourth ECO round. The four partitions are copies of one layout, so
+their chains hold the same cells in the same order. Cell names
 are as in the netlists, where each one is a single escaped identifier, and a
 partition's cells are named from their instance (for example
 ``u_partition_2/u_output_fifo.g_entry[9].stored[11]$_DFF_P_``). The length
 is the number of shift cycles. No chain inverts its data.
 
 The partition's chains hold 8,077 registers, 1,346 or 1,347 to a chain
-(0.07% apart), and the top's hold 3,416, 569 or 570 to a chain (0.18%
+(0.07% apart), and the top's hold 3,497, 582 or 583 to a chain (0.17%
 apart). The lattice schedule's byte copies and the finger table's fix have
 added 442 registers to the partition since its second build, so its chains
-are 74 cells longer than before.
+are 74 cells longer than before. The west copy of the sample packer's bus
+added 81 registers to the top in its eighth build.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -195,47 +197,47 @@ are 74 cells longer than before.
      - ``u_finger_table.gains[249]$_DFF_P_``
    * - 24
      - ``rake_top``
-     - 570
+     - 583
      - ``clk_core``
-     - ``u_register_block.cfg_slot_forget[139]$_DFFE_PN0P_``
-     - ``u_register_block.slot_code[161]$_DFFE_PN0P_``
+     - ``u_register_block.cfg_slot_forget[143]$_DFFE_PN0P_``
+     - ``u_register_block.slot_code[147]$_DFFE_PN0P_``
    * - 25
      - ``rake_top``
-     - 570
+     - 583
      - ``clk_core``
-     - ``u_register_block.slot_forget[163]$_DFFE_PN0P_``
-     - ``u_symbol_merger.g_west_lane[2].u_middle_stage.skid_data[9]$_DFF_P_``
+     - ``u_register_block.slot_code[166]$_DFFE_PN0P_``
+     - ``u_sample_packer.queue_data[1][38]$_DFFE_PP_``
    * - 26
      - ``rake_top``
-     - 569
+     - 583
      - ``clk_core``
-     - ``u_symbol_merger.g_west_lane[2].u_middle_stage.skid_data[11]$_DFF_P_``
-     - ``u_bist_controller.fail_seen[1]$_DFF_PN0_``
+     - ``u_symbol_merger.g_west_lane[2].u_middle_stage.skid_valid$_DFFE_PN0P_``
+     - ``u_finger_unit.u_west_stage.out_data[15]$_DFFE_PP_``
    * - 27
      - ``rake_top``
-     - 569
+     - 583
      - ``clk_core``
-     - ``u_register_block.cfg_slot_code[33]$_DFFE_PN0P_``
-     - ``u_sample_packer.queue_data[0][17]$_DFFE_PP_``
+     - ``u_finger_unit.head_data[17]$_DFFE_PP_``
+     - ``u_sample_packer.queue_data[3][79]$_DFFE_PP_``
    * - 28
      - ``rake_top``
-     - 569
+     - 583
      - ``clk_core``
-     - ``u_symbol_merger.g_west_lane[0].u_middle_stage.skid_data[14]$_DFF_P_``
-     - ``u_symbol_merger.g_port[1].u_port_stage.out_data[24]$_DFFE_PP_``
+     - ``u_sample_packer.queue_data[1][15]$_DFFE_PP_``
+     - ``u_register_block.cfg_slot_forget[81]$_DFFE_PN1P_``
    * - 29
      - ``rake_top``
-     - 569
-     - ``clk_core`` to position 486, lockup latch ``scan_lockup_29_0`` at 487, ``clk_reg`` from 488
-     - ``u_register_block.cfg_slot_enable[21]$_DFFE_PN0P_``
-     - ``u_register_port.request_wdata[23]$_DFFE_PN_``
+     - 582
+     - ``clk_core`` to position 499, lockup latch ``scan_lockup_29_0`` at 500, ``clk_reg`` from 501
+     - ``u_register_block.slot_code[62]$_DFFE_PN0P_``
+     - ``u_register_port.request_wdata[21]$_DFFE_PN_``
 
 The partitions' chains lie on the partition's ``clk_core`` tree alone, which
 the top feeds from its own ``clk_core`` tree, so they need no lockup latch.
 The top's chains 24 to 28 lie on ``clk_core``. Chain 29 changes tree once,
-from ``clk_core`` after position 486
-(``u_register_block.cfg_slot_forget[27]$_DFFE_PN0P_``) to ``clk_reg`` at
-position 488 (``u_register_port.request_wdata[13]$_DFFE_PN_``). The lockup
+from ``clk_core`` after position 499
+(``u_register_block.cfg_slot_forget[25]$_DFFE_PN1P_``) to ``clk_reg`` at
+position 501 (``u_register_port.request_wdata[14]$_DFFE_PN_``). The lockup
 latch ``scan_lockup_29_0`` (``sg13g2_dllrq_1``) stands between them.
 It is clocked by ``clk_core`` and is transparent while that clock is low, so
 it adds no shift cycle. The scan view lists it as a cell of its own.
@@ -267,10 +269,10 @@ Run-Test/Idle with ``tap_tms`` low, or stop ``tck``).
 edge of the test clock. The clock gates (``sg13g2_slgcp_1``) take
 ``scan_en`` as their test enable, so every gated clock runs. The scan ports
 keep 45% of the 40 ns period outside the block, counted from the mean clock
-arrival at the top's registers. On sign-off's extraction of the final top
-that arrival is 1.85 ns after the edge at the ``clk_core`` pin at the slow
-corner and 0.91 ns at the fast one (``make handoff``, clock latency of the
-``eco2`` databases). At the pins this means:
+arrival at the top's registers. On the final top that arrival is 1.92 ns
+after the edge at the ``clk_core`` pin at the slow corner and 1.02 ns at
+the fast one (flow's final report of the eighth top's fourth ECO round, on
+the flow's own extraction). At the pins this means:
 
 * ``scan_in`` and ``scan_en`` change between 2 ns and 18 ns after a rising
   edge of the test clock;
@@ -278,11 +280,11 @@ corner and 0.91 ns at the fast one (``make handoff``, clock latency of the
   rising edge.
 
 The window holds for arrivals of up to 2 ns at the slow corner, so the
-strobe at 24 ns has 0.15 ns to spare on the final top. Sign-off meets
-setup and hold on the final top at both corners in every mode, the chain
-ports included (worst hold +0.058 ns, ``--only`` run in
-``build/so_top_eco2_q``, recorded in the run record *Top, seventh build:
-ECO rounds against the partition's final views*).
+strobe at 24 ns has 0.08 ns to spare on the final top. Sign-off's setup
+and hold on the final top at both corners in every mode, the chain ports
+included, read +0.132 ns and +0.046 ns on the final fourth ECO round (full
+run, run record *Top, eighth build: both bus copies kept, final partition
+views from the start*).
 
 **Capture.** ``scan_en`` falls after the last shift edge, within the same
 18 ns, and the first capture edge comes at least 40 ns after that shift
@@ -587,21 +589,27 @@ Simulation on the netlists
 The project's own benches run these protocols on netlists that
 ``tools/odb_to_verilog.tcl`` writes from the final databases, with the kit's
 cell models and delayed register outputs (``flow/own_checks.mk``). On the
-``eco2`` databases they ran as ``make -k -f flow/own_checks.mk own-checks``
-with ``PARTITION_ODB`` and ``TOP_ODB`` set to the two final databases and
-``DFT_WORK=build/dft11``, one bench after the other. The netlists that it
-wrote match sign-off's netlists of the same databases byte for byte. The
-results are recorded in the run record *Top, seventh build: ECO rounds
-against the partition's final views*. The earlier column is the third ECO
-rounds of both levels (run record *Own checks on the third ECO rounds of
-both levels*).
+final databases they run as ``make -k -f flow/own_checks.mk own-checks``
+with ``PARTITION_ODB`` and ``TOP_ODB`` set to the two databases and
+``DFT_WORK=build/dft12b``, one bench after the other. The column below is
+the eighth top's third ECO round, whose netlist differs from the final
+fourth round's only by repair buffers, and the same benches on the fourth
+round had not ended at this commit. Their results go into the run record *Top, eighth build: both bus copies
+kept, final partition views from the start*. The partition's netlist is
+unchanged, so the shift through its own chains is that of the same benches
+on the seventh top (``DFT_WORK=build/dft11``, whose netlists matched
+sign-off's byte for byte, run record *Top, seventh build: ECO rounds
+against the partition's final views*). The four-state row is the run with
+the partition's final netlist under the top's RTL. The earlier column is
+the third ECO rounds of both levels (run record *Own checks on the third
+ECO rounds of both levels*).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Check
-     - Final netlists (``eco2``)
+     - Partition ``eco2``, top ``eco3``
      - Third ECO rounds
    * - Shift through the partition's six chains alone: zeros, a single one
        that measures each length, a flush pattern and a random pattern
@@ -609,26 +617,36 @@ both levels*).
      - pass, lengths 1,273 (three) and 1,272 (three)
    * - Shift through all 30 chains of the top with its four partitions,
        SCAN_MODE entered through the TAP, the same patterns
-     - pass, every measured length as in the table above
+     - pass
      - pass
    * - BIST through the TAP, clean macros
      - pass, MBIST_STATUS 0x000003 (map 00000)
      - pass, MBIST_STATUS 0x000003 (map 00000)
    * - BIST through the TAP with bit 17 of coefficient store 1 of
        ``u_partition_2`` stuck at 0
-     - pass, MBIST_STATUS 0x010001 (map 04000)
+     - pass, map 04000
      - pass, MBIST_STATUS 0x010001 (map 04000)
    * - Four-state run: no control output unknown after reset
      - fails, 2 unknown values
      - pass
 
-The four-state run on the final netlists fails. Of the two symbols that
-leave within its six periods, both carry ``sym_valid`` with all 32 bits of
-``sym_data`` unknown and a known user number (at 58,790 ns and
-71,289 ns), and
-``FOUR-STATE FAIL: 2 unknown values`` closes the run. The same bench passes
-on RTL in the same run, and it passed on the third ECO rounds' netlists.
-The cause has not been found. It stands among the open items in
+The four-state run on the partition's final netlist fails. Of the two
+symbols that leave within its six periods, both carry ``sym_valid`` with
+``sym_data[7:0]`` unknown and a known user number (at 58,790 ns and
+71,289 ns), and ``FOUR-STATE FAIL: 2 unknown values`` closes the run. The
+same bench passes on RTL, and it passed on the third ECO rounds' netlists.
+The netlist first leaves the RTL at 58,203.74 ns, in the lattice engine's
+first coefficient word. A reseed read answers zeros without reading the
+macro, so the coefficient store's read register still holds the macro
+output, which no read has set since reset because the initialization pass
+only writes. The mapped select meets bit 15 of that register on two
+reconvergent paths and gives 0 for either value, where a four-state
+simulator gives an unknown. With the coefficient macros' output registers
+set to 0 the unchanged netlist passes. The fix ends the initialization
+pass with a read of word 0 in place of the write of word 511, which is
+unused. It passes on a resynthesized partition and waits for the next
+partition build (run record *Four-state run on the partition netlist:
+cause of the unknown symbols*). The miss stands among the open items in
 Integration, section Open items.
 
 The shift bench checks each chain's length and contents end to end at the

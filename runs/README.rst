@@ -374,3 +374,25 @@ core without fill.
      - 0; whole-chip DRC and LVS pass in its full run (28 checks pass; ``rtl`` fails on merged bus registers)
      - mean 1.913 ns; IR 7.14 mV (BIST), 2.865 mV (sign-off)
      - `<top_route_7_eco.rst>`_
+   * - partition synthesis with a reset on ``gain_shift`` (trial)
+     - rake_partition
+     - synthesis and the four-state run on its netlist
+     - 54,645 (54,287), 8,077 flops
+     -
+     -
+     -
+     -
+     -
+     -
+     - `<four_state_netlist.rst>`_
+   * - top eighth build, three ECO rounds
+     - rake_top
+     - synthesis to GDS on the partition's final views; ECO rounds ``eco``, ``eco2`` and ``eco3``; full ``signoff run --record``; own checks
+     - 8,827 (8,749), 3,546 flops
+     - +0.114 at sign-off (``eco3``), +0.132 (``eco4``); flat +0.019 (``eco3``)
+     - 0
+     - +0.052 at sign-off (``eco3``), +0.046 (``eco4``); flat +0.004 (``eco3``)
+     - 0
+     - 0; LVS passes on ``eco3``; ``eco3`` failed ``electrical`` (one pin), ``clocks`` (one clock pin's slew) and ``rtl`` (one merged register); ``eco4``'s full run had not ended
+     - ``clk_core`` mean 2.004 ns (``eco3``); IR 7.19 mV (BIST)
+     - `<top_route_8.rst>`_

@@ -196,3 +196,13 @@ takes 12 to 14 minutes on one core.
 Not checked: a run on a quiet machine, and any split of the cores other
 than the one above. The flow's three threads during global placement were
 not compared with six on equal load.
+
+CI of the eighth top's flow
+---------------------------
+
+``make test`` passed again in a fresh clone of ``76c00f4`` with an empty
+HOME, pinned to cores 9 to 14 (``env HOME= taskset -c 9-14 /usr/bin/time -v
+.ci/run``), in 39.4 minutes, with 448% of a core on average. Two full
+sign-off runs and an ECO round shared the machine (load average 13 to 15
+on 15 cores). The top's mutant check took 2,354 s of it. The figure is
+again over the 20-minute aim and again not measured on a quiet machine.

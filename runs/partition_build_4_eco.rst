@@ -237,3 +237,24 @@ the first run. Its report now stands at ``build/signoff/rake_partition``
 (the first run's at ``build/signoff/rake_partition_first``), and the top's
 ``levels`` check passes on it (``signoff run --only levels``: 1 of 2 items,
 the other being the pending row, which is removed).
+
+Sign-off again with the top's sample packer change
+--------------------------------------------------
+
+The partition's sign-off reads the sample packer's RTL too, through the
+faulty-macro bench, so after the packer's change (design review T2) the
+same database was signed off again (``signoff run --record -j 5``, commit
+``c8c8ba2`` and after, beside the eighth top's build and CI). It took
+2 hours 10 minutes and gave the same figures::
+
+    PASS  slack        78 of 78 items passed, 6146 s
+    PASS  gatesim      20 of 20 items passed, 7215 s
+    PASS  rtl          7 of 7 items passed, 7231 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: ... setup_slack_ns=0.2001 hold_slack_ns=0.039001 ...
+    SIGNOFF PASS rake_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The bench took 49 s for its runs in this run, over the 40 s that the bench
+rules allow, on a machine loaded with 15 threads on 15 cores. It took
+22.6 s on a quieter machine (``signoff --only lock,design,bench`` at
+``29612e2``).

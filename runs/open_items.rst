@@ -1,0 +1,59 @@
+Surviving mutants and known weaknesses
+======================================
+
+The mutant sets and benches are those of the final databases' sign-off runs
+(partition, fourth build; top, eighth build).
+
+Mutants of the partition that survive in the mutant set of signoff 1.6d, with
+the staging and reseed sweeps, the full-scale energies case and the
+faulty-macro bench in the partition's sign-off (28 of 30 caught, 14 of 20 in
+control, at ``59927f5``, run record "Bench cases for the review's open items";
+26 of 30 before), and why:
+
+- 4 and 13, an SRAM wrapper's enable gating with ``test_mode`` stuck at 0:
+  they act only while ``test_mode`` is 1, where the specification defines no
+  functional output, and a core reset with its initialization pass comes
+  before any later use. The scan flops that would show the macro output
+  exist only in the netlist.
+- 6 (the BIST collar's data pattern stuck at 1) and 21 (the energy adder's
+  high bit) are caught now, by the faulty-macro bench and by the
+  full-scale energies case.
+- 93 and 106, the coefficient store's ``init_lattice`` reset value and reset:
+  after a core reset every finger is disabled, so each lattice's first
+  visit is a reseed visit that rewrites its state before anything reads it.
+- 94, the BIST collar's command apply with ``command_valid`` stuck at 1: the
+  extra accesses write 0 to address 0, which is what the March leaves
+  there.
+- 95, an SRAM wrapper's read data with ``bist_write`` stuck at 0: the written
+  word shows at the macro output, which no reader samples before its own
+  read.
+- 96, the scalar unit's ``seed_6`` load condition inverted: the seed that is
+  used is the same, because jobs are never one cycle apart.
+- 108, the finger table's state without reset: a reset in its write state
+  writes four staging words and a pending flag for lattice 0 with whatever
+  the pending entry held, and every case updates each finger that it uses
+  before its first strobe, which replaces them.
+
+Survivor 99 of the earlier bench, the finger table's staging guard for
+lattice 26 stuck at 0, is caught by ``+test=staging``: a strobe during the
+second update's staging writes takes the first update, and the lattice's
+next symbol comes from a mix of both updates' gains.
+
+Known weaknesses, found by reasoning or by the benches:
+
+- The staging sweep places lattice 26 of each partition on the update pairs
+  that end 1 to 4 cycles before their strobe, the window in which survivor 99
+  shows with the current RTL's internal timing. If that timing moves, the
+  test still passes on correct RTL but may no longer reach the window for
+  that lattice; the run prints its map of offsets, which shows it.
+- The reseed sweep and the resets between carrier words, which found and
+  now guard the finger table's fix and design review case S3, run on RTL
+  in the bench and, through gatesim, on the fourth build's final netlist
+  (``runs/partition_build_4_eco.rst``). The four-state run on that netlist
+  fails on gate-model pessimism (``runs/four_state_netlist.rst``).
+- The partition's final netlist carries the coefficient store's
+  initialization pass as frozen. Its macro outputs stay unknown until the
+  engine's first macro read, which is harmless in silicon but shows as an
+  unknown ``sym_data`` in four-state gate simulation.
+- The joint-process weight saturates for a pivot amplitude below about 64
+  (the specification, section Lattice).
