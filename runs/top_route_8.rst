@@ -146,7 +146,8 @@ is its own full run of the same commit (SIGNOFF PASS,
      - not reached
      - ``u_sample_packer.east_bus[58]`` clock pin 257.9 ps at the typical
        corner, against 150 ps
-     - running (listed)
+     - the same pin, 257.3 ps (listed; the row was added after this run
+       started, so the run reports it as a failure)
    * - ``rtl``
      - not reached
      - 1 of 3,562 registers unpaired (below)
@@ -278,7 +279,11 @@ third round::
     bist          0.019        0.000      0     1.354     0.161      0.000      0     0.596     0.004      0.000      0     0.033
     PASS flat_timing: setup WNS 0.019 ns, hold WNS 0.004 ns over 4 modes
 
-The same checks on the fourth round had not ended at this commit, and
+On the fourth round's netlists (``DFT_WORK=build/dft12c``) the scan shift
+through all 30 chains entered through the TAP and BIST through the TAP with
+a clean and a faulty macro pass again, and the four-state run fails in the
+same way. Its layout checks and flat timing had not ended at this commit,
+and
 ``make handoff`` has run on the third round (46 files in its manifest),
 not yet on the fourth.
 
