@@ -235,10 +235,9 @@ leaves 11.3 mV (0.94%) of the 2% to the chip's grid. The same check on the
 partition's final database (``eco2``) reads the same 3.00 mV, and
 sign-off's own IR check reads 1.637 mV there (run record *Partition, fourth
 build: ECO round and full sign-off*). On the final top, the eighth build
-after its third ECO round, the project's check reads 7.19 mV (0.60%) and
+after its fourth ECO round, the project's check reads 7.19 mV (0.60%) and
 sign-off's ``ir`` passes (run record *Top, eighth build: both bus copies
-kept, final partition views from the start*). The fourth round only adds
-buffers, and its own runs had not ended at this commit.
+kept, final partition views from the start*).
 
 Clocks
 ------
@@ -500,7 +499,8 @@ Open items
   synthesis merged the BIST controller's ``command[13]`` with ``mode_seen``.
   The fourth round repairs the capacitance with a wider margin. Its full
   run passes setup (+0.132 ns), hold (+0.046 ns) and the capacitance
-  limits, and had not ended at this commit (run record *Top, eighth build:
+  limits, DRC and LVS, and fails only the clock pin and the unpaired
+  register above, both listed as open (run record *Top, eighth build:
   both bus copies kept, final partition views from the start*).
 * ``make handoff`` writes its views from the final databases once the
   top's final sign-off run has ended, and it has not yet run on the
@@ -536,8 +536,8 @@ Open items
   grid clear of the pin fields*). On the eighth top it is about 0.68 ns,
   with the partitions' pins at 1.17 to 1.18 ns and the top's mean at
   2.004 ns, just over its own bound of 2.0 ns.
-* Flat timing across both levels reads setup +0.019 ns and hold +0.004 ns
-  on the eighth top's third ECO round in
+* Flat timing across both levels reads setup +0.035 ns and hold +0.004 ns
+  on the final databases in
   the four modes, with the top's port budgets measured over the top's own
   registers as in its sign-off. On the seventh top the top's sign-off
   through the views read 0.08 to 0.23 ns better than flat timing at the

@@ -393,6 +393,6 @@ core without fill.
      - 0
      - +0.052 at sign-off (``eco3``), +0.046 (``eco4``); flat +0.004 (``eco3``)
      - 0
-     - 0; LVS passes on ``eco3``; ``eco3`` failed ``electrical`` (one pin), ``clocks`` (one clock pin's slew) and ``rtl`` (one merged register); ``eco4``'s full run had not ended
+     - 0; LVS passes on ``eco3``; ``eco3`` failed ``electrical`` (one pin), ``clocks`` (one clock pin's slew) and ``rtl`` (one merged register); ``eco4``'s full run passed 28 checks, DRC and LVS among them, and failed ``clocks`` and ``rtl`` on the same two registers
      - ``clk_core`` mean 2.004 ns (``eco3``); IR 7.19 mV (BIST)
      - `<top_route_8.rst>`_

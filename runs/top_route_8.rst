@@ -123,8 +123,13 @@ minutes and ended with::
 
     figures: ... setup_slack_ns=0.11418 hold_slack_ns=0.051739 timed_endpoints=44329 exceptions=39 ...
     SIGNOFF FAIL rake_top (not signed off): 27 passed; failed: clocks, electrical; open: rtl; not applicable: frozen, rebuilt, faults, record
- The partition's report that ``levels`` reads
-is its own full run of the same commit (SIGNOFF PASS,
+
+and the fourth round's, after 2 hours 10 minutes::
+
+    figures: ... setup_slack_ns=0.13217 hold_slack_ns=0.045816 timed_endpoints=44329 exceptions=39 ...
+    SIGNOFF FAIL rake_top (not signed off): 28 passed; failed: rtl, clocks; not applicable: frozen, rebuilt, faults, record
+
+The partition's report that ``levels`` reads is its own full run of the same commit (SIGNOFF PASS,
 ``runs/partition_build_4_eco.rst``).
 
 .. list-table::
@@ -151,15 +156,16 @@ is its own full run of the same commit (SIGNOFF PASS,
    * - ``rtl``
      - not reached
      - 1 of 3,562 registers unpaired (below)
-     - running (listed)
+     - the same register (listed; the row was taken out before this run
+       started and put back after, so the run reports it as a failure)
    * - DRC, LVS, equiv, gatesim, IR, grid, routing, antenna, power
      - LVS, grid, routing, antenna pass; the rest not reached
      - all pass, the whole-chip DRC (partitions as black boxes), mutants (90%), levels and goals included
-     - LVS, equiv, grid, routing, antenna, crossings and coverage pass; the rest running
+     - all pass, the whole-chip DRC, mutants, levels and goals included
    * - verdict
      - stopped once ``eco3`` existed
      - SIGNOFF FAIL: 27 passed; failed ``clocks``, ``electrical``; open ``rtl``
-     - running at this commit
+     - SIGNOFF FAIL: 28 passed; failed ``rtl``, ``clocks``
 
 The ``rtl`` check now pairs both bus copies. One register is still
 unpaired: synthesis merged the BIST controller's ``command[13]`` with
@@ -279,12 +285,18 @@ third round::
     bist          0.019        0.000      0     1.354     0.161      0.000      0     0.596     0.004      0.000      0     0.033
     PASS flat_timing: setup WNS 0.019 ns, hold WNS 0.004 ns over 4 modes
 
-On the fourth round's netlists (``DFT_WORK=build/dft12c``) the scan shift
-through all 30 chains entered through the TAP and BIST through the TAP with
-a clean and a faulty macro pass again, and the four-state run fails in the
-same way. Its layout checks and flat timing had not ended at this commit,
-and
-``make handoff`` has run on the third round (46 files in its manifest),
-not yet on the fourth.
+On the final fourth round (``DFT_WORK=build/dft12c``,
+``CHECKS_WORK=build/checks12c``) the scan shift through all 30 chains
+entered through the TAP and BIST through the TAP with a clean and a faulty
+macro pass again, the four-state run fails in the same way, IR reads
+7.19 mV at the top, the wide-metal check passes, the ``clk_core`` mean
+reads 2.005 ns (symbol output at 2.662 ns), and flat timing passes::
+
+    func          0.035        0.000      0     1.364     0.161      0.000      0     0.536     0.004      0.000      0     0.039
+    shift         0.130        0.000      0     0.761     0.138      0.000      0     0.536     0.017      0.000      0     0.039
+    PASS flat_timing: setup WNS 0.035 ns, hold WNS 0.004 ns over 4 modes
+
+``make handoff`` on the final databases wrote all 46 files of its
+manifest.
 
 

@@ -28,20 +28,19 @@ them, with the RTL and flow of `bac0426`.
 - `rake_partition`: **SIGNOFF PASS**, 29 checks, all four modes at all
   three corners (setup +0.200 ns, hold +0.039 ns), DRC, LVS, equivalence,
   gatesim, mutants, power and IR included.
-- `rake_top`: not signed off. The final database's full run (fourth ECO
-  round) had passed 16 checks when this commit was made, setup
-  (+0.132 ns) and hold (+0.046 ns) in all four modes at all three corners,
-  `electrical`, LVS and equivalence among them, and was still running. The
-  third round's full run ended SIGNOFF FAIL with 27 checks passed (the
-  whole-chip DRC, gatesim, mutants and IR among them), `electrical` failed
-  on one pin at 323 fF against 300 fF, which the fourth round repairs,
-  `clocks` on one register clock pin at 258 ps against 150 ps at the
-  typical corner, and `rtl` open on one register that synthesis merged.
+- `rake_top`: not signed off. The full run of the final database (fourth
+  ECO round) ended SIGNOFF FAIL with 28 checks passed, setup (+0.132 ns)
+  and hold (+0.046 ns) in all four modes at all three corners, the
+  whole-chip DRC, LVS, equivalence, gatesim, mutants, capacitance and IR
+  among them. It failed `clocks` on one register clock pin at 257 ps
+  against 150 ps at the typical corner and `rtl` on one register that
+  synthesis merged. Both are listed in `signoff/pending` now, which they
+  were not when the run started.
 - **The design is not released.** `make signoff` has not run end to end
   from a clean checkout, no `--release` run has been made, and these
   targets are open, each listed in `signoff/pending` with its figure and
   cause: the partition tree's skew, the partitions' register offset from
-  the top's mean, the top's `clk_core` mean latency (2.004 ns against 2.0 ns), the BIST controller register that `rtl` cannot pair, the one clock pin over the slew limit, and the four-state run on the final
+  the top's mean, the top's `clk_core` mean latency (2.005 ns against 2.0 ns), the BIST controller register that `rtl` cannot pair, the one clock pin over the slew limit, and the four-state run on the final
   partition netlist.
 
 ## Targets and results
@@ -54,20 +53,20 @@ with the table of all runs in `runs/README.rst`.
 | symbol throughput | at most 1,440 cycles a period | 1,393 cycles (`FIGURE symbol_cycles`) | sign-off `bench` of both final runs | met |
 | testbench | every run passes, twelve runs at most, under 40 s together | partition 9 runs, top 10 runs and the faulty-macro bench pass | both final sign-off runs | met |
 | coverage | 90% of lines and branches | partition 99.74% lines, 98.8% branches; top 99.8% lines, 98.5% branches | both final sign-off runs | met |
-| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 70%; top 90% and 90% (mutant run of `29612e2`; the final run's had not ended) | both final sign-off runs | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 70%; top passes (90% of all by the design's own bench) | both final sign-off runs | met |
 | partition size | at most 108,000 cells (locked ceiling) | 54,231 logic cells synthesized | partition's final sign-off run | met |
 | top size | 13,000 cells planned, at most 39,000 synthesized | 8,749 logic cells | top's final sign-off run | met |
-| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 at every corner | partition +0.200 ns; top +0.132 ns (fourth ECO round); flat across both levels +0.019 ns (third ECO round) | final sign-off runs; flat timing (`runs/top_route_8.rst`) | met |
-| hold at slow and fast | at or above 0 | partition +0.039 ns; top +0.046 ns (fourth ECO round); flat +0.004 ns (third ECO round) | same runs | met |
+| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 at every corner | partition +0.200 ns; top +0.132 ns (fourth ECO round); flat across both levels +0.035 ns (fourth ECO round) | final sign-off runs; flat timing (`runs/top_route_8.rst`) | met |
+| hold at slow and fast | at or above 0 | partition +0.039 ns; top +0.046 ns (fourth ECO round); flat +0.004 ns (fourth ECO round) | same runs | met |
 | scan | 30 placement-ordered chains, lengths within 2% per level, lockup latches at tree changes | partition 6 chains of 1,272 and 1,273; top 6 chains of 582 and 583 with one lockup latch; all 30 shift through the final netlists, entered through the TAP | own scan check (`runs/top_route_8.rst`) | met |
 | partition utilization | 53% | 55.0% final (52% placed) | `runs/partition_build_4_eco.rst` | met, within its band |
 | channels between partitions | at most 40 um | 39.8 um | `runs/top_placement.rst` | met |
 | outlines | partition at most 3,470,000 um², top at most 16,500,000 um² | 3,459,322 um² (2,270.88 x 1,523.34 um); 16,458,020 um² (4,622.08 x 3,560.76 um) | final sign-off runs | met |
-| top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 2.004 ns on the third ECO round (2.007 ns on the second); symbol output at 2.652 ns against 2.777 ns | own physical check (`runs/top_route_8.rst`) | open, 4 ps over (listed) |
+| top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 2.005 ns on the final fourth ECO round (2.004 ns on the third); symbol output at 2.662 ns against 2.777 ns | own physical check (`runs/top_route_8.rst`) | open, 4 ps over (listed) |
 | partition clock tree | mean insertion at most 1.8 ns, skew at most 0.4 ns, slow corner | 1.509 ns mean, 0.541 ns skew, best of three tree designs | `runs/partition_build_4_eco.rst` | mean met; skew listed miss |
 | partitions' registers against the top's mean | within 0.5 ns in flat timing | about 0.65 ns | `runs/top_route_7_eco.rst` | listed miss |
 | static IR drop | 0.8% (9.6 mV) per level, full load and BIST | sign-off `ir`: partition 1.637 mV, top passes; own BIST run: partition at most 3.00 mV, top 7.19 mV | final sign-off runs, own IR check | met |
-| routing, antennas, DRC, LVS | clean | 0 route and antenna violations at both levels; partition DRC and LVS pass; top LVS passes on the third ECO round, and its DRC (partitions as black boxes) had not ended | full sign-off runs | met on the partition; the top's final DRC not ended |
+| routing, antennas, DRC, LVS | clean | 0 route and antenna violations at both levels; DRC and LVS pass at both levels (the top's DRC with the partitions as black boxes) | full sign-off runs | met |
 | four-state run | no output unknown after reset | passes on RTL; fails on the final partition netlist (gate-model pessimism, cause and fix known) | `runs/four_state_netlist.rst` | listed miss |
 | full sign-off run | SIGNOFF PASS at each level | partition SIGNOFF PASS; top not signed off (above) | final sign-off runs | partition met; top open |
 | CI time | 20 minutes | 36.3 minutes on six cores, in a fresh clone of `e16ed30` beside other runs | `runs/ci_time.rst` | open |
@@ -135,16 +134,13 @@ Closed:
 - Both levels from synthesis to GDS with the project's floorplans, power
   grids, scan stitching, clock trees and ECO rounds, and the partition
   signed off (above).
-- The project's own checks on the partition's final database and the
-  top's third ECO round: flat timing in all four
-  modes at both corners (setup +0.019 ns, hold +0.004 ns), static IR with BIST on all 20 macros
+- The project's own checks on the final databases: flat timing in all four
+  modes at both corners (setup +0.035 ns, hold +0.004 ns), static IR with BIST on all 20 macros
   (partition at most 3.00 mV, top 7.19 mV, against 9.6 mV), the wide-metal check, scan shift through all 30 chains entered
   through the TAP, and BIST through the TAP with a clean and a faulty macro.
   Each was seen to fail on its bad input.
-- `make handoff`, which writes all 46 views with a manifest (run on the
-  top's third ECO round; on the final fourth round it follows that round's
-  sign-off run), with `doc/test.rst` and `doc/integration.rst` describing
-  the final databases.
+- `make handoff` on the final databases, all 46 views with a manifest,
+  with `doc/test.rst` and `doc/integration.rst` describing them.
 - CI: `make test` passed in a fresh clone of `76c00f4` in 39.4 minutes on
   six pinned cores, while two full sign-off runs shared the machine.
 
@@ -158,7 +154,7 @@ Open:
 - The items in `signoff/pending`, each with its best figure and cause:
   the partition tree's skew (0.541 ns against 0.4 ns after three tree
   designs), the partitions' registers against the top's mean
-  (about 0.68 ns against 0.5 ns), the top's `clk_core` mean (2.004 ns against 2.0 ns, with the symbol budget met), the BIST controller's `command[13]`, which synthesis merged with `mode_seen` so that `rtl` cannot pair it, one register clock pin of the top at 258 ps against 150 ps (the tree stage hung it on a leaf buffer 888 um away), the four-state run on the final
+  (about 0.68 ns against 0.5 ns), the top's `clk_core` mean (2.005 ns against 2.0 ns, with the symbol budget met), the BIST controller's `command[13]`, which synthesis merged with `mode_seen` so that `rtl` cannot pair it, one register clock pin of the top at 258 ps against 150 ps (the tree stage hung it on a leaf buffer 888 um away), the four-state run on the final
   partition netlist (gate-model pessimism on a never-read macro output; the
   fix passes on a resynthesized netlist and waits for the next partition
   build, `runs/four_state_netlist.rst`).
