@@ -210,8 +210,8 @@ are dropped. A word of carrier ``c`` taken in chip ``k`` is written to address
 ``80c + (k mod 80)`` of both sample rings.
 
 A symbol period lasts 16 chips (1,440 cycles), and period ``Q`` starts at cycle
-0 of chip ``16Q``. At that moment all four partitions start the period's
-schedule together.
+0 of chip ``16Q``. The strobe that starts the period's schedule reaches all four
+partitions in the same cycle, four cycles after cycle ``1440Q``.
 
 A word with ``smp_first`` = 1 of carrier ``c`` taken in period ``P`` starts a
 field of that carrier. Symbol ``n`` (0 to 21) of the field is processed in
@@ -281,12 +281,19 @@ the next core reset, and while the path to the owning partition is blocked. A
 partition holds one update in its staging buffer and blocks the next one until
 the staged gains are written into its coefficient store.
 
-An update takes effect at a period start. One whose last word is taken on the
-link at least 300 cycles before the start of period ``Q`` (cycle ``1440Q`` of
-the chip timer), while the path was not blocked, takes effect in period ``Q``.
-One taken later takes effect in period ``Q`` or ``Q+1``. From the update's
-period on, the finger's lattice restarts from the new gains. After a core reset
-every finger is disabled until an update enables it.
+An update takes effect at a period start. On the finger link, period ``Q``
+starts after cycle ``1440Q + 1`` of the chip timer for slots 0 to 11 and 24 to
+35, and after cycle ``1440Q`` for slots 12 to 23 and 36 to 47, because the
+strobe reaches the partitions four cycles after cycle ``1440Q`` and a word
+reaches partitions 0 and 2 two cycles after it is taken and partitions 1 and 3
+three cycles after. An update whose last word is taken at least 300 cycles
+before that start, with ``fng_ready`` 1 from its header to its last word, takes
+effect in period ``Q``, unless a later update to the same lattice (slot and
+finger) is taken less than 300 cycles before that start. Period ``Q`` then takes
+the later one or keeps the lattice's previous finger. An update taken later
+takes effect in period ``Q`` or ``Q+1``. From the update's period on, the
+finger's lattice restarts from the new gains. After a core reset every finger is
+disabled until an update enables it.
 
 Symbols
 -------
@@ -302,7 +309,7 @@ Each partition has a 16-entry output queue, and the top adds three (eastern
 partitions) or four (western partitions) two-entry register slices between it
 and the pins. ``sym_ready`` may be low
 for up to 1,300 cycles in any window of 1,440 cycles without loss: a partition
-makes at most 12 symbols in such a stretch, which fit in its queue, and the 140
+makes at most 13 symbols in such a stretch, which fit in its queue, and the 140
 remaining cycles drain all four partitions. Beyond that, a partition whose queue
 is full drops the symbol and sets the slot's bit in OVERFLOW_LO or OVERFLOW_HI,
 and the schedule never waits for the output.
@@ -521,7 +528,9 @@ The block stays halted after BIST, whether the run finished or was cut short,
 until ``rst_core_n``, whose initialization pass rewrites every coefficient and
 energy word that the March overwrote. A core reset during BIST aborts the run
 (done reads 0). If MBIST_RUN is still loaded when the core leaves reset, a new
-run starts.
+run starts. A run cut short by Test-Logic-Reset, ``trst_n`` or an instruction
+that clears ``bist_mode`` leaves MBIST_STATUS at 0, and MBIST_RUN loaded again,
+even before the core reset, starts a new run.
 
 Requests that meet
 ------------------
@@ -538,17 +547,19 @@ resource.
      - The gains go to a staging area apart from the lattice state, so the visit
        in progress is unaffected. The update takes effect at a period start as
        given under finger updates.
-   * - Two updates to one lattice before one period start
-     - The later one wins.
-   * - Two updates to one lattice back to back, with a period start among
-       their last words
+   * - Two updates to one lattice before one period start, as the finger link
+       sees it
+     - The later one wins. When the later one is taken less than 300 cycles
+       before the start, that period may keep the lattice's previous finger,
+       and the later one takes effect at the next start. When the lattice
+       still waits for the reseed of an earlier update, for example in a slot
+       that is enabled at that period start, the period always takes the later
+       one (the specification, section Staging, pending and reseed).
+   * - Two updates to one lattice with one period start between their last
+       words, as the finger link sees it
      - The first takes effect at that period start or never, and the second
-       there or at the next one. The finger never uses the gains of both, nor
-       the gains of one with the delay of another. When the lattice still
-       waits for the reseed of an earlier update, for example in a slot that
-       is enabled at that period start, the second takes effect there if the
-       partition has taken its last word before it (the specification,
-       section Staging, pending and reseed).
+       at a later start as given under finger updates. The finger never uses
+       the gains of both, nor the gains of one with the delay of another.
    * - Register write to a slot in use
      - The running period keeps the values it started with, and the write takes
        effect at the next period start.

@@ -273,7 +273,8 @@ Partition
    * - ``upd_valid``, ``upd_ready``, ``upd_first``, ``upd_data``
      - in, out, in, in
      - 1, 1, 1, 32
-     - finger update words, ``upd_first`` on the header
+     - finger update words as taken on the link, so the header holds the
+       global slot, ``upd_first`` on the header
    * - ``out_valid``, ``out_ready``, ``out_user``, ``out_data``
      - out, in, out, out
      - 1, 1, 6, 32
@@ -301,8 +302,9 @@ Partition
      - 1, 5
      - all five macros in BIST, sticky fail per macro
 
-The configuration inputs are static between strobes, and the partition samples
-them only at ``sym_start``.
+The configuration inputs must be static between strobes. The partition registers
+the slot enables and ``F`` at ``sym_start``, and the despreader reads the OVSF
+and scrambling codes from the inputs during the period.
 
 Every partition output is driven straight from a flip-flop, so the top's share of
 a boundary path starts at a clock-to-output. ``upd_ready`` is registered from the
@@ -498,8 +500,8 @@ Symbol periods and field schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A symbol period is 16 chips (1,440 cycles). Period ``Q`` starts at cycle 0 of chip
-``16 Q``, and the packer sends the strobe to all four partitions at that moment,
-in the same cycle for all. The strobe carries:
+``16 Q``, and the packer's strobe reaches all four partitions in the same cycle,
+four cycles after cycle ``1440 Q``. The strobe carries:
 
 .. list-table::
    :header-rows: 1
@@ -785,8 +787,22 @@ and the period takes 1,386 cycles, 54 cycles inside the budget. Schedules of 36
 cycles exist, but the generator found them only with 17 coefficient pairs, and a
 pair costs more cells than those 35 cycles are worth. With three multipliers the
 interval is 31 cycles against a bound of 24, and the period takes 1,161 cycles.
-The engine adds one cycle at the first lattice of a period, when it starts from
-idle. The workload run's ``symbol_cycles`` figure is the measurement that counts.
+The workload run's ``symbol_cycles`` figure is the measurement that counts.
+
+The engine's slots come every lattice interval (37 cycles with two multipliers,
+31 with three) and alternate between the two coefficient stores. A lattice starts
+in the next slot of its own store once the despreader has written its branches,
+or at once when the engine is idle. The engine adds one cycle at the first
+lattice of a period, when it starts from idle. A slot's symbol enters the output
+FIFO 68 cycles (two multipliers) or 70 cycles (three) after the engine takes the
+slot's last lattice. This gives the moment of every symbol, and so of every drop,
+for any lattice list.
+
+Ring writes take priority over despreader reads, so the period's first lattices
+wait for the write beats. Six write beats in the first 100 cycles of a period
+hold the engine back by up to 6 cycles with two multipliers, for a period of 1,393
+to 1,399 cycles, and by 29 to 31 cycles with three, for a period of 1,185 to
+1,216 cycles.
 
 Combiner and output
 -------------------
@@ -817,17 +833,19 @@ takes the four FIFOs round robin and delivers one symbol per cycle while
 ``sym_ready`` is high. Symbols of different users interleave freely, and each
 user's symbols leave in order.
 
-With the same lattice list in consecutive periods, each slot's symbol comes at
-the same offset from every strobe, so a partition delivers at most 12 symbols in
-any 1,440 cycles. The FIFO holds those 12 with four entries to spare. To drain
-the four partitions' 48 symbols the merger needs 48 cycles of ``sym_ready`` high,
-plus fewer than 20 cycles for its pipeline. We therefore allow ``sym_ready`` to
-stay low for up to 1,300 cycles in any window of 1,440 cycles without loss,
-which leaves 140 cycles high, twice what is needed.
+With the same lattice list in consecutive periods, a slot's symbol can still
+move by up to one lattice interval from one strobe to the next, because the ring
+writes shift the schedule (section Lattice schedule). A window of 1,440 cycles
+can therefore hold 13 symbols of one partition, and the FIFO holds those 13 with
+three entries to spare. To drain the four partitions' 52 symbols the merger needs
+52 cycles of ``sym_ready`` high, plus fewer than 20 cycles for its pipeline. We
+therefore allow ``sym_ready`` to stay low for up to 1,300 cycles in any window of
+1,440 cycles without loss, which leaves 140 cycles high, about twice what is
+needed.
 
 When the lattice list shrinks from one period to the next (a finger or slot is
 switched off, or a carrier's field ends), later slots' symbols move earlier and a
-window can hold more than 12 symbols of one partition. A partition's symbols are
+window can hold more than 13 symbols of one partition. A partition's symbols are
 always at least one lattice interval apart (30 cycles or more), so 16 symbols
 span at least 450 cycles, and ``sym_ready`` low for up to 450 cycles at a time
 with the FIFOs empty at its start never loses a symbol. Beyond these limits
@@ -902,13 +920,13 @@ need at most four cycles, while the engine's first coefficient access of a
 period waits for the despreader to read the 16 chips of the period's first
 lattice, so the visit reads the new update whole.
 
-At each ``sym_start`` every lattice with a pending flag, and no staging write for
-it in progress, moves its pending delay and enable into the active finger table
-and gets its reseed flag set. The pending flag clears. The next processed visit
-of a lattice with reseed set reseeds the whole lattice (section Lattice, step 1)
-and writes the whole state back. A lattice that is not processed keeps its
-reseed flag, for example while its slot is disabled or its carrier has no field
-symbol.
+At each strobe that the partition takes (section Registers), every lattice with
+a pending flag, and no staging write for it in progress, moves its pending delay
+and enable into the active finger table and gets its reseed flag set. The
+pending flag clears. The next processed visit of a lattice with reseed set
+reseeds the whole lattice (section Lattice, step 1) and writes the whole state
+back. A lattice that is not processed keeps its reseed flag, for example while
+its slot is disabled or its carrier has no field symbol.
 
 .. list-table::
    :header-rows: 1
@@ -921,7 +939,9 @@ symbol.
    * - Accepted later
      - takes effect at that strobe or at the next one
    * - Two updates to one lattice before a strobe
-     - the later one wins
+     - the later one wins. If its staging writes are still under way at the
+       strobe, the lattice keeps its previous finger for one more period,
+       unless it carries a reseed flag (next row)
    * - Staging writes under way at a strobe, for a lattice that still carries a
        reseed flag
      - takes effect at that strobe
@@ -1055,7 +1075,7 @@ A strobe that arrives while the previous period's work is still running is not
 taken: the partition's overrun flag is set, the new period is skipped whole (no
 lattice of it is processed and none of its symbols is put out), and the running
 period finishes normally, so ``stat_cycles`` shows its full length. Pending
-finger entries still move to the active table at that strobe.
+finger entries move at the next strobe that is taken.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
@@ -1282,9 +1302,15 @@ and pass when no fail bit is set.
    * - Step
      - Action
    * - Entry
-     - On ``bist_mode`` rising, all ``MEN`` and ``BIST_MEN`` go low. One cycle
-       later ``BIST_EN`` = 1, one cycle after that ``bist_ack`` = 1. The
-       controller starts when all four partitions have acknowledged.
+     - On ``bist_mode`` rising, the functional side stops and the collar waits
+       until the lattice engine has finished its lattices in flight and the
+       initialization pass has ended, so that the coefficient macros are idle.
+       It then holds every ``MEN`` and ``BIST_MEN`` low for a cycle, raises
+       ``BIST_EN``, and raises ``bist_ack`` two cycles later. ``bist_ack``
+       rises 7 cycles after ``bist_mode`` with the engine idle, at most 82
+       cycles after it in traffic with two multipliers and at most 67 with
+       three, and after the initialization pass when that runs. The controller
+       starts when all four partitions have acknowledged.
    * - Exit
      - On ``bist_mode`` falling, after the command pipeline has drained, the
        enables go low, one cycle later ``BIST_EN`` = 0, one cycle after that
@@ -1293,6 +1319,9 @@ and pass when no fail bit is set.
 The sequence keeps every access at least one cycle away from each change of
 ``BIST_EN``, as the macros require (design review R5). While ``bist_mode`` is set
 the schedule stops, ``fng_ready`` and ``sym_valid`` are 0 and samples are dropped.
+At the partition, ``out_valid`` may stay 1 for the first two cycles of
+``bist_mode``. The output FIFO is then emptied, and ``out_valid`` stays 0 until
+``rst_n``.
 After BIST the core stays halted until ``rst_core_n``, whose initialization pass
 rewrites the coefficient store. A core reset during BIST aborts it with done = 0.
 
