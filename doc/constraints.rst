@@ -40,8 +40,12 @@ Mode signals are held by case analysis. At the top, ``test_mode`` is the output 
 TAP mode register and ``bist_mode`` is derived from the BIST request synchronizer, so
 the case analysis sits on those flip-flops' ``Q`` pins (``u_tap.test_mode$*/Q`` and
 ``u_tap.u_bist_sync.sync_out$*/Q``, names as synthesis gives them). The mode register
-is never scanned. The synchronizer is, so it is held only in the two modes that never
-shift, and in shift and capture ``test_mode`` forces ``bist_mode`` low instead.
+is never scanned. The synchronizer is, so it is held only in func, and in shift and
+capture ``test_mode`` forces ``bist_mode`` low instead. In bist the synchronizer's
+output is free, because ``MBIST_RUN`` may be loaded in mid traffic and ``bist_mode``
+then rises at a ``clk_core`` edge. That mode times the rise into every load (the BIST
+controller's state and command pipeline, the sample packer, the link and output flush
+at the top) as a path from a register.
 
 ========= ============ ================== ==================== =====================
 mode      clk_core     scan_en            test_mode            bist_mode
@@ -49,7 +53,7 @@ mode      clk_core     scan_en            test_mode            bist_mode
 func      8.68 ns      0                  0                    0 (synchronizer)
 shift     40 ns        free, timed        1                    0 through test_mode
 capture   8.68 ns      0                  1                    0 through test_mode
-bist      8.68 ns      0                  0                    1 (synchronizer)
+bist      8.68 ns      0                  0                    free, timed
 ========= ============ ================== ==================== =====================
 
 In the partition, ``test_mode``, ``bist_mode`` and ``scan_en`` are ports. ``bist_mode``
@@ -58,7 +62,8 @@ input, because the top drives it from the BIST controller's command register, wh
 a scan flip-flop and toggles during shift.
 
 The implementation flow reads its own constraints (``rake_partition.flow.sdc`` and
-``rake_top.flow.sdc``): the functional mode with ``scan_en`` and ``test_mode`` released.
+``rake_top.flow.sdc``): the functional mode with ``scan_en`` and ``test_mode`` released,
+and at the top the BIST synchronizer's output as well.
 Held at 0, the scan enable was never buffered (it reached global routing with 7,306
 terminals in one partition), and only a separate hold repair saw the shift paths. The
 released enable gets an input delay so that its tree is timed. In the partition that is
@@ -223,8 +228,8 @@ exception                                   modes                   reason
 =========================================== ======================= =====================================================
 case analysis ``scan_en`` = 0               func, capture, bist     scan is off and the enable is a static port
 case analysis ``test_mode`` = 0 / 1         every mode              set by the TAP mode register, which is never scanned
-case analysis BIST synchronizer = 0 / 1     func, bist (top)        set by ``MBIST_RUN`` and static during the run
-case analysis ``bist_mode`` = 0 / 1         func, bist (partition)  as above, driven by the top
+case analysis BIST synchronizer = 0         func (top)              ``MBIST_RUN`` is not loaded in functional use
+case analysis ``bist_mode`` = 0 / 1         func, bist (partition)  driven by the top's command register, timed in capture
 max delay and no hold from each reset       every mode              asynchronous assertion, released by a synchronizer
 max delay and no hold between clocks        every mode              synchronized or handshake-held, see Crossings
 =========================================== ======================= =====================================================

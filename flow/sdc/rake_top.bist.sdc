@@ -14,8 +14,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 # MBIST_RUN clears test_mode in the unscanned TAP mode register.
 set_case_analysis 0 [get_pins {u_tap.test_mode$*/Q}]
-# The synchronized BIST request stays high for the whole March run, so bist_mode is 1.
-set_case_analysis 1 [get_pins {u_tap.u_bist_sync.sync_out$*/Q}]
+# The BIST synchronizer's output is left free. bist_mode rises at a clk_core edge in
+# mid traffic, and its loads in the controller, the packer, the top and the partitions
+# must all see that edge, so this mode times the rise as any register output.
 
 source [file join [file dirname [info script]] rake_top.ports.tcl]
 

@@ -9,3 +9,6 @@
 # unchanged.
 set_input_delay {*}$scan_outside -min -0.3 [get_ports {scan_in[*]}]
 unset_case_analysis [get_ports scan_en]
+
+# The rise of bist_mode, which the bist mode times, is repaired here too.
+unset_case_analysis [get_pins {u_tap.u_bist_sync.sync_out$*/Q}]

@@ -6,10 +6,12 @@
 # enable is timed from the clock edge itself, so that repair builds its tree
 # across the die within one functional period. At the chain ports' 45% it
 # failed by up to 2.86 ns at placement, in a cycle that only shift mode, at
-# 40 ns, ever uses.
+# 40 ns, ever uses. The BIST synchronizer's output is left free as in the bist
+# mode, so that the rise of bist_mode is timed into its loads.
 source [file join [file dirname [info script]] rake_top.func.sdc]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_pins {u_tap.test_mode$*/Q}]
+unset_case_analysis [get_pins {u_tap.u_bist_sync.sync_out$*/Q}]
 set_input_delay {*}$scan_outside -max 0.0 [get_ports scan_en]
 set_input_delay {*}$scan_outside -min 0.0 [get_ports scan_en]
 
