@@ -73,10 +73,21 @@ module rake_bist_controller (
 
   logic [7:0] drain_count;
 
+  // Mode edge
+  // mode_seen and the command pipeline's bist_mode bit hold the same value, and
+  // synthesis merges the two unless both are kept.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode_seen <= 1'b0;
+    end else begin
+      mode_seen <= bist_mode;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
-      mode_seen   <= 1'b0;
       halted      <= 1'b0;
       done        <= 1'b0;
       pass        <= 1'b0;
@@ -87,7 +98,6 @@ module rake_bist_controller (
       port_b      <= 1'b0;
       drain_count <= '0;
     end else begin
-      mode_seen <= bist_mode;
       if (bist_mode && !mode_seen) begin
         state    <= ENTRY;
         halted   <= 1'b1;
@@ -157,6 +167,7 @@ module rake_bist_controller (
   logic [13:0] command;
   logic [13:0] command_out;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command     <= '0;
