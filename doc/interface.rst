@@ -407,11 +407,16 @@ acknowledge, about three ``clk_reg`` cycles later. An access takes about six
 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``.
 
 Inside, the request crosses to ``clk_core`` as a level through a two-flop
-synchronizer, the core performs the access once and raises its own acknowledge
-level, and that comes back through a two-flop synchronizer. The internal request
-follows ``reg_req`` until the master drops it. Either reset clears the
-synchronizer on the way back at once, so ``reg_ack`` never rises while
-``rst_core_n`` is asserted.
+synchronizer, the core takes the access and performs it once, and raises its
+own acknowledge level, which comes back through a two-flop synchronizer. The
+internal request follows ``reg_req`` until the master drops it. The core
+performs an access only if the request is still high two core cycles after it
+took the access, so an access is never performed with values that the master
+drove after dropping ``reg_req``. Either reset clears the first stage of the
+synchronizer on the way back at once. An acknowledge that had already passed
+that stage reaches ``reg_ack`` at the first ``clk_reg`` edge of a core reset,
+so ``reg_ack`` can rise at that edge, for an access that the core completed
+before the reset, and never later in the reset.
 
 .. list-table::
    :header-rows: 1
@@ -421,10 +426,13 @@ synchronizer on the way back at once, so ``reg_ack`` never rises while
      - Outcome
    * - ``rst_core_n``
      - request (``reg_req`` 1, ``reg_ack`` 0)
-     - No acknowledge during the reset. After it the still-high request is
-       performed, so a read returns post-reset data and a write is applied
-       after the reset. A write that had already been applied before the reset
-       is applied again with the same data.
+     - No acknowledge after the first ``clk_reg`` edge of the reset. At that
+       edge an access that the core completed before the reset can still be
+       acknowledged, and it then ends as in the acknowledge phase. Otherwise the
+       still-high request is performed after the reset, so a read returns
+       post-reset data and a write is applied after the reset. A write that had
+       already been applied before the reset is applied again with the same
+       data.
    * - ``rst_core_n``
      - acknowledge (``reg_ack`` 1)
      - ``reg_ack`` and ``reg_rdata`` stay until the master drops ``reg_req``,
@@ -439,6 +447,7 @@ synchronizer on the way back at once, so ``reg_ack`` never rises while
      - ``reg_ack`` and ``reg_rdata`` are 0 at once, the internal request drops
        and the core drops its acknowledge. A write whose request had reached the
        core may have been applied, and the master repeats it after the reset.
+       No other access is applied, whatever the master drives during the reset.
    * - both
      - any
      - As ``rst_reg_n``, and the core side is reset as well.

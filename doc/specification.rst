@@ -1110,10 +1110,11 @@ synchronizers are bypassed.
      - Effect of this reset alone
    * - ``rst_core_n``
      - Clears all ``clk_core`` state at the top and in the partitions, and the
-       acknowledge synchronizer on the ``clk_reg`` side. The chip timer stops and
-       restarts on the next carrier-0 ``smp_first``. Configuration and status
-       registers return to their reset values. Every finger is disabled. A BIST
-       run is aborted (status done = 0) and a halted core after BIST is released.
+       first stage of the acknowledge synchronizer on the ``clk_reg`` side. The
+       chip timer stops and restarts on the next carrier-0 ``smp_first``.
+       Configuration and status registers return to their reset values. Every
+       finger is disabled. A BIST run is aborted (status done = 0) and a halted
+       core after BIST is released.
        After the release each partition runs its initialization pass, and
        ``fng_ready`` stays 0 until all four have finished it.
    * - ``rst_reg_n``
@@ -1172,10 +1173,10 @@ the synchronizers on the far side of a clock crossing.
      - Derivation
    * - ``rst_core_n``
      - 8 ``clk_core`` cycles (69 ns)
-     - The core reset also clears the acknowledge synchronizer on the ``clk_reg``
-       side through a reset synchronizer in that domain. The pulse spans two
-       ``clk_reg`` edges (40 ns) at any phase (20 ns more), so 60 ns, which is
-       seven core cycles, and we round up to eight.
+     - The core reset also clears the first stage of the acknowledge
+       synchronizer on the ``clk_reg`` side through a reset synchronizer in that
+       domain. The pulse spans two ``clk_reg`` edges (40 ns) at any phase (20 ns
+       more), so 60 ns, which is seven core cycles, and we round up to eight.
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles (80 ns)
      - The dropped request level must reach the core (two synchronizer flops and
@@ -1200,12 +1201,15 @@ Register handshake and resets
      - ``rst_core_n``
      - ``rst_reg_n``
    * - Request (``reg_req`` high, no ``reg_ack`` yet)
-     - The core side does not acknowledge in reset. After the reset the request,
-       still high, is performed, so a read returns post-reset data and a write is
+     - The core side does not acknowledge in reset, and ``reg_ack`` rises at
+       most at the first ``clk_reg`` edge of the reset, for an access that the
+       core completed before it. Otherwise, after the reset the request, still
+       high, is performed, so a read returns post-reset data and a write is
        applied after the reset. A write that had already been applied is applied
        again with the same data.
      - ``reg_ack`` stays 0 and the request level drops. The access is abandoned
-       and may have been applied. The master repeats it.
+       and may have been applied, and no other access is. The master repeats
+       it.
    * - Acknowledge (``reg_ack`` high)
      - ``reg_ack`` and ``reg_rdata`` stay as they are until the master drops
        ``reg_req``, and the access has completed. If the core leaves reset while

@@ -127,7 +127,10 @@ module rake_register_block (
   logic access;
   logic write_access;
 
-  assign access       = decoded && captured && !core_ack;
+  // The held fields reload on clk_reg once the request has fallen, which a register-port
+  // reset does at any time. The access is therefore performed only while the request is
+  // still synchronized two cycles after the capture, which shows it was high at the capture.
+  assign access       = decoded && captured && request_synced && !core_ack;
   assign write_access = access && access_write;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,8 +1,8 @@
 // Register port, clk_reg side of the four-phase handshake
 //
 // An access from the master is held in registers and signalled to clk_core by a request
-// level. The core's acknowledge level comes back through a synchronizer that the core
-// reset clears at once, so no acknowledge reaches the master while the core is in reset.
+// level. The core's acknowledge level comes back through a two-flop synchronizer whose
+// first stage the core reset clears at once.
 // The internal request follows reg_req until the master releases it, and a new access
 // waits until the core has dropped its acknowledge.
 module rake_register_port (
@@ -25,16 +25,27 @@ module rake_register_port (
   input  logic [31:0] core_rdata
 );
 
+  // Acknowledge synchronizer
+  // Either reset clears the first stage at once and only the clk_reg reset clears the
+  // second, so the core reset reaches the handshake registers through the second stage.
+  logic ack_meta;
   logic ack_synced;
 
-  rake_sync #(
-    .WIDTH (1)
-  ) u_ack_sync (
-    .clk      (clk_reg),
-    .rst_n    (ack_rst_n),
-    .async_in (core_ack),
-    .sync_out (ack_synced)
-  );
+  always_ff @(posedge clk_reg or negedge ack_rst_n) begin
+    if (!ack_rst_n) begin
+      ack_meta <= 1'b0;
+    end else begin
+      ack_meta <= core_ack;
+    end
+  end
+
+  always_ff @(posedge clk_reg or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_synced <= 1'b0;
+    end else begin
+      ack_synced <= ack_meta;
+    end
+  end
 
   // Handshake: idle (request 0, ack 0), waiting (1, 0), acknowledged (1, 1)
   always_ff @(posedge clk_reg or negedge rst_n) begin

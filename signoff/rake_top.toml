@@ -140,7 +140,7 @@ reason = "register port request level into clk_core, four-phase handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_port.request_write", "u_register_port.request_addr", "u_register_port.request_wdata"]
-reason = "access held on clk_reg from before the request rises until the acknowledge has fallen"
+reason = "the core takes the access while its synchronized request is high and performs it only if the request is still synchronized two core cycles later, so the request was high when it took the fields; the fields reload on clk_reg only once the request has fallen, a clk_reg edge later, under rst_reg_n too"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -156,9 +156,20 @@ module rake_tb;
     end
   end
 
+  // An acknowledge that has already passed the synchronizer's first stage reaches reg_ack
+  // at the first clk_reg edge of a core reset, and only there.
+  int      reg_edges_in_core_reset = 0;
+  realtime core_reset_first_reg_edge = 0;
+
+  always @(posedge clk_reg) begin
+    reg_edges_in_core_reset <= rst_core_n ? 0 : reg_edges_in_core_reset + 1;
+    if (!rst_core_n && reg_edges_in_core_reset == 0)
+      core_reset_first_reg_edge = $realtime;
+  end
+
   always @(posedge reg_ack)
-    if (!rst_core_n)
-      fail("reg_ack rises while rst_core_n is asserted");
+    if (!rst_core_n && reg_edges_in_core_reset > 1)
+      fail("reg_ack rises after the first clk_reg edge of a core reset");
 
   always @(negedge reg_ack)
     if (reg_req && rst_reg_n)

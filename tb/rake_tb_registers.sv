@@ -159,6 +159,14 @@ module rake_tb_registers (
     unlock();
   endtask
 
+  // Pins in rst_reg_n, where the master holds nothing and may drive another access
+  task automatic drive_in_reset(bit write, logic [9:0] address, logic [31:0] wdata);
+    reg_req   = 1'b0;
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = wdata;
+  endtask
+
   task automatic check(logic [9:0] address, logic [31:0] expected, logic [31:0] mask = '1);
     logic [31:0] data;
 

@@ -4,6 +4,13 @@ localparam int      SWEEP_STEPS   = 60;
 localparam realtime SWEEP_STEP_NS = 4.9;
 localparam int      REPLAY_PERIODS = 7;
 
+// Register-port reset within one clk_reg period after the request edge. The window in which
+// a cut write's fields can still reach the core is a few ns wide and moves with the phase of
+// clk_core, so the steps also take eight phase bins of clk_core in turn, three bins apart.
+localparam int      CUT_STEPS      = 40;
+localparam realtime CUT_STEP_NS    = 0.5;
+localparam int      CUT_PHASE_BINS = 8;
+
 // Fully loaded schedule length with three multipliers, the shortest that the engine allows
 localparam int      FULL_LOAD_MIN_CYCLES = 1161;
 
@@ -374,9 +381,9 @@ task automatic sweep_core_reset(bit write);
         request_time = $realtime;
         #(SWEEP_STEP_NS * step + 0.4);
         assert_time  = $realtime;
-        acknowledged = ack_edge_time > request_time;
         pulse_core_reset();
         release_time = $realtime;
+        acknowledged = ack_edge_time > request_time && ack_edge_time <= core_reset_first_reg_edge;
       end
     join
     request_fall = req_fall_time;
@@ -470,6 +477,110 @@ task automatic sweep_reg_reset(bit write);
                  abandoned, SWEEP_STEPS));
 endtask
 
+realtime last_core_edge = 0;
+
+always @(posedge clk_core)
+  last_core_edge = $realtime;
+
+// Time from a clk_reg edge to the first clk_core edge after it
+function automatic realtime core_phase(realtime reg_edge);
+  realtime since = reg_edge - last_core_edge;
+
+  return core_period * ($floor(since / core_period) + 1) - since;
+endfunction
+
+// rst_reg_n cuts a write in the clk_reg cycle after the block takes its request, while the
+// master drives a write of other data to another slot with reg_req low. The master repeats
+// the cut write after the reset, and the other slot must keep its value.
+task automatic sweep_reg_reset_fields();
+  realtime reg_period;
+  int      reached = 0;
+
+  @(posedge clk_reg);
+  reg_period = $realtime;
+  @(posedge clk_reg);
+  reg_period = $realtime - reg_period;
+
+  for (int step = 0; step < CUT_STEPS; step++) begin
+    logic [9:0]  target = REG_SLOT + 10'((step + 20) % SLOTS);
+    logic [9:0]  other  = REG_SLOT + 10'((step + 9) % SLOTS);
+    logic [31:0] target_value = sweep_value(step + 1);
+    logic [31:0] other_value  = sweep_value(step);
+    logic [31:0] driven_value = sweep_value(step + 3);
+    realtime     bin_width = core_period / CUT_PHASE_BINS;
+    realtime     phase_low = bin_width * ((3 * step) % CUT_PHASE_BINS) + 0.05 * bin_width;
+    realtime     phase;
+    int          waited = 0;
+    logic [31:0] data;
+    logic [31:0] after;
+    bit          completed;
+    realtime     request_edge;
+    realtime     core_edge;
+    realtime     next_edge;
+    realtime     assert_time;
+
+    u_registers.write(other, other_value);
+
+    // The core drops its acknowledge about three clk_reg cycles after an access ends, and
+    // only then does the block take the next request, at the first edge after reg_req.
+    // The request edge is then chosen so that clk_core follows it at the step's phase.
+    do begin
+      @(posedge clk_reg);
+      waited++;
+      phase = core_phase($realtime + reg_period);
+    end while (waited < 4 || (phase < phase_low || phase > phase_low + 0.9 * bin_width) && waited < 64);
+
+    u_registers.lock();
+    fork
+      u_registers.access(1, target, target_value, data, completed);
+      begin
+        wait (reg_req);
+        @(posedge clk_reg);
+        request_edge = $realtime;
+        fork
+          begin
+            @(posedge clk_core);
+            core_edge = $realtime;
+          end
+          begin
+            @(posedge clk_reg);
+            next_edge = $realtime;
+          end
+          begin
+            #(CUT_STEP_NS * step + CUT_STEP_NS / 2);
+            fork
+              pulse_reg_reset();
+              begin
+                #0.001;
+                assert_time = $realtime;
+                u_registers.drive_in_reset(1, other, driven_value);
+              end
+            join
+          end
+        join
+      end
+    join
+    u_registers.unlock();
+
+    // Reset after the second clk_core edge, which shows the request to the core, and before
+    // the next clk_reg edge, with the third clk_core edge after that one
+    if (assert_time > core_edge + core_period && assert_time < next_edge && core_edge + 2 * core_period > next_edge)
+      reached++;
+
+    u_registers.write(target, target_value);
+    u_registers.read(other, after);
+    if (after !== other_value)
+      fail($sformatf("register-port reset %0.2f ns after the request edge of a write of %h to %h, first clk_core edge %0.2f ns after it (step %0d): slot %0d (%h) holds %h, expected %h, with %h driven to it in reset",
+                     assert_time - request_edge, target_value, target, core_edge - request_edge, step, other - REG_SLOT,
+                     other, after, other_value, driven_value));
+    u_registers.check(target, target_value);
+  end
+  note($sformatf("register-port reset sweep of held fields: %0d of %0d steps after the core took the request and before its capture",
+                 reached, CUT_STEPS));
+  if (reached == 0)
+    fail("no step of the register-port reset sweep of held fields fell after the core took the request and before its capture");
+endtask
+
 task automatic test_resets();
   logic [3:0]  captured;
   logic [31:0] data;
@@ -559,6 +670,7 @@ task automatic test_resets();
   sweep_core_reset(1);
   sweep_reg_reset(0);
   sweep_reg_reset(1);
+  sweep_reg_reset_fields();
 
   fingers_disabled_after_reset();
 endtask
