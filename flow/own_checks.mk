@@ -206,7 +206,8 @@ check-physical-dev:
 
 # Bad inputs, each of which must fail for the reason named in its grep
 .PHONY: own-checks-layout-bad check-flat-timing-bad check-ir-bad check-physical-bad
-own-checks-layout-bad: check-flat-timing-bad check-flat-timing-bad-budget check-ir-bad check-physical-bad check-wide-metal-bad
+own-checks-layout-bad: check-flat-timing-bad check-flat-timing-bad-budget check-flat-timing-bad-bist check-ir-bad \
+  check-physical-bad check-wide-metal-bad
 
 # Straps of 28, 30 and 40 um: only the 40 um one may be reported
 .PHONY: check-wide-metal-bad
@@ -245,6 +246,17 @@ check-flat-timing-bad-budget:
 	  --partition-spef '$(FLAT_PARTITION_SPEF)' --sdc-dir $(ROOT)/tests/cases/flat_budget \
 	  --modes func --corners slow --work $(CHECKS_WORK)/bad/flat_timing_budget > $(CHECKS_WORK)/bad/flat_timing_budget.log
 	grep -E '^FAIL flat_timing: .*not narrowed' $(CHECKS_WORK)/bad/flat_timing_budget.log
+
+# The bist mode with the BIST synchronizer's output held at 1, which leaves the
+# rise of bist_mode untimed: the check must refuse it
+.PHONY: check-flat-timing-bad-bist
+check-flat-timing-bad-bist:
+	mkdir -p $(CHECKS_WORK)/bad
+	! $(PYTHON) $(ROOT)/tools/check_flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) \
+	  --partition-netlist $(FLAT_PARTITION_NETLIST) --top-spef '$(FLAT_TOP_SPEF)' \
+	  --partition-spef '$(FLAT_PARTITION_SPEF)' --sdc-dir $(ROOT)/tests/cases/flat_bist \
+	  --modes bist --corners slow --work $(CHECKS_WORK)/bad/flat_timing_bist > $(CHECKS_WORK)/bad/flat_timing_bist.log
+	grep -E '^FAIL flat_timing: .*no setup path from the BIST synchronizer' $(CHECKS_WORK)/bad/flat_timing_bist.log
 
 check-flat-timing-bad-final:
 	mkdir -p $(CHECKS_WORK)/bad

@@ -132,6 +132,11 @@ def main():
             if "unannotated_drivers" in figures and figures["unannotated_drivers"] > 0:
                 problems.append(f"{mode}/{corner}: {figures['unannotated_drivers']:.0f} drivers without parasitics")
     for (mode, corner), (figures, paths) in sorted(results.items()):
+        for check in ("setup", "hold") if corner == "slow" else ("hold",):
+            if figures.get(f"bist_entry_{check}_endpoints"):
+                print(f"  {mode}/{corner} rise of bist_mode: {check} "
+                      f"{cell(figures, f'bist_entry_{check}_wns')} ns over "
+                      f"{cell(figures, f'bist_entry_{check}_endpoints', 0)} endpoints")
         for name, text in sorted(paths.items()):
             if (name.startswith("setup") and corner == "slow") or name.startswith("hold"):
                 print(f"  {mode}/{corner} worst {name}: {text}")

@@ -168,6 +168,33 @@ foreach {side name} {max setup min hold} {
   }
 }
 
+# The rise of bist_mode
+# Only the bist mode leaves the BIST synchronizer's output free, and there its
+# paths into the controller, the packer, the top and the partitions must be timed.
+set bist_sync [get_cells -quiet {u_tap.u_bist_sync.sync_out$*}]
+if { [llength $bist_sync] != 1 } {
+  puts "FLAT_ERROR expected one BIST synchronizer output register, found [llength $bist_sync]"
+  exit 1
+}
+foreach {side name} {max setup min hold} {
+  set paths [find_timing_paths -from $bist_sync -path_delay $side -sort_by_slack \
+               -group_path_count 1000 -endpoint_path_count 1]
+  puts "FLAT_RESULT bist_entry_${name}_endpoints [llength $paths]"
+  if { [llength $paths] } {
+    set path_end [lindex $paths 0]
+    puts "FLAT_RESULT bist_entry_${name}_wns [format %.3f [get_property $path_end slack]]"
+    puts "FLAT_PATH bist_entry_${name} [get_full_name [get_property $path_end startpoint]]\
+      [get_full_name [get_property $path_end endpoint]]"
+  } elseif { [string match *rake_top.bist.sdc $sdc] } {
+    puts "FLAT_ERROR no $name path from the BIST synchronizer is timed in the bist mode"
+    exit 1
+  }
+}
+report_checks -from $bist_sync -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+  -sort_by_slack -format end > $report.bist_entry
+report_checks -from $bist_sync -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+  -sort_by_slack -format end >> $report.bist_entry
+
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 3 > $report.setup
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
