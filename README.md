@@ -10,38 +10,52 @@ the symbol streams and holds the register port, an IEEE 1149.1 TAP and a
 March C- BIST controller. One hardened partition, `rake_partition`, is placed
 four times and serves 12 user slots with five SRAM macros, 20 in all.
 
-![The top with its four partitions, routed (eighth build, third ECO round)](runs/top_routed_8_eco3.png)
+![The top with its four partitions, routed (eighth build, fourth ECO round)](runs/top_routed_8_eco4.png)
 
-The final top (eighth build, third ECO round) with the partitions' final
+The eighth top after its fourth ECO round, with the partitions' final
 layout merged in: the partitions in the corners, each with its sample rings
 and coefficient stores at the corners and its branch ring in the middle, and
 the spine between the two rows (`runs/top_route_8.rst`).
 
 ## Status
 
-The final databases are the partition's fourth build after two ECO rounds
-(`runs/partition_build_4_eco.rst`) and the top's eighth build after four
-ECO rounds (`runs/top_route_8.rst`). Their figures below come from the
-full `signoff run --record` of each and from the project's own checks on
-them, with the RTL and flow of `bac0426`.
+The top's RTL and constraints have changed since its eighth build, so the
+top is being built again (ninth build) and is not signed off:
 
-- `rake_partition`: **SIGNOFF PASS**, 29 checks, all four modes at all
-  three corners (setup +0.200 ns, hold +0.039 ns), DRC, LVS, equivalence,
-  gatesim, mutants, power and IR included.
-- `rake_top`: not signed off. The full run of the final database (fourth
-  ECO round) ended SIGNOFF FAIL with 28 checks passed, setup (+0.132 ns)
-  and hold (+0.046 ns) in all four modes at all three corners, the
-  whole-chip DRC, LVS, equivalence, gatesim, mutants, capacitance and IR
-  among them. It failed `clocks` on one register clock pin at 257 ps
-  against 150 ps at the typical corner and `rtl` on one register that
-  synthesis merged. Both are listed in `signoff/pending` now, which they
-  were not when the run started.
+- The register port and register block: a reset of either side can no
+  longer apply an access other than the abandoned write, and the core reset
+  reaches the `clk_reg` handshake registers only through a synchronizer.
+  The bench's reset run covers both (`doc/interface.rst`, Register
+  handshake).
+- The BIST controller keeps `mode_seen` and its command pipeline apart, so
+  that sign-off's `rtl` check can pair every register.
+- The bist mode times the rise of `bist_mode` from the BIST synchronizer
+  into its loads, which no mode timed before (`doc/constraints.rst`).
+
+The build folder of the eighth top and of the partition's fourth build is
+no longer on the build machine, so both levels are being built again from
+the committed files (`make backend-partition`, then `make backend-top`).
+The partition's RTL and flow are unchanged since its fourth build.
+
+The layout figures below are those of the partition's fourth build after
+two ECO rounds (`runs/partition_build_4_eco.rst`) and the eighth top after
+four ECO rounds (`runs/top_route_8.rst`), from the full `signoff run
+--record` of each and the project's own checks, with the RTL and flow of
+`bac0426`. The function figures of the top (bench, coverage, mutants) are
+those of the current RTL where the row says so.
+
+- `rake_partition`: **SIGNOFF PASS** on its fourth build, 29 checks, all
+  four modes at all three corners (setup +0.200 ns, hold +0.039 ns), DRC,
+  LVS, equivalence, gatesim, mutants, power and IR included. The `levels`
+  check of the top needs that pass again on the rebuilt GDS.
+- `rake_top`: not signed off. The eighth top's full run ended SIGNOFF FAIL
+  with 28 checks passed and `clocks` (one register clock pin at 257 ps
+  against 150 ps) and `rtl` (the merged BIST register, mended above)
+  failing. Its rows in `signoff/pending` are to be narrowed to their items,
+  or removed, on the ninth top's full run.
 - **The design is not released.** `make signoff` has not run end to end
-  from a clean checkout, no `--release` run has been made, and these
-  targets are open, each listed in `signoff/pending` with its figure and
-  cause: the partition tree's skew, the partitions' register offset from
-  the top's mean, the top's `clk_core` mean latency (2.005 ns against 2.0 ns), the BIST controller register that `rtl` cannot pair, the one clock pin over the slew limit, and the four-state run on the final
-  partition netlist.
+  from a clean checkout, no `--release` run has been made, and the items
+  in `signoff/pending` are open.
 
 ## Targets and results
 
@@ -151,12 +165,18 @@ Open:
   runs about 2 each, the own checks 1). It keeps every finished stage, so
   it can be run in parts, but it has not yet run end to end, and the
   figures above come from the stage-by-stage builds named in `runs/`.
+- The ninth top and its full sign-off run, on the current RTL and
+  constraints, with the partition rebuilt and signed off again beneath it.
 - The items in `signoff/pending`, each with its best figure and cause:
   the partition tree's skew (0.541 ns against 0.4 ns after three tree
-  designs), the partitions' registers against the top's mean
-  (about 0.68 ns against 0.5 ns), the top's `clk_core` mean (2.005 ns against 2.0 ns, with the symbol budget met), the BIST controller's `command[13]`, which synthesis merged with `mode_seen` so that `rtl` cannot pair it, one register clock pin of the top at 258 ps against 150 ps (the tree stage hung it on a leaf buffer 888 um away), the four-state run on the final
-  partition netlist (gate-model pessimism on a never-read macro output; the
-  fix passes on a resynthesized netlist and waits for the next partition
-  build, `runs/four_state_netlist.rst`).
+  designs), the partitions' registers against the top's mean (about
+  0.68 ns against 0.5 ns), the eighth top's `clk_core` mean (2.005 ns
+  against 2.0 ns, with the symbol budget met), its BIST register that
+  `rtl` could not pair (mended in the RTL since), its one register clock
+  pin at 258 ps against 150 ps (the tree stage hung it on a leaf buffer
+  888 um away), and the four-state run on the final partition netlist
+  (gate-model pessimism on a never-read macro output; the fix passes on a
+  resynthesized netlist and waits for a partition build with new RTL,
+  `runs/four_state_netlist.rst`).
 - CI time, 39.4 minutes against the aim of 20 (`runs/ci_time.rst`).
 - Surviving mutants and known weaknesses are listed in `runs/open_items.rst`.
