@@ -1,0 +1,88 @@
+Top, ninth build: register-port resets, BIST entry timed, BIST register kept
+============================================================================
+
+The ninth top is built from the RTL and constraints of ``f369a6a``: the
+register port performs an access only while its request is still
+synchronized after the capture, the core reset reaches the ``clk_reg``
+handshake only through the acknowledge synchronizer's second stage, the BIST
+controller keeps ``mode_seen`` and its command pipeline apart, and the bist
+mode times the rise of ``bist_mode``. The build folder of the eighth top and
+of the partition's fourth build was no longer on the build machine, so the
+partition is built again beneath it from unchanged RTL and flow
+(``runs/partition_build_5.rst``). Both levels run at 8 threads throughout,
+as ``make signoff`` runs them (``TOP_WORK=build/rake_top``).
+
+Function
+--------
+
+``signoff run signoff/rake_top.toml --only lock,design,bench,coverage,mutants``
+on the new RTL (``build/signoff13/top_function``)::
+
+    PASS  design       14 of 14 items passed
+    PASS  coverage     3 of 3 items passed
+            note: lines: 99.8% by the design's own bench alone, which is what binds at a release
+            note: branches: 98.5% by the design's own bench alone, which is what binds at a release
+    PASS  bench        15 of 15 items passed, 2400 s
+            note: the runs took 46 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 3385 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+            note: control: 85.0% by the design's own bench alone, which is what binds at a release
+    figures: bench_symbol_cycles=1393
+
+The five survivors (15, 21 and 23 of the general set, 97 and 108 of the
+control set) are listed in ``runs/open_items.rst``.
+
+The ten runs took 46 s on a machine loaded with the partition's detailed
+route (the eighth top's record read 42 to 43 s under load). The resets run
+gains the register-port sweep of held fields, about 0.3 s of it.
+
+The new sweep cuts a write with ``rst_reg_n`` 0.25 to 19.75 ns after the
+request edge in 0.5 ns steps, at eight ``clk_core`` phases, while the master
+drives a write of other data to another slot with ``reg_req`` low. On the
+register port and block of ``83b0935`` it fails::
+
+    ERROR at 703103.130 ns: register-port reset 12.75 ns after the request edge of a write of 000002a1 to 06d, first clk_core edge 3.62 ns after it (step 25): slot 34 (062) holds 000004c1, expected 00000191, with 000004c1 driven to it in reset
+    NOTE at 716463.130 ns: register-port reset sweep of held fields: 9 of 40 steps after the core took the request and before its capture
+    BENCH FAIL 9 errors in test resets
+
+and on the mended RTL the same 9 steps fall in the window and none fails.
+Before the bench's core-reset expectations were brought to the new reset
+table, the mended RTL failed the old monitor at 4 of the core-reset sweeps'
+120 steps (``reg_ack rises while rst_core_n is asserted``), each an
+acknowledge that had passed the synchronizer's first stage before the reset.
+
+Synthesis and placement
+-----------------------
+
+Both BIST registers now survive the top's own synthesis, one flip-flop each
+(``u_bist_controller.mode_seen`` and ``u_bist_controller.command[13]``), as
+do both sample packer bus copies (81 bits each)::
+
+    cells 8807
+    logic_cells 8729
+    flops 3547
+
+Placement, with the BIST synchronizer's output free in the flow's
+constraints, reads the rise of ``bist_mode`` with 4.2 ns to spare (ideal
+clocks, slow corner)::
+
+    u_bist_controller.fail_map[17]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    8.04    3.82    4.22 (MET)
+    link_open$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    8.07    3.72    4.36 (MET)
+    u_sample_packer.input_valid$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    8.08    3.71    4.37 (MET)
+    u_sample_packer.enable$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    7.89    3.38    4.51 (MET)
+    output_flush$_DFF_PN1_/D (sg13g2_sdfrbpq_1)    7.90    3.37    4.53 (MET)
+
+The flat timing check on the placed netlists of both levels (development
+run, ideal clocks, ``build/checks13_dev``) counts 56 endpoints behind it in
+the bist mode, setup +4.130 ns at the slow corner and hold +0.686 ns (slow)
+and +0.245 ns (fast), and none in func. Its bad input, the bist mode with
+the synchronizer's output held at 1 as before, fails with "no setup path
+from the BIST synchronizer is timed in the bist mode".
+
+``signoff run --early`` on the placed top with the partition's placement
+views (``build/signoff13/top_early``)::
+
+    PASS  constrained  33 of 33 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          44 of 44 items passed
+    figures: timed_endpoints=44293 exceptions=38 excepted_endpoints=8438 max_delays_ns=8.68
