@@ -1,8 +1,8 @@
 Surviving mutants and known weaknesses
 ======================================
 
-The mutant sets and benches are those of the final databases' sign-off runs
-(partition, fourth build; top, eighth build).
+The mutant sets and benches are those of the latest sign-off runs (partition,
+fourth build; top, the RTL of the ninth build).
 
 Mutants of the partition that survive in the mutant set of signoff 1.6d, with
 the staging and reseed sweeps, the full-scale energies case and the
@@ -38,6 +38,51 @@ Survivor 99 of the earlier bench, the finger table's staging guard for
 lattice 26 stuck at 0, is caught by ``+test=staging``: a strobe during the
 second update's staging writes takes the first update, and the lattice's
 next symbol comes from a mix of both updates' gains.
+
+Mutants of the top that survive in the mutant set of signoff 1.6d on the RTL
+of ``f369a6a`` (27 of 30 caught, 17 of 20 in control by the top's own bench,
+run record "Top, ninth build"), and why. None of them changes what the
+specification lets us see at the ports. Control mutant 93, the BIST
+controller's DRAIN case match, is caught by the faulty-macro bench alone.
+Survivor 15 is caught by the bench's macro access check, added since.
+
+- 15, partition 2's collar raising ``macro_bist_en`` in DRAIN instead of
+  ENTRY_SWITCH: the macros take their BIST ports while the engine may still
+  finish a visit, which breaks the macros' rule of no access in the cycle
+  either side of a change of ``A_BIST_EN``. Nothing changes at the ports,
+  because the March's first element and the initialization pass rewrite
+  every word and the halted block discards what the lost reads fed, and the
+  behavioural SRAM models do not check the rule. The bench now checks it at
+  every macro of the four partitions (``rake_tb``, macro accesses around a
+  change of BIST_EN). The same mutation made in the collar's source, and so
+  in all four partitions, fails ``+test=bist`` with 12 errors, partition 2's
+  coefficient macros among them (the first ``rake_tb.u_partition_0_coef_0:
+  macro access at a change of BIST_EN`` at 109,824 ns), while the RTL
+  passes every run of the bench.
+- 21, partition 0's ring read grant without ``macro_hold``: the grant
+  differs only while the partition is held for BIST, in at most the first
+  cycle of the hold, before the halt returns the despreader to IDLE. The
+  rings' enables are off then, and the stale chip that enters the
+  correlators is never written to the branch ring and is cleared at the
+  next lattice's first chip. The block stays held until a core reset.
+- 23, partition 3's coefficient macro 0 with ``A_REN`` tied high: a write
+  then also puts the written word on the macro output, where the correct RTL
+  keeps the last read. The engine takes each read in the third cycle after
+  its request, from the output register loaded in the cycle after the read,
+  so no later write reaches it. A bubble context loads that register too, but
+  its work and result are dropped, and BIST reads use the BIST port, where
+  ``A_REN`` is not selected.
+- 97, the finger link's ``skid_valid`` without reset: a core reset clears
+  ``head_valid`` at assertion, so ``skid_valid`` clears at the first
+  ``clk_core`` edge of the reset, and the specification's minimum length of
+  eight cycles always gives that edge. Only the value at power-up before the
+  first reset differs. A two-state RTL bench starts the flop at 0, its reset
+  value, so it cannot even present that case, and a start at 1 is cleared
+  in the same way before ``fng_ready`` can rise.
+- 108, partition 2's combiner toggling ``step[1]`` while halted: ``step`` is
+  read only while ``combine_active`` is set, which the halt clears in the
+  same cycle, and the halted block waits for a core reset, which clears
+  ``step``. The mutant is equivalent.
 
 Known weaknesses, found by reasoning or by the benches:
 
