@@ -44,7 +44,7 @@ of ``f369a6a`` (27 of 30 caught, 17 of 20 in control by the top's own bench,
 run record "Top, ninth build"), and why. None of them changes what the
 specification lets us see at the ports. Control mutant 93, the BIST
 controller's DRAIN case match, is caught by the faulty-macro bench alone.
-Survivor 15 is caught by the bench's macro access check, added since.
+The rule that survivor 15 breaks is listed below as a weakness.
 
 - 15, partition 2's collar raising ``macro_bist_en`` in DRAIN instead of
   ENTRY_SWITCH: the macros take their BIST ports while the engine may still
@@ -52,13 +52,14 @@ Survivor 15 is caught by the bench's macro access check, added since.
   either side of a change of ``A_BIST_EN``. Nothing changes at the ports,
   because the March's first element and the initialization pass rewrite
   every word and the halted block discards what the lost reads fed, and the
-  behavioural SRAM models do not check the rule. The bench now checks it at
-  every macro of the four partitions (``rake_tb``, macro accesses around a
-  change of BIST_EN). The same mutation made in the collar's source, and so
-  in all four partitions, fails ``+test=bist`` with 12 errors, partition 2's
-  coefficient macros among them (the first ``rake_tb.u_partition_0_coef_0:
-  macro access at a change of BIST_EN`` at 109,824 ns), while the RTL
-  passes every run of the bench.
+  behavioural SRAM models do not check the rule. A monitor in the bench on
+  the macro pins of all four partitions catches it (the mutation made in the
+  collar's source failed ``+test=bist`` with 12 errors, partition 2's
+  coefficient macros among them, while the RTL passed every run), but
+  sign-off's design check refuses a bench that reaches inside the design
+  (``bench/inside``), so it is not in the bench. The rule can only be
+  checked by an assertion in the SRAM wrappers, which are the partition's
+  RTL.
 - 21, partition 0's ring read grant without ``macro_hold``: the grant
   differs only while the partition is held for BIST, in at most the first
   cycle of the hold, before the halt returns the despreader to IDLE. The
@@ -100,5 +101,10 @@ Known weaknesses, found by reasoning or by the benches:
   initialization pass as frozen. Its macro outputs stay unknown until the
   engine's first macro read, which is harmless in silicon but shows as an
   unknown ``sym_data`` in four-state gate simulation.
+- The rule of no macro access in the cycle either side of a change of
+  ``A_BIST_EN`` is not checked in the bench, because the behavioural SRAM
+  models ignore it and the bench sees only the ports (top survivor 15).
+  An assertion in the SRAM wrappers would check it, at the cost of a
+  change to the partition's RTL and a partition build.
 - The joint-process weight saturates for a pivot amplitude below about 64
   (the specification, section Lattice).

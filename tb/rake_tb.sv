@@ -175,47 +175,6 @@ module rake_tb;
     if (reg_req && rst_reg_n)
       fail("reg_ack falls while reg_req is still high");
 
-  // Macro accesses around a change of BIST_EN
-  // The macros need every access at least one clock edge away from a change of BIST_EN,
-  // and their simulation models do not check it. A core reset, which aborts a run
-  // abruptly, is left out.
-  `define MACRO_RULE(wrapper, accesses, label) \
-    always @(posedge wrapper.clk) begin : label \
-      logic bist_en_last = 1'b0; \
-      logic access_last = 1'b0; \
-      logic reset_last = 1'b1; \
-      if (rst_core_n && !reset_last && wrapper.bist_en !== bist_en_last && (accesses)) \
-        fail($sformatf("%m: macro access at a change of BIST_EN")); \
-      else if (rst_core_n && !reset_last && wrapper.bist_en !== bist_en_last && access_last) \
-        fail($sformatf("%m: macro access one edge before a change of BIST_EN")); \
-      bist_en_last = wrapper.bist_en; \
-      access_last = accesses; \
-      reset_last = !rst_core_n; \
-    end
-
-  `define PARTITION_MACRO_RULES(partition) \
-    `MACRO_RULE(dut.partition.u_coef_store.g_macro[0].u_sram, \
-      dut.partition.u_coef_store.g_macro[0].u_sram.enable_gated || dut.partition.u_coef_store.g_macro[0].u_sram.bist_enable_gated, \
-      partition``_coef_0) \
-    `MACRO_RULE(dut.partition.u_coef_store.g_macro[1].u_sram, \
-      dut.partition.u_coef_store.g_macro[1].u_sram.enable_gated || dut.partition.u_coef_store.g_macro[1].u_sram.bist_enable_gated, \
-      partition``_coef_1) \
-    `MACRO_RULE(dut.partition.u_sample_rings.g_ring[0].u_ring, \
-      dut.partition.u_sample_rings.g_ring[0].u_ring.enable_gated || dut.partition.u_sample_rings.g_ring[0].u_ring.bist_enable_gated, \
-      partition``_ring_0) \
-    `MACRO_RULE(dut.partition.u_sample_rings.g_ring[1].u_ring, \
-      dut.partition.u_sample_rings.g_ring[1].u_ring.enable_gated || dut.partition.u_sample_rings.g_ring[1].u_ring.bist_enable_gated, \
-      partition``_ring_1) \
-    `MACRO_RULE(dut.partition.u_branch_ring, \
-      dut.partition.u_branch_ring.write_enable_gated || dut.partition.u_branch_ring.read_enable_gated \
-        || dut.partition.u_branch_ring.bist_a_enable_gated || dut.partition.u_branch_ring.bist_b_enable_gated, \
-      partition``_branch)
-
-  `PARTITION_MACRO_RULES(u_partition_0)
-  `PARTITION_MACRO_RULES(u_partition_1)
-  `PARTITION_MACRO_RULES(u_partition_2)
-  `PARTITION_MACRO_RULES(u_partition_3)
-
   // Resets
 
   task automatic release_core();
