@@ -1,0 +1,67 @@
+Partition, fifth build: the fourth build's RTL and flow again, at 8 threads
+==========================================================================
+
+The fourth build's databases were no longer on the build machine, so the
+partition is built again (``PARTITION_WORK=build/rake_partition``,
+``make backend-partition NUM_CORES=8 BACKEND_CORES=8``, as ``make signoff``
+runs it) from the RTL and flow that it was built from, unchanged since. The
+fourth build ran its placement and tree at 4 threads and its routes at 8.
+This one runs every stage at 8, so it is a new database and needs its own
+ECO rounds and sign-off run, and the figures of the fourth build's records
+do not carry over.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - fourth build
+     - fifth build
+   * - synthesis
+     - 54,231 logic cells, 8,077 flops
+     - the same
+   * - tree stage (4_1_cts)
+     - 8 min 52 s (4 threads)
+     - 6 min 9 s, setup -0.463 ns, hold +0.050 ns on the stage's estimate
+   * - global route with repair
+     - 38 min 58 s; setup -0.142 ns, hold +0.019 ns
+     - 25 min 49 s; setup -0.135 ns, hold -0.098 ns
+   * - detailed route
+     - 2 h 53 min, 17 passes and two antenna rounds
+     - 1 h 36 min (5.9 GB), 20 passes and two antenna rounds
+   * - flow's final report (its own extraction)
+     -
+     - setup +0.643 ns, hold -0.071 ns
+
+The detailed route's violations after each pass, then after each of the two
+rounds of antenna repair (146 diodes, then 6)::
+
+    48423 27003 25189 1364 171 32 32 8 8 7 7 3 3 2 2 2 1 1 1 0
+    repair 1: 4501 648 508 38 9 9 0
+    repair 2: 166 52 43 0
+    [INFO ANT-0002] Found 0 net violations.
+
+First ECO round
+---------------
+
+The round (``eco``, 0.05 ns setup and hold margin, 20% slew and capacitance
+margin, on sign-off's extraction of ``base``) read small misses and mended
+them with sizing, 77 buffers for design rules and 26 hold buffers::
+
+    [INFO FLW-0075] 55 tie cells moved onto their pins
+    [INFO FLW-0070] Before the ECO
+    worst slack max -0.027
+    worst slack min -0.065
+    [INFO RSZ-0034] Found 8 slew violations.
+    [INFO RSZ-0036] Found 17 capacitance violations.
+    [INFO RSZ-0038] Inserted 77 buffers in 66 nets.
+    [INFO RSZ-0051] Resized 3 instances: 3 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 26 hold buffers.
+    [INFO FLW-0071] 1481 nets changed, 1378 of them lose their wires
+    DRT violations: 8720 1594 1348 13 1 1 1 1 0
+    antenna round 1: 517 81 62 3 3 0
+    antenna round 2: 73 55 34 0
+
+It took 33 minutes at 8 threads (7.2 GB peak).
