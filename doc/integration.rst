@@ -343,8 +343,8 @@ with ``tap_tms`` high. Each reset may be asserted alone.
      - Clears
    * - ``rst_core_n``
      - 8 ``clk_core`` cycles
-     - all ``clk_core`` state, the register port's acknowledge path, and
-       a BIST run or the halt after it
+     - all ``clk_core`` state, the first stage of the register port's
+       acknowledge synchronizer, and a BIST run or the halt after it
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles
      - the ``clk_reg`` side of the register port
