@@ -65,3 +65,23 @@ them with sizing, 77 buffers for design rules and 26 hold buffers::
     antenna round 2: 73 55 34 0
 
 It took 33 minutes at 8 threads (7.2 GB peak).
+
+The flow's final report of the round reads setup +0.586 ns and hold
++0.030 ns on its own extraction.
+
+Second ECO round
+----------------
+
+The second round (``eco2``, from ``eco`` and sign-off's extraction of it,
+30% slew and capacitance margin) starts with timing met on that extraction
+and mends design rules::
+
+    [INFO FLW-0070] Before the ECO
+    worst slack max 0.153
+    worst slack min 0.047
+    [INFO RSZ-0034] Found 31 slew violations.
+    [INFO RSZ-0036] Found 71 capacitance violations.
+    [INFO RSZ-0039] Resized 17 instances.
+    [INFO RSZ-0038] Inserted 76 buffers in 86 nets.
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    [INFO FLW-0071] 2015 nets changed, 1936 of them lose their wires
