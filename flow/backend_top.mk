@@ -48,10 +48,12 @@ top_backend_time = mkdir -p $(TOP_LOGS) && /usr/bin/time -v -o $(TOP_LOGS)/$(1).
 # of its own, against the views of the partition's final database. On the
 # seventh top the first round met setup and hold at sign-off, and its reroute
 # left two register outputs in the symbol merger over the 300 fF limit (346 and
-# 318 fF), so a second round followed. On the eighth top the second and third
-# rounds' reroutes each left one pin over the limit, so a fourth round with a
-# wider margin is final.
-TOP_FINAL_VARIANT = eco4
+# 318 fF), so a second round followed. On the eighth top the rounds repaired
+# with 10% of slew and capacitance margin, the second and third rounds'
+# reroutes each left one pin over the limit, and a fourth round with 30% was
+# final. So both rounds of the ninth top repair with 30%, and the second is
+# final.
+TOP_FINAL_VARIANT = eco2
 TOP_FINAL = $(TOP_WORK)/results/$(PLATFORM)/rake_top/$(TOP_FINAL_VARIANT)
 
 .PHONY: cts-top grt-top route-top finish-top backend-top
@@ -142,14 +144,13 @@ $(TOP_VARIANTS)/$(1)/6_final.odb: $(TOP_VARIANTS)/$(1)/6_1_fill.odb
 	/usr/bin/time -v -o $(TOP_WORK)/logs/$(PLATFORM)/rake_top/$(1)/6_report.time \
 	  $(ORFS_TOP_BACKEND) FLOW_VARIANT=$(1) ROUTE_LAYERS_TCL=$(TOP_SCRIPTS)/top_route_layers.tcl do-6_report
 endef
-$(eval $(call top_eco_round,eco,base,$(ROOT)/flow/sdc/rake_top.eco.sdc))
-$(eval $(call top_eco_round,eco2,eco,$(ROOT)/flow/sdc/rake_top.eco.sdc))
+$(eval $(call top_eco_round,eco,base,$(ROOT)/flow/sdc/rake_top.eco.sdc,30))
+$(eval $(call top_eco_round,eco2,eco,$(ROOT)/flow/sdc/rake_top.eco.sdc,30))
+
+# The eighth top's third and fourth rounds (10% and 30%, built at 83b0935),
+# which no later top has needed so far
 $(eval $(call top_signoff_parasitics,eco3))
 $(eval $(call top_eco_round,eco3,eco2,$(ROOT)/flow/sdc/rake_top.eco.sdc))
-# Each round times the nets that it reroutes on placement estimates, and the
-# eighth top's second and third rounds each left one such net over 300 fF at
-# sign-off (312 and 323 fF). The fourth round repairs with 30% of slew and
-# capacitance margin, as the partition's second round does.
 $(eval $(call top_signoff_parasitics,eco4))
 $(eval $(call top_eco_round,eco4,eco3,$(ROOT)/flow/sdc/rake_top.eco.sdc,30))
 

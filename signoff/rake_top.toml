@@ -10,8 +10,8 @@ partition_views = "build/rake_partition/abstract_routed"
 
 [files]
 synth = "build/rake_top/results/ihp-sg13g2/rake_top/base/1_2_yosys.v"
-odb = "build/rake_top/results/ihp-sg13g2/rake_top/eco4/6_final.odb"
-gds = "build/rake_top/results/ihp-sg13g2/rake_top/eco4/6_final.gds"
+odb = "build/rake_top/results/ihp-sg13g2/rake_top/eco2/6_final.odb"
+gds = "build/rake_top/results/ihp-sg13g2/rake_top/eco2/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
