@@ -85,3 +85,10 @@ and mends design rules::
     [INFO RSZ-0038] Inserted 76 buffers in 86 nets.
     [INFO RSZ-0032] Inserted 3 hold buffers.
     [INFO FLW-0071] 2015 nets changed, 1936 of them lose their wires
+    DRT violations: 7640 1300 1025 21 1 1 0
+    antenna round 1: 568 21 24 0
+
+It took 17 minutes at 8 threads (7.1 GB peak). The flow's final report
+reads setup +0.580 ns and hold +0.033 ns on its own extraction. The timing
+views are written from it, one corner to a session, on sign-off's
+extraction of that corner (``make views-partition``).
