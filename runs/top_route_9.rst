@@ -86,3 +86,24 @@ views (``build/signoff13/top_early``)::
     PASS  exceptions   3 of 3 items passed
     PASS  sdc          44 of 44 items passed
     figures: timed_endpoints=44293 exceptions=38 excepted_endpoints=8438 max_delays_ns=8.68
+
+Tree stage
+----------
+
+The tree stage (3 minutes) times against the fifth partition build's final
+views. The roots were delayed as in the eighth top, and the hold repair
+inserted 559 buffers (465 in the eighth top)::
+
+    [INFO FLW-0098] clk_core: 2 offset buffers ahead of the root, register mean 1.686 -> 1.867 ns at the slow corner
+    [INFO FLW-0098] clk_reg: 9 offset buffers ahead of the root, register mean 1.039 -> 1.885 ns at the slow corner
+    [INFO RSZ-0032] Inserted 559 hold buffers.
+    [INFO FLW-0081] clk_core arrival, slow: 3416 registers, mean 1.869 ns, min 1.738, 1% 1.739, 99% 1.957, max 1.992
+    [INFO FLW-0083] u_partition_0/clk_core: slow 1.157 ns, fast 0.726 ns
+    worst slack max -0.085
+    worst slack min 0.131
+
+No register clock pin hangs far from its leaf buffer this time: the
+farthest, ``u_register_block.pair_cycles[15]``, is 215 um from
+``clkbuf_leaf_221_clk_core_spine`` (Manhattan distance between cell centres
+on the tree stage's database), where the eighth top's
+``u_sample_packer.east_bus[58]`` was 888 um from its leaf buffer.
