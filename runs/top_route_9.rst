@@ -107,3 +107,55 @@ farthest, ``u_register_block.pair_cycles[15]``, is 215 um from
 ``clkbuf_leaf_221_clk_core_spine`` (Manhattan distance between cell centres
 on the tree stage's database), where the eighth top's
 ``u_sample_packer.east_bus[58]`` was 888 um from its leaf buffer.
+
+Route
+-----
+
+Global route (2 min 35 s) had no overflow and read -0.543 ns of setup from
+``sym_ready`` into the output slice (-1.328 ns in the eighth top) and hold
++0.034 ns. Detailed route took 29 minutes, with 0 violations and 0 antenna
+violations after its repair::
+
+    9284 2648 2417 210 103 94 13 9 9 0
+    antenna repair: 1494 73 47 0, then 88 8 3 0, 7 0, 13 0, 11 0
+    [INFO ANT-0002] Found 0 net violations.
+
+The flow's final report of the routed database (its own extraction) reads
+setup -0.477 ns and the ``clk_core`` mean at 1.708 ns::
+
+    [INFO FLW-0081] clk_core arrival, slow: 3416 registers, mean 1.708 ns, min 1.406, 1% 1.413, 99% 1.832, max 1.841
+    [INFO FLW-0083] u_partition_0/clk_core: slow 0.962 ns, fast 0.560 ns
+
+The rise of bist_mode, routed
+-----------------------------
+
+The flat timing check in the bist mode on the routed database before any
+ECO round, with sign-off's extraction of both levels (the flow's netlists,
+so 394 drivers of the top are left without parasitics and the run is no
+sign-off result; ``build/checks13_base``)::
+
+    bist/slow rise of bist_mode: setup 3.112 ns over 56 endpoints
+    bist/slow rise of bist_mode: hold 1.678 ns over 56 endpoints
+    bist/fast rise of bist_mode: hold 0.556 ns over 56 endpoints
+
+The paths from the BIST synchronizer have over 3 ns to spare at the slow
+corner and over 0.5 ns of hold at the fast one, which the old constraints
+left untimed. The same run reads the misses that the ECO rounds repair
+(setup -0.637 ns from ``sym_ready``, hold -0.029 ns into a partition's
+finger table at the fast corner).
+
+ECO rounds
+----------
+
+The first round (``eco``, 30% slew and capacitance margin) on sign-off's
+extraction of ``base``::
+
+    [INFO FLW-0075] 50 tie cells moved onto their pins
+    [INFO FLW-0070] Before the ECO
+    worst slack max -0.515
+    worst slack min -0.077
+    [INFO RSZ-0036] Found 120 capacitance violations.
+    [INFO RSZ-0038] Inserted 138 buffers in 133 nets.
+    [INFO RSZ-0051] Resized 11 instances: 11 up, 0 up match, 0 down, 0 VT
+    [INFO FLW-0077] 1 new cells moved off the blocks
+    [INFO FLW-0071] 1835 nets changed, 1696 of them lose their wires
