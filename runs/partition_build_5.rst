@@ -92,3 +92,26 @@ It took 17 minutes at 8 threads (7.1 GB peak). The flow's final report
 reads setup +0.580 ns and hold +0.033 ns on its own extraction. The timing
 views are written from it, one corner to a session, on sign-off's
 extraction of that corner (``make views-partition``).
+
+.. image:: partition_routed_build5_eco2.png
+
+The picture is the final database (``tools/layout_image.py`` on its DEF): the
+sample rings and coefficient stores at the corners, the branch ring in the
+middle and the Metal5 straps across the rows, as in the fourth build.
+
+Sign-off
+--------
+
+The full ``signoff run --record`` of the final database (``-j 6``, beside
+the top's back end) is under way. Its first checks::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  size         2 of 2 items passed, 16 s
+    PASS  placement    3 of 3 items passed, 50 s
+    PASS  structure    6 of 6 items passed, 62 s
+    PASS  antenna      1 of 1 items passed, 136 s
+    PASS  equiv        6 of 6 items passed, 305 s
+    PASS  crossings    10 of 10 items passed, 1180 s
+    PASS  grid         7 of 7 items passed, 1209 s
+    PASS  lvs          12 of 12 items passed, 1638 s
