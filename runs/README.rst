@@ -396,3 +396,25 @@ core without fill.
      - 0; LVS passes on ``eco3``; ``eco3`` failed ``electrical`` (one pin), ``clocks`` (one clock pin's slew) and ``rtl`` (one merged register); ``eco4``'s full run passed 28 checks, DRC and LVS among them, and failed ``clocks`` and ``rtl`` on the same two registers
      - ``clk_core`` mean 2.004 ns (``eco3``); IR 7.19 mV (BIST)
      - `<top_route_8.rst>`_
+   * - partition fifth build (fourth build's RTL and flow, 8 threads)
+     - rake_partition
+     - synthesis to GDS, ECO rounds ``eco`` and ``eco2``, views; full ``signoff run --record`` under way
+     - 54,589 (54,231), 8,077 flops
+     - +0.580 (flow's extraction, ``eco2``)
+     - 0
+     - +0.033 (flow's extraction, ``eco2``)
+     - 0
+     - 0
+     -
+     - `<partition_build_5.rst>`_
+   * - top ninth build
+     - rake_top
+     - synthesis to the routed database on the fifth partition build's views; ECO rounds under way
+     - 8,807 (8,729), 3,547 flops
+     - -0.477 routed, before the ECO rounds (flow's extraction)
+     - -6.8
+     - +0.131 at the tree stage
+     - 0
+     - 0 after routing
+     - ``clk_core`` mean 1.708 ns routed (flow's extraction)
+     - `<top_route_9.rst>`_
