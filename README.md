@@ -34,25 +34,34 @@ top is being built again (ninth build) and is not signed off:
 
 The build folder of the eighth top and of the partition's fourth build is
 no longer on the build machine, so both levels are being built again from
-the committed files (`make backend-partition`, then `make backend-top`).
-The partition's RTL and flow are unchanged since its fourth build.
+the committed files at 8 threads, as `make signoff` builds them. The
+partition's fifth build, from the RTL and flow of its fourth, is routed and
+through its two ECO rounds, and its full `signoff run --record` is under way
+(`runs/partition_build_5.rst`). The ninth top is routed clean with no
+overflow and is in its ECO rounds, now two at 30% slew and capacitance
+margin (`runs/top_route_9.rst`). On the routed top, before any round, the
+rise of `bist_mode` has 3.112 ns of setup slack at the slow corner and
+0.556 ns of hold at the fast one.
 
-The layout figures below are those of the partition's fourth build after
-two ECO rounds (`runs/partition_build_4_eco.rst`) and the eighth top after
-four ECO rounds (`runs/top_route_8.rst`), from the full `signoff run
+The layout figures below are still those of the partition's fourth build
+after two ECO rounds (`runs/partition_build_4_eco.rst`) and the eighth top
+after four ECO rounds (`runs/top_route_8.rst`), from the full `signoff run
 --record` of each and the project's own checks, with the RTL and flow of
-`bac0426`. The function figures of the top (bench, coverage, mutants) are
-those of the current RTL where the row says so.
+`bac0426`. The top's function figures (bench, coverage, mutants) are those
+of the current RTL, `f369a6a` (`runs/top_route_9.rst`).
 
 - `rake_partition`: **SIGNOFF PASS** on its fourth build, 29 checks, all
   four modes at all three corners (setup +0.200 ns, hold +0.039 ns), DRC,
-  LVS, equivalence, gatesim, mutants, power and IR included. The `levels`
-  check of the top needs that pass again on the rebuilt GDS.
+  LVS, equivalence, gatesim, mutants, power and IR included. The fifth
+  build needs that pass again, for itself and for the top's `levels`
+  check.
 - `rake_top`: not signed off. The eighth top's full run ended SIGNOFF FAIL
   with 28 checks passed and `clocks` (one register clock pin at 257 ps
-  against 150 ps) and `rtl` (the merged BIST register, mended above)
+  against 150 ps) and `rtl` (the merged BIST register, mended since)
   failing. Its rows in `signoff/pending` are to be narrowed to their items,
-  or removed, on the ninth top's full run.
+  or removed, on the ninth top's full run. In the ninth top's tree no
+  register clock pin lies more than 215 um from its leaf buffer (888 um
+  for the eighth top's failing pin).
 - **The design is not released.** `make signoff` has not run end to end
   from a clean checkout, no `--release` run has been made, and the items
   in `signoff/pending` are open.
@@ -65,9 +74,9 @@ with the table of all runs in `runs/README.rst`.
 | target | specification | measured | from | status |
 |---|---|---|---|---|
 | symbol throughput | at most 1,440 cycles a period | 1,393 cycles (`FIGURE symbol_cycles`) | sign-off `bench` of both final runs | met |
-| testbench | every run passes, twelve runs at most, under 40 s together | partition 9 runs, top 10 runs and the faulty-macro bench pass | both final sign-off runs | met |
+| testbench | every run passes, twelve runs at most, under 40 s together | partition 9 runs, top 10 runs and the faulty-macro bench pass; the top's 10 runs took 46 s together on a loaded machine, which sign-off notes without failing | partition's final sign-off run; top's function run | runs pass; time open |
 | coverage | 90% of lines and branches | partition 99.74% lines, 98.8% branches; top 99.8% lines, 98.5% branches | both final sign-off runs | met |
-| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 70%; top passes (90% of all by the design's own bench) | both final sign-off runs | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 70%; top 90% and 85% by the design's own bench on the current RTL, survivors in `runs/open_items.rst` | partition's final sign-off run; top's function run (`runs/top_route_9.rst`) | met |
 | partition size | at most 108,000 cells (locked ceiling) | 54,231 logic cells synthesized | partition's final sign-off run | met |
 | top size | 13,000 cells planned, at most 39,000 synthesized | 8,749 logic cells | top's final sign-off run | met |
 | clock, 115.2 MHz in all four modes, routed | WNS at or above 0 at every corner | partition +0.200 ns; top +0.132 ns (fourth ECO round); flat across both levels +0.035 ns (fourth ECO round) | final sign-off runs; flat timing (`runs/top_route_8.rst`) | met |
@@ -148,21 +157,27 @@ Closed:
 - Both levels from synthesis to GDS with the project's floorplans, power
   grids, scan stitching, clock trees and ECO rounds, and the partition
   signed off (above).
-- The project's own checks on the final databases: flat timing in all four
+- The register port's resets (a reset of either side applies no access
+  but the abandoned write, and the core reset reaches the `clk_reg`
+  handshake through a synchronizer), with the bench's new reset sweep, and
+  the rise of `bist_mode` timed in the bist mode, with the flat timing
+  check reporting it and refusing a bist mode that leaves it untimed.
+- The project's own checks on the eighth top and the partition's fourth
+  build: flat timing in all four
   modes at both corners (setup +0.035 ns, hold +0.004 ns), static IR with BIST on all 20 macros
   (partition at most 3.00 mV, top 7.19 mV, against 9.6 mV), the wide-metal check, scan shift through all 30 chains entered
   through the TAP, and BIST through the TAP with a clean and a faulty macro.
   Each was seen to fail on its bad input.
-- `make handoff` on the final databases, all 46 views with a manifest,
+- `make handoff` on the eighth top, all 46 views with a manifest,
   with `doc/test.rst` and `doc/integration.rst` describing them.
 - CI: `make test` passed in a fresh clone of `76c00f4` in 39.4 minutes on
   six pinned cores, while two full sign-off runs shared the machine.
 
 Open:
 
-- The release. `make signoff` from a clean checkout takes about 13 hours
-  here (the partition's back end about 6, the top's 1.5, the two sign-off
-  runs about 2 each, the own checks 1). It keeps every finished stage, so
+- The release. `make signoff` from a clean checkout takes about 11 hours
+  here (the partition's back end about 4 at 8 threads in its fifth build,
+  the top's about 2, the two sign-off runs about 2 each, the own checks 1). It keeps every finished stage, so
   it can be run in parts, but it has not yet run end to end, and the
   figures above come from the stage-by-stage builds named in `runs/`.
 - The ninth top and its full sign-off run, on the current RTL and
