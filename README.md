@@ -58,10 +58,11 @@ of the current RTL, `f369a6a` (`runs/top_route_9.rst`).
 - `rake_top`: not signed off. The eighth top's full run ended SIGNOFF FAIL
   with 28 checks passed and `clocks` (one register clock pin at 257 ps
   against 150 ps) and `rtl` (the merged BIST register, mended since)
-  failing. Its rows in `signoff/pending` are to be narrowed to their items,
-  or removed, on the ninth top's full run. In the ninth top's tree no
-  register clock pin lies more than 215 um from its leaf buffer (888 um
-  for the eighth top's failing pin).
+  failing. Both causes are gone in the ninth top (both BIST registers are
+  in its netlist, and no register clock pin lies more than 215 um from its
+  leaf buffer, against 888 um for the eighth top's failing pin), so their
+  rows in `signoff/pending` were taken out before the ninth top's full run.
+  A failure of either check there gets a row that names its item.
 - **The design is not released.** `make signoff` has not run end to end
   from a clean checkout, no `--release` run has been made, and the items
   in `signoff/pending` are open.
@@ -186,10 +187,8 @@ Open:
   the partition tree's skew (0.541 ns against 0.4 ns after three tree
   designs), the partitions' registers against the top's mean (about
   0.68 ns against 0.5 ns), the eighth top's `clk_core` mean (2.005 ns
-  against 2.0 ns, with the symbol budget met), its BIST register that
-  `rtl` could not pair (mended in the RTL since), its one register clock
-  pin at 258 ps against 150 ps (the tree stage hung it on a leaf buffer
-  888 um away), and the four-state run on the final partition netlist
+  against 2.0 ns, with the symbol budget met), and the four-state run on
+  the final partition netlist
   (gate-model pessimism on a never-read macro output; the fix passes on a
   resynthesized netlist and waits for a partition build with new RTL,
   `runs/four_state_netlist.rst`).
