@@ -159,3 +159,36 @@ extraction of ``base``::
     [INFO RSZ-0051] Resized 11 instances: 11 up, 0 up match, 0 down, 0 VT
     [INFO FLW-0077] 1 new cells moved off the blocks
     [INFO FLW-0071] 1835 nets changed, 1696 of them lose their wires
+    DRT violations: 5958 569 399 18 15 15 0
+    antenna rounds: 281 22 19 0, then 11 11 12 0
+
+Its hold repair met the ECO's 0.03 ns margin on the chain inputs into the
+partitions, whose arrival the round's constraints take 0.3 ns early
+(``u_partition_1/scan_in[5]``, -0.077 ns before, +0.052 ns after, by one
+resized cell). The round took 12 minutes at 8 threads. The flow's final
+report reads setup +0.139 ns and hold +0.099 ns on its own extraction.
+
+The second round (``eco2``, 30%), on sign-off's extraction of ``eco``,
+found timing met but for the same kind of chain input (-0.050 ns against
+the margin, +0.048 ns after) and mended 30 capacitance pins::
+
+    [INFO FLW-0070] Before the ECO
+    worst slack max 0.111
+    worst slack min -0.050
+    [INFO RSZ-0036] Found 30 capacitance violations.
+    [INFO RSZ-0038] Inserted 30 buffers in 31 nets.
+    [INFO FLW-0071] 1343 nets changed, 1313 of them lose their wires
+    DRT violations: 4548 365 214 23 12 12 0
+
+It took 7 minutes. The flow's final report of ``eco2``, the final database,
+reads setup +0.139 ns, hold +0.106 ns and the ``clk_core`` mean at
+1.708 ns at the slow corner, on the flow's extraction::
+
+    [INFO FLW-0081] clk_core arrival, slow: 3416 registers, mean 1.708 ns, min 1.410, 1% 1.418, 99% 1.833, max 1.841
+    [INFO FLW-0083] u_partition_0/clk_core: slow 0.962 ns, fast 0.560 ns
+
+.. image:: top_routed_9_eco2.png
+
+The picture is the final GDS with the partitions' own layout merged in
+(``tools/gds_image.py``). The full ``signoff run --record`` of ``eco2``
+(``-j 6``) is under way beside the partition's.

@@ -10,12 +10,12 @@ the symbol streams and holds the register port, an IEEE 1149.1 TAP and a
 March C- BIST controller. One hardened partition, `rake_partition`, is placed
 four times and serves 12 user slots with five SRAM macros, 20 in all.
 
-![The top with its four partitions, routed (eighth build, fourth ECO round)](runs/top_routed_8_eco4.png)
+![The ninth top with its four partitions, routed, after its second ECO round](runs/top_routed_9_eco2.png)
 
-The eighth top after its fourth ECO round, with the partitions' final
-layout merged in: the partitions in the corners, each with its sample rings
-and coefficient stores at the corners and its branch ring in the middle, and
-the spine between the two rows (`runs/top_route_8.rst`).
+The ninth top after its second ECO round, with the partitions' fifth build
+merged in: the partitions in the corners, each with its sample rings and
+coefficient stores at the corners and its branch ring in the middle, and
+the spine between the two rows (`runs/top_route_9.rst`).
 
 ## Status
 
@@ -38,8 +38,9 @@ the committed files at 8 threads, as `make signoff` builds them. The
 partition's fifth build, from the RTL and flow of its fourth, is routed and
 through its two ECO rounds, and its full `signoff run --record` is under way
 (`runs/partition_build_5.rst`). The ninth top is routed clean with no
-overflow and is in its ECO rounds, now two at 30% slew and capacitance
-margin (`runs/top_route_9.rst`). On the routed top, before any round, the
+overflow and through its two ECO rounds at 30% slew and capacitance margin
+(flow's extraction: setup +0.139 ns, hold +0.106 ns), and its full `signoff
+run --record` is under way (`runs/top_route_9.rst`). On the routed top, before any round, the
 rise of `bist_mode` has 3.112 ns of setup slack at the slow corner and
 0.556 ns of hold at the fast one.
 
