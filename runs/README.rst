@@ -407,14 +407,14 @@ core without fill.
      - 0
      -
      - `<partition_build_5.rst>`_
-   * - top ninth build
+   * - top ninth build, two ECO rounds
      - rake_top
-     - synthesis to the routed database on the fifth partition build's views; ECO rounds under way
+     - synthesis to GDS on the fifth partition build's views; ECO rounds ``eco`` and ``eco2`` at 30% margin; full ``signoff run --record`` under way
      - 8,807 (8,729), 3,547 flops
-     - -0.477 routed, before the ECO rounds (flow's extraction)
-     - -6.8
-     - +0.131 at the tree stage
+     - +0.139 (flow's extraction, ``eco2``); -0.477 routed before the rounds
      - 0
-     - 0 after routing
-     - ``clk_core`` mean 1.708 ns routed (flow's extraction)
+     - +0.106 (flow's extraction, ``eco2``)
+     - 0
+     - 0 after routing and after each round
+     - ``clk_core`` mean 1.708 ns (flow's extraction); rise of ``bist_mode`` +3.112 ns setup routed
      - `<top_route_9.rst>`_
