@@ -2,13 +2,15 @@ Surviving mutants and known weaknesses
 ======================================
 
 The mutant sets and benches are those of the latest sign-off runs (partition,
-fourth build; top, the RTL of the ninth build).
+fifth build; top, the RTL of the ninth build).
 
 Mutants of the partition that survive in the mutant set of signoff 1.6d, with
 the staging and reseed sweeps, the full-scale energies case and the
 faulty-macro bench in the partition's sign-off (28 of 30 caught, 14 of 20 in
 control, at ``59927f5``, run record "Bench cases for the review's open items";
-26 of 30 before), and why:
+26 of 30 before; on the fifth build's netlist the same survivors, with
+mutant 10 judged equivalent, so 27 of 30, run record "Partition, fifth
+build"), and why:
 
 - 4 and 13, an SRAM wrapper's enable gating with ``test_mode`` stuck at 0:
   they act only while ``test_mode`` is 1, where the specification defines no

@@ -103,15 +103,53 @@ Sign-off
 --------
 
 The full ``signoff run --record`` of the final database (``-j 6``, beside
-the top's back end) is under way. Its first checks::
+the top's back end and sign-off, 1 h 30 min; report in
+``build/signoff/rake_partition``) passed::
 
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 5 s
-    PASS  size         2 of 2 items passed, 16 s
-    PASS  placement    3 of 3 items passed, 50 s
-    PASS  structure    6 of 6 items passed, 62 s
-    PASS  antenna      1 of 1 items passed, 136 s
-    PASS  equiv        6 of 6 items passed, 305 s
-    PASS  crossings    10 of 10 items passed, 1180 s
-    PASS  grid         7 of 7 items passed, 1209 s
-    PASS  lvs          12 of 12 items passed, 1638 s
+    PASS  slack        78 of 78 items passed
+    PASS  electrical   37 of 37 items passed
+    PASS  clocks       20 of 20 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: bench_symbol_cycles=1393 synth_cells=54589 die_area_um2=3.4593e+06 core_area_um2=3.3776e+06 cell_area_um2=1.2215e+06 wire_length_um=6.2372e+06 power_mw=84.718 period_ns=8.68 setup_slack_ns=0.13672 hold_slack_ns=0.015274 timed_endpoints=76742 exceptions=17 excepted_endpoints=1520 max_delays_ns=8.68
+    SIGNOFF PASS rake_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with every other check passing as well (lock, design, size, placement,
+structure, antenna, equiv, crossings, grid, power, routing, macros, ir,
+coverage, bench, parasitics, corners, constrained, exceptions, sdc, goals).
+The run wrote its figures to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth build
+     - fifth build
+   * - setup slack, all modes and corners
+     - +0.200 ns
+     - +0.137 ns
+   * - hold slack, all modes and corners
+     - +0.039 ns
+     - +0.015 ns
+   * - cell area
+     - 1.22105 mm²
+     - 1.22154 mm²
+   * - wire length
+     - 6.161 m
+     - 6.237 m
+   * - power
+     - 84.19 mW
+     - 84.72 mW
+
+The mutant set on this netlist leaves the same survivors as before (4 and
+13 of the general set, 93 to 96, 106 and 108 of the control set, listed in
+``runs/open_items.rst``), and sign-off judged mutant 10 equivalent, so 27 of
+30 and 14 of 20 are caught, at 90% and 70% against 85% and 70%.
+
+The partition's own checks (tree skew, register offset, four-state run, IR
+with BIST) have not run on this build yet, and the items listed for the
+fourth build (tree skew, register offset, four-state run) are taken to
+stand for it until they do.

@@ -36,26 +36,27 @@ The build folder of the eighth top and of the partition's fourth build is
 no longer on the build machine, so both levels are being built again from
 the committed files at 8 threads, as `make signoff` builds them. The
 partition's fifth build, from the RTL and flow of its fourth, is routed and
-through its two ECO rounds, and its full `signoff run --record` is under way
-(`runs/partition_build_5.rst`). The ninth top is routed clean with no
+through its two ECO rounds, and signed off (below). The ninth top is routed clean with no
 overflow and through its two ECO rounds at 30% slew and capacitance margin
 (flow's extraction: setup +0.139 ns, hold +0.106 ns), and its full `signoff
 run --record` is under way (`runs/top_route_9.rst`). On the routed top, before any round, the
 rise of `bist_mode` has 3.112 ns of setup slack at the slow corner and
 0.556 ns of hold at the fast one.
 
-The layout figures below are still those of the partition's fourth build
+The layout figures below are those of the partition's fifth build where a
+row names it, and otherwise still those of the partition's fourth build
 after two ECO rounds (`runs/partition_build_4_eco.rst`) and the eighth top
 after four ECO rounds (`runs/top_route_8.rst`), from the full `signoff run
 --record` of each and the project's own checks, with the RTL and flow of
 `bac0426`. The top's function figures (bench, coverage, mutants) are those
 of the current RTL, `f369a6a` (`runs/top_route_9.rst`).
 
-- `rake_partition`: **SIGNOFF PASS** on its fourth build, 29 checks, all
-  four modes at all three corners (setup +0.200 ns, hold +0.039 ns), DRC,
-  LVS, equivalence, gatesim, mutants, power and IR included. The fifth
-  build needs that pass again, for itself and for the top's `levels`
-  check.
+- `rake_partition`: **SIGNOFF PASS** on its fifth build, the final
+  database now, 29 checks in a full `signoff run --record`, all four modes
+  at all three corners (setup +0.137 ns, hold +0.015 ns), DRC, LVS,
+  equivalence, gatesim, mutants, power and IR included
+  (`runs/partition_build_5.rst`). Its own checks (tree skew, register
+  offset, four-state run, IR with BIST) have not run on it yet.
 - `rake_top`: not signed off. The eighth top's full run ended SIGNOFF FAIL
   with 28 checks passed and `clocks` (one register clock pin at 257 ps
   against 150 ps) and `rtl` (the merged BIST register, mended since)
@@ -81,8 +82,8 @@ with the table of all runs in `runs/README.rst`.
 | mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 70%; top 90% and 85% by the design's own bench on the current RTL, survivors in `runs/open_items.rst` | partition's final sign-off run; top's function run (`runs/top_route_9.rst`) | met |
 | partition size | at most 108,000 cells (locked ceiling) | 54,231 logic cells synthesized | partition's final sign-off run | met |
 | top size | 13,000 cells planned, at most 39,000 synthesized | 8,749 logic cells | top's final sign-off run | met |
-| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 at every corner | partition +0.200 ns; top +0.132 ns (fourth ECO round); flat across both levels +0.035 ns (fourth ECO round) | final sign-off runs; flat timing (`runs/top_route_8.rst`) | met |
-| hold at slow and fast | at or above 0 | partition +0.039 ns; top +0.046 ns (fourth ECO round); flat +0.004 ns (fourth ECO round) | same runs | met |
+| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 at every corner | partition +0.137 ns (fifth build); top +0.132 ns (fourth ECO round); flat across both levels +0.035 ns (fourth ECO round) | final sign-off runs; flat timing (`runs/top_route_8.rst`) | met |
+| hold at slow and fast | at or above 0 | partition +0.015 ns (fifth build); top +0.046 ns (fourth ECO round); flat +0.004 ns (fourth ECO round) | same runs | met |
 | scan | 30 placement-ordered chains, lengths within 2% per level, lockup latches at tree changes | partition 6 chains of 1,272 and 1,273; top 6 chains of 582 and 583 with one lockup latch; all 30 shift through the final netlists, entered through the TAP | own scan check (`runs/top_route_8.rst`) | met |
 | partition utilization | 53% | 55.0% final (52% placed) | `runs/partition_build_4_eco.rst` | met, within its band |
 | channels between partitions | at most 40 um | 39.8 um | `runs/top_placement.rst` | met |
@@ -93,7 +94,7 @@ with the table of all runs in `runs/README.rst`.
 | static IR drop | 0.8% (9.6 mV) per level, full load and BIST | sign-off `ir`: partition 1.637 mV, top passes; own BIST run: partition at most 3.00 mV, top 7.19 mV | final sign-off runs, own IR check | met |
 | routing, antennas, DRC, LVS | clean | 0 route and antenna violations at both levels; DRC and LVS pass at both levels (the top's DRC with the partitions as black boxes) | full sign-off runs | met |
 | four-state run | no output unknown after reset | passes on RTL; fails on the final partition netlist (gate-model pessimism, cause and fix known) | `runs/four_state_netlist.rst` | listed miss |
-| full sign-off run | SIGNOFF PASS at each level | partition SIGNOFF PASS; top not signed off (above) | final sign-off runs | partition met; top open |
+| full sign-off run | SIGNOFF PASS at each level | partition SIGNOFF PASS (fifth build); top not signed off (above) | final sign-off runs | partition met; top open |
 | CI time | 20 minutes | 36.3 minutes on six cores, in a fresh clone of `e16ed30` beside other runs | `runs/ci_time.rst` | open |
 
 ## Building and testing
