@@ -398,14 +398,14 @@ core without fill.
      - `<top_route_8.rst>`_
    * - partition fifth build (fourth build's RTL and flow, 8 threads)
      - rake_partition
-     - synthesis to GDS, ECO rounds ``eco`` and ``eco2``, views; full ``signoff run --record`` under way
+     - synthesis to GDS, ECO rounds ``eco`` and ``eco2``, views; full ``signoff run --record``
      - 54,589 (54,231), 8,077 flops
-     - +0.580 (flow's extraction, ``eco2``)
+     - +0.137 at sign-off
      - 0
-     - +0.033 (flow's extraction, ``eco2``)
+     - +0.015 at sign-off
      - 0
-     - 0
-     -
+     - 0 (SIGNOFF PASS, 29 checks)
+     - 1.22 (cell area)
      - `<partition_build_5.rst>`_
    * - top ninth build, two ECO rounds
      - rake_top

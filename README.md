@@ -79,7 +79,7 @@ with the table of all runs in `runs/README.rst`.
 | symbol throughput | at most 1,440 cycles a period | 1,393 cycles (`FIGURE symbol_cycles`) | sign-off `bench` of both final runs | met |
 | testbench | every run passes, twelve runs at most, under 40 s together | partition 9 runs, top 10 runs and the faulty-macro bench pass; the top's 10 runs took 46 s together on a loaded machine, which sign-off notes without failing | partition's final sign-off run; top's function run | runs pass; time open |
 | coverage | 90% of lines and branches | partition 99.74% lines, 98.8% branches; top 99.8% lines, 98.5% branches | both final sign-off runs | met |
-| mutants | 85% of 30, 70% of 20 in control | partition 93.3% and 70%; top 90% and 85% by the design's own bench on the current RTL, survivors in `runs/open_items.rst` | partition's final sign-off run; top's function run (`runs/top_route_9.rst`) | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 90% and 70% (fifth build); top 90% and 85% by the design's own bench on the current RTL, survivors in `runs/open_items.rst` | partition's final sign-off run; top's function run (`runs/top_route_9.rst`) | met |
 | partition size | at most 108,000 cells (locked ceiling) | 54,231 logic cells synthesized | partition's final sign-off run | met |
 | top size | 13,000 cells planned, at most 39,000 synthesized | 8,749 logic cells | top's final sign-off run | met |
 | clock, 115.2 MHz in all four modes, routed | WNS at or above 0 at every corner | partition +0.137 ns (fifth build); top +0.132 ns (fourth ECO round); flat across both levels +0.035 ns (fourth ECO round) | final sign-off runs; flat timing (`runs/top_route_8.rst`) | met |
