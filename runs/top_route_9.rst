@@ -192,3 +192,22 @@ reads setup +0.139 ns, hold +0.106 ns and the ``clk_core`` mean at
 The picture is the final GDS with the partitions' own layout merged in
 (``tools/gds_image.py``). The full ``signoff run --record`` of ``eco2``
 (``-j 6``) is under way beside the partition's.
+
+The full run, started at ``a566638`` (report in ``build/signoff/rake_top``),
+had passed these checks when this record was written, ``rtl`` among them,
+which failed on the eighth top over the merged BIST register::
+
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  crossings    19 of 19 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  routing      6 of 6 items passed
+
+The rest of the run (slack, clocks, electrical, DRC, LVS, IR, gatesim,
+mutants and the project checks) and the own checks on the final databases
+are still to come.

@@ -35,11 +35,13 @@ top is being built again (ninth build) and is not signed off:
 The build folder of the eighth top and of the partition's fourth build is
 no longer on the build machine, so both levels are being built again from
 the committed files at 8 threads, as `make signoff` builds them. The
-partition's fifth build, from the RTL and flow of its fourth, is routed and
-through its two ECO rounds, and signed off (below). The ninth top is routed clean with no
-overflow and through its two ECO rounds at 30% slew and capacitance margin
-(flow's extraction: setup +0.139 ns, hold +0.106 ns), and its full `signoff
-run --record` is under way (`runs/top_route_9.rst`). On the routed top, before any round, the
+partition's fifth build, from the unchanged RTL and flow of its fourth, is
+signed off (below; its sign-off run started at `d73ec42`). The ninth top
+is routed clean with no overflow and through its two ECO rounds at 30% slew
+and capacitance margin (flow's extraction: setup +0.139 ns, hold
++0.106 ns), and its full `signoff run --record`, started at `a566638`, is
+under way; its `rtl` and `crossings` checks have passed
+(`runs/top_route_9.rst`). On the routed top, before any ECO round, the
 rise of `bist_mode` has 3.112 ns of setup slack at the slow corner and
 0.556 ns of hold at the fast one.
 
