@@ -195,19 +195,28 @@ The picture is the final GDS with the partitions' own layout merged in
 
 The full run, started at ``a566638`` (report in ``build/signoff/rake_top``),
 had passed these checks when this record was written, ``rtl`` among them,
-which failed on the eighth top over the merged BIST register::
+which failed on the eighth top over the merged BIST register, and setup,
+hold and the electrical limits in all four modes at all three corners::
 
-    PASS  lock         2 of 2 items passed
-    PASS  size         2 of 2 items passed
-    PASS  design       14 of 14 items passed
-    PASS  structure    7 of 7 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  placement    3 of 3 items passed
-    PASS  antenna      1 of 1 items passed
-    PASS  crossings    19 of 19 items passed
-    PASS  rtl          6 of 6 items passed
-    PASS  routing      6 of 6 items passed
+    PASS lock 2 of 2 items passed
+    PASS size 2 of 2 items passed
+    PASS design 14 of 14 items passed
+    PASS structure 7 of 7 items passed
+    PASS equiv 6 of 6 items passed
+    PASS placement 3 of 3 items passed
+    PASS antenna 1 of 1 items passed
+    PASS crossings 19 of 19 items passed
+    PASS rtl 6 of 6 items passed
+    PASS routing 6 of 6 items passed
+    PASS bench 15 of 15 items passed
+    PASS coverage 3 of 3 items passed
+    PASS parasitics 3 of 3 items passed
+    PASS electrical 37 of 37 items passed
+    PASS slack 78 of 78 items passed
+    PASS corners 18 of 18 items passed
+    PASS power 5 of 5 items passed
+    PASS grid 7 of 7 items passed
 
-The rest of the run (slack, clocks, electrical, DRC, LVS, IR, gatesim,
+The rest of the run (clocks, the constraint checks, DRC, LVS, IR, gatesim,
 mutants and the project checks) and the own checks on the final databases
 are still to come.
