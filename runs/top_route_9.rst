@@ -220,3 +220,20 @@ hold and the electrical limits in all four modes at all three corners::
 The rest of the run (clocks, the constraint checks, DRC, LVS, IR, gatesim,
 mutants and the project checks) and the own checks on the final databases
 are still to come.
+
+Own physical check
+------------------
+
+``make -f flow/own_checks.mk check-physical`` on both final databases with
+sign-off's slow-corner extraction (``build/checks13``)::
+
+    FAIL  clock_tree             clk_core mean 1.515 ns, 1.407 to 1.894 ns over 8077 registers, skew 0.487 ns (mean at most 1.8 ns, skew at most 0.4 ns)
+    PASS  clock_tree             clk_core mean 1.774 ns, 1.474 to 1.918 ns over 3416 registers, skew 0.445 ns (mean at most 2.0 ns)
+    PASS  symbol_budget          worst sym_data[23] at 2.527 ns from the clk_core pin (budget 2.777 ns); output slice clocked at 1.474 to 1.503 ns, mean 1.774, window 0.50
+    PASS  channels               4 partitions, u_partition_0-u_partition_1 39.84, u_partition_2-u_partition_3 39.84 um (at most 40 um)
+
+The ninth top's ``clk_core`` mean is 1.774 ns against the bound of 2.0 ns,
+where the eighth top read 2.005 ns with the same two offset buffers, so its
+row in ``signoff/pending`` goes. The partition's tree (fifth build) keeps
+its mean under 1.8 ns and misses the skew at 0.487 ns (0.541 ns in the
+fourth build), which stays listed.

@@ -91,8 +91,8 @@ with the table of all runs in `runs/README.rst`.
 | partition utilization | 53% | 55.0% final (52% placed) | `runs/partition_build_4_eco.rst` | met, within its band |
 | channels between partitions | at most 40 um | 39.8 um | `runs/top_placement.rst` | met |
 | outlines | partition at most 3,470,000 um², top at most 16,500,000 um² | 3,459,322 um² (2,270.88 x 1,523.34 um); 16,458,020 um² (4,622.08 x 3,560.76 um) | final sign-off runs | met |
-| top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 2.005 ns on the final fourth ECO round (2.004 ns on the third); symbol output at 2.662 ns against 2.777 ns | own physical check (`runs/top_route_8.rst`) | open, 4 ps over (listed) |
-| partition clock tree | mean insertion at most 1.8 ns, skew at most 0.4 ns, slow corner | 1.509 ns mean, 0.541 ns skew, best of three tree designs | `runs/partition_build_4_eco.rst` | mean met; skew listed miss |
+| top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.774 ns on the ninth top (2.005 ns on the eighth); symbol output at 2.527 ns against 2.777 ns | own physical check (`runs/top_route_9.rst`) | met |
+| partition clock tree | mean insertion at most 1.8 ns, skew at most 0.4 ns, slow corner | 1.515 ns mean, 0.487 ns skew in the fifth build (0.541 ns in the fourth), best of three tree designs | own physical check (`runs/top_route_9.rst`) | mean met; skew listed miss |
 | partitions' registers against the top's mean | within 0.5 ns in flat timing | about 0.65 ns | `runs/top_route_7_eco.rst` | listed miss |
 | static IR drop | 0.8% (9.6 mV) per level, full load and BIST | sign-off `ir`: partition 1.637 mV, top passes; own BIST run: partition at most 3.00 mV, top 7.19 mV | final sign-off runs, own IR check | met |
 | routing, antennas, DRC, LVS | clean | 0 route and antenna violations at both levels; DRC and LVS pass at both levels (the top's DRC with the partitions as black boxes) | full sign-off runs | met |
@@ -189,10 +189,9 @@ Open:
 - The ninth top and its full sign-off run, on the current RTL and
   constraints, with the partition rebuilt and signed off again beneath it.
 - The items in `signoff/pending`, each with its best figure and cause:
-  the partition tree's skew (0.541 ns against 0.4 ns after three tree
-  designs), the partitions' registers against the top's mean (about
-  0.68 ns against 0.5 ns), the eighth top's `clk_core` mean (2.005 ns
-  against 2.0 ns, with the symbol budget met), and the four-state run on
+  the partition tree's skew (0.487 ns in the fifth build against 0.4 ns,
+  after three tree designs), the partitions' registers against the top's mean (about
+  0.68 ns against 0.5 ns, on the eighth top), and the four-state run on
   the final partition netlist
   (gate-model pessimism on a never-read macro output; the fix passes on a
   resynthesized netlist and waits for a partition build with new RTL,
