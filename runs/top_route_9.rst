@@ -194,9 +194,11 @@ The picture is the final GDS with the partitions' own layout merged in
 (``-j 6``) is under way beside the partition's.
 
 The full run, started at ``a566638`` (report in ``build/signoff/rake_top``),
-had passed these checks when this record was written, ``rtl`` among them,
-which failed on the eighth top over the merged BIST register, and setup,
-hold and the electrical limits in all four modes at all three corners::
+had passed these 26 checks and failed none when this record was written,
+``rtl`` (which failed on the eighth top over the merged BIST register) and
+``clocks`` (which failed there on one clock pin's slew) among them, with
+setup, hold and the electrical limits met in all four modes at all three
+corners::
 
     PASS lock 2 of 2 items passed
     PASS size 2 of 2 items passed
@@ -216,10 +218,20 @@ hold and the electrical limits in all four modes at all three corners::
     PASS corners 18 of 18 items passed
     PASS power 5 of 5 items passed
     PASS grid 7 of 7 items passed
+    PASS macros 7 of 7 items passed
+    PASS constrained 33 of 33 items passed
+    PASS clocks 44 of 44 items passed
+    PASS exceptions 3 of 3 items passed
+    PASS sdc 44 of 44 items passed
+    PASS gatesim 20 of 20 items passed
+    PASS ir 2 of 2 items passed
+    PASS mutants 2 of 2 items passed
 
-The rest of the run (clocks, the constraint checks, DRC, LVS, IR, gatesim,
-mutants and the project checks) and the own checks on the final databases
-are still to come.
+The whole-chip DRC, LVS and the project checks (``levels``, ``goals``) were
+still running. The mutant set leaves the same five survivors as the
+function run on this RTL (``runs/open_items.rst``). The own checks other
+than the physical one (flat timing, IR with BIST, scan and BIST through the
+TAP, four-state) have not run on this top yet.
 
 Own physical check
 ------------------

@@ -40,8 +40,10 @@ signed off (below; its sign-off run started at `d73ec42`). The ninth top
 is routed clean with no overflow and through its two ECO rounds at 30% slew
 and capacitance margin (flow's extraction: setup +0.139 ns, hold
 +0.106 ns), and its full `signoff run --record`, started at `a566638`, is
-under way. Of its checks, 18 have passed so far, `slack` in all four
-modes at all three corners, `electrical`, `rtl` and `crossings` among them
+under way. Of its checks, 26 have passed and none has failed so far,
+`slack` in all four modes at all three corners, `electrical`, `clocks`,
+`rtl`, `crossings`, `gatesim`, `ir` and `mutants` among them, while the
+whole-chip DRC, LVS and the project checks were still running
 (`runs/top_route_9.rst`). On the routed top, before any ECO round, the
 rise of `bist_mode` has 3.112 ns of setup slack at the slow corner and
 0.556 ns of hold at the fast one.
