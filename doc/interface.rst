@@ -530,8 +530,10 @@ of the switch, and the controller starts when all four have done so. It runs
 March C- (up w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; up r0) over
 addresses 0 to 511 on every macro at once, the 256-word sample rings ignoring
 addresses from 256 on, and then again on port B of the branch ring. The run
-takes 10,240 cycles plus about 30 cycles of entry and drain, so done is set
-about 89 µs after Update-IR (about 1,800 ``tck`` cycles).
+takes 10,240 cycles plus about 30 cycles of entry and drain with the lattice
+engine idle, and up to about 105 in traffic, where each partition first lets the
+engine leave its coefficient macros. Done is thus set about 89 µs after
+Update-IR (about 1,800 ``tck`` cycles).
 
 The block stays halted after BIST, whether the run finished or was cut short,
 until ``rst_core_n``, whose initialization pass rewrites every coefficient and

@@ -1317,7 +1317,7 @@ and pass when no fail bit is set.
        starts when all four partitions have acknowledged.
    * - Exit
      - On ``bist_mode`` falling, after the command pipeline has drained, the
-       enables go low, one cycle later ``BIST_EN`` = 0, one cycle after that
+       enables go low, one cycle later ``BIST_EN`` = 0, two cycles after that
        ``bist_ack`` = 0.
 
 The sequence keeps every access at least one cycle away from each change of

@@ -458,8 +458,10 @@ up r0) is 10 operations on each of 512 addresses, one per ``clk_core``
 cycle, run on port A of all 20 macros at once and then on port B of the
 four branch rings, so it takes 10,240 cycles. The BIST request reaches
 ``clk_core`` through a two-flop synchronizer, each collar switches its macros
-to BIST in a few cycles, and the controller sets done 16 cycles after the
-last operation, about 30 cycles in all. The run therefore ends about 10,270
+to BIST 7 cycles after its ``bist_mode`` with the lattice engine idle (up to
+82 in traffic, while the engine leaves the coefficient macros), and the
+controller sets done 16 cycles after the last operation, about 30 cycles in
+all with the engine idle. The run therefore ends about 10,270
 ``clk_core`` cycles after Update-IR, 89.2 µs at 115.2 MHz or 1,784 ``tck``
 cycles at 20 MHz. Done passes a two-flop synchronizer into ``tck`` and shows
 in a Capture-DR three ``tck`` cycles later. If
