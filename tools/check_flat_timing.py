@@ -12,6 +12,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "flow" / "scripts" / "check_flat_timing.tcl"
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+OFFSET_LIMIT = 0.5
 FIGURES = ("setup_wns", "setup_tns", "setup_failing_endpoints", "hold_wns", "hold_tns",
            "hold_failing_endpoints")
 
@@ -22,6 +23,7 @@ def run_session(arguments, mode, corner):
     environment = dict(os.environ)
     environment.update({
         "PDK_ROOT": environment.get("PDK_ROOT", "/opt/pdk"),
+        "FLOW_HOME": environment.get("FLOW_HOME", "/opt/orfs/flow"),
         "FLAT_CORNER": corner,
         "FLAT_SDC": str(pathlib.Path(arguments.sdc_dir) / f"rake_top.{mode}.sdc"),
         "FLAT_TOP_NETLIST": arguments.top_netlist,
@@ -141,6 +143,24 @@ def main():
             if (name.startswith("setup") and corner == "slow") or name.startswith("hold"):
                 print(f"  {mode}/{corner} worst {name}: {text}")
 
+    # Partitions' registers against the top's mean, at the slow corner
+    offset_problems = []
+    figures = results.get(("func", "slow"), ({}, {}))[0]
+    if "func" in modes and "slow" in corners and arguments.clocks == "propagated":
+        if "partition_register_offset" in figures:
+            offset = figures["partition_register_offset"]
+            print(f"  func/slow clk_core mean: top {cell(figures, 'clk_core_top_mean')} ns over "
+                  f"{cell(figures, 'clk_core_top_registers', 0)} registers, partitions "
+                  f"{cell(figures, 'clk_core_partition_mean')} ns over "
+                  f"{cell(figures, 'clk_core_partition_registers', 0)} registers")
+            verdict = "PASS" if abs(offset) <= OFFSET_LIMIT else "FAIL"
+            print(f"{verdict} register_offset: partitions' registers {offset:+.3f} ns from the top's "
+                  f"clk_core mean (at most {OFFSET_LIMIT} ns)")
+            if verdict == "FAIL":
+                offset_problems.append("register_offset")
+        else:
+            problems.append("func/slow: partition_register_offset not reported")
+
     # Verdict
     for check in ("setup", "hold"):
         if worst[check] is None:
@@ -159,7 +179,7 @@ def main():
         print(f"FAIL flat_timing: {summary}; " + "; ".join(problems))
         return 1
     print(f"PASS flat_timing: {summary}")
-    return 0
+    return 1 if offset_problems else 0
 
 
 if __name__ == "__main__":

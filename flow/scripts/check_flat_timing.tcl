@@ -26,17 +26,26 @@ set clocks [setting FLAT_CLOCKS]
 set report [setting FLAT_REPORT]
 
 # Libraries
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The flow's platform copies where it has them, as the flow and sign-off read
+# them. The kit's own libs.ref cells are a later revision (0.1.4 against 0.1.3),
+# and read this level's worst paths about 0.15 ns slower. The platform has no
+# view of the two-port macro, which comes from the kit.
+set libraries [setting FLOW_HOME]/platforms/ihp-sg13g2/lib
+set sram_libraries [setting PDK_ROOT]/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 if { $corner eq "slow" } {
-  set stdcell_lib $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  set stdcell_lib $libraries/sg13g2_stdcell_slow_1p08V_125C.lib
   set sram_pattern *_slow_1p08V_125C.lib
 } else {
-  set stdcell_lib $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  set stdcell_lib $libraries/sg13g2_stdcell_fast_1p32V_m40C.lib
   set sram_pattern *_fast_1p32V_m55C.lib
 }
 read_liberty $stdcell_lib
 foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
-  read_liberty [glob $pdk/sg13g2_sram/lib/$macro$sram_pattern]
+  set views [glob -nocomplain $libraries/$macro$sram_pattern]
+  if { ![llength $views] } {
+    set views [glob $sram_libraries/$macro$sram_pattern]
+  }
+  read_liberty $views
 }
 
 # Both levels, the partition's module linked into all four instances
@@ -145,6 +154,28 @@ if { $parasitics eq "spef" } {
   }
   puts "FLAT_RESULT unannotated_drivers $unannotated"
   puts "FLAT_NOTE $netless unannotated outputs drive no load"
+}
+
+# Partitions' registers against the top's mean
+# The partition port budgets count 0.5 ns between the top's mean and the partitions'
+# registers (constraints document, section Partition port budgets), so the func
+# mode reads both means of clk_core, macros left out.
+if { $clocks eq "propagated" && [string match *rake_top.func.sdc $sdc] } {
+  set arrivals {top {} partition {}}
+  dict for {pin corners} [dict get [::clock_arrival::latencies_flat] clk_core] {
+    if { [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      continue
+    }
+    set level [expr { [string match u_partition_* [get_full_name $pin]] ? "partition" : "top" }]
+    dict lappend arrivals $level [lindex [dict values $corners] 0]
+  }
+  foreach level {top partition} {
+    set times [dict get $arrivals $level]
+    set mean($level) [expr { [tcl::mathop::+ {*}$times] / [llength $times] * 1e9 }]
+    puts "FLAT_RESULT clk_core_${level}_registers [llength $times]"
+    puts "FLAT_RESULT clk_core_${level}_mean [format %.3f $mean($level)]"
+  }
+  puts "FLAT_RESULT partition_register_offset [format %.3f [expr { $mean(partition) - $mean(top) }]]"
 }
 
 # Slack, overall and on paths across a partition's edge

@@ -116,12 +116,13 @@ if { $level eq "rake_partition" } {
     "[llength $partitions] partitions, [join $detail {, }] um (at most $channel_limit um)"
 }
 
-# Timing views
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
-  read_liberty $pdk/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+# Timing views, the flow's platform copies as sign-off reads them
+set libraries $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+read_liberty $libraries/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+  read_liberty $libraries/${macro}_slow_1p08V_125C.lib
 }
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 if { $level eq "rake_top" && [info exists ::env(PHYS_PARTITION_LIB)] } {
   read_liberty $::env(PHYS_PARTITION_LIB)
 }
