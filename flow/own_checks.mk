@@ -286,7 +286,7 @@ check-physical-bad:
 	  openroad -exit -no_init -threads 2 $(ROOT)/flow/scripts/check_physical.tcl > $(DEV_WORK)/bad/physical_channel.log
 	grep -E '^FAIL +channels .*u_partition_0-u_partition_1 59.84' $(DEV_WORK)/bad/physical_channel.log
 	cp $(ROOT)/doc/constraints.rst $(DEV_WORK)/bad/doc/
-	sed 's/µm channel between/µm gap between/' $(ROOT)/doc/specification.rst > $(DEV_WORK)/bad/doc/specification.rst
+	sed 's/µm channel/µm gap/' $(ROOT)/doc/specification.rst > $(DEV_WORK)/bad/doc/specification.rst
 	! PHYS_LEVEL=rake_top PHYS_ODB=$(DEV_TOP_ODB) PHYS_DOC_DIR=$(DEV_WORK)/bad/doc \
 	  openroad -exit -no_init -threads 2 $(ROOT)/flow/scripts/check_physical.tcl > $(DEV_WORK)/bad/physical_doc.log
 	grep -E '^FAIL +figure channel' $(DEV_WORK)/bad/physical_doc.log

@@ -409,12 +409,12 @@ core without fill.
      - `<partition_build_5.rst>`_
    * - top ninth build, two ECO rounds
      - rake_top
-     - synthesis to GDS on the fifth partition build's views; ECO rounds ``eco`` and ``eco2`` at 30% margin; full ``signoff run --record`` under way
+     - synthesis to GDS on the fifth partition build's views; ECO rounds ``eco`` and ``eco2`` at 30% margin; full ``signoff run --record``; own checks
      - 8,807 (8,729), 3,547 flops
-     - +0.139 (flow's extraction, ``eco2``); -0.477 routed before the rounds
+     - +0.112 at sign-off (``eco2``); flat +0.112; -0.477 routed before the rounds
      - 0
-     - +0.106 (flow's extraction, ``eco2``)
+     - +0.070 at sign-off (``eco2``); flat +0.052
      - 0
-     - 0 after routing and after each round
-     - ``clk_core`` mean 1.708 ns (flow's extraction); rise of ``bist_mode`` +3.112 ns setup routed
+     - 0 (SIGNOFF PASS, 30 checks, DRC and LVS among them)
+     - ``clk_core`` mean 1.775 ns; rise of ``bist_mode`` +3.189 ns setup, +0.594 ns hold at fast; partitions' registers 0.708 ns after the top's mean
      - `<top_route_9.rst>`_

@@ -14,16 +14,16 @@ rake_partition,synth_cells,54589
 rake_partition,timed_endpoints,76742
 rake_partition,wire_length_um,6.23721e+06
 rake_top,bench_symbol_cycles,1393
-rake_top,cell_area_um2,386647
+rake_top,cell_area_um2,388474
 rake_top,core_area_um2,1.61062e+07
 rake_top,die_area_um2,1.64581e+07
-rake_top,excepted_endpoints,8474
-rake_top,exceptions,39
-rake_top,hold_slack_ns,0.045816
+rake_top,excepted_endpoints,8470
+rake_top,exceptions,38
+rake_top,hold_slack_ns,0.070461
 rake_top,max_delays_ns,8.68
 rake_top,period_ns,8.68
-rake_top,power_mw,371.897
-rake_top,setup_slack_ns,0.132167
-rake_top,synth_cells,8827
-rake_top,timed_endpoints,44329
-rake_top,wire_length_um,3.08682e+06
+rake_top,power_mw,373.829
+rake_top,setup_slack_ns,0.1115
+rake_top,synth_cells,8807
+rake_top,timed_endpoints,44341
+rake_top,wire_length_um,3.10542e+06

@@ -190,54 +190,138 @@ reads setup +0.139 ns, hold +0.106 ns and the ``clk_core`` mean at
 .. image:: top_routed_9_eco2.png
 
 The picture is the final GDS with the partitions' own layout merged in
-(``tools/gds_image.py``). The full ``signoff run --record`` of ``eco2``
-(``-j 6``) is under way beside the partition's.
+(``tools/gds_image.py``).
 
-The full run, started at ``a566638`` (report in ``build/signoff/rake_top``),
-had passed these 26 checks and failed none when this record was written,
-``rtl`` (which failed on the eighth top over the merged BIST register) and
-``clocks`` (which failed there on one clock pin's slew) among them, with
-setup, hold and the electrical limits met in all four modes at all three
-corners::
+Sign-off
+--------
 
-    PASS lock 2 of 2 items passed
-    PASS size 2 of 2 items passed
-    PASS design 14 of 14 items passed
-    PASS structure 7 of 7 items passed
-    PASS equiv 6 of 6 items passed
-    PASS placement 3 of 3 items passed
-    PASS antenna 1 of 1 items passed
-    PASS crossings 19 of 19 items passed
-    PASS rtl 6 of 6 items passed
-    PASS routing 6 of 6 items passed
-    PASS bench 15 of 15 items passed
-    PASS coverage 3 of 3 items passed
-    PASS parasitics 3 of 3 items passed
-    PASS electrical 37 of 37 items passed
-    PASS slack 78 of 78 items passed
-    PASS corners 18 of 18 items passed
-    PASS power 5 of 5 items passed
-    PASS grid 7 of 7 items passed
-    PASS macros 7 of 7 items passed
-    PASS constrained 33 of 33 items passed
-    PASS clocks 44 of 44 items passed
-    PASS exceptions 3 of 3 items passed
-    PASS sdc 44 of 44 items passed
-    PASS gatesim 20 of 20 items passed
-    PASS ir 2 of 2 items passed
-    PASS mutants 2 of 2 items passed
+A first full ``signoff run --record`` of ``eco2``, started at ``a566638``,
+had passed 26 checks and failed none when the session that ran it ended
+during the whole-chip DRC. The build folder survived, and the run was made
+again on the same databases, started at ``53de784`` with ``-j 8``
+(``build/signoff/rake_top``, 89 minutes, the whole-chip DRC last)::
 
-The whole-chip DRC, LVS and the project checks (``levels``, ``goals``) were
-still running. The mutant set leaves the same five survivors as the
-function run on this RTL (``runs/open_items.rst``). The own checks other
-than the physical one (flat timing, IR with BIST, scan and BIST through the
-TAP, four-state) have not run on this top yet.
+    PASS  crossings    19 of 19 items passed, 166 s
+    PASS  rtl          6 of 6 items passed, 1886 s
+    PASS  electrical   37 of 37 items passed, 2018 s
+    PASS  slack        78 of 78 items passed, 2021 s
+    PASS  lvs          10 of 10 items passed, 2188 s
+    PASS  bench        15 of 15 items passed, 3066 s
+    PASS  clocks       44 of 44 items passed, 3143 s
+    PASS  gatesim      20 of 20 items passed, 3735 s
+    PASS  mutants      2 of 2 items passed, 4458 s
+    PASS  drc          3 of 3 items passed, 5354 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: bench_symbol_cycles=1393 synth_cells=8807 ... power_mw=373.83 period_ns=8.68 setup_slack_ns=0.1115 hold_slack_ns=0.070461 timed_endpoints=44341 exceptions=38 excepted_endpoints=8470 max_delays_ns=8.68
+    SIGNOFF PASS rake_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``rtl``, which failed on the eighth top over the merged BIST register, and
+``clocks``, which failed there on one clock pin's slew, pass, so neither
+needs a row in ``signoff/pending``. The top's synthesized netlist was
+written again at the start of this session from the same RTL; its 3,547
+flip-flops carry the same names as in the netlist that the first run read.
+
+In the bist mode the rise of ``bist_mode`` is the worst path into 53 of the
+endpoints that sign-off lists, at +3.189 ns of setup at the slow corner
+(``u_bist_controller.address[5]``) and +6.528 ns at the fast one.
+
+Own checks
+----------
+
+``make -f flow/own_checks.mk own-checks own-checks-layout`` on both final
+databases and sign-off's extraction of both levels (``build/dft14``,
+``build/checks14``). Flat timing and the physical check now read the
+flow's platform Liberty, as the flow and sign-off do. With the kit's
+``libs.ref`` views (revision 0.1.4 against the platform's 0.1.3), the flat
+check read -0.010 ns over four endpoints in partitions 0 and 2, the
+coefficient store's ``read_q[1]`` into the lattice engine's
+``acc_source[590]``, a path that the partition's sign-off reads at
++0.148 ns; sta on the partition alone with those views gave the same
+-0.010 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - verdict
+   * - flat timing, four modes, setup at slow, hold at slow and fast
+     - setup +0.112 ns, hold +0.092 ns (slow) and +0.052 ns (fast); worst
+       boundary path +0.800 ns setup, +0.052 ns hold
+     - PASS
+   * - rise of ``bist_mode``, bist mode, flat
+     - 56 endpoints; setup +3.189 ns at slow, hold +1.744 ns (slow) and
+       +0.594 ns (fast)
+     - PASS
+   * - partitions' registers against the top's mean (``register_offset``)
+     - top 1.775 ns over 3,416 registers, partitions 2.483 ns over 32,308,
+       0.708 ns apart against 0.5 ns
+     - FAIL (listed)
+   * - static IR with every macro in March C-
+     - partition at most 2.75 mV, top 7.23 mV, against 9.6 mV
+     - PASS
+   * - physical targets, top
+     - ``clk_core`` mean 1.775 ns; ``sym_data[23]`` at 2.509 ns against
+       2.777 ns; channels 39.84 um
+     - PASS
+   * - physical targets, partition
+     - utilization 55.0%; tree mean 1.517 ns, skew 0.487 ns
+     - FAIL on skew (listed)
+   * - wide metal, TopMetal1 and TopMetal2 of the top's GDS
+     - 0 places wider than 30 um
+     - PASS
+   * - scan shift through every chain, entered through the TAP
+     - partition 6 chains of 1,346 or 1,347; top 30 chains, its own 6 of
+       583, one lockup latch
+     - PASS
+   * - BIST through the TAP, clean macros and one faulty macro
+     - pass, map 00000; map 04000 with the fault
+     - PASS
+   * - four-state run, RTL
+     - outputs known from reset on for 6 periods
+     - PASS
+   * - four-state run, final netlists
+     - 2 unknown symbols (``runs/four_state_netlist.rst``)
+     - FAIL (listed)
+
+The flat run's table::
+
+    mode            WNS          TNS  fails  boundary       WNS        TNS  fails  boundary       WNS        TNS  fails  boundary
+    func          0.112        0.000      0     1.079     0.092      0.000      0     0.606     0.052      0.000      0     0.052
+    shift         0.112        0.000      0     0.800     0.212      0.000      0     0.605     0.052      0.000      0     0.052
+    capture       0.112        0.000      0     0.800     0.296      0.000      0     0.606     0.052      0.000      0     0.052
+    bist          0.112        0.000      0     1.079     0.092      0.000      0     0.606     0.052      0.000      0     0.052
+      bist/slow rise of bist_mode: setup 3.189 ns over 56 endpoints
+      bist/slow rise of bist_mode: hold 1.744 ns over 56 endpoints
+      bist/fast rise of bist_mode: hold 0.594 ns over 56 endpoints
+      func/slow clk_core mean: top 1.775 ns over 3416 registers, partitions 2.483 ns over 32308 registers
+    FAIL register_offset: partitions' registers +0.708 ns from the top's clk_core mean (at most 0.5 ns)
+    PASS flat_timing: setup WNS 0.112 ns, hold WNS 0.052 ns over 4 modes
+
+The bad cases of the changed flat check fail as they must: the bist mode
+with the synchronizer's output held ("no setup path from the BIST
+synchronizer is timed in the bist mode") and port budgets that never pass
+through sign-off's helper ("not narrowed"). The worst setup path in every
+mode is ``tap_tdo``, whose flip-flop runs on the falling edge of ``tck``.
+
+The physical check's bad cases were run again for its change of Liberty
+(``build/checks14_dev``, with the placed top as the moved-partition case's
+database). One of them had gone stale: it removes the channel figure from a
+copy of the specification by a line edit of "µm channel between", and the
+specification now breaks that phrase across two lines, so the copy kept the
+figure and the check passed on it. The edit now takes "µm channel", and all
+three cases fail as they must::
+
+    FAIL  channels               4 partitions, u_partition_0-u_partition_1 59.84, u_partition_2-u_partition_3 59.84 um (at most 40 um)
+    FAIL  figure channel         not found in specification.rst
+    FAIL  clock_tree             clk_core mean 1.782 ns, 1.606 to 3.395 ns over 8077 registers, skew 1.789 ns (mean at most 1.8 ns, skew at most 0.4 ns)
 
 Own physical check
 ------------------
 
-``make -f flow/own_checks.mk check-physical`` on both final databases with
-sign-off's slow-corner extraction (``build/checks13``)::
+The physical check's first run on both final databases with sign-off's
+slow-corner extraction, with the kit's ``libs.ref`` views (``build/checks13``)::
 
     FAIL  clock_tree             clk_core mean 1.515 ns, 1.407 to 1.894 ns over 8077 registers, skew 0.487 ns (mean at most 1.8 ns, skew at most 0.4 ns)
     PASS  clock_tree             clk_core mean 1.774 ns, 1.474 to 1.918 ns over 3416 registers, skew 0.445 ns (mean at most 2.0 ns)
@@ -248,4 +332,6 @@ The ninth top's ``clk_core`` mean is 1.774 ns against the bound of 2.0 ns,
 where the eighth top read 2.005 ns with the same two offset buffers, so its
 row in ``signoff/pending`` goes. The partition's tree (fifth build) keeps
 its mean under 1.8 ns and misses the skew at 0.487 ns (0.541 ns in the
-fourth build), which stays listed.
+fourth build), which stays listed. With the platform's views (own checks
+above) the same databases read 1.517 and 1.775 ns, the same skews, and
+``sym_data[23]`` at 2.509 ns.

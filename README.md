@@ -19,60 +19,32 @@ the spine between the two rows (`runs/top_route_9.rst`).
 
 ## Status
 
-The top's RTL and constraints have changed since its eighth build, so the
-top is being built again (ninth build) and is not signed off:
+Both levels are signed off: the partition's fifth build and the ninth top,
+each with a full `signoff run --record` that ends in SIGNOFF PASS, all four
+modes at all three corners, DRC, LVS, equivalence, gatesim and mutants
+included (`runs/partition_build_5.rst`, `runs/top_route_9.rst`). The top's
+run started at `53de784` and the partition's at `d73ec42`, on the RTL and
+flow of `f369a6a`. The ninth top carries the register port's reset fix,
+both BIST registers kept apart, and the rise of `bist_mode` timed in the
+bist mode (+3.189 ns of setup at the slow corner, +0.594 ns of hold at the
+fast one, in flat timing).
 
-- The register port and register block: a reset of either side can no
-  longer apply an access other than the abandoned write, and the core reset
-  reaches the `clk_reg` handshake registers only through a synchronizer.
-  The bench's reset run covers both (`doc/interface.rst`, Register
-  handshake).
-- The BIST controller keeps `mode_seen` and its command pipeline apart, so
-  that sign-off's `rtl` check can pair every register.
-- The bist mode times the rise of `bist_mode` from the BIST synchronizer
-  into its loads, which no mode timed before (`doc/constraints.rst`).
+The project's own checks ran on both final databases at `8ca5067`
+(`runs/top_route_9.rst`). Three targets that sign-off does not measure are
+missed and listed in `signoff/pending`: the partition tree's skew, the
+partitions' registers against the top's mean, and the four-state run on
+the final partition netlist.
 
-The build folder of the eighth top and of the partition's fourth build is
-no longer on the build machine, so both levels are being built again from
-the committed files at 8 threads, as `make signoff` builds them. The
-partition's fifth build, from the unchanged RTL and flow of its fourth, is
-signed off (below; its sign-off run started at `d73ec42`). The ninth top
-is routed clean with no overflow and through its two ECO rounds at 30% slew
-and capacitance margin (flow's extraction: setup +0.139 ns, hold
-+0.106 ns), and its full `signoff run --record`, started at `a566638`, is
-under way. Of its checks, 26 have passed and none has failed so far,
-`slack` in all four modes at all three corners, `electrical`, `clocks`,
-`rtl`, `crossings`, `gatesim`, `ir` and `mutants` among them, while the
-whole-chip DRC, LVS and the project checks were still running
-(`runs/top_route_9.rst`). On the routed top, before any ECO round, the
-rise of `bist_mode` has 3.112 ns of setup slack at the slow corner and
-0.556 ns of hold at the fast one.
+**The design is not released.** `make signoff` has not run end to end from
+a clean checkout, no `--release` run has been made, and the three items in
+`signoff/pending` are open.
 
-The layout figures below are those of the partition's fifth build where a
-row names it, and otherwise still those of the partition's fourth build
-after two ECO rounds (`runs/partition_build_4_eco.rst`) and the eighth top
-after four ECO rounds (`runs/top_route_8.rst`), from the full `signoff run
---record` of each and the project's own checks, with the RTL and flow of
-`bac0426`. The top's function figures (bench, coverage, mutants) are those
-of the current RTL, `f369a6a` (`runs/top_route_9.rst`).
+The eighth top's third and fourth ECO rounds (`eco3`, `eco4` in
+`flow/backend_top.mk`) are kept outside the build and CI; they ran at
+`83b0935`, and no later top has needed them.
 
-- `rake_partition`: **SIGNOFF PASS** on its fifth build, the final
-  database now, 29 checks in a full `signoff run --record`, all four modes
-  at all three corners (setup +0.137 ns, hold +0.015 ns), DRC, LVS,
-  equivalence, gatesim, mutants, power and IR included
-  (`runs/partition_build_5.rst`). Its own checks (tree skew, register
-  offset, four-state run, IR with BIST) have not run on it yet.
-- `rake_top`: not signed off. The eighth top's full run ended SIGNOFF FAIL
-  with 28 checks passed and `clocks` (one register clock pin at 257 ps
-  against 150 ps) and `rtl` (the merged BIST register, mended since)
-  failing. Both causes are gone in the ninth top (both BIST registers are
-  in its netlist, and no register clock pin lies more than 215 um from its
-  leaf buffer, against 888 um for the eighth top's failing pin), so their
-  rows in `signoff/pending` were taken out before the ninth top's full run.
-  A failure of either check there gets a row that names its item.
-- **The design is not released.** `make signoff` has not run end to end
-  from a clean checkout, no `--release` run has been made, and the items
-  in `signoff/pending` are open.
+The figures below are those of the partition's fifth build and the ninth
+top where a row names no other run.
 
 ## Targets and results
 
@@ -82,24 +54,24 @@ with the table of all runs in `runs/README.rst`.
 | target | specification | measured | from | status |
 |---|---|---|---|---|
 | symbol throughput | at most 1,440 cycles a period | 1,393 cycles (`FIGURE symbol_cycles`) | sign-off `bench` of both final runs | met |
-| testbench | every run passes, twelve runs at most, under 40 s together | partition 9 runs, top 10 runs and the faulty-macro bench pass; the top's 10 runs took 46 s together on a loaded machine, which sign-off notes without failing | partition's final sign-off run; top's function run | runs pass; time open |
+| testbench | every run passes, twelve runs at most, under 40 s together | partition 9 runs, top 10 runs and the faulty-macro bench pass; the top's 10 runs took 49 s together on a loaded machine, which sign-off notes without failing | both final sign-off runs | runs pass; time open |
 | coverage | 90% of lines and branches | partition 99.74% lines, 98.8% branches; top 99.8% lines, 98.5% branches | both final sign-off runs | met |
-| mutants | 85% of 30, 70% of 20 in control | partition 90% and 70% (fifth build); top 90% and 85% by the design's own bench on the current RTL, survivors in `runs/open_items.rst` | partition's final sign-off run; top's function run (`runs/top_route_9.rst`) | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 90% and 70%; top 90% and 85% by the design's own bench, survivors in `runs/open_items.rst` | both final sign-off runs | met |
 | partition size | at most 108,000 cells (locked ceiling) | 54,231 logic cells synthesized | partition's final sign-off run | met |
-| top size | 13,000 cells planned, at most 39,000 synthesized | 8,749 logic cells | top's final sign-off run | met |
-| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 at every corner | partition +0.137 ns (fifth build); top +0.132 ns (fourth ECO round); flat across both levels +0.035 ns (fourth ECO round) | final sign-off runs; flat timing (`runs/top_route_8.rst`) | met |
-| hold at slow and fast | at or above 0 | partition +0.015 ns (fifth build); top +0.046 ns (fourth ECO round); flat +0.004 ns (fourth ECO round) | same runs | met |
-| scan | 30 placement-ordered chains, lengths within 2% per level, lockup latches at tree changes | partition 6 chains of 1,272 and 1,273; top 6 chains of 582 and 583 with one lockup latch; all 30 shift through the final netlists, entered through the TAP | own scan check (`runs/top_route_8.rst`) | met |
-| partition utilization | 53% | 55.0% final (52% placed) | `runs/partition_build_4_eco.rst` | met, within its band |
+| top size | 13,000 cells planned, at most 39,000 synthesized | 8,729 logic cells (8,807 cells) | top's final sign-off run | met |
+| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 at every corner | partition +0.137 ns; top +0.112 ns; flat across both levels +0.112 ns | final sign-off runs; flat timing (`runs/top_route_9.rst`) | met |
+| hold at slow and fast | at or above 0 | partition +0.015 ns; top +0.070 ns; flat +0.052 ns | same runs | met |
+| scan | 30 placement-ordered chains, lengths within 2% per level, lockup latches at tree changes | partition 6 chains of 1,346 and 1,347; top 6 chains of 583 with one lockup latch; all 30 shift through the final netlists, entered through the TAP | own scan check (`runs/top_route_9.rst`) | met |
+| partition utilization | 53% | 55.0% final (52% placed) | own physical check (`runs/top_route_9.rst`) | met, within its band |
 | channels between partitions | at most 40 um | 39.8 um | `runs/top_placement.rst` | met |
 | outlines | partition at most 3,470,000 um², top at most 16,500,000 um² | 3,459,322 um² (2,270.88 x 1,523.34 um); 16,458,020 um² (4,622.08 x 3,560.76 um) | final sign-off runs | met |
-| top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.774 ns on the ninth top (2.005 ns on the eighth); symbol output at 2.527 ns against 2.777 ns | own physical check (`runs/top_route_9.rst`) | met |
-| partition clock tree | mean insertion at most 1.8 ns, skew at most 0.4 ns, slow corner | 1.515 ns mean, 0.487 ns skew in the fifth build (0.541 ns in the fourth), best of three tree designs | own physical check (`runs/top_route_9.rst`) | mean met; skew listed miss |
-| partitions' registers against the top's mean | within 0.5 ns in flat timing | about 0.65 ns | `runs/top_route_7_eco.rst` | listed miss |
-| static IR drop | 0.8% (9.6 mV) per level, full load and BIST | sign-off `ir`: partition 1.637 mV, top passes; own BIST run: partition at most 3.00 mV, top 7.19 mV | final sign-off runs, own IR check | met |
+| top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.775 ns (2.005 ns on the eighth top); symbol output at 2.509 ns against 2.777 ns | own physical check (`runs/top_route_9.rst`) | met |
+| partition clock tree | mean insertion at most 1.8 ns, skew at most 0.4 ns, slow corner | 1.517 ns mean, 0.487 ns skew in the fifth build (0.541 ns in the fourth), best of three tree designs | own physical check (`runs/top_route_9.rst`) | mean met; skew listed miss |
+| partitions' registers against the top's mean | within 0.5 ns in flat timing | 0.708 ns (2.483 against 1.775 ns) | flat timing's `register_offset` (`runs/top_route_9.rst`) | listed miss |
+| static IR drop | 0.8% (9.6 mV) per level, full load and BIST | sign-off `ir`: partition 1.637 mV, top passes; own BIST run: partition at most 2.75 mV, top 7.23 mV | final sign-off runs, own IR check (`runs/top_route_9.rst`) | met |
 | routing, antennas, DRC, LVS | clean | 0 route and antenna violations at both levels; DRC and LVS pass at both levels (the top's DRC with the partitions as black boxes) | full sign-off runs | met |
 | four-state run | no output unknown after reset | passes on RTL; fails on the final partition netlist (gate-model pessimism, cause and fix known) | `runs/four_state_netlist.rst` | listed miss |
-| full sign-off run | SIGNOFF PASS at each level | partition SIGNOFF PASS (fifth build); top not signed off (above) | final sign-off runs | partition met; top open |
+| full sign-off run | SIGNOFF PASS at each level | partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks) | final sign-off runs | met |
 | CI time | 20 minutes | 36.3 minutes on six cores, in a fresh clone of `e16ed30` beside other runs | `runs/ci_time.rst` | open |
 
 ## Building and testing
@@ -163,21 +135,22 @@ Closed:
   and final netlists from random starts, with coverage above 90% and the
   mutant bars met at both levels.
 - Both levels from synthesis to GDS with the project's floorplans, power
-  grids, scan stitching, clock trees and ECO rounds, and the partition
-  signed off (above).
+  grids, scan stitching, clock trees and ECO rounds, and both signed off
+  (above).
 - The register port's resets (a reset of either side applies no access
   but the abandoned write, and the core reset reaches the `clk_reg`
   handshake through a synchronizer), with the bench's new reset sweep, and
   the rise of `bist_mode` timed in the bist mode, with the flat timing
   check reporting it and refusing a bist mode that leaves it untimed.
-- The project's own checks on the eighth top and the partition's fourth
-  build: flat timing in all four
-  modes at both corners (setup +0.035 ns, hold +0.004 ns), static IR with BIST on all 20 macros
-  (partition at most 3.00 mV, top 7.19 mV, against 9.6 mV), the wide-metal check, scan shift through all 30 chains entered
-  through the TAP, and BIST through the TAP with a clean and a faulty macro.
-  Each was seen to fail on its bad input.
-- `make handoff` on the eighth top, all 46 views with a manifest,
-  with `doc/test.rst` and `doc/integration.rst` describing them.
+- The project's own checks on the ninth top and the partition's fifth
+  build: flat timing in all four modes at both corners (setup +0.112 ns,
+  hold +0.052 ns), static IR with BIST on all 20 macros (partition at most
+  2.75 mV, top 7.23 mV, against 9.6 mV), the wide-metal check, scan shift
+  through all 30 chains entered through the TAP, and BIST through the TAP
+  with a clean and a faulty macro. Each was seen to fail on its bad input.
+- `make handoff` on the ninth top and the partition's fifth build, all 46
+  views with a manifest, with `doc/test.rst` and `doc/integration.rst`
+  describing them.
 - CI: `make test` passed in a fresh clone of `76c00f4` in 39.4 minutes on
   six pinned cores, while two full sign-off runs shared the machine.
 
@@ -188,12 +161,10 @@ Open:
   the top's about 2, the two sign-off runs about 2 each, the own checks 1). It keeps every finished stage, so
   it can be run in parts, but it has not yet run end to end, and the
   figures above come from the stage-by-stage builds named in `runs/`.
-- The ninth top and its full sign-off run, on the current RTL and
-  constraints, with the partition rebuilt and signed off again beneath it.
 - The items in `signoff/pending`, each with its best figure and cause:
   the partition tree's skew (0.487 ns in the fifth build against 0.4 ns,
-  after three tree designs), the partitions' registers against the top's mean (about
-  0.68 ns against 0.5 ns, on the eighth top), and the four-state run on
+  after three tree designs), the partitions' registers against the top's mean
+  (0.708 ns against 0.5 ns, on the ninth top), and the four-state run on
   the final partition netlist
   (gate-model pessimism on a never-read macro output; the fix passes on a
   resynthesized netlist and waits for a partition build with new RTL,
