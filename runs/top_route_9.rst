@@ -299,6 +299,11 @@ The flat run's table::
     FAIL register_offset: partitions' registers +0.708 ns from the top's clk_core mean (at most 0.5 ns)
     PASS flat_timing: setup WNS 0.112 ns, hold WNS 0.052 ns over 4 modes
 
+The bench's ten runs took 49 s in the full run and 50 s in a run of
+``bench`` alone on a lightly loaded machine (``build/signoff14/top_bench``,
+load average 1.4 to 2.6), against the 40 s that sign-off advises; the
+longest are ``resets`` (10.4 s of wall time) and ``staging`` (7.0 s).
+
 The bad cases of the changed flat check fail as they must: the bist mode
 with the synchronizer's output held ("no setup path from the BIST
 synchronizer is timed in the bist mode") and port budgets that never pass

@@ -54,7 +54,7 @@ with the table of all runs in `runs/README.rst`.
 | target | specification | measured | from | status |
 |---|---|---|---|---|
 | symbol throughput | at most 1,440 cycles a period | 1,393 cycles (`FIGURE symbol_cycles`) | sign-off `bench` of both final runs | met |
-| testbench | every run passes, twelve runs at most, under 40 s together | partition 9 runs, top 10 runs and the faulty-macro bench pass; the top's 10 runs took 49 s together on a loaded machine, which sign-off notes without failing | both final sign-off runs | runs pass; time open |
+| testbench | every run passes, twelve runs at most, under 40 s together | partition 9 runs, top 10 runs and the faulty-macro bench pass; the top's 10 runs took 49 s together in the top's full run and 50 s on a lightly loaded machine (`--only bench`, load average under 3; `resets` 10.4 s, `staging` 7.0 s), which sign-off notes without failing | both final sign-off runs; `runs/top_route_9.rst` | runs pass; time open |
 | coverage | 90% of lines and branches | partition 99.74% lines, 98.8% branches; top 99.8% lines, 98.5% branches | both final sign-off runs | met |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 70%; top 90% and 85% by the design's own bench, survivors in `runs/open_items.rst` | both final sign-off runs | met |
 | partition size | at most 108,000 cells (locked ceiling) | 54,231 logic cells synthesized | partition's final sign-off run | met |
