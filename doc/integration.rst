@@ -11,19 +11,25 @@ and TopMetal2 carries only the supply trunks. The chip sees only the top:
 its LEF, Liberty views, netlists, parasitics and constraints.
 
 ``make -j3 handoff`` writes every view into ``build/handoff`` from the final
-databases and sign-off's extraction of them. At this commit the final
-databases are the partition's fourth build after its second ECO round
-(``eco2``, ``PARTITION_WORK=build/rake_partition_b4``) and the eighth top
-after its fourth ECO round (``eco4``, ``TOP_WORK=build/rake_top_b5``). The
-extraction is that of the full
-sign-off run of each level (``PARTITION_SIGNOFF=build/signoff/rake_partition``,
+databases and sign-off's extraction of them, 46 files in all. The final
+databases are the partition's fifth build after its second ECO round
+(``eco2``, ``PARTITION_WORK=build/rake_partition``, with its routed views in
+``build/rake_partition/abstract_routed``) and the ninth top after its second
+ECO round (``eco2``, ``TOP_WORK=build/rake_top``), both the defaults. The
+extraction is that of the full sign-off run of each level
+(``PARTITION_SIGNOFF=build/signoff/rake_partition``,
 ``TOP_SIGNOFF=build/signoff/rake_top``). The hand-off's ``MANIFEST.txt`` lists each file
 with its size, checksum and source, the commit, and the figures that change
 with every rebuild, such as the clock latencies. The figures below name the
 database or run they come from. Those taken from an earlier database say
 so.
 
-The block is not signed off. What is still open is listed at the end.
+Both levels are signed off. Each final database has a full
+``signoff run --record`` that ends in SIGNOFF PASS, the partition with 29
+checks, setup +0.137 ns and hold +0.015 ns, and the top with 30 checks,
+setup +0.112 ns and hold +0.070 ns. The top's DRC and LVS take the
+partitions as black boxes, which pass at their own level. The block is not
+released, and what is still open is listed at the end.
 
 Outline and pins
 ----------------
@@ -47,26 +53,26 @@ position in ``lef/rake_top.pins``.
        ``smp_data[127:0]``
      - west
      - Metal3
-     - y 1,582.56 to 1,948.80
+     - y 1,583.40 to 1,963.50
      - 0.20 by 0.72
    * - Finger link
      - ``fng_valid``, ``fng_ready``, ``fng_data[31:0]``
      - west
      - Metal3
-     - y 1,832.04 to 1,926.12
+     - y 1,831.62 to 1,951.32
      - 0.20 by 0.72
    * - Symbols
      - ``sym_valid``, ``sym_ready``, ``sym_user[5:0]``, ``sym_data[31:0]``
      - east
      - Metal3
-     - y 1,646.40 to 1,831.20
+     - y 1,640.10 to 1,837.50
      - 0.20 by 0.72
    * - Register port
      - ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr[9:0]``,
        ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
      - south
      - TopMetal1
-     - x 1,837.04 to 2,407.04
+     - x 1,723.04 to 2,354.60
      - 1.64 by 3.28
    * - Scan
      - ``scan_en``, ``scan_in[29:0]``, ``scan_out[29:0]``
@@ -78,7 +84,7 @@ position in ``lef/rake_top.pins``.
      - ``rst_reg_n``, ``rst_core_n``
      - south
      - TopMetal1
-     - x 2,110.64 and 2,115.20
+     - x 2,142.56 and 2,147.12
      - 1.64 by 3.28
    * - Clocks
      - ``clk_core``, ``clk_reg``, ``tck``
@@ -90,7 +96,7 @@ position in ``lef/rake_top.pins``.
      - ``tap_tms``, ``trst_n``, ``tap_tdi``, ``tap_tdo``
      - south
      - TopMetal1
-     - x 2,765.00 to 2,778.68
+     - x 2,644.16 to 2,680.64
      - 1.64 by 3.28
    * - Supply
      - ``VDD``, ``VSS``
@@ -170,8 +176,8 @@ supply trunks*, section Trunks clear of the pin fields).
 
 The current figures below are estimates, because both rest on the SRAMs'
 typical power views at the typical corner, and the top counts each partition
-as one instance at its own power. Both were measured on earlier databases
-and have not been measured again on the final ones.
+as one instance at its own power. Both were measured on the final
+databases.
 
 .. list-table::
    :header-rows: 1
@@ -182,22 +188,22 @@ and have not been measured again on the final ones.
      - Current per rail
      - From
    * - Full load, sign-off's workload of 48 users
-     - 443.2 mW
-     - 369 mA
-     - sign-off's power check of the fifth top (run record *Top on the
-       keep-in abstract: four trials and the final build*)
+     - 373.8 mW
+     - 312 mA
+     - sign-off's power check of the ninth top (run record *Top, ninth
+       build: register-port resets, BIST entry timed, BIST register kept*)
    * - BIST on all 20 macros
-     - 589.4 mW
-     - 491 mA
-     - ``make -f flow/own_checks.mk check-ir`` on the second build of both
-       levels (run record *Own checks on the second build of both levels*)
+     - 525.3 mW
+     - 438 mA
+     - ``make -f flow/own_checks.mk check-ir`` on the final databases of
+       both levels (same run record, section Own checks)
    * - 1.25 times the heavier (BIST)
-     - 737 mW
-     - 614 mA
+     - 657 mW
+     - 547 mA
      - the design case of the IR limit
 
-At 614 mA each of the ten taps of a rail carries about 61 mA when the chip
-feeds them evenly, or 15 to 20 mA a pin.
+At 547 mA each of the ten taps of a rail carries about 55 mA when the chip
+feeds them evenly, or 14 to 18 mA a pin.
 
 The block's static drop is limited to 2% per rail at 1.25 times the heavier
 case's power. The specification gives each level 0.8% (9.6 mV) at the
@@ -222,22 +228,16 @@ estimates, and the worst rail of each level is given.
      - 7.04 mV (0.59%)
      - 31.13 mV (2.59%)
      - *Top power grid: bridges across the split supply trunks*
-   * - every strap over a partition strap, routed (partition's fourth
-       build and seventh top, before their ECO rounds and after them)
-     - 3.00 mV (0.25%)
-     - 7.14 mV (0.59%)
-     - *Top, seventh build: new partition views, tree offsets, grid clear
-       of the pin fields*
+   * - every strap over a partition strap, routed (final databases)
+     - 2.75 mV (0.23%)
+     - 7.23 mV (0.60%)
+     - *Top, ninth build: register-port resets, BIST entry timed, BIST
+       register kept*
 
-On the routed fourth partition build and seventh top the two levels add up
-to 10.14 mV (0.85%), or 12.68 mV (1.06%) at 1.25 times the power, which
-leaves 11.3 mV (0.94%) of the 2% to the chip's grid. The same check on the
-partition's final database (``eco2``) reads the same 3.00 mV, and
-sign-off's own IR check reads 1.637 mV there (run record *Partition, fourth
-build: ECO round and full sign-off*). On the final top, the eighth build
-after its fourth ECO round, the project's check reads 7.19 mV (0.60%) and
-sign-off's ``ir`` passes (run record *Top, eighth build: both bus copies
-kept, final partition views from the start*).
+On the final databases the two levels add up to 9.98 mV (0.83%), or
+12.48 mV (1.04%) at 1.25 times the power, which leaves 11.5 mV (0.96%) of
+the 2% to the chip's grid. Sign-off's own IR check, at the full-load power,
+reads 0.771 mV on the partition and 6.22 mV on the top.
 
 Clocks
 ------
@@ -276,12 +276,14 @@ because the chains step between their trees (lockup latch in chain 29). In
 capture the test clock may also give one slow pulse on both clocks, as
 described in Test, section Scan protocol.
 
-The latency from each clock pin is given below for the final databases.
-The top's figures at the slow and fast corners are those of the flow's
-final report of the eighth top's fourth ECO round, on the flow's own
-extraction, which reads the mean about 0.09 ns earlier than sign-off's
-(2.004 ns on the third round). The top's registers are counted as sign-off counts them for
-the port budgets, midway between early and late arrival. A partition
+The latency from each clock pin is given below for the final databases, as
+the hand-off's ``MANIFEST.txt`` lists it. It is measured on sign-off's
+extraction in the sessions that write the top's Liberty views, so the clock
+pins have no driving cell. The top's registers are counted as sign-off
+counts them for the port budgets, midway between early and late arrival,
+and the partitions' pins are given from early to late arrival. Sign-off,
+which drives every input with an ``sg13g2_buf_4``, reads each mean 0.02 to
+0.06 ns later, ``clk_core`` at 1.775 ns at the slow corner. A partition
 register's latency is the arrival at its partition's ``clk_core`` pin plus
 the partition's own tree, which the column inside a partition gives from
 the clock tree arcs of the partition's views. The partition's SRAMs are
@@ -299,27 +301,31 @@ is a macro clock pin.
      - ``clk_reg`` (mean)
      - ``tck`` (mean)
    * - slow
-     - 1.585 to 2.153 (1.918)
-     - 1.172 to 1.180
-     - 1.014 to 1.862
-     - 1.922
-     - 0.868
+     - 1.415 to 1.860 (1.715)
+     - 0.876 to 1.011
+     - 1.054 to 1.833
+     - 1.685
+     - 0.985
    * - fast
-     - 0.900 to 1.175 (1.020)
-     - 0.722 to 0.730
-     - 0.521 to 0.957
-     - 0.947
-     - 0.477
+     - 0.717 to 0.934 (0.831)
+     - 0.459 to 0.535
+     - 0.560 to 0.934
+     - 0.768
+     - 0.536
 
 The top delays the roots of its ``clk_core`` and ``clk_reg`` trees with
 buffers, so that fewer hold cells are needed between the top and the
 partitions, which is why ``clk_reg`` arrives about as late as ``clk_core``.
-At the eighth top's tree stage two buffers ahead of the ``clk_core`` root
+At the ninth top's tree stage two buffers ahead of the ``clk_core`` root
 took the register mean from 1.686 to 1.867 ns, and nine ahead of
-``clk_reg`` took it from 1.014 to 1.860 ns (the stage's estimate at the
+``clk_reg`` took it from 1.039 to 1.885 ns (the stage's estimate at the
 slow corner). The output slice in front of the symbol pins is clocked
-earliest, at 1.585 to 1.616 ns at the slow corner (about 0.3 ns before the
-mean) and 0.900 to 0.922 ns at the fast one, in the same final report.
+earliest, at 1.475 to 1.504 ns at the slow corner, about 0.3 ns before
+sign-off's mean, so the worst symbol output (``sym_data[23]``) leaves
+2.509 ns after the ``clk_core`` edge at its pin, against the 2.78 ns given
+under Port budgets (the project's physical check of the final top). At the
+fast corner the flow's final report clocks the slice at 0.762 to 0.781 ns,
+on its own extraction.
 
 Every signal port meets a register of the top and none of a partition, so
 the chip's timing against the block depends on the top's registers only. The symbol outputs
@@ -350,7 +356,8 @@ with ``tap_tms`` high. Each reset may be asserted alone.
      - the ``clk_reg`` side of the register port
    * - ``trst_n``
      - 2 ``tck`` cycles
-     - the TAP, which returns to IDCODE with both test modes off
+     - the TAP, which returns to IDCODE with both test modes off (the
+       IDCODE manufacturer field is 0 until the chip assigns one)
 
 The minimum lengths assume the functional clocks are running. After a BIST
 run the TAP must first leave MBIST_RUN (Test-Logic-Reset or ``trst_n``),
@@ -465,6 +472,11 @@ Views and corners
    * - SDC
      - ``sdc/``
      - the four modes, their resolved copies and the views' constraints
+   * - Scan
+     - ``scan/rake_top.chains``, ``rake_top.chains.tsv``
+     - the order of the 30 chains at the top's ports, 24 of 1,346 or
+       1,347 registers through the partitions and 6 of 583 through the
+       top's own registers, with one lockup latch in chain 29
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``. Inside the partitions the macros' fast corner is the
@@ -480,69 +492,47 @@ The partition's views are written the same way, one corner to a session,
 on sign-off's extraction of that corner of the final partition, whose
 parasitics are those of the handed-off SPEF.
 
+Flat timing across both levels on the final databases, with sign-off's
+extraction of both, reads setup +0.112 ns and hold +0.052 ns in the four
+modes, with the top's port budgets measured over the top's own registers as
+in its sign-off. It includes the rise of ``bist_mode`` in the bist mode,
+with +3.189 ns of setup at the slow corner and +0.594 ns of hold at the
+fast one (run record *Top, ninth build: register-port resets, BIST entry
+timed, BIST register kept*). On the seventh top the top's sign-off through
+the views read 0.08 to 0.23 ns better than flat timing at the partitions'
+edges (run record *Top, seventh build: ECO rounds against the partition's
+final views*, section Flat timing and the boundary paths).
+
 Open items
 ----------
 
-* The block is not signed off at the top. The partition's final database
-  has SIGNOFF PASS in a full ``signoff run --record`` (29 checks, setup
-  +0.200 ns, hold +0.039 ns, run record *Partition, fourth build: ECO round
-  and full sign-off*). The seventh top's full run failed ``rtl`` because
-  synthesis had merged the sample packer's equal ``west_bus`` and
-  ``east_bus`` registers, so the west partitions were fed from the east
-  copy. The eighth top writes each bus in its own ``always_ff`` block with
-  a keep attribute, and both copies (81 bits each) survive its synthesis.
-  The full run of its third ECO round passes setup (+0.114 ns) and hold
-  (+0.052 ns) in every mode at every corner, LVS, equivalence, gatesim and
-  IR, and fails on one pin over the capacitance limit (323 fF against
-  300 fF), one register clock pin's slew at the typical corner (258 ps
-  against 150 ps) and one register that ``rtl`` cannot pair, because
-  synthesis merged the BIST controller's ``command[13]`` with ``mode_seen``.
-  The fourth round repairs the capacitance with a wider margin. Its full
-  run passes setup (+0.132 ns), hold (+0.046 ns) and the capacitance
-  limits, DRC and LVS, and fails only the clock pin and the unpaired
-  register above, both listed as open (run record *Top, eighth build:
-  both bus copies kept, final partition views from the start*).
-* ``make handoff`` writes its views from the final databases once the
-  top's final sign-off run has ended, and it has not yet run on the
-  fourth round.
-* The project's four-state run on the final netlists fails. The first two
-  symbols leave with ``sym_valid`` asserted and ``sym_data[7:0]`` unknown,
-  where the run on RTL and the run on the third ECO rounds' netlists pass
-  (Test, section Simulation on the netlists). The unknown is pessimism of
-  the gate models. The coefficient store's macro output, which no read has
-  set since reset, meets itself on two reconvergent paths of the mapped
-  select that answers a reseed read with zeros, so the gates give an
-  unknown where the result is 0 for either value. The fix ends the
-  initialization pass with a read of word 0 in place of the write of word
-  511, which is unused. It passes on a resynthesized partition and needs a
-  new partition build (run record *Four-state run on the partition
-  netlist: cause of the unknown symbols*).
-* The eighth top's first ECO round started from setup -0.626 ns
-  (``sym_valid`` into the output slice) and hold -0.088 ns. It buffered 40
-  capacitance, 6 slew and 3 fanout pins (44 buffers), sized up 8 cells and
-  added 1 hold cell. Its setup repair keeps every buffer
-  (``-skip_buffer_removal``), because removing one stopped the incremental
-  global route with GRT-0703. The second round started from setup
-  +0.138 ns and buffered 11 capacitance pins. Both rounds routed with 0
-  violations and 0 antenna violations, and the flow's final report reads
-  setup +0.173 ns and hold +0.101 ns on its own extraction.
-* The partition's tree skew is 0.541 ns against 0.4 ns on sign-off's
-  extraction of its second ECO round, after three tree designs. This is
-  inside the partition and does not change the latencies above.
-* The partitions' registers land about 0.65 ns after the top's mean clock
-  arrival on the seventh top, against 0.5 ns, because the trunk and spine
-  reach the partitions' pins late and the symbol budget bounds the top's
-  mean (run record *Top, seventh build: new partition views, tree offsets,
-  grid clear of the pin fields*). On the eighth top it is about 0.68 ns,
-  with the partitions' pins at 1.17 to 1.18 ns and the top's mean at
-  2.004 ns, just over its own bound of 2.0 ns.
-* Flat timing across both levels reads setup +0.035 ns and hold +0.004 ns
-  on the final databases in
-  the four modes, with the top's port budgets measured over the top's own
-  registers as in its sign-off. On the seventh top the top's sign-off
-  through the views read 0.08 to 0.23 ns better than flat timing at the
-  partitions' edges (run record *Top, seventh build: ECO rounds against
-  the partition's final views*, section Flat timing and the boundary
-  paths).
-* The power figures under Supply come from earlier databases.
-* The IDCODE manufacturer field is 0 until the chip assigns one.
+* The release. ``make signoff`` from a clean checkout takes about 11 hours
+  and has not yet run end to end, and no ``--release`` run has been made.
+  The figures above come from the stage-by-stage builds named in their run
+  records.
+* The partition's tree skew is 0.487 ns against 0.4 ns on sign-off's
+  extraction of its fifth build, after three tree designs, with its mean of
+  1.517 ns inside the 1.8 ns bound. This is inside the partition and does
+  not change the latencies above.
+* The partitions' registers land 0.708 ns after the top's mean clock
+  arrival on the ninth top, against 0.5 ns (2.483 against 1.775 ns in flat
+  timing, ``func`` at the slow corner). The trunk and spine reach the
+  partitions' pins late, the partition's tree adds its mean of 1.517 ns,
+  and the symbol budget bounds the top's mean at 2.0 ns (run record *Top,
+  ninth build: register-port resets, BIST entry timed, BIST register
+  kept*).
+* The project's four-state run on the final partition netlist fails. The
+  first two symbols leave with ``sym_valid`` asserted and ``sym_data[7:0]``
+  unknown, where the run on RTL passes (Test, section Simulation on the
+  netlists). The unknown is pessimism of the gate models. The coefficient
+  store's macro output, which no read has set since reset, meets itself on
+  two reconvergent paths of the mapped select that answers a reseed read
+  with zeros, so the gates give an unknown where the result is 0 for either
+  value. The fix ends the initialization pass with a read of word 0 in
+  place of the write of word 511, which is unused. It passes on a
+  resynthesized partition and needs a new partition build (run record
+  *Four-state run on the partition netlist: cause of the unknown symbols*).
+* CI time, 39.4 minutes against the aim of 20 (run record *CI time on six
+  cores*).
+* Surviving mutants and known weaknesses are listed in the run record
+  *Surviving mutants and known weaknesses*.

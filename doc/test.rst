@@ -17,17 +17,16 @@ from the final databases: the full chain order
 (``rake_top/scan/rake_top.chains``), the final and scan-inserted netlists
 (``rake_top/netlist``, ``rake_partition/netlist``) and the constraints of the
 four modes (``rake_top/sdc``). Its ``MANIFEST.txt`` names the databases and
-the commit that every file came from. On the final databases it runs
-once the top's final sign-off run has ended.
+the commit that every file came from. The final databases are the
+partition's fifth build and the ninth top, each after its second ECO round
+(``eco2``), and both levels have passed a full sign-off run.
 
 Scan chains
 -----------
 
-The partition's rows are taken from the scan view that ``make handoff``
-traced in the partition's final database, its fourth build after its
-second ECO round. The top's rows are those of the eighth top's scan stitch
-report, and the lockup latch's place is read from its final netlist after
-the fourth ECO round. The four partitions are copies of one layout, so
+The rows are taken from the scan view that ``make handoff`` traced in the
+final databases, and they agree with the scan stitch reports of both levels
+(``scan_chains.rpt``). The four partitions are copies of one layout, so
 their chains hold the same cells in the same order. Cell names
 are as in the netlists, where each one is a single escaped identifier, and a
 partition's cells are named from their instance (for example
@@ -35,11 +34,7 @@ partition's cells are named from their instance (for example
 is the number of shift cycles. No chain inverts its data.
 
 The partition's chains hold 8,077 registers, 1,346 or 1,347 to a chain
-(0.07% apart), and the top's hold 3,497, 582 or 583 to a chain (0.17%
-apart). The lattice schedule's byte copies and the finger table's fix have
-added 442 registers to the partition since its second build, so its chains
-are 74 cells longer than before. The west copy of the sample packer's bus
-added 81 registers to the top in its eighth build.
+(0.07% apart), and the top's hold 3,498, 583 to every chain.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -199,45 +194,45 @@ added 81 registers to the top in its eighth build.
      - ``rake_top``
      - 583
      - ``clk_core``
-     - ``u_register_block.cfg_slot_forget[143]$_DFFE_PN0P_``
-     - ``u_register_block.slot_code[147]$_DFFE_PN0P_``
+     - ``u_sample_packer.west_bus[35]$_DFF_PN0_``
+     - ``u_register_block.slot_code[185]$_DFFE_PN0P_``
    * - 25
      - ``rake_top``
      - 583
      - ``clk_core``
-     - ``u_register_block.slot_code[166]$_DFFE_PN0P_``
-     - ``u_sample_packer.queue_data[1][38]$_DFFE_PP_``
+     - ``u_register_block.slot_forget[173]$_DFFE_PN1P_``
+     - ``u_symbol_merger.g_port[2].u_port_stage.out_data[15]$_DFFE_PP_``
    * - 26
      - ``rake_top``
      - 583
      - ``clk_core``
-     - ``u_symbol_merger.g_west_lane[2].u_middle_stage.skid_valid$_DFFE_PN0P_``
-     - ``u_finger_unit.u_west_stage.out_data[15]$_DFFE_PP_``
+     - ``u_symbol_merger.g_west_lane[2].u_middle_stage.skid_data[10]$_DFF_P_``
+     - ``u_register_block.access_addr[0]$_DFFE_PP_``
    * - 27
      - ``rake_top``
      - 583
      - ``clk_core``
-     - ``u_finger_unit.head_data[17]$_DFFE_PP_``
-     - ``u_sample_packer.queue_data[3][79]$_DFFE_PP_``
+     - ``u_register_block.part_overflow[7]$_DFF_PN0_``
+     - ``u_sample_packer.input_data[12]$_DFF_P_``
    * - 28
      - ``rake_top``
      - 583
      - ``clk_core``
-     - ``u_sample_packer.queue_data[1][15]$_DFFE_PP_``
-     - ``u_register_block.cfg_slot_forget[81]$_DFFE_PN1P_``
+     - ``u_sample_packer.queue_data[3][36]$_DFFE_PP_``
+     - ``u_sample_packer.east_bus[61]$_DFF_PN0_``
    * - 29
      - ``rake_top``
-     - 582
-     - ``clk_core`` to position 499, lockup latch ``scan_lockup_29_0`` at 500, ``clk_reg`` from 501
-     - ``u_register_block.slot_code[62]$_DFFE_PN0P_``
-     - ``u_register_port.request_wdata[21]$_DFFE_PN_``
+     - 583
+     - ``clk_core`` to position 500, lockup latch ``scan_lockup_29_0`` at 501, ``clk_reg`` from 502
+     - ``u_register_block.cfg_slot_enable[20]$_DFFE_PN0P_``
+     - ``u_register_port.request_wdata[19]$_DFFE_PN_``
 
 The partitions' chains lie on the partition's ``clk_core`` tree alone, which
 the top feeds from its own ``clk_core`` tree, so they need no lockup latch.
 The top's chains 24 to 28 lie on ``clk_core``. Chain 29 changes tree once,
-from ``clk_core`` after position 499
-(``u_register_block.cfg_slot_forget[25]$_DFFE_PN1P_``) to ``clk_reg`` at
-position 501 (``u_register_port.request_wdata[14]$_DFFE_PN_``). The lockup
+from ``clk_core`` after position 500
+(``u_register_block.cfg_slot_forget[18]$_DFFE_PN1P_``) to ``clk_reg`` at
+position 502 (``u_register_port.reg_rdata[22]$_DFFE_PN0P_``). The lockup
 latch ``scan_lockup_29_0`` (``sg13g2_dllrq_1``) stands between them.
 It is clocked by ``clk_core`` and is transparent while that clock is low, so
 it adds no shift cycle. The scan view lists it as a cell of its own.
@@ -269,10 +264,10 @@ Run-Test/Idle with ``tap_tms`` low, or stop ``tck``).
 edge of the test clock. The clock gates (``sg13g2_slgcp_1``) take
 ``scan_en`` as their test enable, so every gated clock runs. The scan ports
 keep 45% of the 40 ns period outside the block, counted from the mean clock
-arrival at the top's registers. On the final top that arrival is 1.92 ns
-after the edge at the ``clk_core`` pin at the slow corner and 1.02 ns at
-the fast one (flow's final report of the eighth top's fourth ECO round, on
-the flow's own extraction). At the pins this means:
+arrival at the top's registers. On the final top that arrival is 1.71 ns
+after the edge at the ``clk_core`` pin at the slow corner and 0.87 ns at
+the fast one (the flow's final report of the top's ``eco2``, on the flow's
+own extraction). At the pins this means:
 
 * ``scan_in`` and ``scan_en`` change between 2 ns and 18 ns after a rising
   edge of the test clock;
@@ -280,11 +275,10 @@ the flow's own extraction). At the pins this means:
   rising edge.
 
 The window holds for arrivals of up to 2 ns at the slow corner, so the
-strobe at 24 ns has 0.08 ns to spare on the final top. Sign-off's setup
-and hold on the final top at both corners in every mode, the chain ports
-included, read +0.132 ns and +0.046 ns on the final fourth ECO round (full
-run, run record *Top, eighth build: both bus copies kept, final partition
-views from the start*).
+strobe at 24 ns has 0.29 ns to spare on the final top. Sign-off's setup
+and hold on the final top at every corner in every mode, the chain ports
+included, read +0.112 ns and +0.070 ns (full run, run record *Top, ninth
+build: register-port resets, BIST entry timed, BIST register kept*).
 
 **Capture.** ``scan_en`` falls after the last shift edge, within the same
 18 ns, and the first capture edge comes at least 40 ns after that shift
@@ -590,58 +584,46 @@ Simulation on the netlists
 
 The project's own benches run these protocols on netlists that
 ``tools/odb_to_verilog.tcl`` writes from the final databases, with the kit's
-cell models and delayed register outputs (``flow/own_checks.mk``). On the
-final databases they run as ``make -k -f flow/own_checks.mk own-checks``
-with ``PARTITION_ODB`` and ``TOP_ODB`` set to the two databases and
-``DFT_WORK=build/dft12b``, one bench after the other. The column below is
-the eighth top's third ECO round, whose netlist differs from the final
-fourth round's only by repair buffers, and the same benches on the fourth
-round had not ended at this commit. Their results go into the run record *Top, eighth build: both bus copies
-kept, final partition views from the start*. The partition's netlist is
-unchanged, so the shift through its own chains is that of the same benches
-on the seventh top (``DFT_WORK=build/dft11``, whose netlists matched
-sign-off's byte for byte, run record *Top, seventh build: ECO rounds
-against the partition's final views*). The four-state row is the run with
-the partition's final netlist under the top's RTL. The earlier column is
-the third ECO rounds of both levels (run record *Own checks on the third
-ECO rounds of both levels*).
+cell models and delayed register outputs (``flow/own_checks.mk``, whose
+default databases are the final ones). They ran as
+``make -k -f flow/own_checks.mk own-checks`` with ``DFT_WORK=build/dft14``
+(run record *Top, ninth build: register-port resets, BIST entry timed, BIST
+register kept*, section Own checks). The first row reads the partition's
+netlist alone, and the others read the top's netlist with the partition's
+in its four instances.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 50
 
    * - Check
-     - Partition ``eco2``, top ``eco3``
-     - Third ECO rounds
+     - Result on the final netlists
    * - Shift through the partition's six chains alone: zeros, a single one
        that measures each length, a flush pattern and a random pattern
-     - pass, lengths 1,347 (one) and 1,346 (five)
-     - pass, lengths 1,273 (three) and 1,272 (three)
+     - pass, lengths 1,347 (one) and 1,346 (five), 8,077 scan registers
    * - Shift through all 30 chains of the top with its four partitions,
        SCAN_MODE entered through the TAP, the same patterns
-     - pass
-     - pass
+     - pass, every length as in the chain table, one lockup latch, 3,498
+       scan registers in the top and the TAP's 49 outside the chains
    * - BIST through the TAP, clean macros
-     - pass, MBIST_STATUS 0x000003 (map 00000)
      - pass, MBIST_STATUS 0x000003 (map 00000)
    * - BIST through the TAP with bit 17 of coefficient store 1 of
        ``u_partition_2`` stuck at 0
-     - pass, map 04000
      - pass, MBIST_STATUS 0x010001 (map 04000)
    * - Four-state run: no control output unknown after reset
      - fails, 2 unknown values
-     - pass
 
-The four-state run on the partition's final netlist fails. Of the two
-symbols that leave within its six periods, both carry ``sym_valid`` with
+The four-state run on the final netlists fails. Of the two symbols that
+leave within its six periods, both carry ``sym_valid`` with
 ``sym_data[7:0]`` unknown and a known user number (at 58,790 ns and
 71,289 ns), and ``FOUR-STATE FAIL: 2 unknown values`` closes the run. The
-same bench passes on RTL, and it passed on the third ECO rounds' netlists.
-The netlist first leaves the RTL at 58,203.74 ns, in the lattice engine's
-first coefficient word. A reseed read answers zeros without reading the
-macro, so the coefficient store's read register still holds the macro
-output, which no read has set since reset because the initialization pass
-only writes. The mapped select meets bit 15 of that register on two
+same bench passes on RTL. The cause was traced on the netlist of the
+partition's fourth build, which has the same RTL and fails at the same two
+symbols. That netlist first leaves the RTL at 58,203.74 ns, in the lattice
+engine's first coefficient word. A reseed read answers zeros without
+reading the macro, so the coefficient store's read register still holds the
+macro output, which no read has set since reset because the initialization
+pass only writes. The mapped select meets bit 15 of that register on two
 reconvergent paths and gives 0 for either value, where a four-state
 simulator gives an unknown. With the coefficient macros' output registers
 set to 0 the unchanged netlist passes. The fix ends the initialization

@@ -68,11 +68,11 @@ with the table of all runs in `runs/README.rst`.
 | top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.775 ns (2.005 ns on the eighth top); symbol output at 2.509 ns against 2.777 ns | own physical check (`runs/top_route_9.rst`) | met |
 | partition clock tree | mean insertion at most 1.8 ns, skew at most 0.4 ns, slow corner | 1.517 ns mean, 0.487 ns skew in the fifth build (0.541 ns in the fourth), best of three tree designs | own physical check (`runs/top_route_9.rst`) | mean met; skew listed miss |
 | partitions' registers against the top's mean | within 0.5 ns in flat timing | 0.708 ns (2.483 against 1.775 ns) | flat timing's `register_offset` (`runs/top_route_9.rst`) | listed miss |
-| static IR drop | 0.8% (9.6 mV) per level, full load and BIST | sign-off `ir`: partition 1.637 mV, top passes; own BIST run: partition at most 2.75 mV, top 7.23 mV | final sign-off runs, own IR check (`runs/top_route_9.rst`) | met |
+| static IR drop | 0.8% (9.6 mV) per level, full load and BIST | sign-off `ir`: partition 0.771 mV, top 6.22 mV; own BIST run: partition at most 2.75 mV, top 7.23 mV | final sign-off runs, own IR check (`runs/top_route_9.rst`) | met |
 | routing, antennas, DRC, LVS | clean | 0 route and antenna violations at both levels; DRC and LVS pass at both levels (the top's DRC with the partitions as black boxes) | full sign-off runs | met |
 | four-state run | no output unknown after reset | passes on RTL; fails on the final partition netlist (gate-model pessimism, cause and fix known) | `runs/four_state_netlist.rst` | listed miss |
 | full sign-off run | SIGNOFF PASS at each level | partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks) | final sign-off runs | met |
-| CI time | 20 minutes | 36.3 minutes on six cores, in a fresh clone of `e16ed30` beside other runs | `runs/ci_time.rst` | open |
+| CI time | 20 minutes | 39.4 minutes on six pinned cores in a fresh clone of `76c00f4` beside other runs; 2,364 s in the CI run of `53de784` | `runs/ci_time.rst`; CI | open |
 
 ## Building and testing
 
