@@ -110,3 +110,11 @@ Known weaknesses, found by reasoning or by the benches:
   change to the partition's RTL and a partition build.
 - The joint-process weight saturates for a pivot amplitude below about 64
   (the specification, section Lattice).
+- Sign-off and the flow time the design with the flow platform's copy of
+  the standard-cell Liberty (revision 0.1.3), and the kit's own
+  ``libs.ref`` views are a later revision (0.1.4). With the later views,
+  flat timing of the final databases reads -0.010 ns of setup over four
+  endpoints in partitions 0 and 2 (the coefficient store's ``read_q[1]``
+  into the lattice engine's ``acc_source[590]``), against +0.112 ns with
+  the platform's views (run record "Top, ninth build"). The design's setup
+  margin against the later revision is therefore about zero.
