@@ -222,6 +222,18 @@ needs a row in ``signoff/pending``. The top's synthesized netlist was
 written again at the start of this session from the same RTL; its 3,547
 flip-flops carry the same names as in the netlist that the first run read.
 
+A run with the release bars, ``signoff run signoff/rake_top.toml --release
+-j 6``, on the same databases (started at ``6ce2ef3``,
+``build/signoff14/top_release``, 68 minutes) also passes, its figures equal
+to those recorded above::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rake_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+At a release of over 10,000 cells sign-off leaves out the kit's extra DRC
+rules ("the kit's extra rules were not run"), which the full run above
+passed.
+
 In the bist mode the rise of ``bist_mode`` is the worst path into 53 of the
 endpoints that sign-off lists, at +3.189 ns of setup at the slow corner
 (``u_bist_controller.address[5]``) and +6.528 ns at the fast one.

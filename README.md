@@ -36,8 +36,9 @@ partitions' registers against the top's mean, and the four-state run on
 the final partition netlist.
 
 **The design is not released.** `make signoff` has not run end to end from
-a clean checkout, no `--release` run has been made, and the three items in
-`signoff/pending` are open.
+a clean checkout, and the three items in `signoff/pending` are open. The
+top's sign-off with the release bars (`--release`) passes on the final
+databases (`runs/top_route_9.rst`).
 
 The eighth top's third and fourth ECO rounds (`eco3`, `eco4` in
 `flow/backend_top.mk`) are kept outside the build and CI; they ran at
@@ -160,7 +161,11 @@ Open:
   here (the partition's back end about 4 at 8 threads in its fifth build,
   the top's about 2, the two sign-off runs about 2 each, the own checks 1). It keeps every finished stage, so
   it can be run in parts, but it has not yet run end to end, and the
-  figures above come from the stage-by-stage builds named in `runs/`.
+  figures above come from the stage-by-stage builds named in `runs/`. A
+  run in a clean clone of `4852961` reached the partition's detailed
+  route in this build machine's cache; its synthesized netlist, placed and
+  tree-stage databases are bit for bit those of the signed-off fifth build,
+  and its global route log matches line for line.
 - The items in `signoff/pending`, each with its best figure and cause:
   the partition tree's skew (0.487 ns in the fifth build against 0.4 ns,
   after three tree designs), the partitions' registers against the top's mean
