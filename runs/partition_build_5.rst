@@ -149,7 +149,20 @@ The mutant set on this netlist leaves the same survivors as before (4 and
 ``runs/open_items.rst``), and sign-off judged mutant 10 equivalent, so 27 of
 30 and 14 of 20 are caught, at 90% and 70% against 85% and 70%.
 
-The partition's own checks (tree skew, register offset, four-state run, IR
-with BIST) have not run on this build yet, and the items listed for the
-fourth build (tree skew, register offset, four-state run) are taken to
-stand for it until they do.
+The partition's own checks ran on this build beneath the ninth top (run
+record "Top, ninth build", section Own checks): tree mean 1.517 ns with
+0.487 ns of skew (listed), IR with BIST at most 2.75 mV, scan shift through
+its six chains, and the four-state run on its netlist, which still fails
+(listed).
+
+A run with the release bars, ``signoff run signoff/rake_partition.toml
+--release -j 6`` on the same database (started at ``b9d5bff``,
+``build/signoff14/partition_release``, 100 minutes beside a detailed route),
+also passes, its figures equal to the recorded ones::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rake_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+At a release of over 10,000 cells sign-off leaves out the kit's extra DRC
+rules, which the full run above passed. The bench's runs took 50 s there,
+over the 40 s that sign-off advises.
