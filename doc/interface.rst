@@ -540,8 +540,9 @@ until ``rst_core_n``, whose initialization pass rewrites every coefficient and
 energy word that the March overwrote. A core reset during BIST aborts the run
 (done reads 0). If MBIST_RUN is still loaded when the core leaves reset, a new
 run starts. A run cut short by Test-Logic-Reset, ``trst_n`` or an instruction
-that clears ``bist_mode`` leaves MBIST_STATUS at 0, and MBIST_RUN loaded again,
-even before the core reset, starts a new run.
+that clears ``bist_mode`` leaves MBIST_STATUS at 0. MBIST_RUN loaded again,
+even before the core reset and whether the last run finished or was cut short,
+starts a new run, and MBIST_STATUS reads 0 until it ends.
 
 Requests that meet
 ------------------
