@@ -992,7 +992,10 @@ complex 32-bit value is ``{re[15:0], im[15:0]}``, and a pair word is
 Eighteen lattices of 23 words take words 0 to 413, and 18 staging areas of four
 words take 416 to 487. After every core reset the initialization pass writes all
 lattice words (``K`` = 0, ``W`` = 0, ``E`` = ``E_INIT``, ``J`` = ``J_INIT``) and
-all staging words (0), about 500 cycles. ``init_done`` rises when it has finished.
+all staging words (0), about 500 cycles. Its last request reads word 0 in place of
+a write of unused word 511, so that each coefficient macro's output register
+holds a known word before the engine's first access. ``init_done`` rises when it
+has finished.
 
 Registers
 ---------

@@ -16,12 +16,15 @@ PYTHON_EXE ?= python3
 # (fourth build), the first round repaired the hold misses, and sign-off then
 # read three capacitance pins over by up to 10 fF on nets that the round had
 # timed on placement estimates; the second round, from the first one's
-# extraction, is final. The second build, on the stock tree, took three rounds.
+# extraction, met timing. The second build, on the stock tree, took three rounds.
+# A functional ECO (eco_init) on the second round's database then brings the
+# layout to the present RTL, and its database is final.
 # These names come before the targets that use them, since make expands a
 # target's prerequisites as it reads them.
-ECO_VARIANT = eco2
+ECO_VARIANT = eco_init
 PARTITION_VARIANTS = $(PARTITION_WORK)/results/$(PLATFORM)/rake_partition
 PARTITION_FINAL = $(PARTITION_VARIANTS)/$(ECO_VARIANT)
+PARTITION_RTL_SYNTH = $(PARTITION_VARIANTS)/rtl/1_2_yosys.v
 ECO_LOGS = $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/$(ECO_VARIANT)
 
 # Database that the views are written from, the final one unless another is
@@ -57,7 +60,7 @@ views-partition: $(ROUTED_ABSTRACT_DIR)/rake_partition.lef \
                  $(ROUTED_ABSTRACT_DIR)/rake_partition_slow.lib \
                  $(ROUTED_ABSTRACT_DIR)/rake_partition_typ.lib \
                  $(ROUTED_ABSTRACT_DIR)/rake_partition_fast.lib
-backend-partition: finish-partition views-partition
+backend-partition: finish-partition views-partition $(PARTITION_RTL_SYNTH)
 
 # Each stage reads the previous stage's database and restarts when it or the
 # stage's own scripts change.
@@ -143,6 +146,7 @@ endef
 $(eval $(call signoff_parasitics,base))
 $(eval $(call signoff_parasitics,eco))
 $(eval $(call signoff_parasitics,eco2))
+$(eval $(call signoff_parasitics,eco_init))
 
 # The round repairs on sign-off's extraction, with margins for the nets that it
 # changes, which it times on placement estimates.
@@ -160,6 +164,36 @@ $(eval $(call eco_round,eco,base,$(ECO_PARTITION_GRT_ARGS) ECO_SETUP_MARGIN=0.05
 $(eval $(call eco_round,eco2,eco,$(ECO_PARTITION_GRT_ARGS) ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_DESIGN_MARGIN=30 \
   ECO_SPEF_DIR=$(PARTITION_VARIANTS)/eco/signoff/parasitics ECO_SPEF_NAMES=$(ECO_SPEF_NAMES),\
   $(PARTITION_VARIANTS)/eco/signoff/parasitics/slow_1p08V_125C.spef))
+
+# Functional ECO: the initialization pass ends with a read of word 0
+# The layout is built from the coefficient store before that change
+# (flow/rake_partition/config.mk). The ECO patches the second timing round's
+# database with 26 cells, places only those and routes only the nets whose pins
+# changed. It reads sign-off's extraction for its timing reports alone, and
+# repairs nothing.
+$(PARTITION_VARIANTS)/eco_init/6_1_fill.odb: $(PARTITION_VARIANTS)/eco2/6_final.odb \
+    $(BACKEND_SCRIPTS)/eco_init_read.tcl $(PARTITION_VARIANTS)/eco2/signoff/parasitics/slow_1p08V_125C.spef
+	mkdir -p $(PARTITION_VARIANTS)/eco_init $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/eco_init
+	cp $(PARTITION_VARIANTS)/eco2/6_final.sdc $(PARTITION_VARIANTS)/eco_init/6_1_fill.sdc
+	/usr/bin/time -v -o $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/eco_init/6_eco.time \
+	  $(ORFS_BACKEND) FLOW_VARIANT=eco_init \
+	  ECO_INPUT_ODB=$(PARTITION_VARIANTS)/eco2/6_final.odb ECO_OUTPUT_ODB=$@ \
+	  ECO_SPEF_DIR=$(PARTITION_VARIANTS)/eco2/signoff/parasitics ECO_SPEF_NAMES=$(ECO_SPEF_NAMES) \
+	  RUN_SCRIPT=$(BACKEND_SCRIPTS)/eco_init_read.tcl RUN_LOG_NAME_STEM=6_eco run
+
+$(PARTITION_VARIANTS)/eco_init/6_final.odb: $(PARTITION_VARIANTS)/eco_init/6_1_fill.odb
+	cp $(PARTITION_VARIANTS)/eco_init/6_1_fill.sdc $(PARTITION_VARIANTS)/eco_init/6_final.sdc
+	/usr/bin/time -v -o $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/eco_init/6_report.time \
+	  $(ORFS_BACKEND) FLOW_VARIANT=eco_init do-6_report
+
+# Synthesis of the RTL itself, which sign-off's equivalence check compares the
+# final netlist with (files.synth)
+PARTITION_RTL_FILES = $(sort $(wildcard $(ROOT)/rtl/*.sv))
+$(PARTITION_RTL_SYNTH): $(PARTITION_RTL_FILES) $(BACKEND_SCRIPTS)/synth_netlist.tcl
+	mkdir -p $(PARTITION_VARIANTS)/rtl
+	cp $(ROOT)/flow/sdc/rake_partition.ports.tcl $(ROOT)/flow/sdc/rake_partition.func.sdc $(PARTITION_VARIANTS)/rtl/
+	$(ORFS_PARTITION) FLOW_VARIANT=rtl VERILOG_FILES="$(PARTITION_RTL_FILES)" $@
+	$(PYTHON) $(ROOT)/tools/cell_count.py $@ $(PARTITION_WORK)/reports/$(PLATFORM)/rake_partition/rtl/cell_count.txt
 
 # GDS
 $(PARTITION_FINAL)/6_final.gds: $(PARTITION_FINAL)/6_final.odb

@@ -133,14 +133,16 @@ module rake_coef_store (
       end
     end
 
-    // Request register, priority to the initialization pass, then the engine
+    // Request register, priority to the initialization pass, then the engine.
+    // The pass ends with a read of word 0 in place of a write of unused word
+    // 511, so that read_q holds a known word before the engine's first access.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         mem_enable <= 1'b0;
         mem_write <= 1'b0;
       end else if (!init_done) begin
         mem_enable <= 1'b1;
-        mem_write <= 1'b1;
+        mem_write <= init_addr != 9'd511;
       end else if (eng_enable[k]) begin
         mem_enable <= eng_write[k] || read_kind == ReadMacro || read_kind == ReadGains;
         mem_write <= eng_write[k];
@@ -152,7 +154,7 @@ module rake_coef_store (
 
     always_ff @(posedge clk) begin
       if (!init_done) begin
-        mem_addr <= init_addr;
+        mem_addr <= (init_addr == 9'd511) ? 9'd0 : init_addr;
         mem_wdata <= init_data;
       end else if (eng_enable[k]) begin
         mem_addr <= (read_kind == ReadGains) ? staging_addr : lattice_addr;

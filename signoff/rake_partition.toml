@@ -2,9 +2,16 @@ include = "signoff/rake_partition.limits.toml"
 design = "designs/rake_partition.json"
 
 [files]
-synth = "build/rake_partition/results/ihp-sg13g2/rake_partition/base/1_2_yosys.v"
-odb = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco2/6_final.odb"
-gds = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco2/6_final.gds"
+synth = "build/rake_partition/results/ihp-sg13g2/rake_partition/rtl/1_2_yosys.v"
+odb = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco_init/6_final.odb"
+gds = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco_init/6_final.gds"
+
+# The final database is a functional ECO on the second timing round's: the
+# initialization pass ends with a read of word 0 (flow/scripts/eco_init_read.tcl).
+# It adds cells and rewires, and leaves every other cell, pin and the tree alone.
+[frozen]
+start = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco2/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

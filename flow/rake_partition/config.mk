@@ -11,7 +11,15 @@ export DESIGN_NAME = rake_partition
 export PLATFORM = ihp-sg13g2
 
 # Synthesis
-export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+# The layout is built from the coefficient store as it stood before the
+# initialization pass ended with a read; the functional ECO on the routed
+# partition makes that change (flow/backend.mk). The copy takes the original's
+# place in the list, so that synthesis reads the files in the same order.
+# VERILOG_FILES = the RTL alone gives the synthesis that sign-off compares the
+# final netlist with.
+LAYOUT_BASE_RTL = $(PROJECT_ROOT)/flow/rake_partition/layout_base/rake_coef_store.sv
+export VERILOG_FILES ?= $(patsubst $(PROJECT_ROOT)/rtl/rake_coef_store.sv,$(LAYOUT_BASE_RTL),\
+                          $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth_netlist.tcl
 export SDC_FILE ?= $(PROJECT_ROOT)/flow/sdc/rake_partition.flow.sdc
