@@ -168,7 +168,7 @@ $(eval $(call eco_round,eco2,eco,$(ECO_PARTITION_GRT_ARGS) ECO_SETUP_MARGIN=0.05
 # Functional ECO: the initialization pass ends with a read of word 0
 # The layout is built from the coefficient store before that change
 # (flow/rake_partition/config.mk). The ECO patches the second timing round's
-# database with 26 cells, places only those and routes only the nets whose pins
+# database with 31 cells, places only those and routes only the nets whose pins
 # changed. It reads sign-off's extraction for its timing reports alone, and
 # repairs nothing.
 $(PARTITION_VARIANTS)/eco_init/6_1_fill.odb: $(PARTITION_VARIANTS)/eco2/6_final.odb \

@@ -15,7 +15,8 @@
 # the pass stands at word 511:
 #
 #   keep_n = !(!init_done & init_addr == 511)       one gate tree, shared
-#   D      = D_before & keep_n                      an AND2 at each of the 20 D pins
+#   D      = D_before & keep_n                      an AND2 at each of the 20 D pins,
+#                                                   keep_n buffered to them
 #
 # mem_write keeps its reset and mem_addr has none, as before. Only the new
 # cells are placed and legalized; every other cell stays where it is. Only the
@@ -154,22 +155,68 @@ new_cell eco_init_read_and_last sg13g2_and3_1 $at \
 new_cell eco_init_read_keep sg13g2_nand2b_1 $at \
   [dict create A_N [pin_net $init_done Q] B $last Y $keep_n]
 
-# One buffer for each macro's ten request registers, then an AND2 at each D pin
+# keep_n reaches the 20 AND2 cells through a buffer beside the decoder and one
+# buffer for each group of request registers. The registers of macro 1 stand
+# up to 1.2 mm apart, and the kit's fanout limit is 8, so the registers are
+# split in halves along the longer side of their box until each group holds at
+# most 8 and spans at most 300 um.
+proc location { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+proc groups { flops } {
+  set xs [lmap flop $flops { lindex [location $flop] 0 }]
+  set ys [lmap flop $flops { lindex [location $flop] 1 }]
+  set dx [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set dy [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $flops] <= 8 && max($dx, $dy) <= [ord::microns_to_dbu 300.0] } {
+    return [list $flops]
+  }
+  set axis [expr { $dx >= $dy ? 0 : 1 }]
+  set sorted [lsort -command [list compare_on $axis] $flops]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [groups [lrange $sorted 0 [expr { $half - 1 }]]] [groups [lrange $sorted $half end]]]
+}
+proc compare_on { axis a b } {
+  set ca [lindex [location $a] $axis]
+  set cb [lindex [location $b] $axis]
+  if { $ca != $cb } {
+    return [expr { $ca < $cb ? -1 : 1 }]
+  }
+  return [string compare [$a getName] [$b getName]]
+}
+
+set keep_root [new_net eco_init_read_keep_root]
+new_cell eco_init_read_keep_root_buf sg13g2_buf_8 $at [dict create A $keep_n X $keep_root]
+set flop_list {}
 dict for {k flops} $requests {
-  set keep [new_net eco_init_read_keep_$k]
-  new_cell eco_init_read_keep_buf_$k sg13g2_buf_2 [centre $flops] [dict create A $keep_n X $keep]
   set index 0
   foreach flop $flops {
+    lappend flop_list [list $flop ${k}_$index]
+    incr index
+  }
+}
+set tags [dict create]
+foreach entry $flop_list {
+  dict set tags [lindex $entry 0] [lindex $entry 1]
+}
+set group_index 0
+foreach group [groups [lmap entry $flop_list { lindex $entry 0 }]] {
+  set keep [new_net eco_init_read_keep_$group_index]
+  new_cell eco_init_read_keep_buf_$group_index sg13g2_buf_4 [centre $group] [dict create A $keep_root X $keep]
+  foreach flop $group {
+    set tag [dict get $tags $flop]
     set d_pin [$flop findITerm D]
     set before [pin_net $flop D]
     dict set dirty [$before getName] 1
-    set after [new_net eco_init_read_d_${k}_$index]
+    set after [new_net eco_init_read_d_$tag]
     $d_pin disconnect
     $d_pin connect $after
-    new_cell eco_init_read_and_${k}_$index sg13g2_and2_1 [centre [list $flop]] \
+    new_cell eco_init_read_and_$tag sg13g2_and2_1 [centre [list $flop]] \
       [dict create A $before B $keep X $after]
-    incr index
   }
+  utl::info FLW 99 "Group $group_index: [llength $group] request registers"
+  incr group_index
 }
 utl::info FLW 96 "[llength $new_insts] cells and [llength $new_nets] nets added"
 
