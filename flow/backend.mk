@@ -51,7 +51,7 @@ ORFS_BACKEND = $(ORFS_PARTITION) NUM_CORES=$(BACKEND_CORES) \
 backend_time = mkdir -p $(PARTITION_LOGS) && /usr/bin/time -v -o $(PARTITION_LOGS)/$(1).time
 
 .PHONY: cts-partition grt-partition route-partition finish-partition views-partition \
-        backend-partition
+        timing-views-partition backend-partition
 cts-partition: $(PARTITION_RESULTS)/4_cts.odb
 grt-partition: $(PARTITION_RESULTS)/5_1_grt.odb
 route-partition: $(PARTITION_RESULTS)/5_route.odb
@@ -60,7 +60,7 @@ views-partition: $(ROUTED_ABSTRACT_DIR)/rake_partition.lef \
                  $(ROUTED_ABSTRACT_DIR)/rake_partition_slow.lib \
                  $(ROUTED_ABSTRACT_DIR)/rake_partition_typ.lib \
                  $(ROUTED_ABSTRACT_DIR)/rake_partition_fast.lib
-backend-partition: finish-partition views-partition $(PARTITION_RTL_SYNTH)
+backend-partition: finish-partition views-partition timing-views-partition $(PARTITION_RTL_SYNTH)
 
 # Each stage reads the previous stage's database and restarts when it or the
 # stage's own scripts change.
@@ -218,6 +218,19 @@ VIEW_CORNER_slow = slow_1p08V_125C
 VIEW_CORNER_typ = typ_1p20V_25C
 VIEW_CORNER_fast = fast_1p32V_m40C
 VIEW_SIGNOFF_SPEF = $(if $(filter $(PARTITION_VARIANTS)/%/6_final.odb,$(VIEW_ODB)),$(dir $(VIEW_ODB))signoff/parasitics/slow_1p08V_125C.spef)
+# Views of the second timing round's database, which the top's back end is
+# timed on (flow/backend_top.mk), written in the same way
+TIMING_VARIANT = eco2
+TIMING_ABSTRACT_DIR = $(PARTITION_WORK)/abstract_$(TIMING_VARIANT)
+TIMING_ODB = $(PARTITION_VARIANTS)/$(TIMING_VARIANT)/6_final.odb
+timing-views-partition: $(TIMING_ABSTRACT_DIR)/rake_partition_slow.lib $(TIMING_ABSTRACT_DIR)/rake_partition_fast.lib
+$(TIMING_ABSTRACT_DIR)/rake_partition_%.lib: $(TIMING_ODB) $(VIEWS_SDC) $(FLOW_SDC) $(PARTITION_SDC) \
+    $(BACKEND_SCRIPTS)/backend_liberty.tcl $(PARTITION_VARIANTS)/$(TIMING_VARIANT)/signoff/parasitics/slow_1p08V_125C.spef
+	mkdir -p $(TIMING_ABSTRACT_DIR)
+	$(call eco_time,timing_views_$*) $(ORFS_ECO) CORNERS=$* VIEW_ODB=$(TIMING_ODB) VIEW_LIB=$@ TIMING_SDC=$(VIEWS_SDC) \
+	  VIEW_SPEF=$(PARTITION_VARIANTS)/$(TIMING_VARIANT)/signoff/parasitics/$(VIEW_CORNER_$*).spef \
+	  RUN_SCRIPT=$(BACKEND_SCRIPTS)/backend_liberty.tcl RUN_LOG_NAME_STEM=timing_views_$* run
+
 $(ROUTED_ABSTRACT_DIR)/rake_partition_%.lib: $(VIEW_ODB) $(VIEWS_SDC) $(FLOW_SDC) $(PARTITION_SDC) \
     $(BACKEND_SCRIPTS)/backend_liberty.tcl $(VIEW_SIGNOFF_SPEF)
 	mkdir -p $(ROUTED_ABSTRACT_DIR)

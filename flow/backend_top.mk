@@ -11,6 +11,12 @@ PYTHON_EXE ?= python3
 # unbuilt tree, so the top's tree is timed against views of a partition whose
 # own tree is built (make views-partition VIEW_ODB=<the tree stage's database> or later).
 TOP_PARTITION_VIEWS ?= $(PARTITION_WORK)/abstract_routed
+# The top's tree, repair and ECO rounds are timed on the views of the
+# partition's second timing round (eco2), on which the ninth top was built. The
+# functional ECO after it changes only the coefficient store's initialization
+# logic; it moves the final views' arcs by up to 19 ps, and sign-off times the
+# top on those.
+TOP_BUILD_VIEWS ?= $(TIMING_ABSTRACT_DIR)
 TOP_PARTITION_GDS ?= $(PARTITION_FINAL)/6_final.gds
 
 # Arguments for the setup repair after the tree, such as -max_iterations
@@ -27,8 +33,8 @@ TOP_GLOBAL_ROUTE_ARGS ?= -congestion_iterations 30 -congestion_report_iter_step 
 # spacing only adds insertion delay along the 4.6 mm spine.
 ORFS_TOP_BACKEND = $(ORFS_TOP) NUM_CORES=$(TOP_BACKEND_CORES) \
   TIMING_SDC=$(TOP_SDC) \
-  SLOW_LIB_FILES="$(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_PARTITION_VIEWS)/rake_partition_slow.lib" \
-  FAST_LIB_FILES="$(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_PARTITION_VIEWS)/rake_partition_fast.lib" \
+  SLOW_LIB_FILES="$(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_BUILD_VIEWS)/rake_partition_slow.lib" \
+  FAST_LIB_FILES="$(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_BUILD_VIEWS)/rake_partition_fast.lib" \
   CTS_BUF_LIST="sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
   CTS_BUF_DISTANCE=800 \
   PRE_CTS_TCL=$(TOP_SCRIPTS)/top_cts_trunk.tcl \
