@@ -12,10 +12,15 @@ its LEF, Liberty views, netlists, parasitics and constraints.
 
 ``make -j3 handoff`` writes every view into ``build/handoff`` from the final
 databases and sign-off's extraction of them, 46 files in all. The final
-databases are the partition's fifth build after its second ECO round
-(``eco2``, ``PARTITION_WORK=build/rake_partition``, with its routed views in
-``build/rake_partition/abstract_routed``) and the ninth top after its second
-ECO round (``eco2``, ``TOP_WORK=build/rake_top``), both the defaults. The
+databases are the partition's fifth build after its functional ECO
+(``eco_init``, ``PARTITION_WORK=build/rake_partition``, with its routed views
+in ``build/rake_partition/abstract_routed``) and the ninth top after its
+second ECO round (``eco2``, ``TOP_WORK=build/rake_top``), both the defaults.
+The functional ECO ends the coefficient store's initialization pass with a
+read of word 0; it added 31 cells to the partition's routed database and
+left its pins, placement and clock tree as they were. The top was built on
+the views of the partition before that ECO, which differ from the final
+ones by at most 19 ps, and is signed off on the final ones. The
 extraction is that of the full sign-off run of each level
 (``PARTITION_SIGNOFF=build/signoff/rake_partition``,
 ``TOP_SIGNOFF=build/signoff/rake_top``). The hand-off's ``MANIFEST.txt`` lists each file
@@ -25,8 +30,8 @@ database or run they come from. Those taken from an earlier database say
 so.
 
 Both levels are signed off. Each final database has a full
-``signoff run --record`` that ends in SIGNOFF PASS, the partition with 29
-checks, setup +0.137 ns and hold +0.015 ns, and the top with 30 checks,
+``signoff run --record`` that ends in SIGNOFF PASS, the partition with 30
+checks, setup +0.171 ns and hold +0.015 ns, and the top with 30 checks,
 setup +0.112 ns and hold +0.070 ns. The top's DRC and LVS take the
 partitions as black boxes, which pass at their own level. The block is not
 released, and what is still open is listed at the end.
@@ -507,9 +512,8 @@ Open items
 ----------
 
 * The release. ``make signoff`` from a clean checkout takes about 11 hours
-  and has not yet run end to end, and no ``--release`` run has been made.
-  The figures above come from the stage-by-stage builds named in their run
-  records.
+  and has not yet run end to end. The figures above come from the
+  stage-by-stage builds named in their run records.
 * The partition's tree skew is 0.487 ns against 0.4 ns on sign-off's
   extraction of its fifth build, after three tree designs, with its mean of
   1.517 ns inside the 1.8 ns bound. This is inside the partition and does
@@ -521,17 +525,6 @@ Open items
   and the symbol budget bounds the top's mean at 2.0 ns (run record *Top,
   ninth build: register-port resets, BIST entry timed, BIST register
   kept*).
-* The project's four-state run on the final partition netlist fails. The
-  first two symbols leave with ``sym_valid`` asserted and ``sym_data[7:0]``
-  unknown, where the run on RTL passes (Test, section Simulation on the
-  netlists). The unknown is pessimism of the gate models. The coefficient
-  store's macro output, which no read has set since reset, meets itself on
-  two reconvergent paths of the mapped select that answers a reseed read
-  with zeros, so the gates give an unknown where the result is 0 for either
-  value. The fix ends the initialization pass with a read of word 0 in
-  place of the write of word 511, which is unused. It passes on a
-  resynthesized partition and needs a new partition build (run record
-  *Four-state run on the partition netlist: cause of the unknown symbols*).
 * CI time, 39.4 minutes against the aim of 20 (run record *CI time on six
   cores*).
 * Surviving mutants and known weaknesses are listed in the run record

@@ -18,8 +18,9 @@ from the final databases: the full chain order
 (``rake_top/netlist``, ``rake_partition/netlist``) and the constraints of the
 four modes (``rake_top/sdc``). Its ``MANIFEST.txt`` names the databases and
 the commit that every file came from. The final databases are the
-partition's fifth build and the ninth top, each after its second ECO round
-(``eco2``), and both levels have passed a full sign-off run.
+partition's fifth build after its functional ECO (``eco_init``) and the ninth
+top after its second ECO round (``eco2``), and both levels have passed a full
+sign-off run.
 
 Scan chains
 -----------
@@ -586,9 +587,9 @@ The project's own benches run these protocols on netlists that
 ``tools/odb_to_verilog.tcl`` writes from the final databases, with the kit's
 cell models and delayed register outputs (``flow/own_checks.mk``, whose
 default databases are the final ones). They ran as
-``make -k -f flow/own_checks.mk own-checks`` with ``DFT_WORK=build/dft14``
-(run record *Top, ninth build: register-port resets, BIST entry timed, BIST
-register kept*, section Own checks). The first row reads the partition's
+``make -j2 -f flow/own_checks.mk own-checks`` with ``DFT_WORK=build/dft15``
+(run record *Partition, functional ECO: the initialization pass ends with a
+read of word 0*, section Own checks). The first row reads the partition's
 netlist alone, and the others read the top's netlist with the partition's
 in its four instances.
 
@@ -611,27 +612,19 @@ in its four instances.
        ``u_partition_2`` stuck at 0
      - pass, MBIST_STATUS 0x010001 (map 04000)
    * - Four-state run: no control output unknown after reset
-     - fails, 2 unknown values
+     - pass, 2 symbols, no unknown value
 
-The four-state run on the final netlists fails. Of the two symbols that
-leave within its six periods, both carry ``sym_valid`` with
-``sym_data[7:0]`` unknown and a known user number (at 58,790 ns and
-71,289 ns), and ``FOUR-STATE FAIL: 2 unknown values`` closes the run. The
-same bench passes on RTL. The cause was traced on the netlist of the
-partition's fourth build, which has the same RTL and fails at the same two
-symbols. That netlist first leaves the RTL at 58,203.74 ns, in the lattice
-engine's first coefficient word. A reseed read answers zeros without
-reading the macro, so the coefficient store's read register still holds the
-macro output, which no read has set since reset because the initialization
-pass only writes. The mapped select meets bit 15 of that register on two
-reconvergent paths and gives 0 for either value, where a four-state
-simulator gives an unknown. With the coefficient macros' output registers
-set to 0 the unchanged netlist passes. The fix ends the initialization
-pass with a read of word 0 in place of the write of word 511, which is
-unused. It passes on a resynthesized partition and waits for the next
-partition build (run record *Four-state run on the partition netlist:
-cause of the unknown symbols*). The miss stands among the open items in
-Integration, section Open items.
+The four-state run on the final netlists passes: both symbols that leave
+within its six periods are known, and ``FOUR-STATE PASS`` closes the run.
+Earlier final netlists failed it on those two symbols with ``sym_data[7:0]``
+unknown, through pessimism of the gate models: a reseed read answers zeros
+without reading the macro, and the mapped select met the coefficient
+store's read register, which no read had set since reset, on two
+reconvergent paths. The initialization pass now ends with a read of word 0
+in place of the write of unused word 511, brought into the routed partition
+by a functional ECO (run records *Four-state run on the partition netlist:
+cause of the unknown symbols* and *Partition, functional ECO: the
+initialization pass ends with a read of word 0*).
 
 The shift bench checks each chain's length and contents end to end at the
 scan ports. It does not check the order of the cells inside a chain, which

@@ -58,8 +58,8 @@ pass on the same netlist. With only the two coefficient macros' output
 registers set to 0 at 100 ns in every partition, the unchanged netlist
 passes the check and no register diverges from the RTL up to 83 us.
 
-Fix for the next partition build
---------------------------------
+The fix
+-------
 
 No reset helps, because ``read_q`` reloads the macro's output on every
 cycle. The initialization pass instead ends with a read of word 0 in place
@@ -74,12 +74,20 @@ its length::
     +        mem_addr <= (init_addr == 9'd511) ? 9'd0 : init_addr;
 
 On a partition synthesized from the patched RTL (54,615 cells, 8,077 flops)
-the four-state run passes on both symbols, the RTL four-state run and the
-partition unit bench pass. Sign-off, equivalence and the top's bench were
-not run on the patch.
+the four-state run passed on both symbols, and the RTL four-state run and
+the partition unit bench passed.
 
-The change touches the partition's RTL, so it needs a new partition build
-(about five hours to a routed database, then two ECO rounds and sign-off).
-It is left for that build, so the RTL at this commit is unchanged, the final
-netlists still fail the check, and the miss stays listed in
-``signoff/pending`` as ``four_state_netlist`` with this cause and fix.
+The change is in the RTL since ``411fde2``. It reached the routed partition
+as a functional ECO on the fifth build's second timing round, which sign-off
+proves equal to the RTL (run record *Partition, functional ECO: the
+initialization pass ends with a read of word 0*). On the final netlists
+(the ninth top's and the ``eco_init`` partition's, written by
+``tools/odb_to_verilog.tcl``) the run now passes, with the same bench and
+no change to the check::
+
+    fng_ready after 515 cycles
+    symbols seen 2
+    FOUR-STATE PASS: outputs known from reset on for 6 periods
+
+(``make -j2 -f flow/own_checks.mk own-checks DFT_WORK=build/dft15`` at
+``f1d0fb7``), and the item is no longer listed in ``signoff/pending``.

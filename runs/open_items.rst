@@ -98,11 +98,15 @@ Known weaknesses, found by reasoning or by the benches:
   now guard the finger table's fix and design review case S3, run on RTL
   in the bench and, through gatesim, on the fourth build's final netlist
   (``runs/partition_build_4_eco.rst``). The four-state run on that netlist
-  fails on gate-model pessimism (``runs/four_state_netlist.rst``).
-- The partition's final netlist carries the coefficient store's
-  initialization pass as frozen. Its macro outputs stay unknown until the
-  engine's first macro read, which is harmless in silicon but shows as an
-  unknown ``sym_data`` in four-state gate simulation.
+  failed on gate-model pessimism (``runs/four_state_netlist.rst``); on the
+  final netlists, with the initialization pass ending in a read, it passes.
+- The partition's layout is built from a copy of the coefficient store as it
+  was before that change (``flow/rake_partition/layout_base/``), and a
+  functional ECO brings it to the RTL, which sign-off's equivalence proves.
+  So the repository holds two versions of that module: a later change to
+  ``rtl/rake_coef_store.sv`` needs either a new ECO or a rebuild from the
+  RTL, with the copy removed. The ECO's script names the registers it
+  patches and stops when any of them is missing.
 - The rule of no macro access in the cycle either side of a change of
   ``A_BIST_EN`` is not checked in the bench, because the behavioural SRAM
   models ignore it and the bench sees only the ports (top survivor 15).

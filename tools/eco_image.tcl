@@ -2,14 +2,27 @@
 #
 #   ODB=6_final.odb PATTERN=eco_init_read* IMAGE=out.png \
 #     QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit tools/eco_image.tcl
+#
+# AREA_PATTERN (a list of glob patterns, PATTERN by default) chooses the cells
+# whose box, 30 um wider on each side, is drawn; PATTERN chooses those that are
+# highlighted. ROUTING=0 leaves the wires out.
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
 # Box around the matching cells, 30 um wider on each side
+set area_patterns [expr { [info exists ::env(AREA_PATTERN)] ? $::env(AREA_PATTERN) : [list $::env(PATTERN)] }]
+proc matches { name patterns } {
+  foreach pattern $patterns {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
 set found 0
 foreach inst [$block getInsts] {
-  if { ![string match $::env(PATTERN) [$inst getName]] } {
+  if { ![matches [$inst getName] $area_patterns] } {
     continue
   }
   set box [$inst getBBox]
@@ -24,7 +37,7 @@ foreach inst [$block getInsts] {
   incr found
 }
 if { !$found } {
-  puts "ERROR: no cell matches $::env(PATTERN)"
+  puts "ERROR: no cell matches $area_patterns"
   exit 1
 }
 set margin [ord::microns_to_dbu 30.0]
@@ -44,5 +57,8 @@ gui::set_display_controls "Instances/Physical/Fill cell" visible false
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Highlight selected" visible true
+if { [info exists ::env(ROUTING)] && !$::env(ROUTING) } {
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+}
 select -type Inst -name $::env(PATTERN) -highlight 0
 save_image -area $area -width 1400 $::env(IMAGE)
