@@ -418,3 +418,14 @@ core without fill.
      - 0 (SIGNOFF PASS, 30 checks, DRC and LVS among them)
      - ``clk_core`` mean 1.775 ns; rise of ``bist_mode`` +3.189 ns setup, +0.594 ns hold at fast; partitions' registers 0.708 ns after the top's mean
      - `<top_route_9.rst>`_
+   * - partition functional ECO (``eco_init``), the initialization pass ends with a read
+     - rake_partition
+     - 31 cells added to the fifth build's ``eco2`` and routed; full ``signoff run --record``; own checks with the ninth top
+     - 54,615 (54,257) in the synthesis of the RTL, 8,077 flops
+     - +0.171 at sign-off
+     - 0
+     - +0.015 at sign-off
+     - 0
+     - 0 (SIGNOFF PASS, 30 checks, ``frozen`` and DRC among them); four-state run passes on the final netlists
+     - 1.22 (cell area)
+     - `<partition_eco_init.rst>`_

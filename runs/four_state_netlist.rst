@@ -90,4 +90,4 @@ no change to the check::
     FOUR-STATE PASS: outputs known from reset on for 6 periods
 
 (``make -j2 -f flow/own_checks.mk own-checks DFT_WORK=build/dft15`` at
-``f1d0fb7``), and the item is no longer listed in ``signoff/pending``.
+``71bd249``), and the item is no longer listed in ``signoff/pending``.

@@ -163,15 +163,59 @@ The mutant draw on the new RTL catches 28 of 30 (93%, with one proved
 equivalent) and 14 of 20 in control (70%, one proved equivalent), against
 85% and 70%.
 
+A run with the release bars on the same database, ``signoff run
+signoff/rake_partition.toml --release -j 5 --out build/s15/partition_release``
+(started at ``f1d0fb7`` after the full run had passed, 1 h 39 min beside the
+top's sign-off), also passes, its figures equal to the recorded ones::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  mutants      2 of 2 items passed, 5939 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rake_partition: 31 passed; not applicable: rebuilt, levels, faults
+
+The top with this partition
+---------------------------
+
+The ninth top's database is unchanged; its GDS is merged again with the
+partition's new one (``make finish-top``), and sign-off times it on the
+partition's final views.
+
+A first ``signoff run signoff/rake_top.toml --record -j 8``, started at
+``f1d0fb7`` beside the partition's run instead of after it, failed three
+checks that are not the design's: ``levels`` and the partition inside
+``lvs`` found no passing run of the partition on its GDS, because that run
+had not finished when the top's started; and ``drc`` lost its deck
+``extra4`` when the kernel stopped KLayout for want of memory (several DRC
+decks of 10 to 16 GB each, with the partition's own sign-off beside them)::
+
+    ERROR lvs          10 of 11 items passed, 2313 s
+            error inside/rake_partition: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+    ERROR drc          2 of 3 items passed, 9059 s
+            error run: klayout exited with -9: no output; see .../drc/extra4.log
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail rake_partition: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL rake_top (not signed off): 27 passed; failed: drc, lvs, levels; not applicable: frozen, rebuilt, faults, record
+
+Its other 27 checks passed, slack among them (setup +0.1115 ns, hold
++0.070 ns on the final views, as on the fifth build's), and so did the
+mutants (27 of 30, 18 of 20 in control). Without the partition's run it
+counted the top's own power alone (35.0 mW) and its IR from that. ``make
+signoff`` runs the partition's sign-off before the top's, so this failure
+belongs to the order in which the runs were started here. The top's run
+was started again once the partition's had passed:
+
+TOP_RERUN_RESULT
+
 Own checks
 ----------
 
 The project's own checks ran on the final databases, the ninth top with
-this partition, at ``f1d0fb7``: ``make -j2 -f flow/own_checks.mk
-own-checks DFT_WORK=build/dft15``, then ``check-ir``, ``check-wide-metal``,
-``check-flat-timing`` and ``check-physical`` with
-``CHECKS_WORK=build/checks15``, the last two on sign-off's extraction of
-both levels.
+this partition: ``make -j2 -f flow/own_checks.mk own-checks
+DFT_WORK=build/dft15`` at ``71bd249``, then ``check-ir``,
+``check-wide-metal``, ``check-flat-timing`` and ``check-physical`` with
+``CHECKS_WORK=build/checks15`` at ``f1d0fb7``, the last two on sign-off's
+extraction of both levels (the partition's full run and the top's first
+run, whose extraction passed).
 
 .. list-table::
    :header-rows: 1

@@ -352,3 +352,13 @@ its mean under 1.8 ns and misses the skew at 0.487 ns (0.541 ns in the
 fourth build), which stays listed. With the platform's views (own checks
 above) the same databases read 1.517 and 1.775 ns, the same skews, and
 ``sym_data[23]`` at 2.509 ns.
+
+Later: with the partition's functional ECO
+------------------------------------------
+
+The partition's final database became ``eco_init``, a functional ECO on
+the fifth build's ``eco2`` that ends the initialization pass with a read.
+The ninth top's database stays as it is, built on the ``eco2`` views; its
+GDS is merged with the new partition, and its sign-off, own checks and
+hand-off views use the final partition views (run record *Partition,
+functional ECO: the initialization pass ends with a read of word 0*).
