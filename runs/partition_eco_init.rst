@@ -204,7 +204,24 @@ signoff`` runs the partition's sign-off before the top's, so this failure
 belongs to the order in which the runs were started here. The top's run
 was started again once the partition's had passed:
 
-TOP_RERUN_RESULT
+``signoff run signoff/rake_top.toml --record -j 8`` (started at
+``29dfdc3``, 1 h 12 min, report in ``build/signoff/rake_top``)::
+
+    PASS  lvs          10 of 10 items passed, 1353 s
+    PASS  slack        78 of 78 items passed, 2114 s
+    PASS  ir           2 of 2 items passed, 3683 s
+    PASS  drc          3 of 3 items passed, 4188 s
+    PASS  mutants      2 of 2 items passed, 4299 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: bench_symbol_cycles=1393 synth_cells=8807 die_area_um2=1.6458e+07 core_area_um2=1.6106e+07 cell_area_um2=3.8847e+05 wire_length_um=3.1054e+06 power_mw=373.86 period_ns=8.68 setup_slack_ns=0.1115 hold_slack_ns=0.070461 timed_endpoints=44341 exceptions=38 excepted_endpoints=8470 max_delays_ns=8.68
+    SIGNOFF PASS rake_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every check passed, with ``levels`` reading the partition's passing run on
+its GDS and RTL. Setup (+0.1115 ns) and hold (+0.070 ns) are those of the
+ninth top on the fifth build's views to the picosecond; the power with four
+partitions is 373.86 mW (373.83 mW before) and the top's IR 6.22 mV, as
+before. The top's mutants catch 27 of 30 and 18 of 20 in control on the new
+RTL (90% and 90%). The run wrote its figures to ``runs/signoff.csv``.
 
 Own checks
 ----------
@@ -253,3 +270,14 @@ Every figure but the four-state run's equals the ninth top's with the fifth
 build (run record *Top, ninth build: register-port resets, BIST entry
 timed, BIST register kept*). The four-state item is no longer listed in
 ``signoff/pending``; the tree skew and the register offset stay listed.
+
+Hand-off
+--------
+
+``make -j3 handoff`` then wrote all 46 views from the final databases and
+both passing runs' extraction, at ``9c5881b`` with local changes to
+documents only (``build/handoff/MANIFEST.txt``)::
+
+    build/signoff/rake_partition: rake_partition, signoff 1.6d, verdict PASS, setup +0.171 ns, hold +0.015 ns
+    build/signoff/rake_top: rake_top, signoff 1.6d, verdict PASS, setup +0.112 ns, hold +0.070 ns
+    handoff: 46 files listed in /work/main/build/handoff/MANIFEST.txt

@@ -22,7 +22,7 @@ rake_top,exceptions,38
 rake_top,hold_slack_ns,0.070461
 rake_top,max_delays_ns,8.68
 rake_top,period_ns,8.68
-rake_top,power_mw,373.829
+rake_top,power_mw,373.862
 rake_top,setup_slack_ns,0.1115
 rake_top,synth_cells,8807
 rake_top,timed_endpoints,44341

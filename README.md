@@ -12,40 +12,45 @@ four times and serves 12 user slots with five SRAM macros, 20 in all.
 
 ![The ninth top with its four partitions, routed, after its second ECO round](runs/top_routed_9_eco2.png)
 
-The ninth top after its second ECO round, with the partitions' fifth build
-merged in: the partitions in the corners, each with its sample rings and
+The ninth top after its second ECO round, with the partitions' final
+database (fifth build and its functional ECO) merged in: the partitions in the corners, each with its sample rings and
 coefficient stores at the corners and its branch ring in the middle, and
 the spine between the two rows (`runs/top_route_9.rst`).
 
 ## Status
 
-Both levels are signed off: the partition's fifth build and the ninth top,
-each with a full `signoff run --record` that ends in SIGNOFF PASS, all four
-modes at all three corners, DRC, LVS, equivalence, gatesim and mutants
-included (`runs/partition_build_5.rst`, `runs/top_route_9.rst`). The top's
-run started at `53de784` and the partition's at `d73ec42`, on the RTL and
-flow of `f369a6a`. The ninth top carries the register port's reset fix,
-both BIST registers kept apart, and the rise of `bist_mode` timed in the
-bist mode (+3.189 ns of setup at the slow corner, +0.594 ns of hold at the
-fast one, in flat timing).
+Both levels are signed off: the partition's fifth build with its
+functional ECO (`eco_init`) and the ninth top, each with a full
+`signoff run --record` that ends in SIGNOFF PASS, all four modes at all
+three corners, DRC, LVS, equivalence, gatesim and mutants included
+(`runs/partition_eco_init.rst`). The partition's run started at `71bd249`
+and the top's at `29dfdc3`, both on the RTL of `411fde2`. The functional ECO ends the coefficient store's
+initialization pass with a read of word 0, which the four-state run on the
+final netlists needed; sign-off proves the final partition netlist equal to
+the RTL, and holds its pins, placement and clock tree to the timing-closed
+database. The ninth top carries the register port's reset fix, both BIST
+registers kept apart, and the rise of `bist_mode` timed in the bist mode
+(+3.189 ns of setup at the slow corner, +0.594 ns of hold at the fast one,
+in flat timing).
 
-The project's own checks ran on both final databases at `8ca5067`
-(`runs/top_route_9.rst`). Three targets that sign-off does not measure are
-missed and listed in `signoff/pending`: the partition tree's skew, the
-partitions' registers against the top's mean, and the four-state run on
-the final partition netlist.
+The project's own checks ran on both final databases at `71bd249` and
+`f1d0fb7` (`runs/partition_eco_init.rst`). Two targets that sign-off does not measure
+are missed and listed in `signoff/pending`: the partition tree's skew and
+the partitions' registers against the top's mean.
 
 **The design is not released.** `make signoff` has not run end to end from
-a clean checkout, and the three items in `signoff/pending` are open. Sign-off
-with the release bars (`--release`) passes at both levels on the final
-databases (`runs/partition_build_5.rst`, `runs/top_route_9.rst`).
+a clean checkout, and the two items in `signoff/pending` are open.
+Sign-off with the release bars (`--release`) passes on the partition's final
+database (`runs/partition_eco_init.rst`). The top's `--release` run passed
+with the fifth build's partition (`runs/top_route_9.rst`) and has not been
+repeated with the final one.
 
 The eighth top's third and fourth ECO rounds (`eco3`, `eco4` in
 `flow/backend_top.mk`) are kept outside the build and CI; they ran at
 `83b0935`, and no later top has needed them.
 
-The figures below are those of the partition's fifth build and the ninth
-top where a row names no other run.
+The figures below are those of the partition's final database (`eco_init`)
+and the ninth top where a row names no other run.
 
 ## Targets and results
 
@@ -55,24 +60,24 @@ with the table of all runs in `runs/README.rst`.
 | target | specification | measured | from | status |
 |---|---|---|---|---|
 | symbol throughput | at most 1,440 cycles a period | 1,393 cycles (`FIGURE symbol_cycles`) | sign-off `bench` of both final runs | met |
-| testbench | every run passes, twelve runs at most, under 40 s together | partition 9 runs, top 10 runs and the faulty-macro bench pass; the top's 10 runs took 49 s together in the top's full run and 50 s on a lightly loaded machine (`--only bench`, load average under 3; `resets` 10.4 s, `staging` 7.0 s), which sign-off notes without failing | both final sign-off runs; `runs/top_route_9.rst` | runs pass; time open |
+| testbench | every run passes, twelve runs at most, under 40 s together | partition 9 runs, top 10 runs and the faulty-macro bench pass; the top's 10 runs took 44 s together in the top's final full run and 50 s on a lightly loaded machine (`--only bench`, load average under 3; `resets` 10.4 s, `staging` 7.0 s), which sign-off notes without failing | both final sign-off runs; `runs/top_route_9.rst` | runs pass; time open |
 | coverage | 90% of lines and branches | partition 99.74% lines, 98.8% branches; top 99.8% lines, 98.5% branches | both final sign-off runs | met |
-| mutants | 85% of 30, 70% of 20 in control | partition 90% and 70%; top 90% and 85% by the design's own bench, survivors in `runs/open_items.rst` | both final sign-off runs | met |
-| partition size | at most 108,000 cells (locked ceiling) | 54,231 logic cells synthesized | partition's final sign-off run | met |
+| mutants | 85% of 30, 70% of 20 in control | partition 93% and 70% (90% and 70% by the design's own bench); top 90% and 90% (90% and 85% by its own bench); survivors in `runs/open_items.rst` | both final sign-off runs | met |
+| partition size | at most 108,000 cells (locked ceiling) | 54,257 logic cells in the synthesis of the RTL (54,615 cells); the layout's synthesis 54,231 | partition's final sign-off run | met |
 | top size | 13,000 cells planned, at most 39,000 synthesized | 8,729 logic cells (8,807 cells) | top's final sign-off run | met |
-| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 at every corner | partition +0.137 ns; top +0.112 ns; flat across both levels +0.112 ns | final sign-off runs; flat timing (`runs/top_route_9.rst`) | met |
+| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 at every corner | partition +0.171 ns; top +0.112 ns; flat across both levels +0.112 ns | final sign-off runs; flat timing (`runs/partition_eco_init.rst`) | met |
 | hold at slow and fast | at or above 0 | partition +0.015 ns; top +0.070 ns; flat +0.052 ns | same runs | met |
 | scan | 30 placement-ordered chains, lengths within 2% per level, lockup latches at tree changes | partition 6 chains of 1,346 and 1,347; top 6 chains of 583 with one lockup latch; all 30 shift through the final netlists, entered through the TAP | own scan check (`runs/top_route_9.rst`) | met |
 | partition utilization | 53% | 55.0% final (52% placed) | own physical check (`runs/top_route_9.rst`) | met, within its band |
 | channels between partitions | at most 40 um | 39.8 um | `runs/top_placement.rst` | met |
 | outlines | partition at most 3,470,000 um², top at most 16,500,000 um² | 3,459,322 um² (2,270.88 x 1,523.34 um); 16,458,020 um² (4,622.08 x 3,560.76 um) | final sign-off runs | met |
 | top clock latency | `clk_core` mean at most 2.0 ns, slow corner | 1.775 ns (2.005 ns on the eighth top); symbol output at 2.509 ns against 2.777 ns | own physical check (`runs/top_route_9.rst`) | met |
-| partition clock tree | mean insertion at most 1.8 ns, skew at most 0.4 ns, slow corner | 1.517 ns mean, 0.487 ns skew in the fifth build (0.541 ns in the fourth), best of three tree designs | own physical check (`runs/top_route_9.rst`) | mean met; skew listed miss |
-| partitions' registers against the top's mean | within 0.5 ns in flat timing | 0.708 ns (2.483 against 1.775 ns) | flat timing's `register_offset` (`runs/top_route_9.rst`) | listed miss |
-| static IR drop | 0.8% (9.6 mV) per level, full load and BIST | sign-off `ir`: partition 0.771 mV, top 6.22 mV; own BIST run: partition at most 2.75 mV, top 7.23 mV | final sign-off runs, own IR check (`runs/top_route_9.rst`) | met |
+| partition clock tree | mean insertion at most 1.8 ns, skew at most 0.4 ns, slow corner | 1.517 ns mean, 0.487 ns skew (0.541 ns in the fourth build), best of three tree designs; the functional ECO left the tree as it was | own physical check (`runs/partition_eco_init.rst`) | mean met; skew listed miss |
+| partitions' registers against the top's mean | within 0.5 ns in flat timing | 0.708 ns (2.483 against 1.775 ns) | flat timing's `register_offset` (`runs/partition_eco_init.rst`) | listed miss |
+| static IR drop | 0.8% (9.6 mV) per level, full load and BIST | sign-off `ir`: partition 0.771 mV, top 6.22 mV; own BIST run: partition at most 2.75 mV, top 7.23 mV | final sign-off runs, own IR check (`runs/partition_eco_init.rst`) | met |
 | routing, antennas, DRC, LVS | clean | 0 route and antenna violations at both levels; DRC and LVS pass at both levels (the top's DRC with the partitions as black boxes) | full sign-off runs | met |
-| four-state run | no output unknown after reset | passes on RTL; fails on the final partition netlist (gate-model pessimism, cause and fix known) | `runs/four_state_netlist.rst` | listed miss |
-| full sign-off run | SIGNOFF PASS at each level | partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks); both pass with `--release` as well | final sign-off runs | met |
+| four-state run | no output unknown after reset | passes on RTL and on the final netlists | own checks (`runs/four_state_netlist.rst`, `runs/partition_eco_init.rst`) | met |
+| full sign-off run | SIGNOFF PASS at each level | partition SIGNOFF PASS (30 checks, `frozen` included), top SIGNOFF PASS (30 checks); the partition passes with `--release` as well, and the top did with the fifth build | final sign-off runs | met |
 | CI time | 20 minutes | 39.4 minutes on six pinned cores in a fresh clone of `76c00f4` beside other runs; 2,364 s in the CI run of `53de784` | `runs/ci_time.rst`; CI | open |
 
 ## Building and testing
@@ -138,19 +143,25 @@ Closed:
 - Both levels from synthesis to GDS with the project's floorplans, power
   grids, scan stitching, clock trees and ECO rounds, and both signed off
   (above).
+- The four-state run on the final netlists. The coefficient store's
+  initialization pass ends with a read of word 0, so that each macro's
+  output register is known before the engine's first access; the change
+  reached the routed partition as a functional ECO of 31 cells, which
+  sign-off proves equal to the RTL and holds to the timing-closed
+  database's pins, placement and clock tree (`runs/partition_eco_init.rst`).
 - The register port's resets (a reset of either side applies no access
   but the abandoned write, and the core reset reaches the `clk_reg`
   handshake through a synchronizer), with the bench's new reset sweep, and
   the rise of `bist_mode` timed in the bist mode, with the flat timing
   check reporting it and refusing a bist mode that leaves it untimed.
-- The project's own checks on the ninth top and the partition's fifth
-  build: flat timing in all four modes at both corners (setup +0.112 ns,
+- The project's own checks on the ninth top and the partition's final
+  database: the four-state run, flat timing in all four modes at both corners (setup +0.112 ns,
   hold +0.052 ns), static IR with BIST on all 20 macros (partition at most
   2.75 mV, top 7.23 mV, against 9.6 mV), the wide-metal check, scan shift
   through all 30 chains entered through the TAP, and BIST through the TAP
   with a clean and a faulty macro. Each was seen to fail on its bad input.
-- `make handoff` on the ninth top and the partition's fifth build, all 46
-  views with a manifest, with `doc/test.rst` and `doc/integration.rst`
+- `make handoff` on the ninth top and the partition's final database, all
+  46 views with a manifest, with `doc/test.rst` and `doc/integration.rst`
   describing them.
 - CI: `make test` passed in a fresh clone of `76c00f4` in 39.4 minutes on
   six pinned cores, while two full sign-off runs shared the machine.
@@ -165,14 +176,15 @@ Open:
   run in a clean clone of `4852961` reached the partition's detailed
   route in this build machine's cache; its synthesized netlist, placed and
   tree-stage databases are bit for bit those of the signed-off fifth build,
-  and its global route log matches line for line.
+  and its global route log matches line for line. Since then the flow has
+  gained the functional ECO stage, the synthesis of the RTL for sign-off and
+  the `eco2` views for the top (about 40 minutes in all); the layout's
+  synthesis from the copy of the former coefficient store gives the fifth
+  build's `1_synth.odb` byte for byte, and the `eco2` views written by the
+  new target are byte for byte those the ninth top was built on.
 - The items in `signoff/pending`, each with its best figure and cause:
   the partition tree's skew (0.487 ns in the fifth build against 0.4 ns,
-  after three tree designs), the partitions' registers against the top's mean
-  (0.708 ns against 0.5 ns, on the ninth top), and the four-state run on
-  the final partition netlist
-  (gate-model pessimism on a never-read macro output; the fix passes on a
-  resynthesized netlist and waits for a partition build with new RTL,
-  `runs/four_state_netlist.rst`).
+  after three tree designs) and the partitions' registers against the top's
+  mean (0.708 ns against 0.5 ns, on the ninth top).
 - CI time, 39.4 minutes against the aim of 20 (`runs/ci_time.rst`).
 - Surviving mutants and known weaknesses are listed in `runs/open_items.rst`.
