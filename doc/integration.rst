@@ -33,8 +33,9 @@ Both levels are signed off. Each final database has a full
 ``signoff run --record`` that ends in SIGNOFF PASS, the partition with 30
 checks, setup +0.171 ns and hold +0.015 ns, and the top with 30 checks,
 setup +0.112 ns and hold +0.070 ns. The top's DRC and LVS take the
-partitions as black boxes, which pass at their own level. The block is not
-released, and what is still open is listed at the end.
+partitions as black boxes, which pass at their own level. Sign-off with the
+release bars passes at both levels on the final databases as well. The block
+is not released, and what is still open is listed at the end.
 
 Outline and pins
 ----------------

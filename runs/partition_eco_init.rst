@@ -223,6 +223,15 @@ partitions is 373.86 mW (373.83 mW before) and the top's IR 6.22 mV, as
 before. The top's mutants catch 27 of 30 and 18 of 20 in control on the new
 RTL (90% and 90%). The run wrote its figures to ``runs/signoff.csv``.
 
+A run with the release bars, ``signoff run signoff/rake_top.toml --release
+-j 8 --out build/s15/top_release`` (started at ``7a494ab``, 59 min), also
+passes, its figures equal to the recorded ones::
+
+    PASS  drc          3 of 3 items passed, 2221 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rake_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 Own checks
 ----------
 
