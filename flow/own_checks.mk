@@ -110,8 +110,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
-.PHONY: own-checks-layout check-flat-timing check-ir check-physical check-wide-metal
-own-checks-layout: check-flat-timing check-ir check-physical check-wide-metal
+.PHONY: own-checks-layout check-flat-timing check-ir check-physical check-wide-metal check-antenna-strict
+own-checks-layout: check-flat-timing check-ir check-physical check-wide-metal check-antenna-strict
 
 # The top's worst path across a partition's edge in each mode and corner, as
 # sign-off reads the top (partition views, sign-off's extraction), for the
@@ -155,6 +155,32 @@ check-wide-metal:
 	$(WIDE_METAL_PYTHON) $(ROOT)/tools/check_wide_metal.py $(TOP_GDS) --layer 126/0 --slit 126/24 \
 	  --report $(CHECKS_WORK)/wide_metal_TopMetal1.rpt || status=1; \
 	exit $$status
+
+# The kit's antenna deck in its strict form on each level's GDS, macros and
+# partitions included (tools/check_antenna_strict.py). Each level's run takes
+# about half an hour or more at four threads.
+PARTITION_GDS ?= $(patsubst %.odb,%.gds,$(PARTITION_ODB))
+ANTENNA_THREADS ?= 4
+ANTENNA_WORK = $(CHECKS_WORK)/antenna
+.PHONY: check-antenna-strict check-antenna-strict-partition check-antenna-strict-top check-antenna-strict-bad
+check-antenna-strict: check-antenna-strict-partition check-antenna-strict-top
+
+check-antenna-strict-partition:
+	mkdir -p $(ANTENNA_WORK)
+	$(WIDE_METAL_PYTHON) $(ROOT)/tools/check_antenna_strict.py --gds $(PARTITION_GDS) --top rake_partition \
+	  --threads $(ANTENNA_THREADS) --locate $(PARTITION_ODB) --work $(ANTENNA_WORK)/rake_partition \
+	  --report $(ANTENNA_WORK)/rake_partition.rpt
+
+check-antenna-strict-top:
+	mkdir -p $(ANTENNA_WORK)
+	$(WIDE_METAL_PYTHON) $(ROOT)/tools/check_antenna_strict.py --gds $(TOP_GDS) --top rake_top \
+	  --threads $(ANTENNA_THREADS) --locate $(TOP_ODB) --block $(PARTITION_ODB) --work $(ANTENNA_WORK)/rake_top \
+	  --report $(ANTENNA_WORK)/rake_top.rpt
+
+# An inverter with 300 um of Metal1 on its input must fail, and the same with a diode on the wire pass
+check-antenna-strict-bad:
+	mkdir -p $(DEV_WORK)/bad/antenna
+	$(WIDE_METAL_PYTHON) $(ROOT)/tools/check_antenna_strict.py --bad-case $(DEV_WORK)/bad/antenna
 
 # Both levels are checked, and the target fails if either does. Each reads
 # sign-off's slow-corner extraction of its level: on the placement estimate
@@ -207,7 +233,7 @@ check-physical-dev:
 # Bad inputs, each of which must fail for the reason named in its grep
 .PHONY: own-checks-layout-bad check-flat-timing-bad check-ir-bad check-physical-bad
 own-checks-layout-bad: check-flat-timing-bad check-flat-timing-bad-budget check-flat-timing-bad-bist check-ir-bad \
-  check-physical-bad check-wide-metal-bad
+  check-physical-bad check-wide-metal-bad check-antenna-strict-bad
 
 # Straps of 28, 30 and 40 um: only the 40 um one may be reported
 .PHONY: check-wide-metal-bad
