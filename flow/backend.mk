@@ -18,10 +18,11 @@ PYTHON_EXE ?= python3
 # timed on placement estimates; the second round, from the first one's
 # extraction, met timing. The second build, on the stock tree, took three rounds.
 # A functional ECO (eco_init) on the second round's database then brings the
-# layout to the present RTL, and its database is final.
+# layout to the present RTL, and an antenna ECO (eco_ant) on that gives every
+# SRAM input a diode of its own; its database is final.
 # These names come before the targets that use them, since make expands a
 # target's prerequisites as it reads them.
-ECO_VARIANT = eco_init
+ECO_VARIANT = eco_ant
 PARTITION_VARIANTS = $(PARTITION_WORK)/results/$(PLATFORM)/rake_partition
 PARTITION_FINAL = $(PARTITION_VARIANTS)/$(ECO_VARIANT)
 PARTITION_RTL_SYNTH = $(PARTITION_VARIANTS)/rtl/1_2_yosys.v
@@ -147,6 +148,7 @@ $(eval $(call signoff_parasitics,base))
 $(eval $(call signoff_parasitics,eco))
 $(eval $(call signoff_parasitics,eco2))
 $(eval $(call signoff_parasitics,eco_init))
+$(eval $(call signoff_parasitics,eco_ant))
 
 # The round repairs on sign-off's extraction, with margins for the nets that it
 # changes, which it times on placement estimates.
@@ -185,6 +187,35 @@ $(PARTITION_VARIANTS)/eco_init/6_final.odb: $(PARTITION_VARIANTS)/eco_init/6_1_f
 	cp $(PARTITION_VARIANTS)/eco_init/6_1_fill.sdc $(PARTITION_VARIANTS)/eco_init/6_final.sdc
 	/usr/bin/time -v -o $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/eco_init/6_report.time \
 	  $(ORFS_BACKEND) FLOW_VARIANT=eco_init do-6_report
+
+# Antenna ECO: a diode beside each SRAM input
+# The strict antenna check (tools/check_antenna_strict.py) counts each SRAM's
+# own wire behind its pins and a driver only from the metal that joins it,
+# and read one SRAM input of the functional ECO's database over the limit. The
+# ECO places a diode in the column of each SRAM input pin, beyond the macro's
+# keep-out, places only those and routes only the nets that gained one. It
+# reads sign-off's extraction of the second timing round for its timing
+# reports alone (the functional ECO's 155 rerouted nets on placement
+# estimates), and repairs nothing.
+$(PARTITION_VARIANTS)/eco_ant/6_1_fill.odb: $(PARTITION_VARIANTS)/eco_init/6_final.odb \
+    $(BACKEND_SCRIPTS)/eco_antenna_diodes.tcl $(PARTITION_VARIANTS)/eco2/signoff/parasitics/slow_1p08V_125C.spef
+	mkdir -p $(PARTITION_VARIANTS)/eco_ant $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/eco_ant
+	cp $(PARTITION_VARIANTS)/eco_init/6_final.sdc $(PARTITION_VARIANTS)/eco_ant/6_1_fill.sdc
+	/usr/bin/time -v -o $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/eco_ant/6_eco.time \
+	  $(ORFS_BACKEND) FLOW_VARIANT=eco_ant \
+	  ECO_INPUT_ODB=$(PARTITION_VARIANTS)/eco_init/6_final.odb ECO_OUTPUT_ODB=$@ \
+	  ECO_SPEF_DIR=$(PARTITION_VARIANTS)/eco2/signoff/parasitics ECO_SPEF_NAMES=$(ECO_SPEF_NAMES) \
+	  RUN_SCRIPT=$(BACKEND_SCRIPTS)/eco_antenna_diodes.tcl RUN_LOG_NAME_STEM=6_eco run
+
+$(PARTITION_VARIANTS)/eco_ant/6_final.odb: $(PARTITION_VARIANTS)/eco_ant/6_1_fill.odb
+	cp $(PARTITION_VARIANTS)/eco_ant/6_1_fill.sdc $(PARTITION_VARIANTS)/eco_ant/6_final.sdc
+	/usr/bin/time -v -o $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/eco_ant/6_report.time \
+	  $(ORFS_BACKEND) FLOW_VARIANT=eco_ant do-6_report
+
+# GDS of the functional ECO's database, for the strict antenna check's
+# record of it
+$(PARTITION_VARIANTS)/eco_init/6_final.gds: $(PARTITION_VARIANTS)/eco_init/6_final.odb
+	$(ORFS_BACKEND) FLOW_VARIANT=eco_init do-gds
 
 # Synthesis of the RTL itself, which sign-off's equivalence check compares the
 # final netlist with (files.synth)

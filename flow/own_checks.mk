@@ -20,7 +20,7 @@ TOP_RESULTS ?= $(ROOT)/build/rake_top/results/$(PLATFORM)/rake_top/$(FLOW_VARIAN
 TOP_REPORTS ?= $(ROOT)/build/rake_top/reports/$(PLATFORM)/rake_top/$(FLOW_VARIANT)
 
 # Databases whose netlists the checks read; the final ones by default
-PARTITION_ODB ?= $(ROOT)/build/rake_partition/results/$(PLATFORM)/rake_partition/eco_init/6_final.odb
+PARTITION_ODB ?= $(ROOT)/build/rake_partition/results/$(PLATFORM)/rake_partition/eco_ant/6_final.odb
 TOP_ODB ?= $(ROOT)/build/rake_top/results/$(PLATFORM)/rake_top/eco2/6_final.odb
 PARTITION_NETLIST = $(DFT_WORK)/netlists/rake_partition.v
 TOP_NETLIST = $(DFT_WORK)/netlists/rake_top.v

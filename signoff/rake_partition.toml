@@ -3,12 +3,13 @@ design = "designs/rake_partition.json"
 
 [files]
 synth = "build/rake_partition/results/ihp-sg13g2/rake_partition/rtl/1_2_yosys.v"
-odb = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco_init/6_final.odb"
-gds = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco_init/6_final.gds"
+odb = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco_ant/6_final.odb"
+gds = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco_ant/6_final.gds"
 
-# The final database is a functional ECO on the second timing round's: the
-# initialization pass ends with a read of word 0 (flow/scripts/eco_init_read.tcl).
-# It adds cells and rewires, and leaves every other cell, pin and the tree alone.
+# The final database comes from two ECOs on the second timing round's: the
+# initialization pass ends with a read of word 0 (flow/scripts/eco_init_read.tcl),
+# and every SRAM input gets a diode beside its pin (flow/scripts/eco_antenna_diodes.tcl).
+# They add cells and rewire, and leave every other cell, pin and the tree alone.
 [frozen]
 start = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco2/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

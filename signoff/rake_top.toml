@@ -171,4 +171,4 @@ plusargs = ["+seed=1"]
 name = "rake_partition"
 lef = "$partition_views/rake_partition.lef"
 lib = { slow = "$partition_views/rake_partition_slow.lib", typical = "$partition_views/rake_partition_typ.lib", fast = "$partition_views/rake_partition_fast.lib" }
-gds = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco_init/6_final.gds"
+gds = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco_ant/6_final.gds"

@@ -116,6 +116,7 @@ def read_report(lyrdb):
     items = []
     for item in root.iter("item"):
         category = item.findtext("category", "").strip("'")
+        cell = item.findtext("cell", "")
         values = [value.text or "" for value in item.iter("value")]
         polygon = None
         figures = {}
@@ -125,7 +126,7 @@ def read_report(lyrdb):
             match = re.match(r"\[#(\w+)\] float: (\S+)", text)
             if match:
                 figures[match.group(1)] = float(match.group(2))
-        items.append({"category": category, "polygon": polygon, "figures": figures})
+        items.append({"category": category, "cell": cell, "polygon": polygon, "figures": figures})
     return categories, items
 
 
@@ -154,9 +155,9 @@ def judge(items):
             unread.append(item)
             continue
         figures = item["figures"]
-        key = tuple(sorted((name, round(value, 6)) for name, value in figures.items()
-                           if not name.startswith("sum_")))
-        group = groups.setdefault(key, {"gates": set(), "layers": {}})
+        key = (item["cell"],) + tuple(sorted((name, round(value, 6)) for name, value in figures.items()
+                                             if not name.startswith("sum_")))
+        group = groups.setdefault(key, {"cell": item["cell"], "gates": set(), "layers": {}})
         group["gates"].add(item["polygon"])
         cumulative = figures.get(CUMULATIVE[layer])
         if cumulative is None:
@@ -173,20 +174,24 @@ def judge(items):
             if layers:
                 first = layers[0]
                 worst = max(group["layers"][layer] for layer in layers)
-                nets.append({"kind": kind, "layer": first, "ratio": group["layers"][first],
+                nets.append({"kind": kind, "cell": group["cell"], "layer": first, "ratio": group["layers"][first],
                              "worst": worst, "limit": limit, "gates": len(group["gates"]),
                              "at": centre(gate)})
     return nets, unread
 
 
-def locate(nets, odb, block_odb, work):
-    """Cell, pin and net of each failing gate, from the level's database."""
+def locate(nets, odb, block_odb, top, work):
+    """Cell, pin and net of each failing gate, from the level's database. The
+    deck reports a net that lies wholly inside a placed block in that block's
+    own frame, under the block's cell name."""
     if not nets:
         return
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "antenna_locate.tcl")
     points = os.path.join(work, "antenna_points.txt")
 
     def run(database, entries, tag):
+        if not entries:
+            return {}
         with open(points, "w") as handle:
             for index, (x, y) in entries:
                 handle.write(f"{index} {x:.4f} {y:.4f}\n")
@@ -203,12 +208,17 @@ def locate(nets, odb, block_odb, work):
                     found[int(fields[1])] = fields[2:]
         return found
 
-    top = run(odb, [(i, net["at"]) for i, net in enumerate(nets)], "level")
-    inner = []
-    for index, fields in top.items():
+    level = [(i, net["at"]) for i, net in enumerate(nets) if net["cell"] == top]
+    inner = [(i, net["at"]) for i, net in enumerate(nets) if net["cell"] != top]
+    for index, fields in run(odb, level, "level").items():
         nets[index]["where"] = fields
-        if fields[0] == "BLOCK" and block_odb:
+        if fields[0] == "BLOCK":
             inner.append((index, (float(fields[2]), float(fields[3]))))
+    for index, _ in inner:
+        if nets[index]["cell"] != top:
+            nets[index]["where"] = ["BLOCK", nets[index]["cell"]]
+    if not block_odb:
+        inner = []
     if inner:
         found = run(block_odb, inner, "block")
         for index, fields in found.items():
@@ -260,16 +270,17 @@ def check(args):
         return 1
     nets, unread = judge(items)
     if args.locate:
-        locate(nets, args.locate, args.block, args.work)
+        locate(nets, args.locate, args.block, args.top, args.work)
     failing = 0
     lines = []
     for net in sorted(nets, key=lambda n: -n["ratio"]):
         over = net["ratio"] > (METAL_STAND if net["kind"] == "metal" else VIA_LIMIT)
         failing += over
         x, y = net["at"]
-        lines.append(f"{'over' if over else 'stands'} {net['ratio']:.0f} on {net['layer']} against "
-                     f"{net['limit']:.0f} (worst {net['worst']:.0f}, {net['gates']} gate shapes, "
-                     f"at {x:.2f} {y:.2f}){describe(net)}")
+        lines.append(f"{'over' if over else 'stands'} {net['ratio']:.1f} on {net['layer']} against "
+                     f"{net['limit']:.0f} (worst {net['worst']:.1f}, {net['gates']} gate shapes, "
+                     f"at {x:.2f} {y:.2f}{'' if net['cell'] == args.top else ' in ' + net['cell']})"
+                     f"{describe(net)}")
     for item in unread:
         lines.append(f"over {item['category']} at {item['polygon']}")
         failing += 1
