@@ -12,13 +12,19 @@ its LEF, Liberty views, netlists, parasitics and constraints.
 
 ``make -j3 handoff`` writes every view into ``build/handoff`` from the final
 databases and sign-off's extraction of them, 46 files in all. The final
-databases are the partition's fifth build after its functional ECO
-(``eco_init``, ``PARTITION_WORK=build/rake_partition``, with its routed views
-in ``build/rake_partition/abstract_routed``) and the ninth top after its
-second ECO round (``eco2``, ``TOP_WORK=build/rake_top``), both the defaults.
-The functional ECO ends the coefficient store's initialization pass with a
-read of word 0; it added 31 cells to the partition's routed database and
-left its pins, placement and clock tree as they were. The top was built on
+databases are the partition's fifth build after its functional and antenna
+ECOs (``eco_ant``, ``PARTITION_WORK=build/rake_partition``, with its routed
+views in ``build/rake_partition/abstract_routed``) and the ninth top after
+its second ECO round (``eco2``, ``TOP_WORK=build/rake_top``), both the
+defaults. The functional ECO ends the coefficient store's initialization
+pass with a read of word 0; it added 31 cells to the partition's routed
+database and left its pins, placement and clock tree as they were. The
+antenna ECO then put a diode beside each of the 1,432 SRAM inputs on a signal
+net and rerouted those nets only. Two nets of the top still break the kit's
+antenna ratio in the GDS, counted with a driver or diode only from the metal
+that joins it: ``u_partition_2/cfg_slot_code[15]`` (387.4 on Metal3) and
+``u_partition_1/bist_addr[2]`` (372.0 on Metal2), against 200. They are open
+(run record "Strict antenna check and the partition's antenna ECO"). The top was built on
 the views of the partition before that ECO, which differ from the final
 ones by at most 19 ps, and is signed off on the final ones. The
 extraction is that of the full sign-off run of each level

@@ -18,9 +18,10 @@ from the final databases: the full chain order
 (``rake_top/netlist``, ``rake_partition/netlist``) and the constraints of the
 four modes (``rake_top/sdc``). Its ``MANIFEST.txt`` names the databases and
 the commit that every file came from. The final databases are the
-partition's fifth build after its functional ECO (``eco_init``) and the ninth
-top after its second ECO round (``eco2``), and both levels have passed a full
-sign-off run.
+partition's fifth build after its functional and antenna ECOs (``eco_ant``)
+and the ninth top after its second ECO round (``eco2``). The antenna ECO adds
+only diodes, so the chains and netlists of this note are those of the
+functional ECO.
 
 Scan chains
 -----------

@@ -429,3 +429,14 @@ core without fill.
      - 0 (SIGNOFF PASS, 30 checks, ``frozen`` and DRC among them); four-state run passes on the final netlists
      - 1.22 (cell area)
      - `<partition_eco_init.rst>`_
+   * - partition antenna ECO (``eco_ant``), a diode beside each SRAM input
+     - rake_partition
+     - the functional ECO's database rebuilt on a fresh machine, 1,432 diodes added and their 1,150 nets rerouted; strict antenna check of both levels' GDS; full ``signoff run --record`` started
+     - 54,615 (54,257) in the synthesis of the RTL, 8,077 flops
+     - +0.658 in the flow's final report
+     - 0
+     - +0.032 in the flow's final report
+     - 0
+     - 0 (detailed route 1963 278 270 0); strict antenna check: partition passes (worst 200.4), top fails on 2 nets
+     - 1.22 (cell area)
+     - `<antenna_strict.rst>`_

@@ -1,0 +1,187 @@
+Strict antenna check and the partition's antenna ECO
+=====================================================
+
+Sign-off's ``antenna`` check runs ``check_antennas`` on the database, which
+sees a macro or a hardened partition only through the antenna areas that its
+LEF gives. The SRAMs' LEFs give part of the metal behind each pin, and the
+partition's abstract gives none. The kit's own ``antenna.drc`` deck reads the
+GDS with everything inside, but marks a net as protected whenever any
+diffusion joins it through the whole stack, so a driver that only a higher
+metal reaches still counts against the lower metals. Both passed on the
+signed-off databases.
+
+``tools/check_antenna_strict.py`` runs the kit's deck from a copy written at
+run time, in which each layer's area counts unless a driver or diode of more
+than 0.16 um² joins the gate through the layers up to that one. Every gate
+over the technology LEF's ratio of 200 is listed with its cell, pin and net,
+and the check fails on a metal ratio over 220, the most that the kit's note
+on this check lets stand, or a via ratio over 20. It is an own layout check
+(``make -f flow/own_checks.mk check-antenna-strict``). Its bad case
+(``check-antenna-strict-bad``) rejects an inverter with 300 um of Metal1 on
+its input (248.8 on Metal1), passes the same wire with a diode on it, and
+rejects the wire whose driver only Metal2 joins, which the kit's deck as it
+stands passes.
+
+The rebuild
+-----------
+
+The build machine had been replaced, so both levels were built again from
+the committed files at 8 threads (``make timing-views-partition``, then the
+top's back end and the partition's two ECOs). Every stage that the earlier
+records give figures for came out the same: the partition's tree stage at
+-0.463 / +0.050 ns, its global route at -0.135 / -0.098 ns, its detailed
+route's first pass at 48,423 violations, the functional ECO's route at
+739 255 240 14 0 with 0.137 / 0.052 ns before and after, the top's tree
+with ``clk_core`` at a mean of 1.869 ns (1.738 to 1.992 ns), and the top's
+two ECO rounds at -0.515 / -0.077 ns and +0.111 / -0.050 ns before them,
+with the final report at +0.139 / +0.106 ns.
+
+The partition took 3 h 11 min from synthesis to its ``eco2`` views, its two
+ECOs and GDS 29 minutes, and the top 10 minutes to place and 49 minutes from
+its tree to its final database. The partition's chain stopped once, at
+sign-off's extraction of ``base``, because the sign-off file had already
+been pointed at ``eco_ant`` while the running make still took ``eco_init``
+as the final variant, so its name substitution missed; it went on from that
+stage once both agreed.
+
+What the check finds
+--------------------
+
+On the partition's functional ECO (``eco_init``), the final database of the
+last sign-off::
+
+    over 220.4 on Metal2 against 200 (worst 220.4, 2 gate shapes, at 927.99 664.13) u_branch_ring.u_macro/A_DIN[7] (net net32226)
+    stands 209.1 on Metal3 against 200 (worst 209.1, 2 gate shapes, at 384.47 1364.28) u_coef_store.g_macro\[0\].u_sram.u_macro/A_ADDR[6] (net net40025)
+    stands 200.4 on Metal4 against 200 (worst 200.4, 2 gate shapes, at 1379.76 966.46) u_lattice_engine.u_schedule.g_two.row_q\[114\]$_DFF_P_/SCD (net u_lattice_engine.acc_source\[1044\])
+    ...
+    FAIL antenna_strict: 1 nets over the limit (6 over 200 on a metal or 20 on a via, metal up to 220 standing)
+
+The data input's driver is a ``buf_4`` 370 um below the macro. Counted up to
+Metal2, the SRAM's gate sees its own wire and the route's Metal2 on the pin,
+and no diffusion, since the driver joins the net only higher up.
+
+The same net is over on the routed database before the timing rounds
+(``base``, 220.4 on Metal2).
+
+On the ninth top, rebuilt and merged with the antenna ECO's partition, two
+partition inputs are over::
+
+    over 387.4 on Metal3 against 200 (worst 387.4, 2 gate shapes, at 896.77 1531.92) u_partition_2/cfg_slot_code[15] (inside: input8458/A, net cfg_slot_code[15])
+    over 372.0 on Metal2 against 200 (worst 372.0, 2 gate shapes, at 3215.64 2027.12) u_partition_1/bist_addr[2] (inside: input8393/A, net bist_addr[2])
+    stands 215.9 on Metal2 against 200 (worst 215.9, 2 gate shapes, at 860.85 2061.11) u_partition_0/cfg_slot_forget[5] (inside: hold42112/A, net cfg_slot_forget[5])
+    stands 205.3 on Metal2 against 200 (worst 205.3, 2 gate shapes, at 3137.97 1509.24) u_partition_3/cfg_slot_forget[11] (inside: hold42096/A, net cfg_slot_forget[11])
+    stands 202.8 on TopMetal1 against 200 (worst 202.8, 6 gate shapes, at 1803.90 1592.54) wire7507/A (net reg_addr[3])
+    ...
+    FAIL antenna_strict: 2 nets over the limit (9 over 200 on a metal or 20 on a via, metal up to 220 standing)
+
+Both are Metal2 pins in the crowded pin field at the west end of each
+partition's pin row. Each input port's diode was placed before the global
+route and legalized up to 60 um from its pin: 102 of the 241 Metal2 inputs
+have it 10 um or more from the pin's column (9.8 um for
+``cfg_slot_code[15]``). The route to it then leaves on Metal3 or above, so
+on the lower metals the top's wire on the pin counts against the input
+buffer's gate with no diffusion joined. The top's own diodes on these nets
+stand beyond the 60 um band that keeps cells out of the field, 86 and 63 um
+from the pins, and ``cfg_slot_code[111]`` comes from its register 460 um
+away.
+
+A probe top, built on the real top's placement with the partition's
+tree-stage views and merged with the partition's ``base`` GDS (not a
+deliverable), showed the SRAM net again (220.4) and a partition input at
+214.8 on Metal2 (``u_partition_3/cfg_slot_forget[5]``), but neither of the
+two top nets over 220, so only the final top shows them.
+
+The ECO
+-------
+
+``flow/scripts/eco_antenna_diodes.tcl`` is the final variant ``eco_ant``
+(``flow/backend.mk``), on the functional ECO's database. Every SRAM input on
+a signal net gets a diode in its pin's column beyond the macro's keep-out,
+where the pin's short Metal2 run reaches it. The diodes take the free sites
+nearest to the column, a step sideways costing forty times a step along it.
+Only they are placed, and only the nets that gain one are routed again. The
+12 clock pins are left out, since their nets are leaves of the clock tree
+that ``[frozen]`` holds.
+
+The round (``make build/rake_partition/results/ihp-sg13g2/rake_partition/eco_ant/6_final.gds
+NUM_CORES=8 BACKEND_CORES=8``, the flow of ``d05ab7a``)::
+
+    [INFO FLW-0070] Before the ECO
+    worst slack max 0.137
+    worst slack min 0.052
+    [INFO FLW-0141] 1432 SRAM inputs get a diode; 12 clock pins left alone
+    [INFO FLW-0143] 1432 diodes placed, 1320 of them under their pin's column, the others at most 1.235 um beside it, at most 11 rows beyond the first
+    max displacement            0.0 u
+    [INFO FLW-0071] 1150 nets gain a diode, 1150 of them lose their wires
+    DRT violations: 1963 278 270 0
+    [INFO ANT-0002] Found 0 net violations.
+
+It took 9 min 11 s at 8 threads (6.4 GB peak). Fewer nets than pins gain a
+diode because tie nets serve several pins each. The strict check on its
+GDS::
+
+    stands 200.4 on Metal4 against 200 (worst 200.4, 2 gate shapes, at 1379.76 966.46) u_lattice_engine.u_schedule.g_two.row_q\[114\]$_DFF_P_/SCD (net u_lattice_engine.acc_source\[1044\])
+    stands 200.3 on Metal3 against 200 (worst 200.3, 2 gate shapes, at 419.17 1059.42) place32459/A (net u_lattice_engine.u_schedule.g_two.row\[10\])
+    stands 200.3 on Metal4 against 200 (worst 200.3, 2 gate shapes, at 1734.55 1289.94) _72114_/A (net _29954_)
+    stands 200.2 on Metal2 against 200 (worst 200.2, 2 gate shapes, at 1520.09 1303.14) u_lattice_engine.c_source\[1527\]$_DFFE_PP_/SCD (net u_lattice_engine.c_source\[1239\])
+    PASS antenna_strict: no net over 220 on a metal or 20 on a via (4 between 200 and 220)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - functional ECO (``eco_init``)
+     - antenna ECO (``eco_ant``)
+   * - strict check, worst net
+     - 220.4 on Metal2 (SRAM data input)
+     - 200.4 on Metal4 (a register's scan input)
+   * - strict check, nets over 200 (over 220)
+     - 6 (1)
+     - 4 (0)
+   * - flow's final report, setup / hold
+     - +0.643 / +0.033 ns
+     - +0.658 / +0.032 ns
+   * - check_antennas after the route
+     - 0
+     - 0
+
+.. image:: partition_eco_ant_diodes.png
+
+Below the branch ring's pin edge (the macro in black at the top), the
+diodes of its data inputs (green) stand in three rows just beyond the
+12 um keep-out, each under its pin's Metal2 run (``tools/eco_image.tcl``
+on the final database).
+
+Input ports left for later
+--------------------------
+
+Two ways of protecting the partition's input ports were tried on the
+``base`` database as dry runs, together with the SRAM diodes, and both were
+stopped because the detailed route did not converge:
+
+- each port's diode moved into its pin's column (135 under the column, 106
+  more within 1 um, the rest within 3.1 um, up to 30 rows in): 5,740
+  violations at the first pass, still 199 after 53 passes;
+- each port's diode moved beside its input buffer (236 of 302 within 5 um of
+  the gate): 5,058 at the first pass, 362 after 25 passes and 632 at the
+  26th.
+
+The final ECO, with the SRAM diodes alone, routed to 0 in four passes.
+Moving the 302 port diodes reroutes every net of the pin fields at once, and
+the fields' pins stand on every Metal2 track.
+So the port nets are unchanged, and the
+two top nets stay over the limit until a change that routes is found.
+
+Open
+----
+
+- The antenna ECO's database has not yet passed a full sign-off run. The
+  partition's run (``signoff run signoff/rake_partition.toml --record -j 6``)
+  was started at ``d05ab7a``: full run started at ``d05ab7a``, no verdict yet. The top's run needs
+  the partition's routed views written from ``eco_ant`` and the partition's
+  run to have passed first, and has not been run.
+- The top's two nets over the limit stay listed in ``signoff/pending``
+  (``top_antenna_strict``). A change that protects the partition's input
+  ports and still routes, or a diode beside each of the few pins that the
+  top loads with long wires, is the next step.
+- The hand-off views have not been written from the antenna ECO's database.

@@ -19,36 +19,54 @@ the spine between the two rows (`runs/top_route_9.rst`).
 
 ## Status
 
-Both levels are signed off: the partition's fifth build with its
-functional ECO (`eco_init`) and the ninth top, each with a full
-`signoff run --record` that ends in SIGNOFF PASS, all four modes at all
-three corners, DRC, LVS, equivalence, gatesim and mutants included
-(`runs/partition_eco_init.rst`). The partition's run started at `71bd249`
-and the top's at `29dfdc3`, both on the RTL of `411fde2`. The functional ECO ends the coefficient store's
-initialization pass with a read of word 0, which the four-state run on the
-final netlists needed; sign-off proves the final partition netlist equal to
-the RTL, and holds its pins, placement and clock tree to the timing-closed
-database. The ninth top carries the register port's reset fix, both BIST
-registers kept apart, and the rise of `bist_mode` timed in the bist mode
-(+3.189 ns of setup at the slow corner, +0.594 ns of hold at the fast one,
-in flat timing).
+The partition's final database is its fifth build with two ECOs: the
+functional ECO (`eco_init`), which ends the coefficient store's
+initialization pass with a read of word 0, and the antenna ECO (`eco_ant`),
+which puts a diode beside each of the 1,432 SRAM inputs on a signal net
+(`runs/antenna_strict.rst`). The top's final database is the ninth top
+after its second ECO round, with the partition's final layout merged into
+its GDS.
 
-The project's own checks ran on both final databases at `71bd249` and
-`f1d0fb7` (`runs/partition_eco_init.rst`). Two targets that sign-off does not measure
-are missed and listed in `signoff/pending`: the partition tree's skew and
-the partitions' registers against the top's mean.
+The last full sign-off runs that passed, each a `signoff run --record`
+ending in SIGNOFF PASS with all four modes at all three corners, DRC, LVS,
+equivalence, gatesim and mutants included, were those of the functional
+ECO's database (started at `71bd249`) and of the ninth top on it (`29dfdc3`),
+both on the RTL of `411fde2` (`runs/partition_eco_init.rst`). With
+`--release` both passed as well. The antenna ECO's database has not yet
+passed a full sign-off run, and the top has not been signed off with it
+(`runs/antenna_strict.rst`). Sign-off proved the functional ECO's netlist
+equal to the RTL and held its pins, placement and clock tree to the
+timing-closed database. The ninth top carries the register port's reset
+fix, both BIST registers kept apart, and the rise of `bist_mode` timed in
+the bist mode (+3.189 ns of setup at the slow corner, +0.594 ns of hold at
+the fast one, in flat timing).
+
+The strict antenna check, an own check that runs the kit's antenna deck on
+each level's GDS with a driver or diode counted only from the metal that
+joins it, passes on the partition's final GDS (at `d05ab7a`) and fails on
+the top's on two partition inputs in a crowded pin field,
+`u_partition_2/cfg_slot_code[15]` at 387.4 on Metal3 and
+`u_partition_1/bist_addr[2]` at 372.0 on Metal2, against 200
+(`runs/antenna_strict.rst`).
+
+The project's other own checks ran on the functional ECO's database and the
+ninth top at `71bd249` and `f1d0fb7` (`runs/partition_eco_init.rst`). Three targets that sign-off does not measure are missed and
+listed in `signoff/pending`: the partition tree's skew, the partitions'
+registers against the top's mean, and the top's two nets in the strict
+antenna check.
 
 **The design is not released.** `make signoff` has not run end to end from
-a clean checkout, and the two items in `signoff/pending` are open.
-Sign-off with the release bars (`--release`) passes at both levels on the
-final databases (`runs/partition_eco_init.rst`).
+a clean checkout, the antenna ECO's database has not passed sign-off at
+either level, and the items in `signoff/pending` are open.
 
 The eighth top's third and fourth ECO rounds (`eco3`, `eco4` in
 `flow/backend_top.mk`) are kept outside the build and CI; they ran at
 `83b0935`, and no later top has needed them.
 
-The figures below are those of the partition's final database (`eco_init`)
-and the ninth top where a row names no other run.
+The figures below are those of the functional ECO's database (`eco_init`)
+and the ninth top where a row names no other run. The antenna ECO changed
+only the SRAM inputs' nets, and its own figures are in
+`runs/antenna_strict.rst`.
 
 ## Targets and results
 
@@ -74,8 +92,9 @@ with the table of all runs in `runs/README.rst`.
 | partitions' registers against the top's mean | within 0.5 ns in flat timing | 0.708 ns (2.483 against 1.775 ns) | flat timing's `register_offset` (`runs/partition_eco_init.rst`) | listed miss |
 | static IR drop | 0.8% (9.6 mV) per level, full load and BIST | sign-off `ir`: partition 0.771 mV, top 6.22 mV; own BIST run: partition at most 2.75 mV, top 7.23 mV | final sign-off runs, own IR check (`runs/partition_eco_init.rst`) | met |
 | routing, antennas, DRC, LVS | clean | 0 route and antenna violations at both levels; DRC and LVS pass at both levels (the top's DRC with the partitions as black boxes) | full sign-off runs | met |
+| antenna ratio in the GDS, macros and partitions included | the technology LEF's 200, up to 220 standing as the kit's note allows | partition: worst 200.4 after the antenna ECO (220.4 before it); top: 2 nets over, 387.4 on Metal3 and 372.0 on Metal2 | strict antenna check, `runs/antenna_strict.rst` | partition met; top listed miss |
 | four-state run | no output unknown after reset | passes on RTL and on the final netlists | own checks (`runs/four_state_netlist.rst`, `runs/partition_eco_init.rst`) | met |
-| full sign-off run | SIGNOFF PASS at each level | partition SIGNOFF PASS (30 checks, `frozen` included), top SIGNOFF PASS (30 checks); both pass with `--release` as well | final sign-off runs | met |
+| full sign-off run | SIGNOFF PASS at each level | functional ECO's partition SIGNOFF PASS (30 checks, `frozen` included), top SIGNOFF PASS on it (30 checks), both with `--release` as well; the antenna ECO's partition: full run started at `d05ab7a`, no verdict yet; the top with it: not run | `runs/partition_eco_init.rst`, `runs/antenna_strict.rst` | open for the final databases |
 | CI time | 20 minutes | 39.4 minutes on six pinned cores in a fresh clone of `76c00f4` beside other runs; 2,364 s in the CI run of `53de784` | `runs/ci_time.rst`; CI | open |
 
 ## Building and testing
@@ -93,7 +112,7 @@ Verilog, KLayout and the IHP SG13G2 PDK under `/opt/pdk`.
 | `make backend-partition`, `make backend-top` | each level from placement to its final database, GDS and views (`flow/backend.mk`, `flow/backend_top.mk`) |
 | `make -j3 handoff` | the hand-off views of both levels into `build/handoff/` with a manifest (`flow/handoff.mk`) |
 | `make -f flow/own_checks.mk own-checks` | four-state run, scan shift through every chain entered through the TAP, BIST through the TAP with a clean and a faulty macro |
-| `make -f flow/own_checks.mk own-checks-layout` | flat timing across both levels in all four modes, static IR with BIST on all 20 macros, and the physical targets; `own-checks-layout-bad` shows each failing on its bad input |
+| `make -f flow/own_checks.mk own-checks-layout` | flat timing across both levels in all four modes, static IR with BIST on all 20 macros, the physical targets, and the strict antenna check of both levels' GDS; `own-checks-layout-bad` shows each failing on its bad input |
 | `python3 tools/gen_cases.py` | regenerates the bench cases in `tests/cases/` from the reference model |
 
 `build/` may be a link to a cache folder. Every result rebuilds from the
@@ -158,7 +177,14 @@ Closed:
   2.75 mV, top 7.23 mV, against 9.6 mV), the wide-metal check, scan shift
   through all 30 chains entered through the TAP, and BIST through the TAP
   with a clean and a faulty macro. Each was seen to fail on its bad input.
-- `make handoff` on the ninth top and the partition's final database, all
+- The antenna ECO on the partition (`eco_ant`): a diode beside each SRAM
+  input, 1,432 in all, placed alone and routed with the 1,150 nets that
+  gained one (0 violations, check_antennas clean). The strict antenna
+  check's worst SRAM input fell from 220.4 to under 200, and the check
+  passes on the partition's GDS (`runs/antenna_strict.rst`).
+- The strict antenna check itself, seen to fail on its bad cases and on the
+  functional ECO's GDS.
+- `make handoff` on the ninth top and the functional ECO's database, all
   46 views with a manifest, with `doc/test.rst` and `doc/integration.rst`
   describing them.
 - CI: `make test` passed in a fresh clone of `76c00f4` in 39.4 minutes on
@@ -166,23 +192,22 @@ Closed:
 
 Open:
 
-- The release. `make signoff` from a clean checkout takes about 11 hours
-  here (the partition's back end about 4 at 8 threads in its fifth build,
-  the top's about 2, the two sign-off runs about 2 each, the own checks 1). It keeps every finished stage, so
-  it can be run in parts, but it has not yet run end to end, and the
-  figures above come from the stage-by-stage builds named in `runs/`. A
-  run in a clean clone of `4852961` reached the partition's detailed
-  route in this build machine's cache; its synthesized netlist, placed and
-  tree-stage databases are bit for bit those of the signed-off fifth build,
-  and its global route log matches line for line. Since then the flow has
-  gained the functional ECO stage, the synthesis of the RTL for sign-off and
-  the `eco2` views for the top (about 40 minutes in all); the layout's
-  synthesis from the copy of the former coefficient store gives the fifth
-  build's `1_synth.odb` byte for byte, and the `eco2` views written by the
-  new target are byte for byte those the ninth top was built on.
+- Sign-off of the antenna ECO's database at both levels. The partition's
+  full run started at `d05ab7a`; the top's needs the partition's views
+  written from `eco_ant` and the partition's run to have passed.
+- The top's two nets over the limit in the strict antenna check, and the
+  way to protect the partition's input ports (`runs/antenna_strict.rst`).
+- The release. `make signoff` from a clean checkout has not run end to end.
+  On a fresh build machine, the stages run one by one from the committed
+  files at 8 threads took about 3 h 10 min for the partition to its
+  `eco2` views, 29 minutes for its two ECOs and GDS, and an hour for the
+  top from placement to its final database; each stage with a figure in an
+  earlier record came out the same (`runs/antenna_strict.rst`). The two
+  sign-off runs take about 2 hours each and the own checks 1.
 - The items in `signoff/pending`, each with its best figure and cause:
   the partition tree's skew (0.487 ns in the fifth build against 0.4 ns,
-  after three tree designs) and the partitions' registers against the top's
-  mean (0.708 ns against 0.5 ns, on the ninth top).
+  after three tree designs), the partitions' registers against the top's
+  mean (0.708 ns against 0.5 ns, on the ninth top), and the top's strict
+  antenna check.
 - CI time, 39.4 minutes against the aim of 20 (`runs/ci_time.rst`).
 - Surviving mutants and known weaknesses are listed in `runs/open_items.rst`.
