@@ -431,12 +431,12 @@ core without fill.
      - `<partition_eco_init.rst>`_
    * - partition antenna ECO (``eco_ant``), a diode beside each SRAM input
      - rake_partition
-     - the functional ECO's database rebuilt on a fresh machine, 1,432 diodes added and their 1,150 nets rerouted; strict antenna check of both levels' GDS; full ``signoff run --record`` started
+     - the functional ECO's database rebuilt on a fresh machine, 1,432 diodes added and their 1,150 nets rerouted; strict antenna check of both levels' GDS; full ``signoff run --record``
      - 54,615 (54,257) in the synthesis of the RTL, 8,077 flops
-     - +0.658 in the flow's final report
+     - +0.178 at sign-off
      - 0
-     - +0.032 in the flow's final report
+     - +0.015 at sign-off
      - 0
-     - 0 (detailed route 1963 278 270 0); strict antenna check: partition passes (worst 200.4), top fails on 2 nets
+     - 0 (detailed route 1963 278 270 0); SIGNOFF FAIL on ``electrical`` (slew 0.6002 against 0.5952 ns at 8 SRAM BIST inputs), 29 checks passed; strict antenna check: partition passes (worst 200.4), top fails on 2 nets
      - 1.22 (cell area)
      - `<antenna_strict.rst>`_

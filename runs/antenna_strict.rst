@@ -175,11 +175,25 @@ two top nets stay over the limit until a change that routes is found.
 Open
 ----
 
-- The antenna ECO's database has not yet passed a full sign-off run. The
-  partition's run (``signoff run signoff/rake_partition.toml --record -j 6``)
-  was started at ``d05ab7a``: full run started at ``d05ab7a``, no verdict yet. The top's run needs
-  the partition's routed views written from ``eco_ant`` and the partition's
-  run to have passed first, and has not been run.
+- The antenna ECO's database fails sign-off on slew. Its full run
+  (``signoff run signoff/rake_partition.toml --record -j 6`` at ``d05ab7a``,
+  76 minutes beside the other runs; report in ``build/signoff/rake_partition``)
+  passed 29 checks, ``frozen``, ``equiv``, ``lvs``, ``drc``, ``slack`` and
+  ``mutants`` among them, and failed ``electrical``::
+
+      FAIL  electrical   33 of 37 items passed, 3564 s
+              fail slew/func/slow_1p08V_125C: 8 pins over; worst u_sample_rings.g_ring[1].u_ring.u_macro/A_BIST_DIN[12] 0.6002 ns (at most 0.5952), u_sample_rings.g_ring[1].u_ring.u_macro/A_BIST_DIN[13] 0.6002 ns (at most 0.5952)
+      figures: ... cell_area_um2=1.2297e+06 ... setup_slack_ns=0.17755 hold_slack_ns=0.015373 ...
+      SIGNOFF FAIL rake_partition (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+
+  The same 8 pins fail in every mode at the slow corner. They are the BIST
+  data inputs ``A_BIST_DIN[7:13]`` of sample ring 1 on one net
+  (``net40099``), driven by a ``buf_1`` that now also carries their seven
+  diodes, 0.8% over the limit. The ECO repairs nothing, so a driver of a
+  net that gains diodes needs resizing in the same stage. The run wrote its
+  figures to ``runs/signoff.csv``, in place of the functional ECO's run's.
+  The top's run needs the partition's routed views written from ``eco_ant``
+  (done after this run) and a partition that passes, and has not been run.
 - The top's two nets over the limit stay listed in ``signoff/pending``
   (``top_antenna_strict``). A change that protects the partition's input
   ports and still routes, or a diode beside each of the few pins that the

@@ -1,18 +1,18 @@
 name,figure,value
 rake_partition,bench_symbol_cycles,1393
-rake_partition,cell_area_um2,1.22188e+06
+rake_partition,cell_area_um2,1.22967e+06
 rake_partition,core_area_um2,3.37757e+06
 rake_partition,die_area_um2,3.45932e+06
 rake_partition,excepted_endpoints,1520
 rake_partition,exceptions,17
-rake_partition,hold_slack_ns,0.015286
+rake_partition,hold_slack_ns,0.015373
 rake_partition,max_delays_ns,8.68
 rake_partition,period_ns,8.68
-rake_partition,power_mw,84.7257
-rake_partition,setup_slack_ns,0.171327
+rake_partition,power_mw,84.744
+rake_partition,setup_slack_ns,0.177546
 rake_partition,synth_cells,54615
 rake_partition,timed_endpoints,76742
-rake_partition,wire_length_um,6.23943e+06
+rake_partition,wire_length_um,6.24971e+06
 rake_top,bench_symbol_cycles,1393
 rake_top,cell_area_um2,388474
 rake_top,core_area_um2,1.61062e+07

@@ -32,9 +32,11 @@ ending in SIGNOFF PASS with all four modes at all three corners, DRC, LVS,
 equivalence, gatesim and mutants included, were those of the functional
 ECO's database (started at `71bd249`) and of the ninth top on it (`29dfdc3`),
 both on the RTL of `411fde2` (`runs/partition_eco_init.rst`). With
-`--release` both passed as well. The antenna ECO's database has not yet
-passed a full sign-off run, and the top has not been signed off with it
-(`runs/antenna_strict.rst`). Sign-off proved the functional ECO's netlist
+`--release` both passed as well. The antenna ECO's database fails its full
+run (at `d05ab7a`) on one check, `electrical`: the diodes raise the slew at
+eight SRAM BIST data inputs on one net to 0.6002 ns against 0.5952 ns at the
+slow corner, with 29 checks passing and setup +0.178 ns, hold +0.015 ns. The
+top has not been signed off with it (`runs/antenna_strict.rst`). Sign-off proved the functional ECO's netlist
 equal to the RTL and held its pins, placement and clock tree to the
 timing-closed database. The ninth top carries the register port's reset
 fix, both BIST registers kept apart, and the rise of `bist_mode` timed in
@@ -94,7 +96,7 @@ with the table of all runs in `runs/README.rst`.
 | routing, antennas, DRC, LVS | clean | 0 route and antenna violations at both levels; DRC and LVS pass at both levels (the top's DRC with the partitions as black boxes) | full sign-off runs | met |
 | antenna ratio in the GDS, macros and partitions included | the technology LEF's 200, up to 220 standing as the kit's note allows | partition: worst 200.4 after the antenna ECO (220.4 before it); top: 2 nets over, 387.4 on Metal3 and 372.0 on Metal2 | strict antenna check, `runs/antenna_strict.rst` | partition met; top listed miss |
 | four-state run | no output unknown after reset | passes on RTL and on the final netlists | own checks (`runs/four_state_netlist.rst`, `runs/partition_eco_init.rst`) | met |
-| full sign-off run | SIGNOFF PASS at each level | functional ECO's partition SIGNOFF PASS (30 checks, `frozen` included), top SIGNOFF PASS on it (30 checks), both with `--release` as well; the antenna ECO's partition: full run started at `d05ab7a`, no verdict yet; the top with it: not run | `runs/partition_eco_init.rst`, `runs/antenna_strict.rst` | open for the final databases |
+| full sign-off run | SIGNOFF PASS at each level | functional ECO's partition SIGNOFF PASS (30 checks, `frozen` included), top SIGNOFF PASS on it (30 checks), both with `--release` as well; the antenna ECO's partition: SIGNOFF FAIL on `electrical` (slew 0.6002 against 0.5952 ns at 8 SRAM pins), 29 checks passed; the top with it: not run | `runs/partition_eco_init.rst`, `runs/antenna_strict.rst` | open for the final databases |
 | CI time | 20 minutes | 39.4 minutes on six pinned cores in a fresh clone of `76c00f4` beside other runs; 2,364 s in the CI run of `53de784` | `runs/ci_time.rst`; CI | open |
 
 ## Building and testing
@@ -193,8 +195,9 @@ Closed:
 Open:
 
 - Sign-off of the antenna ECO's database at both levels. The partition's
-  full run started at `d05ab7a`; the top's needs the partition's views
-  written from `eco_ant` and the partition's run to have passed.
+  full run at `d05ab7a` fails on slew at eight SRAM BIST data inputs, whose
+  `buf_1` driver now also carries their diodes; the stage needs to resize
+  such drivers. The top's run needs a partition that passes.
 - The top's two nets over the limit in the strict antenna check, and the
   way to protect the partition's input ports (`runs/antenna_strict.rst`).
 - The release. `make signoff` from a clean checkout has not run end to end.
