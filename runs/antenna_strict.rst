@@ -75,15 +75,16 @@ partition inputs are over::
     FAIL antenna_strict: 2 nets over the limit (9 over 200 on a metal or 20 on a via, metal up to 220 standing)
 
 Both are Metal2 pins in the crowded pin field at the west end of each
-partition's pin row. Each input port's diode was placed before the global
-route and legalized up to 60 um from its pin: 102 of the 241 Metal2 inputs
-have it 10 um or more from the pin's column (9.8 um for
-``cfg_slot_code[15]``). The route to it then leaves on Metal3 or above, so
-on the lower metals the top's wire on the pin counts against the input
-buffer's gate with no diffusion joined. The top's own diodes on these nets
-stand beyond the 60 um band that keeps cells out of the field, 86 and 63 um
-from the pins, and ``cfg_slot_code[111]`` comes from its register 460 um
-away.
+partition's pin row, and the marked gate is the input buffer behind the
+pin. Each input port's diode was placed before the global route and
+legalized up to 60 um from its pin: 102 of the 241 Metal2 inputs have it
+10 um or more from the pin's column (9.8 um for ``cfg_slot_code[15]``). The
+top's own diodes on these nets stand beyond the 60 um band that keeps cells
+out of the field, 86 and 63 um from the pins, and ``cfg_slot_code[111]``
+comes from its register 460 um away. Counted up to Metal3 and Metal2, the
+buffer's gate sees the top's wire on the pin and no diffusion, so neither
+diode joins it on those metals; how the routes join them has not been read
+yet (see the third dry run below).
 
 A probe top, built on the real top's placement with the partition's
 tree-stage views and merged with the partition's ``base`` GDS (not a
@@ -155,7 +156,7 @@ on the final database).
 Input ports left for later
 --------------------------
 
-Two ways of protecting the partition's input ports were tried on the
+Two ways of protecting all the partition's input ports were tried on the
 ``base`` database as dry runs, together with the SRAM diodes, and both were
 stopped because the detailed route did not converge:
 
@@ -166,11 +167,19 @@ stopped because the detailed route did not converge:
   the gate): 5,058 at the first pass, 362 after 25 passes and 632 at the
   26th.
 
-The final ECO, with the SRAM diodes alone, routed to 0 in four passes.
+A third dry run, on the antenna ECO's database, moved only the diodes of the
+two failing ports into their pins' columns (31 and 50 um from the partition's
+edge, under the pin). It routed clean (136 133 133 0), but on the top merged
+with it the two nets read 396.0 on Metal3 and 371.1 on Metal2, no better. So
+a diode in the pin's column does not join the buffer's gate on the lower
+metals either, and the cause lies in how the router joins the pin, the
+buffer and the diode. The routed wires of these two nets, layer by layer,
+are the next thing to read.
+
 Moving the 302 port diodes reroutes every net of the pin fields at once, and
-the fields' pins stand on every Metal2 track.
-So the port nets are unchanged, and the
-two top nets stay over the limit until a change that routes is found.
+the fields' pins stand on every Metal2 track. The final ECO, with the SRAM
+diodes alone, routed to 0 in four passes, and it leaves the port nets as
+they were.
 
 Open
 ----
@@ -195,7 +204,8 @@ Open
   The top's run needs the partition's routed views written from ``eco_ant``
   (done after this run) and a partition that passes, and has not been run.
 - The top's two nets over the limit stay listed in ``signoff/pending``
-  (``top_antenna_strict``). A change that protects the partition's input
-  ports and still routes, or a diode beside each of the few pins that the
-  top loads with long wires, is the next step.
+  (``top_antenna_strict``). Neither a diode in the pin's column nor one
+  beside the input buffer has been shown to protect them, the first because
+  the strict check still failed and the second because its route did not
+  converge.
 - The hand-off views have not been written from the antenna ECO's database.

@@ -108,14 +108,14 @@ Known weaknesses, found by reasoning or by the benches:
   RTL, with the copy removed. The ECO's script names the registers it
   patches and stops when any of them is missing.
 - The partition's input ports keep the diodes that were placed before its
-  global route, up to 60 um from their pins, and the router reaches many of
-  them only on Metal3 or above. A long Metal2 or Metal3 wire of the top on
-  such a pin then counts against the input buffer behind it in the strict
-  antenna check, which two nets of the top break (run record "Strict
-  antenna check and the partition's antenna ECO"). Moving the diodes
-  rerouted the crowded pin fields, and neither of the two placements tried
-  routed clean. The top's own diodes at those pins stand beyond the 60 um
-  band that keeps cells out of each field.
+  global route, up to 60 um from their pins, and the top's own diodes at
+  the crowded pin fields stand beyond the 60 um band that keeps cells out of
+  each field. A long wire of the top on such a pin counts against the input
+  buffer behind it in the strict antenna check, which two nets of the top
+  break (run record "Strict antenna check and the partition's antenna
+  ECO"). Moving all port diodes rerouted the pin fields, and neither of the
+  two placements tried routed clean; moving the two failing ports' diodes
+  into their pins' columns routed but did not lower their ratios.
 - The strict antenna check lets a metal ratio of up to 220 stand, as the
   kit's note on it does, against the technology LEF's 200. Four nets inside
   the partition stand between 200.2 and 200.4.
