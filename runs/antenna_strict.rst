@@ -170,11 +170,23 @@ stopped because the detailed route did not converge:
 A third dry run, on the antenna ECO's database, moved only the diodes of the
 two failing ports into their pins' columns (31 and 50 um from the partition's
 edge, under the pin). It routed clean (136 133 133 0), but on the top merged
-with it the two nets read 396.0 on Metal3 and 371.1 on Metal2, no better. So
-a diode in the pin's column does not join the buffer's gate on the lower
-metals either, and the cause lies in how the router joins the pin, the
-buffer and the diode. The routed wires of these two nets, layer by layer,
-are the next thing to read.
+with it the two nets read 396.0 on Metal3 and 371.1 on Metal2, no better. The routed wires of ``cfg_slot_code[15]`` in the two databases show why:
+
+.. code-block:: text
+
+    eco_ant:    pin Metal2 (866.88, 0.42) to (866.88, 13.86), Metal3 to the buffer's pin at
+                (876.48, 13.44); diode reached from (869.28, 13.86) over Metal4, Metal5
+                and Metal4 to (857.76, 21.00), then down to Metal1
+    dry run 3:  pin and buffer as before; diode reached from the buffer's pin over
+                Metal2, Metal3, Metal4 (882.24, 15.54 to 19.32), Metal2 and Metal3
+                to (867.36, 31.50)
+
+In both, the diode joins the net only through Metal4, so up to Metal3 the
+buffer's gate sees the pin's Metal2 and Metal3 and the top's wire with no
+diffusion. The router takes the diode's branch from wherever it is cheapest,
+not along the pin's column, and the sites around the buffer are full (the
+nearest free one is 5.5 um aside and five rows up). A diode joined on
+Metal2 needs its branch drawn on the low metals, or room beside the buffer.
 
 Moving the 302 port diodes reroutes every net of the pin fields at once, and
 the fields' pins stand on every Metal2 track. The final ECO, with the SRAM
