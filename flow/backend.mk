@@ -18,8 +18,9 @@ PYTHON_EXE ?= python3
 # timed on placement estimates; the second round, from the first one's
 # extraction, met timing. The second build, on the stock tree, took three rounds.
 # A functional ECO (eco_init) on the second round's database then brings the
-# layout to the present RTL, and an antenna ECO (eco_ant) on that gives every
-# SRAM input a diode of its own; its database is final.
+# layout to the present RTL, and an antenna ECO in two stages on that gives
+# every SRAM input a diode of its own (eco_diode) and resizes the drivers that
+# the diodes slowed (eco_ant); its database is final.
 # These names come before the targets that use them, since make expands a
 # target's prerequisites as it reads them.
 ECO_VARIANT = eco_ant
@@ -148,6 +149,7 @@ $(eval $(call signoff_parasitics,base))
 $(eval $(call signoff_parasitics,eco))
 $(eval $(call signoff_parasitics,eco2))
 $(eval $(call signoff_parasitics,eco_init))
+$(eval $(call signoff_parasitics,eco_diode))
 $(eval $(call signoff_parasitics,eco_ant))
 
 # The round repairs on sign-off's extraction, with margins for the nets that it
@@ -188,24 +190,51 @@ $(PARTITION_VARIANTS)/eco_init/6_final.odb: $(PARTITION_VARIANTS)/eco_init/6_1_f
 	/usr/bin/time -v -o $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/eco_init/6_report.time \
 	  $(ORFS_BACKEND) FLOW_VARIANT=eco_init do-6_report
 
-# Antenna ECO: a diode beside each SRAM input
+# Antenna ECO, first stage (eco_diode): a diode beside each SRAM input
 # The strict antenna check (tools/check_antenna_strict.py) counts each SRAM's
 # own wire behind its pins and a driver only from the metal that joins it,
 # and read one SRAM input of the functional ECO's database over the limit. The
-# ECO places a diode in the column of each SRAM input pin, beyond the macro's
-# keep-out, places only those and routes only the nets that gained one. It
-# reads sign-off's extraction of the second timing round for its timing
-# reports alone (the functional ECO's 155 rerouted nets on placement
-# estimates), and repairs nothing.
-$(PARTITION_VARIANTS)/eco_ant/6_1_fill.odb: $(PARTITION_VARIANTS)/eco_init/6_final.odb \
-    $(BACKEND_SCRIPTS)/eco_antenna_diodes.tcl $(PARTITION_VARIANTS)/eco2/signoff/parasitics/slow_1p08V_125C.spef
+# stage places a diode in the column of each SRAM input pin, beyond the
+# macro's keep-out. The check read two of the top's nets over the limit on a
+# partition's input pin, cfg_slot_code[15] and bist_addr[2], where the top's
+# wire on the pin joins the port's input buffer (buf_1, 0.18 um2 of gate) on
+# Metal2 and Metal3 and neither port diode does; the stage gives those two
+# buffers the size buf_8 (0.73 um2). It places only these cells and routes only
+# their nets, and reads sign-off's extraction of the functional ECO for its
+# timing reports.
+ANTENNA_PORT_BUFFERS = "cfg_slot_code[15] bist_addr[2]"
+$(PARTITION_VARIANTS)/eco_diode/6_1_fill.odb: $(PARTITION_VARIANTS)/eco_init/6_final.odb \
+    $(BACKEND_SCRIPTS)/eco_antenna_diodes.tcl $(PARTITION_VARIANTS)/eco_init/signoff/parasitics/slow_1p08V_125C.spef
+	mkdir -p $(PARTITION_VARIANTS)/eco_diode $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/eco_diode
+	cp $(PARTITION_VARIANTS)/eco_init/6_final.sdc $(PARTITION_VARIANTS)/eco_diode/6_1_fill.sdc
+	/usr/bin/time -v -o $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/eco_diode/6_eco.time \
+	  $(ORFS_BACKEND) FLOW_VARIANT=eco_diode \
+	  ECO_INPUT_ODB=$(PARTITION_VARIANTS)/eco_init/6_final.odb ECO_OUTPUT_ODB=$@ \
+	  ECO_SPEF_DIR=$(PARTITION_VARIANTS)/eco_init/signoff/parasitics ECO_SPEF_NAMES=$(ECO_SPEF_NAMES) \
+	  ANTENNA_PORT_BUFFERS=$(ANTENNA_PORT_BUFFERS) ANTENNA_PORT_BUFFER_CELL=sg13g2_buf_8 \
+	  RUN_SCRIPT=$(BACKEND_SCRIPTS)/eco_antenna_diodes.tcl RUN_LOG_NAME_STEM=6_eco run
+
+$(PARTITION_VARIANTS)/eco_diode/6_final.odb: $(PARTITION_VARIANTS)/eco_diode/6_1_fill.odb
+	cp $(PARTITION_VARIANTS)/eco_diode/6_1_fill.sdc $(PARTITION_VARIANTS)/eco_diode/6_final.sdc
+	/usr/bin/time -v -o $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/eco_diode/6_report.time \
+	  $(ORFS_BACKEND) FLOW_VARIANT=eco_diode do-6_report
+
+# Antenna ECO, second stage (eco_ant, final): drivers of the nets with diodes
+# The diodes and their routes raised the slew of a few nets, one of them over
+# the SRAMs' 0.5952 ns input limit at the slow corner. On sign-off's extraction
+# of the first stage, each net with a diode whose load slew exceeds 90% of
+# that limit gets a larger driver, the smallest that brings it under 80%
+# (flow/scripts/eco_antenna_slew.tcl).
+$(PARTITION_VARIANTS)/eco_ant/6_1_fill.odb: $(PARTITION_VARIANTS)/eco_diode/6_final.odb \
+    $(BACKEND_SCRIPTS)/eco_antenna_slew.tcl $(PARTITION_VARIANTS)/eco_diode/signoff/parasitics/slow_1p08V_125C.spef
 	mkdir -p $(PARTITION_VARIANTS)/eco_ant $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/eco_ant
-	cp $(PARTITION_VARIANTS)/eco_init/6_final.sdc $(PARTITION_VARIANTS)/eco_ant/6_1_fill.sdc
+	cp $(PARTITION_VARIANTS)/eco_diode/6_final.sdc $(PARTITION_VARIANTS)/eco_ant/6_1_fill.sdc
 	/usr/bin/time -v -o $(PARTITION_WORK)/logs/$(PLATFORM)/rake_partition/eco_ant/6_eco.time \
 	  $(ORFS_BACKEND) FLOW_VARIANT=eco_ant \
-	  ECO_INPUT_ODB=$(PARTITION_VARIANTS)/eco_init/6_final.odb ECO_OUTPUT_ODB=$@ \
-	  ECO_SPEF_DIR=$(PARTITION_VARIANTS)/eco2/signoff/parasitics ECO_SPEF_NAMES=$(ECO_SPEF_NAMES) \
-	  RUN_SCRIPT=$(BACKEND_SCRIPTS)/eco_antenna_diodes.tcl RUN_LOG_NAME_STEM=6_eco run
+	  ECO_INPUT_ODB=$(PARTITION_VARIANTS)/eco_diode/6_final.odb ECO_OUTPUT_ODB=$@ \
+	  ECO_SPEF_DIR=$(PARTITION_VARIANTS)/eco_diode/signoff/parasitics ECO_SPEF_NAMES=$(ECO_SPEF_NAMES) \
+	  ECO_SLEW_THRESHOLD=0.5357 ECO_SLEW_TARGET=0.4762 ECO_SLEW_BUFFER=sg13g2_buf_4 \
+	  RUN_SCRIPT=$(BACKEND_SCRIPTS)/eco_antenna_slew.tcl RUN_LOG_NAME_STEM=6_eco run
 
 $(PARTITION_VARIANTS)/eco_ant/6_final.odb: $(PARTITION_VARIANTS)/eco_ant/6_1_fill.odb
 	cp $(PARTITION_VARIANTS)/eco_ant/6_1_fill.sdc $(PARTITION_VARIANTS)/eco_ant/6_final.sdc

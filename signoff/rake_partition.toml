@@ -8,11 +8,16 @@ gds = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco_ant/6_final.gd
 
 # The final database comes from two ECOs on the second timing round's: the
 # initialization pass ends with a read of word 0 (flow/scripts/eco_init_read.tcl),
-# and every SRAM input gets a diode beside its pin (flow/scripts/eco_antenna_diodes.tcl).
-# They add cells and rewire, and leave every other cell, pin and the tree alone.
+# and the antenna ECO gives every SRAM input a diode beside its pin and two
+# ports' input buffers a larger size (flow/scripts/eco_antenna_diodes.tcl),
+# then resizes the drivers that the diodes slowed (flow/scripts/eco_antenna_slew.tcl).
+# They add and resize cells and rewire, and leave the pins and the tree alone.
+# Four resized cells did not fit at their place and were legalized beside it.
 [frozen]
 start = "build/rake_partition/results/ihp-sg13g2/rake_partition/eco2/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["input8458", "input8393", "place40073", "place40070"]
+reason = "resized by the antenna ECO and moved by legalization: the input buffers of cfg_slot_code[15] and bist_addr[2] to buf_8 (33.2 and 33.8 um), and two SRAM BIST data drivers to buf_2 (0.48 and 5.7 um)"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -5,8 +5,11 @@
 # from the metal that joins it. So every SRAM input on a signal net gets a
 # diode of its own, in its pin's column just beyond the keep-out, where the
 # pin's short Metal2 run reaches it. Clock pins are left out because their
-# nets are leaves of the tree, which stays as it was closed. Only the diodes
-# are placed, and only the nets that gain one are routed again.
+# nets are leaves of the tree, which stays as it was closed. The input buffers
+# of the ports named in ANTENNA_PORT_BUFFERS take a larger size. Only the
+# diodes and those buffers are placed, and only their nets are routed again.
+# The drivers that the diodes slow down are resized in the next stage
+# (flow/scripts/eco_antenna_slew.tcl), on the extraction of this one.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -233,11 +236,53 @@ foreach target [lsort -integer -index 1 $targets] {
 utl::info FLW 143 "[llength $new_insts] diodes placed, $in_line of them under their pin's column, the others at most\
   [ord::dbu_to_microns $worst_offset] um beside it, at most $worst_row rows beyond the first"
 
-# Only the new cells are legalized
+# Input buffers of the ports that the top's route loads most
+# The top's wire on a partition's input pin joins the port's input buffer on
+# the pin's own metal, while the port diode may join only higher up. For the
+# ports in ANTENNA_PORT_BUFFERS the buffer takes a larger size, whose gate area
+# carries that wire. These cells alone are placed again.
+set resized {}
+if { [info exists ::env(ANTENNA_PORT_BUFFERS)] } {
+  set port_master $::env(ANTENNA_PORT_BUFFER_CELL)
+  foreach port $::env(ANTENNA_PORT_BUFFERS) {
+    set bterm [$block findBTerm $port]
+    if { $bterm eq "NULL" || [$bterm getIoType] ne "INPUT" } {
+      utl::error FLW 144 "$port is not an input port of the block"
+    }
+    set net [$bterm getNet]
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+        lappend buffers $inst
+      }
+    }
+    if { [llength $buffers] != 1 } {
+      utl::error FLW 145 "$port drives [llength $buffers] buffers, not one"
+    }
+    set inst [lindex $buffers 0]
+    set from [[$inst getMaster] getName]
+    replace_cell [$inst getName] $port_master
+    lappend resized $inst
+    foreach iterm [$inst getITerms] {
+      set inet [$iterm getNet]
+      if { $inet ne "NULL" && [$inet getSigType] eq "SIGNAL" } {
+        dict set dirty [$inet getName] 1
+      }
+    }
+    utl::info FLW 146 "Port $port: input buffer [$inst getName] from $from to $port_master"
+  }
+}
+set start_location [dict create]
+foreach inst $resized {
+  dict set start_location [$inst getName] [$inst getLocation]
+}
+
+# Only the new and resized cells are legalized
 set locked {}
 foreach inst [$block getInsts] {
   set status [$inst getPlacementStatus]
-  if { $inst ni $new_insts && $status in {PLACED FIRM SUGGESTED} } {
+  if { $inst ni $new_insts && $inst ni $resized && $status in {PLACED FIRM SUGGESTED} } {
     $inst setPlacementStatus LOCKED
     lappend locked [list $inst $status]
   }
@@ -249,6 +294,13 @@ foreach entry $locked {
 }
 check_placement -verbose
 global_connect
+foreach inst $resized {
+  set to [$inst getLocation]
+  lassign [dict get $start_location [$inst getName]] x0 y0
+  utl::info FLW 147 "[$inst getName] placed at ([ord::dbu_to_microns [lindex $to 0]],\
+    [ord::dbu_to_microns [lindex $to 1]]) um, moved\
+    [ord::dbu_to_microns [expr { abs([lindex $to 0] - $x0) + abs([lindex $to 1] - $y0) }]] um"
+}
 
 # Wires of the nets that gained a diode
 set rewired 0
@@ -259,7 +311,7 @@ foreach name [dict keys $dirty] {
     incr rewired
   }
 }
-utl::info FLW 71 "[dict size $dirty] nets gain a diode, $rewired of them lose their wires"
+utl::info FLW 71 "[dict size $dirty] nets gain a diode or a resized buffer, $rewired of them lose their wires"
 global_route -end_incremental -congestion_iterations 30 -allow_congestion
 
 utl::info FLW 98 "After the change, placement estimates for the changed nets"
