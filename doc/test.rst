@@ -20,8 +20,8 @@ four modes (``rake_top/sdc``). Its ``MANIFEST.txt`` names the databases and
 the commit that every file came from. The final databases are the
 partition's fifth build after its functional and antenna ECOs (``eco_ant``)
 and the ninth top after its second ECO round (``eco2``). The antenna ECO adds
-only diodes, so the chains and netlists of this note are those of the
-functional ECO.
+diodes, resizes ten buffers and adds one buffer, none of them on a scan
+chain, so the chains of this note are those of the functional ECO.
 
 Scan chains
 -----------

@@ -429,14 +429,14 @@ core without fill.
      - 0 (SIGNOFF PASS, 30 checks, ``frozen`` and DRC among them); four-state run passes on the final netlists
      - 1.22 (cell area)
      - `<partition_eco_init.rst>`_
-   * - partition antenna ECO (``eco_ant``), a diode beside each SRAM input
+   * - partition antenna ECO in two stages (``eco_diode``, ``eco_ant``): a diode beside each SRAM input, two port buffers to ``buf_8``, nine slowed drivers resized
      - rake_partition
-     - the functional ECO's database rebuilt on a fresh machine, 1,432 diodes added and their 1,150 nets rerouted; strict antenna check of both levels' GDS; full ``signoff run --record``
+     - 1,432 diodes and 1,154 nets rerouted, then 9 drivers and their 18 nets; strict antenna check of both levels' GDS; full ``signoff run --record`` at both levels
      - 54,615 (54,257) in the synthesis of the RTL, 8,077 flops
      - +0.178 at sign-off
      - 0
      - +0.015 at sign-off
      - 0
-     - 0 (detailed route 1963 278 270 0); SIGNOFF FAIL on ``electrical`` (slew 0.6002 against 0.5952 ns at 8 SRAM BIST inputs), 29 checks passed; strict antenna check: partition passes (worst 200.4), top fails on 2 nets
+     - 0 (detailed route 1991 286 294 1 1 0, then 259 169 157 0); partition SIGNOFF PASS (30 checks); top SIGNOFF FAIL on run errors in ``lvs`` and ``drc``, 28 checks passed; strict antenna check passes at both levels (worst 200.4 and 215.9)
      - 1.22 (cell area)
      - `<antenna_strict.rst>`_

@@ -193,31 +193,90 @@ the fields' pins stand on every Metal2 track. The final ECO, with the SRAM
 diodes alone, routed to 0 in four passes, and it leaves the port nets as
 they were.
 
+The ECO in two stages, on the rebuilt functional ECO
+----------------------------------------------------
+
+The ECO now runs as two flow variants (``flow/backend.mk``, at ``4711dee``):
+
+- ``eco_diode`` (``flow/scripts/eco_antenna_diodes.tcl``): the SRAM diodes as
+  above, and the input buffers of ``cfg_slot_code[15]`` and ``bist_addr[2]``
+  from ``buf_1`` (0.18 um² of gate) to ``buf_8`` (0.73 um²), since the top's
+  wire on those pins joins the buffer with no diode below Metal4. It reads
+  sign-off's extraction of the functional ECO for its reports.
+- ``eco_ant``, final (``flow/scripts/eco_antenna_slew.tcl``): on sign-off's
+  extraction of ``eco_diode``, each net with a diode whose slew at an SRAM
+  input exceeds 0.5357 ns (90% of the 0.5952 ns limit) gets the smallest
+  larger driver that brings it under 0.4762 ns (80%), or a ``buf_4`` after a
+  driver with no larger size.
+
+Both from ``make build/rake_partition/results/ihp-sg13g2/rake_partition/eco_ant/6_final.gds
+BACKEND_CORES=8``::
+
+    eco_diode  [INFO FLW-0146] Port cfg_slot_code[15]: input buffer input8458 from sg13g2_buf_1 to sg13g2_buf_8
+               [INFO FLW-0146] Port bist_addr[2]: input buffer input8393 from sg13g2_buf_1 to sg13g2_buf_8
+               [INFO FLW-0147] input8458 placed at (865.44, 34.02) um, moved 33.24 um
+               [INFO FLW-0147] input8393 placed at (902.88, 26.46) um, moved 33.84 um
+               [INFO FLW-0071] 1154 nets gain a diode or a resized buffer, 1154 of them lose their wires
+               DRT violations: 1991 286 294 1 1 0; check_antennas 0; 10 min 53 s, 6.4 GB
+    eco_ant    [INFO FLW-0150] 9 nets with a diode have an SRAM input slew over 0.5357 ns
+               [INFO FLW-0152] net40099: place40106 from sg13g2_buf_1 to sg13g2_buf_2, load slew 0.6006 to 0.3119 ns on the extraction
+               [INFO FLW-0153] net42012: sg13g2_dlygate4sd3_1 has no larger size; eco_slew_buf_0 (sg13g2_buf_4) drives its loads on net eco_slew_net_0
+               (seven more buf_1 to buf_2, 0.5376 to 0.5703 ns before)
+               [INFO FLW-0071] 18 nets of changed cells, 17 of them lose their wires
+               DRT violations: 259 169 157 0; check_antennas 0; 7 min 49 s, 6.4 GB
+               flow's final report: setup +0.643 ns, hold +0.032 ns
+
+A first version of the second stage judged every load of a net with any
+diode, the flow's own antenna diodes included, and flagged 184 nets whose
+cell inputs stand at up to 1.6 ns against their 2.5 ns limit; that run was
+stopped and not used. Legalization moved four resized cells (the two port
+buffers, and ``place40073`` and ``place40070`` by 0.48 and 5.7 um), which
+``[frozen]`` lists under ``except`` with the reason.
+
+.. image:: partition_eco_ant_final.png
+
+The final partition as the flow's final report draws it.
+
+The partition's full run (``signoff run signoff/rake_partition.toml --record
+-j 5`` at ``4711dee``, 96 minutes beside the top's run)::
+
+    PASS  frozen       7 of 7 items passed, 248 s
+    PASS  equiv        6 of 6 items passed, 957 s
+    PASS  electrical   37 of 37 items passed, 4596 s
+    PASS  slack        78 of 78 items passed, 4599 s
+    PASS  drc          3 of 3 items passed, 5128 s
+    figures: ... setup_slack_ns=0.17783 hold_slack_ns=0.015455 ...
+    SIGNOFF PASS rake_partition: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The strict check (``make -f flow/own_checks.mk check-antenna-strict``):
+
+- partition: PASS, worst 200.4, the same four nets between 200.2 and 200.4
+  as before;
+- top (``eco2`` with this partition merged): PASS, 7 nets between 200 and
+  220, the worst ``u_partition_0/cfg_slot_forget[5]`` at 215.9 and
+  ``u_partition_3/cfg_slot_forget[11]`` at 205.3 on Metal2 (a hold cell's
+  input behind the pin), ``reg_addr[3]`` at 202.8 on TopMetal1, and the
+  partition's four. ``cfg_slot_code[15]`` and ``bist_addr[2]`` are no longer
+  over 200.
+
+The top's full run on it (``signoff run signoff/rake_top.toml --record -j 5``
+at ``4711dee``, started an hour after the partition's) ended in SIGNOFF
+FAIL with 28 checks passing, setup +0.112 ns and hold +0.070 ns, and two
+that did not run to a verdict::
+
+    ERROR lvs          10 of 11 items passed, 1956 s
+            error inside/rake_partition: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+    ERROR drc          2 of 3 items passed, 12985 s
+            error run: klayout exited with -9: no output; see .../build/signoff/rake_top/drc/extra0.log
+
+``lvs`` read the partition's sign-off while the partition's own run was
+still writing it; ``drc``'s extra rules deck was killed for memory (19 GB,
+with the partition's run and the strict checks on the machine). Both need
+the top's run again, alone, after the partition's.
+
 Open
 ----
 
-- The antenna ECO's database fails sign-off on slew. Its full run
-  (``signoff run signoff/rake_partition.toml --record -j 6`` at ``d05ab7a``,
-  76 minutes beside the other runs; report in ``build/signoff/rake_partition``)
-  passed 29 checks, ``frozen``, ``equiv``, ``lvs``, ``drc``, ``slack`` and
-  ``mutants`` among them, and failed ``electrical``::
-
-      FAIL  electrical   33 of 37 items passed, 3564 s
-              fail slew/func/slow_1p08V_125C: 8 pins over; worst u_sample_rings.g_ring[1].u_ring.u_macro/A_BIST_DIN[12] 0.6002 ns (at most 0.5952), u_sample_rings.g_ring[1].u_ring.u_macro/A_BIST_DIN[13] 0.6002 ns (at most 0.5952)
-      figures: ... cell_area_um2=1.2297e+06 ... setup_slack_ns=0.17755 hold_slack_ns=0.015373 ...
-      SIGNOFF FAIL rake_partition (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
-
-  The same 8 pins fail in every mode at the slow corner. They are the BIST
-  data inputs ``A_BIST_DIN[7:13]`` of sample ring 1 on one net
-  (``net40099``), driven by a ``buf_1`` that now also carries their seven
-  diodes, 0.8% over the limit. The ECO repairs nothing, so a driver of a
-  net that gains diodes needs resizing in the same stage. The run wrote its
-  figures to ``runs/signoff.csv``, in place of the functional ECO's run's.
-  The top's run needs the partition's routed views written from ``eco_ant``
-  (done after this run) and a partition that passes, and has not been run.
-- The top's two nets over the limit stay listed in ``signoff/pending``
-  (``top_antenna_strict``). Neither a diode in the pin's column nor one
-  beside the input buffer has been shown to protect them, the first because
-  the strict check still failed and the second because its route did not
-  converge.
+- The top's full sign-off run with the final partition, which ended in
+  ``lvs`` and ``drc`` errors of the run itself (above); 28 checks passed.
 - The hand-off views have not been written from the antenna ECO's database.

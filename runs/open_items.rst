@@ -110,15 +110,15 @@ Known weaknesses, found by reasoning or by the benches:
 - The partition's input ports keep the diodes that were placed before its
   global route, up to 60 um from their pins, and the top's own diodes at
   the crowded pin fields stand beyond the 60 um band that keeps cells out of
-  each field. A long wire of the top on such a pin counts against the input
-  buffer behind it in the strict antenna check, which two nets of the top
-  break (run record "Strict antenna check and the partition's antenna
-  ECO"). Moving all port diodes rerouted the pin fields, and neither of the
-  two placements tried routed clean; moving the two failing ports' diodes
-  into their pins' columns routed but did not lower their ratios.
+  each field, so on the pin's own metals a long wire of the top counts
+  against the port's input buffer alone. Two such ports have a ``buf_8``
+  for its gate area; the others depend on the top's route as it is: a new
+  top route can put another port over the limit (run record "Strict
+  antenna check and the partition's antenna ECO").
 - The strict antenna check lets a metal ratio of up to 220 stand, as the
   kit's note on it does, against the technology LEF's 200. Four nets inside
-  the partition stand between 200.2 and 200.4.
+  the partition stand between 200.2 and 200.4, and three more at the top,
+  up to 215.9.
 - The rule of no macro access in the cycle either side of a change of
   ``A_BIST_EN`` is not checked in the bench, because the behavioural SRAM
   models ignore it and the bench sees only the ports (top survivor 15).
