@@ -19,29 +19,33 @@ its second ECO round (``eco2``, ``TOP_WORK=build/rake_top``), both the
 defaults. The functional ECO ends the coefficient store's initialization
 pass with a read of word 0; it added 31 cells to the partition's routed
 database and left its pins, placement and clock tree as they were. The
-antenna ECO then put a diode beside each of the 1,432 SRAM inputs on a signal
-net and rerouted those nets only. Two nets of the top still break the kit's
-antenna ratio in the GDS, counted with a driver or diode only from the metal
-that joins it: ``u_partition_2/cfg_slot_code[15]`` (387.4 on Metal3) and
-``u_partition_1/bist_addr[2]`` (372.0 on Metal2), against 200. They are open
-(run record "Strict antenna check and the partition's antenna ECO"). The top was built on
-the views of the partition before that ECO, which differ from the final
-ones by at most 19 ps, and is signed off on the final ones. The
-extraction is that of the full sign-off run of each level
-(``PARTITION_SIGNOFF=build/signoff/rake_partition``,
-``TOP_SIGNOFF=build/signoff/rake_top``). The hand-off's ``MANIFEST.txt`` lists each file
-with its size, checksum and source, the commit, and the figures that change
-with every rebuild, such as the clock latencies. The figures below name the
-database or run they come from. Those taken from an earlier database say
-so.
+antenna ECO put a diode beside each of the 1,432 SRAM inputs on a signal
+net, gave the input buffers of ``cfg_slot_code[15]`` and ``bist_addr[2]``
+the size ``buf_8``, and resized the nine drivers that the diodes slowed; it
+rerouted only the nets that it changed. The kit's antenna ratio in the GDS,
+counted with a driver or diode only from the metal that joins it, is at
+most 200.4 in the partition and 215.9 at the top, under the 220 that the
+kit's note lets stand (run record "Strict antenna check and the partition's
+antenna ECO"). The top was built on the views of the partition's second
+timing round. The extraction is that of the full sign-off run of each
+level (``PARTITION_SIGNOFF=build/signoff/rake_partition``,
+``TOP_SIGNOFF=build/signoff/rake_top``). The hand-off's ``MANIFEST.txt``
+lists each file with its size, checksum and source, the commit, and the
+figures that change with every rebuild, such as the clock latencies. The
+figures below name the database or run they come from. Those taken from an
+earlier database say so.
 
-Both levels are signed off. Each final database has a full
-``signoff run --record`` that ends in SIGNOFF PASS, the partition with 30
-checks, setup +0.171 ns and hold +0.015 ns, and the top with 30 checks,
-setup +0.112 ns and hold +0.070 ns. The top's DRC and LVS take the
-partitions as black boxes, which pass at their own level. Sign-off with the
-release bars passes at both levels on the final databases as well. The block
-is not released, and what is still open is listed at the end.
+Sign-off of the final databases, at commit ``4711dee``: the partition's
+full ``signoff run --record`` ends in SIGNOFF PASS with 30 checks, setup
++0.178 ns and hold +0.015 ns. The top's, on that partition's views and GDS,
+ends in SIGNOFF FAIL: 28 checks pass, setup +0.112 ns and hold +0.070 ns,
+and ``lvs`` and ``drc`` stopped on errors of the run itself, so the top is
+not signed off on the final partition. On the functional ECO's partition
+both levels passed, with the release bars too (run record *Partition, functional ECO: the initialization pass ends with
+a read of word 0*). The top's DRC and LVS take the partitions as black boxes,
+which pass at their own level. The hand-off views were last written from
+the functional ECO's database. The block is not released, and what is
+still open is listed at the end.
 
 Outline and pins
 ----------------
@@ -518,9 +522,13 @@ final views*, section Flat timing and the boundary paths).
 Open items
 ----------
 
-* The release. ``make signoff`` from a clean checkout takes about 11 hours
-  and has not yet run end to end. The figures above come from the
-  stage-by-stage builds named in their run records.
+* The top's sign-off on the final partition, whose run ended on errors of
+  the run in ``lvs`` and ``drc`` with 28 checks passed, and the hand-off
+  views and own layout checks on the final partition.
+* The release. ``make signoff`` from a clean checkout has not yet run end
+  to end. The partition's sign-off run took 96 minutes and the top's 3.6
+  hours to its DRC error, side by side at 5 threads. The figures above come
+  from the stage-by-stage builds named in their run records.
 * The partition's tree skew is 0.487 ns against 0.4 ns on sign-off's
   extraction of its fifth build, after three tree designs, with its mean of
   1.517 ns inside the 1.8 ns bound. This is inside the partition and does

@@ -19,56 +19,51 @@ the spine between the two rows (`runs/top_route_9.rst`).
 
 ## Status
 
+The figures of this section and the table come from commit `4711dee` and
+its runs (`runs/antenna_strict.rst`) unless a row names another run.
+
 The partition's final database is its fifth build with two ECOs: the
 functional ECO (`eco_init`), which ends the coefficient store's
-initialization pass with a read of word 0, and the antenna ECO (`eco_ant`),
-which puts a diode beside each of the 1,432 SRAM inputs on a signal net
-(`runs/antenna_strict.rst`). The top's final database is the ninth top
-after its second ECO round, with the partition's final layout merged into
-its GDS.
+initialization pass with a read of word 0, and the antenna ECO in two
+stages, which puts a diode beside each of the 1,432 SRAM inputs on a signal
+net and gives two ports' input buffers the size `buf_8` (`eco_diode`), then
+resizes the nine drivers that the diodes slowed (`eco_ant`). The top's
+final database is the ninth top after its second ECO round, with the
+partition's final layout merged into its GDS.
 
-The last full sign-off runs that passed, each a `signoff run --record`
-ending in SIGNOFF PASS with all four modes at all three corners, DRC, LVS,
-equivalence, gatesim and mutants included, were those of the functional
-ECO's database (started at `71bd249`) and of the ninth top on it (`29dfdc3`),
-both on the RTL of `411fde2` (`runs/partition_eco_init.rst`). With
-`--release` both passed as well. The antenna ECO's database fails its full
-run (at `d05ab7a`) on one check, `electrical`: the diodes raise the slew at
-eight SRAM BIST data inputs on one net to 0.6002 ns against 0.5952 ns at the
-slow corner, with 29 checks passing and setup +0.178 ns, hold +0.015 ns. The
-top has not been signed off with it (`runs/antenna_strict.rst`). Sign-off proved the functional ECO's netlist
-equal to the RTL and held its pins, placement and clock tree to the
-timing-closed database. The ninth top carries the register port's reset
-fix, both BIST registers kept apart, and the rise of `bist_mode` timed in
-the bist mode (+3.189 ns of setup at the slow corner, +0.594 ns of hold at
-the fast one, in flat timing).
+Sign-off of the final databases:
+
+- Partition (`eco_ant`): the full `signoff run --record` ends in SIGNOFF
+  PASS, 30 checks, setup +0.178 ns and hold +0.015 ns, with `frozen`
+  holding the pins, placement and clock tree to the timing-closed database
+  (four resized cells moved by legalization listed under `except`).
+- Top (ninth top on the partition's `eco_ant` views and GDS): the full run
+  ends in SIGNOFF FAIL. 28 checks pass, setup +0.112 ns and hold
+  +0.070 ns; `lvs` and `drc` stopped on errors of the run itself: `lvs`
+  read the partition's sign-off while that run was still writing it, and
+  the DRC's extra deck was killed for memory beside the other runs. Both
+  need the top's run again, alone. The last top run that passed
+  (SIGNOFF PASS, 30 checks, `--release` too) was that on the functional
+  ECO's partition, at `29dfdc3` (`runs/partition_eco_init.rst`).
 
 The strict antenna check, an own check that runs the kit's antenna deck on
 each level's GDS with a driver or diode counted only from the metal that
-joins it, passes on the partition's final GDS (at `d05ab7a`) and fails on
-the top's on two partition inputs in a crowded pin field,
-`u_partition_2/cfg_slot_code[15]` at 387.4 on Metal3 and
-`u_partition_1/bist_addr[2]` at 372.0 on Metal2, against 200
-(`runs/antenna_strict.rst`).
+joins it, passes on both levels' final GDS: the partition's worst net is
+200.4 and the top's 215.9, under the 220 that may stand.
 
 The project's other own checks ran on the functional ECO's database and the
-ninth top at `71bd249` and `f1d0fb7` (`runs/partition_eco_init.rst`). Three targets that sign-off does not measure are missed and
-listed in `signoff/pending`: the partition tree's skew, the partitions'
-registers against the top's mean, and the top's two nets in the strict
-antenna check.
+ninth top at `71bd249` and `f1d0fb7` (`runs/partition_eco_init.rst`) and
+have not run on `eco_ant`. Two targets that sign-off does not measure are
+missed and listed in `signoff/pending`: the partition tree's skew and the
+partitions' registers against the top's mean.
 
 **The design is not released.** `make signoff` has not run end to end from
-a clean checkout, the antenna ECO's database has not passed sign-off at
-either level, and the items in `signoff/pending` are open.
+a clean checkout, the top has not passed sign-off on the final partition,
+and the items in `signoff/pending` are open.
 
 The eighth top's third and fourth ECO rounds (`eco3`, `eco4` in
 `flow/backend_top.mk`) are kept outside the build and CI; they ran at
 `83b0935`, and no later top has needed them.
-
-The figures below are those of the functional ECO's database (`eco_init`)
-and the ninth top where a row names no other run. The antenna ECO changed
-only the SRAM inputs' nets, and its own figures are in
-`runs/antenna_strict.rst`.
 
 ## Targets and results
 
@@ -83,8 +78,8 @@ with the table of all runs in `runs/README.rst`.
 | mutants | 85% of 30, 70% of 20 in control | partition 93% and 70% (90% and 70% by the design's own bench); top 90% and 90% (90% and 85% by its own bench); survivors in `runs/open_items.rst` | both final sign-off runs | met |
 | partition size | at most 108,000 cells (locked ceiling) | 54,257 logic cells in the synthesis of the RTL (54,615 cells); the layout's synthesis 54,231 | partition's final sign-off run | met |
 | top size | 13,000 cells planned, at most 39,000 synthesized | 8,729 logic cells (8,807 cells) | top's final sign-off run | met |
-| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 at every corner | partition +0.171 ns; top +0.112 ns; flat across both levels +0.112 ns | final sign-off runs; flat timing (`runs/partition_eco_init.rst`) | met |
-| hold at slow and fast | at or above 0 | partition +0.015 ns; top +0.070 ns; flat +0.052 ns | same runs | met |
+| clock, 115.2 MHz in all four modes, routed | WNS at or above 0 at every corner | partition +0.178 ns; top +0.112 ns; flat across both levels +0.112 ns (on the functional ECO's partition) | final sign-off runs; flat timing (`runs/partition_eco_init.rst`) | met |
+| hold at slow and fast | at or above 0 | partition +0.015 ns; top +0.070 ns; flat +0.052 ns (on the functional ECO's partition) | same runs | met |
 | scan | 30 placement-ordered chains, lengths within 2% per level, lockup latches at tree changes | partition 6 chains of 1,346 and 1,347; top 6 chains of 583 with one lockup latch; all 30 shift through the final netlists, entered through the TAP | own scan check (`runs/top_route_9.rst`) | met |
 | partition utilization | 53% | 55.0% final (52% placed) | own physical check (`runs/top_route_9.rst`) | met, within its band |
 | channels between partitions | at most 40 um | 39.8 um | `runs/top_placement.rst` | met |
@@ -93,10 +88,10 @@ with the table of all runs in `runs/README.rst`.
 | partition clock tree | mean insertion at most 1.8 ns, skew at most 0.4 ns, slow corner | 1.517 ns mean, 0.487 ns skew (0.541 ns in the fourth build), best of three tree designs; the functional ECO left the tree as it was | own physical check (`runs/partition_eco_init.rst`) | mean met; skew listed miss |
 | partitions' registers against the top's mean | within 0.5 ns in flat timing | 0.708 ns (2.483 against 1.775 ns) | flat timing's `register_offset` (`runs/partition_eco_init.rst`) | listed miss |
 | static IR drop | 0.8% (9.6 mV) per level, full load and BIST | sign-off `ir`: partition 0.771 mV, top 6.22 mV; own BIST run: partition at most 2.75 mV, top 7.23 mV | final sign-off runs, own IR check (`runs/partition_eco_init.rst`) | met |
-| routing, antennas, DRC, LVS | clean | 0 route and antenna violations at both levels; DRC and LVS pass at both levels (the top's DRC with the partitions as black boxes) | full sign-off runs | met |
-| antenna ratio in the GDS, macros and partitions included | the technology LEF's 200, up to 220 standing as the kit's note allows | partition: worst 200.4 after the antenna ECO (220.4 before it); top: 2 nets over, 387.4 on Metal3 and 372.0 on Metal2 | strict antenna check, `runs/antenna_strict.rst` | partition met; top listed miss |
+| routing, check_antennas, DRC, LVS | clean | 0 route violations and 0 `check_antennas` violations at both levels (which reads a macro or partition only through its LEF's antenna areas); partition DRC and LVS pass; top DRC and LVS not judged on the final partition (run errors), passed on the functional ECO's (with the partitions as black boxes) | full sign-off runs; `runs/partition_eco_init.rst` | partition met; top open |
+| antenna ratio in the GDS, macros and partitions included | the technology LEF's 200, up to 220 standing as the kit's note allows | partition: worst 200.4 (220.4 before the antenna ECO); top: worst 215.9, 7 nets between 200 and 220 (387.4 and 372.0 before the port buffers) | strict antenna check | met |
 | four-state run | no output unknown after reset | passes on RTL and on the final netlists | own checks (`runs/four_state_netlist.rst`, `runs/partition_eco_init.rst`) | met |
-| full sign-off run | SIGNOFF PASS at each level | functional ECO's partition SIGNOFF PASS (30 checks, `frozen` included), top SIGNOFF PASS on it (30 checks), both with `--release` as well; the antenna ECO's partition: SIGNOFF FAIL on `electrical` (slew 0.6002 against 0.5952 ns at 8 SRAM pins), 29 checks passed; the top with it: not run | `runs/partition_eco_init.rst`, `runs/antenna_strict.rst` | open for the final databases |
+| full sign-off run | SIGNOFF PASS at each level | partition `eco_ant`: SIGNOFF PASS (30 checks); top on it: SIGNOFF FAIL, 28 checks passed, `lvs` and `drc` ended on run errors; the top on the functional ECO's partition passed (30 checks, `--release` too) | `runs/antenna_strict.rst`, `runs/partition_eco_init.rst` | partition met; top open |
 | CI time | 20 minutes | 39.4 minutes on six pinned cores in a fresh clone of `76c00f4` beside other runs; 2,364 s in the CI run of `53de784` | `runs/ci_time.rst`; CI | open |
 
 ## Building and testing
@@ -160,8 +155,8 @@ Closed:
   and final netlists from random starts, with coverage above 90% and the
   mutant bars met at both levels.
 - Both levels from synthesis to GDS with the project's floorplans, power
-  grids, scan stitching, clock trees and ECO rounds, and both signed off
-  (above).
+  grids, scan stitching, clock trees and ECO rounds; the partition's final
+  database signed off (above).
 - The four-state run on the final netlists. The coefficient store's
   initialization pass ends with a read of word 0, so that each macro's
   output register is known before the engine's first access; the change
@@ -179,11 +174,12 @@ Closed:
   2.75 mV, top 7.23 mV, against 9.6 mV), the wide-metal check, scan shift
   through all 30 chains entered through the TAP, and BIST through the TAP
   with a clean and a faulty macro. Each was seen to fail on its bad input.
-- The antenna ECO on the partition (`eco_ant`): a diode beside each SRAM
-  input, 1,432 in all, placed alone and routed with the 1,150 nets that
-  gained one (0 violations, check_antennas clean). The strict antenna
-  check's worst SRAM input fell from 220.4 to under 200, and the check
-  passes on the partition's GDS (`runs/antenna_strict.rst`).
+- The antenna ECO on the partition: a diode beside each SRAM input, 1,432
+  in all, and `buf_8` input buffers on `cfg_slot_code[15]` and
+  `bist_addr[2]` (`eco_diode`), then nine slowed drivers resized on
+  sign-off's extraction (`eco_ant`), each stage placing and routing only
+  what it changed (0 violations, check_antennas clean). The strict antenna
+  check passes on both levels' GDS (`runs/antenna_strict.rst`).
 - The strict antenna check itself, seen to fail on its bad cases and on the
   functional ECO's GDS.
 - `make handoff` on the ninth top and the functional ECO's database, all
@@ -194,23 +190,25 @@ Closed:
 
 Open:
 
-- Sign-off of the antenna ECO's database at both levels. The partition's
-  full run at `d05ab7a` fails on slew at eight SRAM BIST data inputs, whose
-  `buf_1` driver now also carries their diodes; the stage needs to resize
-  such drivers. The top's run needs a partition that passes.
-- The top's two nets over the limit in the strict antenna check, and the
-  way to protect the partition's input ports (`runs/antenna_strict.rst`).
+- The top's sign-off on the final partition: its full run at `4711dee`
+  passed 28 checks and ended on run errors in `lvs` (it read the
+  partition's sign-off while that was still being written) and `drc` (the
+  extra deck killed for memory). It needs to run again, alone.
+- The project's own layout checks other than the strict antenna check, and
+  `make handoff`, on the final partition; they last ran on the functional
+  ECO's.
 - The release. `make signoff` from a clean checkout has not run end to end.
   On a fresh build machine, the stages run one by one from the committed
   files at 8 threads took about 3 h 10 min for the partition to its
-  `eco2` views, 29 minutes for its two ECOs and GDS, and an hour for the
-  top from placement to its final database; each stage with a figure in an
-  earlier record came out the same (`runs/antenna_strict.rst`). The two
-  sign-off runs take about 2 hours each and the own checks 1.
+  `eco2` views, and an hour for the top from placement to its final
+  database; each stage with a figure in an earlier record came out the
+  same. The antenna ECO's two stages took 11 and 8 minutes, each followed
+  by a 4-minute extraction (`runs/antenna_strict.rst`). The partition's
+  sign-off run took 96 minutes, the top's 3.6 hours to its DRC error, both
+  at 5 threads side by side, and the own checks take about an hour.
 - The items in `signoff/pending`, each with its best figure and cause:
   the partition tree's skew (0.487 ns in the fifth build against 0.4 ns,
-  after three tree designs), the partitions' registers against the top's
-  mean (0.708 ns against 0.5 ns, on the ninth top), and the top's strict
-  antenna check.
+  after three tree designs) and the partitions' registers against the top's
+  mean (0.708 ns against 0.5 ns, on the ninth top).
 - CI time, 39.4 minutes against the aim of 20 (`runs/ci_time.rst`).
 - Surviving mutants and known weaknesses are listed in `runs/open_items.rst`.
