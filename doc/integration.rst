@@ -39,7 +39,8 @@ Sign-off of the final databases, at commit ``4711dee``: the partition's
 full ``signoff run --record`` ends in SIGNOFF PASS with 30 checks, setup
 +0.178 ns and hold +0.015 ns. The top's, on that partition's views and GDS,
 ends in SIGNOFF FAIL: 28 checks pass, setup +0.112 ns and hold +0.070 ns,
-and ``lvs`` and ``drc`` stopped on errors of the run itself, so the top is
+and ``lvs`` and ``drc`` stopped on errors of the run itself; ``lvs`` then
+passed in a run of its own, and ``drc`` has not been judged, so the top is
 not signed off on the final partition. On the functional ECO's partition
 both levels passed, with the release bars too (run record *Partition, functional ECO: the initialization pass ends with
 a read of word 0*). The top's DRC and LVS take the partitions as black boxes,

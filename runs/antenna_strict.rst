@@ -271,12 +271,18 @@ that did not run to a verdict::
 
 ``lvs`` read the partition's sign-off while the partition's own run was
 still writing it; ``drc``'s extra rules deck was killed for memory (19 GB,
-with the partition's run and the strict checks on the machine). Both need
-the top's run again, alone, after the partition's.
+with the partition's run and the strict checks on the machine). Run again
+alone after the partition's (``signoff run signoff/rake_top.toml --only lvs
+-j 6 --out build/signoff/top_lvs``), ``lvs`` passed::
+
+    PASS  lvs          10 of 10 items passed, 492 s
+
+``drc`` still needs the top's run again, with the machine to itself.
 
 Open
 ----
 
-- The top's full sign-off run with the final partition, which ended in
-  ``lvs`` and ``drc`` errors of the run itself (above); 28 checks passed.
+- The top's sign-off with the final partition: 28 checks passed in the full
+  run and ``lvs`` in a run of its own; ``drc`` ended on a run error (killed
+  for memory) and has to run again.
 - The hand-off views have not been written from the antenna ECO's database.

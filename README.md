@@ -41,8 +41,9 @@ Sign-off of the final databases:
   ends in SIGNOFF FAIL. 28 checks pass, setup +0.112 ns and hold
   +0.070 ns; `lvs` and `drc` stopped on errors of the run itself: `lvs`
   read the partition's sign-off while that run was still writing it, and
-  the DRC's extra deck was killed for memory beside the other runs. Both
-  need the top's run again, alone. The last top run that passed
+  the DRC's extra deck was killed for memory beside the other runs. `lvs`
+  then passed in a run of its own (`--only lvs`); `drc` needs the top's run
+  again, alone. The last top run that passed
   (SIGNOFF PASS, 30 checks, `--release` too) was that on the functional
   ECO's partition, at `29dfdc3` (`runs/partition_eco_init.rst`).
 
@@ -88,10 +89,10 @@ with the table of all runs in `runs/README.rst`.
 | partition clock tree | mean insertion at most 1.8 ns, skew at most 0.4 ns, slow corner | 1.517 ns mean, 0.487 ns skew (0.541 ns in the fourth build), best of three tree designs; the functional ECO left the tree as it was | own physical check (`runs/partition_eco_init.rst`) | mean met; skew listed miss |
 | partitions' registers against the top's mean | within 0.5 ns in flat timing | 0.708 ns (2.483 against 1.775 ns) | flat timing's `register_offset` (`runs/partition_eco_init.rst`) | listed miss |
 | static IR drop | 0.8% (9.6 mV) per level, full load and BIST | sign-off `ir`: partition 0.771 mV, top 6.22 mV; own BIST run: partition at most 2.75 mV, top 7.23 mV | final sign-off runs, own IR check (`runs/partition_eco_init.rst`) | met |
-| routing, check_antennas, DRC, LVS | clean | 0 route violations and 0 `check_antennas` violations at both levels (which reads a macro or partition only through its LEF's antenna areas); partition DRC and LVS pass; top DRC and LVS not judged on the final partition (run errors), passed on the functional ECO's (with the partitions as black boxes) | full sign-off runs; `runs/partition_eco_init.rst` | partition met; top open |
+| routing, check_antennas, DRC, LVS | clean | 0 route violations and 0 `check_antennas` violations at both levels (which reads a macro or partition only through its LEF's antenna areas); partition DRC and LVS pass; top LVS passes on the final partition in a run of its own, top DRC not judged on it (run error), both passed on the functional ECO's (with the partitions as black boxes) | full sign-off runs; `runs/partition_eco_init.rst` | partition met; top open |
 | antenna ratio in the GDS, macros and partitions included | the technology LEF's 200, up to 220 standing as the kit's note allows | partition: worst 200.4 (220.4 before the antenna ECO); top: worst 215.9, 7 nets between 200 and 220 (387.4 and 372.0 before the port buffers) | strict antenna check | met |
 | four-state run | no output unknown after reset | passes on RTL and on the final netlists | own checks (`runs/four_state_netlist.rst`, `runs/partition_eco_init.rst`) | met |
-| full sign-off run | SIGNOFF PASS at each level | partition `eco_ant`: SIGNOFF PASS (30 checks); top on it: SIGNOFF FAIL, 28 checks passed, `lvs` and `drc` ended on run errors; the top on the functional ECO's partition passed (30 checks, `--release` too) | `runs/antenna_strict.rst`, `runs/partition_eco_init.rst` | partition met; top open |
+| full sign-off run | SIGNOFF PASS at each level | partition `eco_ant`: SIGNOFF PASS (30 checks); top on it: SIGNOFF FAIL, 28 checks passed, `lvs` and `drc` ended on run errors, `lvs` then passed alone; the top on the functional ECO's partition passed (30 checks, `--release` too) | `runs/antenna_strict.rst`, `runs/partition_eco_init.rst` | partition met; top open |
 | CI time | 20 minutes | 39.4 minutes on six pinned cores in a fresh clone of `76c00f4` beside other runs; 2,364 s in the CI run of `53de784` | `runs/ci_time.rst`; CI | open |
 
 ## Building and testing
@@ -193,7 +194,8 @@ Open:
 - The top's sign-off on the final partition: its full run at `4711dee`
   passed 28 checks and ended on run errors in `lvs` (it read the
   partition's sign-off while that was still being written) and `drc` (the
-  extra deck killed for memory). It needs to run again, alone.
+  extra deck killed for memory); `lvs` passed alone. The full run needs to
+  go again with the machine to itself.
 - The project's own layout checks other than the strict antenna check, and
   `make handoff`, on the final partition; they last ran on the functional
   ECO's.
